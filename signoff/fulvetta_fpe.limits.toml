@@ -1,0 +1,68 @@
+kind = "block"
+kit = "asap7"
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram7_64x256 = 3.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[goal]]
+figure = "bench_mdesc_per_s"
+min = 500
