@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and worked concrete cases through it. Each row below is a fault that was
+shown with a failing case, the fix that went into the plan, and the test or
+run that covers it. Rows R2 come from a second reading of the plan, rows M
+from the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Packet P2 of a new flow F is two cycles behind P1, which creates F in
+       a free slot or the stash, or displaces an occupant into the carry.
+       P2's stash and carry compare ran before the entry existed, so F is
+       inserted twice.
+     - serious
+     - Tags carry the 104-bit key as well as the location. Lookup compares
+       the packet's key against the tags and against stash and carry
+       entries written since cycle 2.
+     - bench run ``test=dr_insert``; pipeline Murphi model
+   * - DR-2
+     - Packet Q of the carried flow C hits the carry. The engine writes C
+       into the table and D becomes the carry, so Q's write lands on D or
+       is lost.
+     - serious
+     - When the engine moves a flow, the tags of that flow's packets in
+       flight move to the new location and their writes follow.
+     - bench run ``test=dr_insert``; pipeline Murphi model
+   * - DR-3
+     - One flow writes a way's record in every frame while the engine needs
+       that way. The old rule stalled ingress for a frame after eight,
+       giving 444 M descriptors/s.
+     - serious
+     - Background work never stalls ingress. The engine parks its carry in
+       the stash after eight frames, or evicts it when the stash is full.
+     - bench run ``test=dr_starve``, with PARK_COUNT read
+   * - DR-4
+     - ``rec_ready`` is low, the queue is full, and an eviction or close is
+       handed to join with nowhere to go.
+     - serious
+     - Ingress stops while the free record places are fewer than the
+       hand-offs that can still arrive. Background hand-offs wait for space.
+     - bench run ``test=backpressure``
+   * - DR-5
+     - Ingress is gated after a burst and traffic returns after an odd gap.
+       A frozen accept phase puts lookup reads on the sweeper's B slots.
+     - serious
+     - One free-running slot-phase flop gives ``desc_ready``, acceptance and
+       every arbiter.
+     - bench run ``test=gaps``; the memory-access assertion in the RTL
+   * - DR-6
+     - Idle UDP flows in the stash are never visited, so the stash fills and
+       live flows are evicted.
+     - serious
+     - The sweeper visits one stash slot per step and moves a live stash flow
+       back to a free table location.
+     - bench run ``test=stash_age``, with STASH_LEVEL read
+   * - DR-7
+     - The ring writes a timeout, then the core is reset alone and falls back
+       to the default that the ring no longer shows.
+     - serious
+     - At the end of each core reset the core fetches every ring-held core
+       register before ``desc_ready`` rises.
+     - bench run ``test=resets``
+   * - DR-8
+     - ``rst_n`` is asserted while idle, the gates are closed and the gated
+       flops keep old or unknown values.
+     - serious
+     - The synchronized reset and the clear state are ORed into every gate
+       enable. The minimum reset length covers the synchronizer, the gate
+       latch and one edge.
+     - four-state reset simulation; bench run ``test=resets``
+   * - DR-9
+     - An RVT clock tree with one gate level reaches about 390 ps of
+       insertion at SS against the 350 ps limit.
+     - serious
+     - LVT clock buffers and gates, one gate level everywhere.
+     - clock-tree run at SS with the insertion and skew script (not yet run)
+   * - DR-10
+     - A latency-7 fallback would put the record write into an A slot.
+     - minor
+     - Stages between read and write come in pairs.
+     - the memory-access assertion, if the fallback is used
+   * - DR-11
+     - In an eviction flood every record costs a write and a read of the
+       single-port queue memory.
+     - minor
+     - A record goes straight to the output flops when the queue is empty.
+     - bench run ``test=workload`` (no credit stall with ``rec_ready`` high)
+   * - DR-12
+     - Sizing to 48,000 synthesized cells gives 56,000 to 58,000 routed
+       cells after hold buffers and the tree.
+     - minor
+     - The size is counted as synthesized logic cells, and the routed count
+       is given beside it.
+     - cell counts in the run records
+   * - R2-1
+     - Three live flows share ``h0`` and ``h1``. An idle engine returning the
+       stash flow would displace among the three forever, keeping the engine
+       and memories busy between bursts.
+     - serious
+     - Stash flows return only into a free candidate, one stash slot per
+       sweeper step, never by displacement.
+     - bench run ``test=collide3``
+   * - R2-2
+     - A reverse packet from the other port carries a stamp slightly older
+       than the forward packet before it, and the unsigned lag becomes
+       2^48 - 2 for the rest of the flow.
+     - serious
+     - Stamp differences are signed modulo 2^48 and clamped at zero.
+     - bench run ``test=stamps``

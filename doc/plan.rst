@@ -1,0 +1,213 @@
+Fulvetta-FPE design plan
+========================
+
+Fulvetta-FPE pairs the two directions of each IPv4 flow seen by two 100GbE
+ports and exports one merged feature record when the flow ends. The chip
+carries 16 of these blocks. Each takes a 192-bit descriptor every second cycle
+at 1.0 GHz (500 M descriptors/s against 298 Mpps for two ports at minimum
+frame size), keeps up to 512 flows in a two-way cuckoo table plus a stash, and
+sends 256-bit merged records out through a 64-entry queue. The block is one
+flat level, ``fulvetta_fpe``, closed on ASAP7 with the approved cell list.
+
+What is seen at the ports and registers is specified in the interface note
+(Fulvetta-FPE interface). This plan covers how the block is built.
+
+Units
+-----
+
+=================== ==============================================================
+Unit                Job
+=================== ==============================================================
+ingress             input register, ``desc_ready`` from the slot phase and the
+                    record space
+canonicalizer       orders the endpoints, sets the direction bit, builds the key
+hash                CRC-32 and CRC-32C of the key with their seeds, low 8 bits
+lookup              two-way key compare, merged with stash, carry and tag matches
+tracker             one tag per write in flight, with key and location
+update              record read-modify-write in one cycle
+stash               ``STASH_DEPTH`` entries in flops with a key CAM
+insert engine       one carried flow, up to eight displacements, then stash
+sweeper             table clear, epoch, one index and one stash slot per step
+join                merged record arithmetic and input buffer
+export              queue control over the 64x256 memory, output flops, space count
+counters            the ten event counters
+ring node           frames, registers and counter copies on ``ring_clk``
+ring bridge         the core side of the three handshakes
+=================== ==============================================================
+
+Wrappers keep the kit out of the RTL: ``fpe_sram_key``, ``fpe_sram_record``
+and ``fpe_sram_queue`` for the macros, ``fpe_clock_gate`` for the ICG and
+``fpe_sync`` for the two-flop synchronizer. The scan lockup latch is added by
+the scan stitching step, not in the RTL.
+
+Pipeline and slot plan
+----------------------
+
+Cycles count from the cycle after the transfer. Memory slots alternate. A
+slots (lookup reads of the six lookup memories) fall on odd cycles, B slots
+(writes and background reads) on even cycles. One free-running slot-phase flop
+gives ``desc_ready``, the accept cycle and every B-slot arbiter, so gating a
+unit never shifts the phase.
+
+===== ============================================================================
+Cycle Work
+===== ============================================================================
+0     descriptor registered
+1     canonicalize
+2     both hashes, stash and carry compare
+3     A slot: read six memories at ``h0`` and ``h1`` (index register per memory)
+4     key compare, tag compare, correction for stash and carry writes since
+      cycle 2, hit decision, record pair select
+5     update, new key entry, join trigger
+6     B slot: write record and key if changed, or hand the flow to join
+===== ============================================================================
+
+The latency is six cycles against the limit of nine. Stages added between the
+read and the write must come in pairs to keep the write in a B slot, so the
+fallback for a lookup cycle that misses timing is latency 8 with a write-hold
+register.
+
+Each B slot serves, in order: the pipeline's write, then sweeper reads and
+invalidations, then the insert engine. Background work never takes an A slot
+and never holds ``desc_ready`` low. An engine that waits eight frames parks its
+carried flow in the stash, or evicts it through join when the stash is full.
+
+Memories
+--------
+
+=================== ==================== ============================= =========
+Instance            Macro                Content                       Index
+=================== ==================== ============================= =========
+``u_key_way0``      ``fakeram_256x128``  key entries of way 0          ``h0``
+``u_key_way1``      ``fakeram_256x128``  key entries of way 1          ``h1``
+``u_fwd_way0``      ``fakeram7_256x256`` forward records of way 0      ``h0``
+``u_fwd_way1``      ``fakeram7_256x256`` forward records of way 1      ``h1``
+``u_rev_way0``      ``fakeram7_256x256`` reverse records of way 0      ``h0``
+``u_rev_way1``      ``fakeram7_256x256`` reverse records of way 1      ``h1``
+``u_queue``         ``fakeram7_64x256``  merged records                queue pointer
+=================== ==================== ============================= =========
+
+All seven are single-port, with read data one cycle after the edge and held
+only for that cycle. Key entry:
+
+======== ==================================================
+Bits     Field
+======== ==================================================
+0        valid
+104:1    flow key
+112:105  index of the flow in the other way
+113      forward direction (canonical)
+114      reverse seen
+115      direction of the latest packet
+116      FIN or RST seen forward
+117      FIN or RST seen reverse
+127:118  epoch of the latest packet
+======== ==================================================
+
+Direction record:
+
+======== ==================
+Bits     Field
+======== ==================
+31:0     packets
+71:32    bytes
+119:72   first stamp
+167:120  last stamp
+215:168  maximum turn lag
+247:216  turns
+255:248  zero
+======== ==================
+
+Storing the other way's index in the key entry spares the insert engine a
+second hash. A direction's record is ignored until its seen bit is set, so an
+insert writes only the key and one record. A stash entry holds the key entry's
+state, both indexes and both records (640 bits) in flops.
+
+Clocks and resets
+-----------------
+
+* ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it.
+* No flop has an asynchronous reset, since ASAP7's scan flops have none. Each
+  reset passes a two-flop synchronizer on its own clock and acts
+  synchronously. The synchronized reset and the table-clear state are ORed
+  into every clock-gate enable, because a gated flop sees no edge to reset on.
+* Ring to core, CONTROL and TIMEOUT go over a four-phase request and
+  acknowledge handshake with held data. At the end of each core reset the core
+  fetches CONTROL, TIMEOUT and both seeds over a second one before
+  ``desc_ready`` rises. Core to ring, counter snapshots go over a third.
+* Clock gates sit at the root of each unit, and each stash entry has one gate
+  with the stash enable folded in, so no path has two gate levels. Only the
+  sweeper, epoch counter, slot phase, reset synchronizers and gate enables run
+  free.
+* In ``shift`` both clocks run at 100 MHz in phase, the gates are forced on by
+  ``scan_en`` and the memory chip enables are forced off.
+
+Scan
+----
+
+Full scan in 12 chains balanced within 10%. Flops map to ``DFFHQNx*`` in
+synthesis and are swapped to ``SDFHx*`` after the floorplan, then stitched by
+location after global placement. ``SDFH`` has only QN, so the chains invert.
+The ``ring_clk`` flops form the tail of one chain behind a ``DLLx1`` lockup
+latch. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+* The six lookup macros stand in one row flush with the north core edge, in
+  face-to-face pairs sharing a pin channel: key way 0 (MY) with forward way 0
+  (R0), reverse way 0 (MY) with forward way 1 (R0), reverse way 1 (MY) with key
+  way 1 (R0).
+* The queue macro sits in the south-east corner, pins west (R0).
+* Logic fills the band under the macro row in data-flow order: ingress and hash
+  at the west edge, lookup, update, stash and tracker under the middle
+  channels, join and export to the east. The ring node takes the north-west
+  corner beside the ring pins.
+* Descriptor pins are on the west edge, record pins on the east edge, ring pins
+  side by side on the north edge, clock and reset at the south centre.
+* Power: M1 and M2 rails, straps on M8 and M9, via stacks down to the rails and
+  the macros' M4 pins. Signals route on M1 to M7.
+
+Budgets
+-------
+
+The macro area is fixed by the seven macros:
+
+=========================== ===== ============= ==========
+Macro                       Count Size (um)     Area (um2)
+=========================== ===== ============= ==========
+``fakeram_256x128``         2     16.72 x 84.0  2,809
+``fakeram7_256x256``        4     33.25 x 84.0  11,172
+``fakeram7_64x256``         1     33.25 x 46.8  1,556
+Total                                           15,537
+=========================== ===== ============= ==========
+
+Timing at SS (1000 ps, 30 ps uncertainty, 5% derate, 10% on the typical-only
+macros):
+
+============================= ==========================================================
+Path                          Budget
+============================= ==========================================================
+lookup (cycle 4)              macro 240, wires 40, 104-bit compare 180, merge 40, select
+                              fan-out to 512 bits 120, mux 40, setup 30: about 690 ps
+update loop (cycle 5)         forward mux 60, 48-bit turn-lag subtract 250, maximum
+                              compare 150, write-data mux 50, setup 30: about 540 ps;
+                              the 40-bit byte add runs beside it
+hash (cycle 2)                parity trees of up to 68 inputs: about 250 ps
+index to six macros           index flops copied next to each macro, address setup 50 ps
+descriptor input              400 ps outside, then an input flop
+============================= ==========================================================
+
+Power at SS: full-load cell power is estimated near 30 mW, so idle must stay
+under about 4.5 mW. Flops are RVT, clock cells LVT, and SLVT is kept to
+critical logic. The IR-drop limit is 3% of 0.63 V (18.9 mV) per rail, with each
+macro taken at 3 mW.
+
+Checks of our own
+-----------------
+
+The approved-list builder and the per-stage banned-instance check, the SLVT
+share, the idle-to-full power ratio, clock insertion and skew, clock-pin slew,
+utilization and aspect, the floorplan and scan check, the scan shift
+simulation, the four-state reset simulation and the Murphi models. Everything
+else is judged by the sign-off command.
