@@ -1,0 +1,158 @@
+// Per-memory access plan of the six lookup memories, registered one cycle ahead.
+module fpe_table_arbiter
+  import fpe_pkg::*;
+(
+  input  logic       clk,
+  input  logic       core_reset,
+  input  logic       slot_phase,
+  input  logic       clearing,
+  input  logic [7:0] clear_index,
+  // lookup read of cycle 3
+  input  logic       read_valid,
+  input  logic [7:0] read_index0,
+  input  logic [7:0] read_index1,
+  // pipeline write of cycle 6
+  input  logic       write_valid,
+  input  logic       write_way,
+  input  logic [7:0] write_index,
+  input  logic       write_key,
+  input  logic       write_forward,
+  input  logic       write_reverse,
+  // sweeper
+  input  logic       sweep_read,
+  input  logic       sweep_invalidate,
+  input  logic       sweep_way,
+  input  logic [7:0] sweep_index,
+  // insert engine
+  input  logic       engine_read,
+  input  logic       engine_write,
+  input  logic       engine_way,
+  input  logic [7:0] engine_index,
+  // free ways for background work in the next B slot
+  output logic [1:0] pipe_way_busy,
+  output logic [1:0] engine_way_free,
+  // memory controls, macro order key0, forward0, reverse0, key1, forward1, reverse1
+  output logic [5:0] chip_enable,
+  output logic [5:0] write_enable,
+  output logic [7:0] address [6],
+  output logic [1:0] key_source [2],
+  output logic [1:0] record_source [2]
+);
+
+  logic [5:0] enable_next;
+  logic [5:0] write_next;
+  logic [7:0] address_next [6];
+  logic [1:0] key_source_next [2];
+  logic [1:0] record_source_next [2];
+  logic [1:0] sweep_use;
+
+  // BUSY WAYS
+  // The pipeline write of a B slot is known from stage 5 in the A slot before.
+  for (genvar way = 0; way < 2; way++) begin : g_busy
+    assign pipe_way_busy[way] = write_valid & (write_way == way);
+    assign sweep_use[way] = (sweep_read | sweep_invalidate) & (sweep_way == way);
+    assign engine_way_free[way] = ~pipe_way_busy[way] & ~sweep_use[way];
+  end
+
+  // NEXT CYCLE PLAN
+  always_comb begin
+    enable_next = 6'd0;
+    write_next = 6'd0;
+    for (int macro = 0; macro < 6; macro++) begin
+      address_next[macro] = address[macro];
+    end
+    for (int way = 0; way < 2; way++) begin
+      key_source_next[way] = SOURCE_PIPE;
+      record_source_next[way] = SOURCE_PIPE;
+    end
+    if (clearing) begin
+      for (int way = 0; way < 2; way++) begin
+        enable_next[3*way] = 1'b1;
+        write_next[3*way] = 1'b1;
+        address_next[3*way] = clear_index;
+        key_source_next[way] = SOURCE_ZERO;
+      end
+    end else if (~slot_phase) begin
+      // B slot now, lookup read in the A slot that follows
+      if (read_valid) begin
+        enable_next = 6'b111111;
+        for (int macro = 0; macro < 3; macro++) begin
+          address_next[macro] = read_index0;
+          address_next[macro+3] = read_index1;
+        end
+      end
+    end else begin
+      // A slot now: pipeline write first, then sweeper, then insert engine
+      for (int way = 0; way < 2; way++) begin
+        if (pipe_way_busy[way]) begin
+          enable_next[3*way] = write_key;
+          write_next[3*way] = write_key;
+          enable_next[3*way+1] = write_forward;
+          write_next[3*way+1] = write_forward;
+          enable_next[3*way+2] = write_reverse;
+          write_next[3*way+2] = write_reverse;
+          for (int macro = 0; macro < 3; macro++) begin
+            address_next[3*way+macro] = write_index;
+          end
+        end else if (sweep_use[way]) begin
+          enable_next[3*way] = 1'b1;
+          write_next[3*way] = sweep_invalidate;
+          enable_next[3*way+1] = sweep_read;
+          enable_next[3*way+2] = sweep_read;
+          key_source_next[way] = SOURCE_ZERO;
+          for (int macro = 0; macro < 3; macro++) begin
+            address_next[3*way+macro] = sweep_index;
+          end
+        end else if ((engine_read | engine_write) & (engine_way == way[0])) begin
+          enable_next[3*way+:3] = 3'b111;
+          write_next[3*way+:3] = {3{engine_write}};
+          key_source_next[way] = SOURCE_ENGINE;
+          record_source_next[way] = SOURCE_ENGINE;
+          for (int macro = 0; macro < 3; macro++) begin
+            address_next[3*way+macro] = engine_index;
+          end
+        end
+      end
+    end
+  end
+
+  // REGISTERED CONTROLS
+  // Each memory has its own address flops next to it, since one index fans
+  // out to three macros.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      chip_enable <= 6'd0;
+      write_enable <= 6'd0;
+    end else begin
+      chip_enable <= enable_next;
+      write_enable <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 6; macro++) begin
+      address[macro] <= address_next[macro];
+    end
+    for (int way = 0; way < 2; way++) begin
+      key_source[way] <= key_source_next[way];
+      record_source[way] <= record_source_next[way];
+    end
+  end
+
+  // SLOT CHECK
+  // Outside the table clear, no memory is written in an A slot, so a write
+  // can never meet a lookup read, however the unit gates open and close.
+  logic clearing_applied;
+
+  always_ff @(posedge clk) begin
+    clearing_applied <= clearing;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && !clearing_applied) begin
+      assert (!(slot_phase && (write_enable != 6'd0)))
+        else $error("memory write in an A slot");
+    end
+  end
+
+endmodule
