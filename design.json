@@ -51,7 +51,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fpe_tb",
+    "files": [
+      "tb/fpe_tb_pkg.sv",
+      "tb/fpe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/agree.hex"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+1",
+      "+test=pipeline",
+      "+test=backpressure",
+      "+test=sweeper",
+      "+test=ring",
+      "+test=agree",
+      "+test=workload +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=sweeper +seed=4"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/fpe_model.py",
   "macros": [
@@ -70,8 +96,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_mdesc_per_s",

@@ -281,7 +281,8 @@ Address   Name           Access Reset        Meaning
 0x19      STASH_LEVEL    RO     0            flows in the stash now
 ========= ============== ====== ============ =======================================================
 
-The counters live in the core and are 32 bits wide. They wrap, and a core
+The nine counters live in the core and are 32 bits wide, and STASH_LEVEL is
+the stash occupancy at the time of the copy. They wrap, and a core
 reset clears them. The ring holds a copy of them that is refreshed over the
 crossing at least once every microsecond while both clocks run and neither
 side is in reset, so a read returns a value at most that old.
@@ -320,10 +321,17 @@ Reset          Minimum low time            Effect alone
 
 The descriptor link accepts nothing until ``desc_ready`` rises, which the
 fetch holds off while the ring is in reset. After ``ring_rst_n`` rises the node
-needs two ``ring_clk`` cycles, then waits for a cycle with ``ring_in_valid``
-low before it reads a header. Words that arrive before then are passed on
-unchanged. A frame that starts in the third cycle after release, or later
-after a gap, is answered.
+needs two ``ring_clk`` cycles, in which words are dropped, then waits for a
+cycle with ``ring_in_valid`` low before it reads a header. Words that arrive
+between those two points are passed on unchanged. A frame that starts in the
+third cycle after release, or later after a gap, is answered.
+
+After a core reset the ring's counter copies keep their old values until the
+first refresh, at most a microsecond after ``desc_ready`` rises. When both
+resets are asserted together and ``rst_n`` rises first, the fetch may complete
+before the ring reset has acted, and the core then keeps the values from
+before the ring reset. A fetch that starts while the ring is in reset waits
+for it and takes the reset values.
 
 Where requests meet
 -------------------

@@ -30,7 +30,7 @@ insert engine       one carried flow, up to eight displacements, then stash
 sweeper             table clear, epoch, one index and one stash slot per step
 join                merged record arithmetic and input buffer
 export              queue control over the 64x256 memory, output flops, space count
-counters            the ten event counters
+counters            the nine event counters
 ring node           frames, registers and counter copies on ``ring_clk``
 ring bridge         the core side of the three handshakes
 =================== ==============================================================
@@ -129,8 +129,10 @@ Clocks and resets
 * ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it.
 * No flop has an asynchronous reset, since ASAP7's scan flops have none. Each
   reset passes a two-flop synchronizer on its own clock and acts
-  synchronously. The synchronized reset and the table-clear state are ORed
-  into every clock-gate enable, because a gated flop sees no edge to reset on.
+  synchronously. The synchronized reset is ORed into every clock-gate
+  enable, because a gated flop sees no edge to reset on. The table's gates
+  also take the table-clear state. The periphery's gates do not, since
+  nothing there runs during the clear.
 * Ring to core, CONTROL and TIMEOUT go over a four-phase request and
   acknowledge handshake with held data. At the end of each core reset the core
   fetches CONTROL, TIMEOUT and both seeds over a second one before
@@ -167,6 +169,88 @@ Floorplan
   side by side on the north edge, clock and reset at the south centre.
 * Power: M1 and M2 rails, straps on M8 and M9, via stacks down to the rails and
   the macros' M4 pins. Signals route on M1 to M7.
+
+Flow-table model
+----------------
+
+Forwarding, cuckoo moves, stash, sweeper and join share the table state, so
+the protocol was model-checked with Murphi (rumur) before the lookup and
+insert RTL was written. ``make model`` builds and runs both models outside CI.
+
+================ ============================================ ========== ===== =======
+Model            Size                                         States     Time  Covers
+================ ============================================ ========== ===== =======
+table messages   5 flows, 6 packets, 1 FIN, 4 join entries    1,401,740  79 s  7 of 7
+pipeline         4 flows, 6 packets, 1 FIN, 5 join entries    2,544,164  161 s 18 of 18
+================ ============================================ ========== ===== =======
+
+Both use two indexes per way and one stash slot, with every flow on the same
+index pair. They check that no update is lost, doubled or reordered, that
+every packet is counted exactly once when none is in flight, that each flow
+has one location among its candidates, that join never refuses a hand-off and
+that the block can always drain. The pipeline model also checks that no way
+sees two accesses in one cycle. Times are on four threads, liveness included.
+
+What the models leave out:
+
+* records are packet counts, with no bytes, stamps or lags;
+* one FIN closes a flow, rather than one per direction;
+* the epoch and the 256-cycle timer, whose trigger and idle test are free
+  inputs;
+* reset, table clear, the ring, clock gating and the latency-8 fallback;
+* the displacement and wait limits, which are 2 instead of 8;
+* the queue, output flops and join buffer, which are one counter;
+* in the pipeline model, arbitration per macro (it arbitrates per way) and
+  the eviction by a new packet, which needs five live flows and is reached in
+  the table model only.
+
+Decisions taken while writing the models:
+
+* Nothing writes in an A slot, so ways, stash and carry change only at B-slot
+  edges. The three macros of a way are granted together. The stash write bus,
+  the carry register and the join input are B-slot resources too, each with
+  the priority pipeline, sweeper, engine.
+* Every write in the B slot of a packet's cycle 4 carries a tag with key,
+  source, destination and record, and the cycle-4 result applies all of them.
+  This moves the packets of the carried flow and also those of the flow that
+  the engine displaces from the table into the carry. Tags at cycles 5 and 6
+  never need moving, because the only B slot between a compare and its write
+  is the write's own slot, which the pipeline wins.
+* A FIN on a miss goes straight to join. A FIN that closes the carried flow
+  stops the engine at whatever step it is in.
+* An engine step reads at slot t and writes or swaps at t+2. A lost write
+  slot restarts the step with a fresh read and counts as a wait. The engine
+  yields any slot in which the pipeline writes the carry.
+* A sweeper step reads at t and invalidates and hands off at t+2. If it loses
+  the t+2 slot it is retried. A packet whose cycle-4 compare falls in the
+  invalidation's slot sees the flow gone and starts a new flow. A packet that
+  compared earlier writes in that slot and wins it, so the invalidation is
+  retried and the packet stays in the live record. A packet is never added to
+  a record that has already been exported.
+* A stash flow returns only while the engine is idle, only into a free
+  candidate, never by displacement. A packet write to that stash slot in the
+  same slot makes the return retry. The engine starts only from a pipeline
+  displacement and each run is bounded, so three flows on one index pair
+  cannot keep it busy.
+* ``desc_ready`` for the next accept cycle needs the free record places, less
+  any sweeper reservation, to be at least the packets in flight plus two.
+
+Counterexamples found while writing the models, each now a bench case:
+
+* A FIN of the carried flow during a displacement left the engine running on
+  an empty carry.
+* A flow displaced while the sweeper's invalidation of it was pending was
+  both exported and carried.
+* A stash return copied a stale entry when a packet of that flow wrote the
+  stash slot in the same cycle.
+* A FIN of a stash flow followed by a new packet of the same key in the same
+  stash slot, while a return was pending, moved the new flow.
+
+Removing one mechanism at a time showed that the models catch the missing
+key in the tags, the missing move of the carried and displaced flows' tags, an
+engine that moves the carry in the slot where a packet writes it, a credit
+that leaves out the eviction entry, and a sweeper reservation that leaves out
+the packets in flight.
 
 Budgets
 -------

@@ -23,9 +23,10 @@ if {[dict exists $design inc] && [dict get $design inc] ne "null"} {
 # LIBERTY AT THE SLOW CORNER
 # Logic may take any of the three flavours, flops stay RVT for leakage and the
 # clock gates are LVT to keep the tree's insertion delay short.
+# ABC crashes in &nf when the merged library does not open with AO.
 set logic_libs {}
-foreach group {INVBUF SIMPLE AO OA} stamp {220122 211120 211120 211120} {
-  foreach flavour {RVT LVT SLVT} {
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} stamp {211120 220122 211120 211120} {
     lappend logic_libs $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_${stamp}.lib
   }
 }
@@ -45,8 +46,10 @@ foreach lib $macro_libs {
 
 # ELABORATION
 # The macros stay black boxes, whatever model the sources carry for simulation.
+# The clock gate wrapper is kept as one module so that its cell version below
+# replaces every instance.
 set slang_args [list --keep-hierarchy --ignore-assertions --top $top]
-foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256 fpe_clock_gate} {
   lappend slang_args --blackboxed-module $macro
 }
 read_slang {*}$slang_args {*}$include_dirs {*}$sources
@@ -61,6 +64,9 @@ hierarchy -check -top $top
 
 # COARSE SYNTHESIS
 synth -top $top -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Arrays in flops (the stash) are mapped here, never inferred as RAM
+memory_map
+opt -full
 synth -top $top -noabc -run fine:
 chformal -remove
 delete t:\$print
@@ -68,7 +74,7 @@ delete t:\$print
 # REGISTER NAMES
 # Flops take the name of the register that they drive, which keeps the
 # equivalence proofs quick.
-splitnets -ports -format __
+splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
@@ -91,7 +97,7 @@ foreach lib $logic_libs {
 foreach pattern {DFF* SDF* ICG* DHL* DLL* TIE*} {
   lappend abc_args -dont_use $pattern
 }
-abc -nocleanup -showtmp {*}$abc_args
+abc {*}$abc_args
 
 # NETLIST CLEAN-UP
 splitnets

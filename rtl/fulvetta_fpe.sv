@@ -1,6 +1,6 @@
 // Flow pairing and feature engine: descriptors in, merged flow records out, registers on a ring.
 module fulvetta_fpe #(
-  parameter int STASH_DEPTH = 16
+  parameter int STASH_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

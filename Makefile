@@ -1,0 +1,99 @@
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+LIB := build/lib
+OUT := build/flow
+TOP := fulvetta_fpe
+
+export FLOW_HOME THREADS
+export FLOW_DIR := flow
+export LIB_DIR := $(LIB)
+export OUT_DIR := $(OUT)
+export CONSTRAINTS_DIR := constraints
+# Yosys's ABC hangs with a long TMPDIR.
+export TMPDIR := /tmp/fulvetta-flow
+export TERM ?= xterm
+
+OPENROAD := openroad -exit -no_init -no_splash
+STAGE := flow/stage.sh
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+COMMON := flow/common.tcl $(LIB)/approved.hash
+SDC := constraints/func.sdc constraints/shift.sdc
+
+# Banned-instance check after a stage: CHECK_CELLS(input, report)
+CHECK_CELLS = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_cells.tcl
+
+.PHONY: all lib synth floorplan pdn place_global scan place checks ci-flow check-cases rebuild clean-flow
+
+all: place checks
+
+# APPROVED CELL LIST
+lib: $(LIB)/approved.hash
+$(LIB)/approved.hash: flow/approved_cells.py
+	@mkdir -p $(LIB)
+	$(STAGE) lib $@ flow/approved_cells.py -- python3 flow/approved_cells.py --out $(LIB)
+
+# SYNTHESIS
+synth: $(OUT)/synth.hash
+$(OUT)/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/fpe_clock_gate_icg.v $(LIB)/approved.hash
+	@mkdir -p $(OUT)/synth $(TMPDIR)
+	@test -n "$(RTL_FILES)" || { echo "synth: no sources in $(DESIGN_JSON)"; exit 1; }
+	$(STAGE) synth $@ $^ -- sh -c 'DESIGN_JSON=$(DESIGN_JSON) OUT_DIR=$(OUT)/synth yosys -q -l $(OUT)/synth/synth.log -c flow/synth.tcl && $(call CHECK_CELLS,$(OUT)/synth/$(TOP).v,$(OUT)/synth/cells.rpt) && grep "Chip area" $(OUT)/synth/stat.rpt'
+
+# FLOORPLAN, SCAN SWAP, POWER GRID
+floorplan: $(OUT)/floorplan.hash
+$(OUT)/floorplan.hash: $(OUT)/synth.hash $(OUT)/synth/$(TOP).v flow/floorplan.tcl $(COMMON)
+	$(STAGE) floorplan $@ $(filter-out $<,$^) -- sh -c 'NETLIST=$(OUT)/synth/$(TOP).v $(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl && $(call CHECK_CELLS,$(OUT)/floorplan.odb,$(OUT)/floorplan.cells.rpt)'
+
+$(OUT)/scan_swap.hash: $(OUT)/floorplan.hash flow/scan_swap.tcl $(COMMON)
+	$(STAGE) scan_swap $@ $(OUT)/floorplan.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/scan_swap.log flow/scan_swap.tcl && $(call CHECK_CELLS,$(OUT)/scan_swap.odb,$(OUT)/scan_swap.cells.rpt)'
+
+pdn: $(OUT)/pdn.hash
+$(OUT)/pdn.hash: $(OUT)/scan_swap.hash flow/pdn.tcl $(COMMON)
+	$(STAGE) pdn $@ $(OUT)/scan_swap.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/pdn.log flow/pdn.tcl && $(call CHECK_CELLS,$(OUT)/pdn.odb,$(OUT)/pdn.cells.rpt)'
+
+# PLACEMENT
+place_global: $(OUT)/place_global.hash
+$(OUT)/place_global.hash: $(OUT)/pdn.hash flow/place_global.tcl $(SDC) $(COMMON)
+	$(STAGE) place_global $@ $(OUT)/pdn.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/place_global.log flow/place_global.tcl && $(call CHECK_CELLS,$(OUT)/place_global.odb,$(OUT)/place_global.cells.rpt)'
+
+scan: $(OUT)/scan_stitch.hash
+$(OUT)/scan_stitch.hash: $(OUT)/place_global.hash flow/scan_stitch.tcl $(COMMON)
+	$(STAGE) scan_stitch $@ $(OUT)/place_global.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/scan_stitch.log flow/scan_stitch.tcl && $(call CHECK_CELLS,$(OUT)/scan_stitch.odb,$(OUT)/scan_stitch.cells.rpt)'
+
+$(OUT)/repair.hash: $(OUT)/scan_stitch.hash flow/repair.tcl $(SDC) $(COMMON)
+	$(STAGE) repair $@ $(OUT)/scan_stitch.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl && $(call CHECK_CELLS,$(OUT)/repair.odb,$(OUT)/repair.cells.rpt)'
+
+place: $(OUT)/place_detail.hash
+$(OUT)/place_detail.hash: $(OUT)/repair.hash flow/place_detail.tcl flow/report_paths.tcl $(SDC) $(COMMON)
+	$(STAGE) place_detail $@ $(OUT)/repair.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/place_detail.log flow/place_detail.tcl && $(call CHECK_CELLS,$(OUT)/place_detail.odb,$(OUT)/place_detail.cells.rpt)'
+
+# CHECKS
+# Constraints in both modes, the floorplan and scan targets, and the cell list
+# on the latest database.
+checks: $(OUT)/place_detail.hash
+	CHECK_STAGE=place_detail CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl
+	CHECK_STAGE=place_detail CHECK_MODE=shift $(OPENROAD) flow/check_constraints.tcl
+	CHECK_INPUT=$(OUT)/place_detail.odb CHECK_CHAINS=1 CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl
+	$(call CHECK_CELLS,$(OUT)/place_detail.odb,$(OUT)/place_detail.cells.rpt)
+
+# The flow through global placement and stitching, as CI runs it
+ci-flow: $(OUT)/scan_stitch.hash check-cases
+	CHECK_STAGE=scan_stitch CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl
+	CHECK_STAGE=scan_stitch CHECK_MODE=shift $(OPENROAD) flow/check_constraints.tcl
+	CHECK_INPUT=$(OUT)/scan_stitch.odb CHECK_CHAINS=1 $(OPENROAD) flow/check_floorplan.tcl
+
+# Each check must fail once on its bad input.
+check-cases: $(LIB)/approved.hash $(OUT)/floorplan.hash
+	@! $(call CHECK_CELLS,tests/cases/flow_banned_cell.v,/tmp/flow_banned_cell.rpt) || { echo "check_cells passed a banned cell"; exit 1; }
+	@! CHECK_INPUT=tests/cases/flow_floorplan_bad.def CHECK_CHAINS=1 $(OPENROAD) flow/check_floorplan.tcl || { echo "check_floorplan passed a bad floorplan"; exit 1; }
+	@! CHECK_SDC=tests/cases/flow_unmatched.sdc CHECK_STAGE=floorplan CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl || { echo "check_constraints passed a constraint that matches nothing"; exit 1; }
+	@! CHECK_SDC=tests/cases/flow_unconstrained.sdc CHECK_STAGE=floorplan CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl || { echo "check_constraints passed unconstrained endpoints"; exit 1; }
+	@echo "check-cases: every check failed on its bad input"
+
+# Every result again from the committed files
+rebuild: clean-flow
+	$(MAKE) all
+
+clean-flow:
+	rm -rf $(LIB) $(OUT)

@@ -1,0 +1,72 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+set lib_dir $::env(LIB_DIR)
+set out_dir $::env(OUT_DIR)
+set design fulvetta_fpe
+set macro_masters {fakeram_256x128 fakeram7_256x256 fakeram7_64x256}
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+proc read_physical_views {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# Standard cells come first so that the session keeps ps and fF.
+proc read_timing_views {{corner SS}} {
+  global platform lib_dir macro_masters
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} stamp {211120 220122 211120 211120 220123} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  # The platform leaves M8 and M9 without resistance.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # Clock wires are estimated on M5, which has far less resistance than the
+  # platform's clock mean.
+  set_wire_rc -clock -layer M5
+}
+
+proc read_mode {mode} {
+  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+}
+
+proc load_stage {stage} {
+  global out_dir
+  read_db $out_dir/$stage.odb
+  read_timing_views
+  set_parasitics
+}
+
+proc save_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+}
+
+proc find_macro {pattern} {
+  global macro_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}

@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage pdn
+read_mode func
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells */DFFHQx4_*]
+
+# FIRST PASS, PINS BY LOCATION
+# Pins stay in their edge regions and are ordered after a first placement that
+# ignores them.
+global_placement -skip_io -density 0.60
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
+
+# TIMING-DRIVEN PLACEMENT
+# Routability mode took two thirds of the run time for under 0.4% of
+# overflowed tiles, so congestion is judged from the global route instead.
+global_placement -timing_driven -density 0.60
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage place_global

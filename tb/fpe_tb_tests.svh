@@ -1,0 +1,1030 @@
+// TRAFFIC
+
+typedef struct {
+  flow_key_t key;
+  bit [1:0] closed;
+} live_flow_t;
+
+live_flow_t traffic_flows [$];
+flow_key_t retired_keys [$];
+logic [15:0] hot_pairs [$];
+bit traffic_stop;
+
+initial begin
+  traffic_stop = 0;
+end
+
+function automatic void make_hot_pairs(int count);
+  hot_pairs.delete();
+  for (int pair = 0; pair < count; pair++) begin
+    hot_pairs.push_back(16'(random.next()));
+  end
+endfunction
+
+// Mixed traffic, one descriptor per frame while the link allows: births
+// (some on hot index pairs, some reusing closed keys), packets both ways,
+// FIN and RST closes, and abandoned flows that age out.
+task automatic traffic(input longint frames, input int birth_permille, input int close_permille,
+                       input int hot_percent, input int live_limit);
+  traffic_running++;
+  for (longint frame = 0; frame < frames && !traffic_stop; frame++) begin
+    int choice;
+    choice = random.below(1000);
+    if (traffic_flows.size() < 8 || choice < birth_permille) begin
+      live_flow_t flow;
+      logic [7:0] protocol;
+      logic direction;
+      protocol = random.chance(70) ? 8'd6 : 8'd17;
+      if (hot_pairs.size() > 0 && random.chance(hot_percent)) begin
+        logic [15:0] pair;
+        pair = hot_pairs[random.below(hot_pairs.size())];
+        flow.key = key_at(pair[7:0], pair[15:8], protocol);
+      end else if (retired_keys.size() > 0 && random.chance(15)) begin
+        int position;
+        position = random.below(retired_keys.size());
+        flow.key = retired_keys[position];
+        retired_keys.delete(position);
+      end else begin
+        flow.key = fresh_key(protocol);
+      end
+      flow.closed = 2'b00;
+      direction = random.chance(50);
+      send_paced(packet(flow.key, direction, flow.key[103:96] == 8'd6 ? FLAG_SYN : 8'h00), 0);
+      traffic_flows.push_back(flow);
+    end else if (choice < birth_permille + close_permille) begin
+      int position;
+      logic side;
+      logic [7:0] flags;
+      position = random.below(traffic_flows.size());
+      side = traffic_flows[position].closed[0] ? 1'b1 : (traffic_flows[position].closed[1] ? 1'b0 : random.chance(50));
+      flags = random.chance(25) ? (FLAG_RST | FLAG_ACK) : (FLAG_FIN | FLAG_ACK);
+      send_paced(packet(traffic_flows[position].key, side, flags), 0);
+      traffic_flows[position].closed[side] = 1'b1;
+      if (traffic_flows[position].closed == 2'b11) begin
+        retired_keys.push_back(traffic_flows[position].key);
+        traffic_flows.delete(position);
+      end
+    end else if (choice < birth_permille + close_permille + 15) begin
+      traffic_flows.delete(random.below(traffic_flows.size()));
+    end else begin
+      int position;
+      position = random.below(traffic_flows.size());
+      send_paced(packet(traffic_flows[position].key, random.chance(50), FLAG_ACK), 0);
+    end
+    while (traffic_flows.size() > live_limit) begin
+      traffic_flows.delete(0);
+    end
+    if (retired_keys.size() > 64) begin
+      retired_keys.delete(0);
+    end
+  end
+  traffic_running--;
+endtask
+
+// Flows that collide on both indexes, sent round robin.
+task automatic collision_flood(input int flows, input int packets, input int close_every);
+  flow_key_t group [$];
+  logic [7:0] h0;
+  logic [7:0] h1;
+  traffic_running++;
+  h0 = free_index(0);
+  h1 = free_index(1);
+  for (int member = 0; member < flows; member++) begin
+    group.push_back(key_at(h0, h1, 8'd6));
+  end
+  for (int number = 0; number < packets && !traffic_stop; number++) begin
+    flow_key_t key;
+    key = group[number % flows];
+    if (close_every > 0 && number % close_every == close_every - 1) begin
+      send_paced(packet(key, 0, FLAG_FIN), 0);
+      send_paced(packet(key, 1, FLAG_RST), 0);
+    end else begin
+      send_paced(packet(key, number % 3 == 0, FLAG_ACK), 0);
+    end
+  end
+  traffic_running--;
+endtask
+
+// One packet of a new flow, then a pause long enough for any insert to end.
+task automatic place(input flow_key_t key);
+  send_paced(packet(key, 0, FLAG_SYN), 0);
+  wait_sent(4000);
+  wait_cycles(80);
+endtask
+
+task automatic expect_counter(input logic [7:0] address, input logic [31:0] expected, input string where);
+  wait_quiet(1500, 20000);
+  ring_check(address, expected, where);
+endtask
+
+task automatic read_counter(input logic [7:0] address, output logic [31:0] value);
+  wait_quiet(1500, 20000);
+  ring_read(address, value);
+endtask
+
+// WORKLOAD
+
+task automatic test_workload();
+  counters_t values;
+  longint load_start;
+  longint load_cycles;
+  longint idle_start;
+  longint idle_cycles;
+  longint records_before;
+  longint figure;
+  real load_start_ns;
+  real load_end_ns;
+  real idle_start_ns;
+  real idle_end_ns;
+  load_cycles = 16384;
+  idle_cycles = 4096;
+  watchdog_cycles = 200000;
+  boot();
+  ring_write(ADDRESS_TIMEOUT, 32'd4);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  make_hot_pairs(24);
+  strict_rate = 1;
+  fork
+    traffic(load_cycles / 2 + 2048, 60, 70, 10, 240);
+  join_none
+
+  // Sustained window
+  wait_cycles(2048);
+  load_start = cycle;
+  load_start_ns = $realtime;
+  measure_accepts = 0;
+  measuring = 1;
+  wait_cycles(load_cycles);
+  measuring = 0;
+  load_end_ns = $realtime;
+  figure = measure_accepts * 64'd1000000 / (load_cycles * period_ps);
+  $display("FIGURE mdesc_per_s %0d", figure);
+  $display("FIGURE load_start_ns %0d", longint'(load_start_ns));
+  $display("FIGURE load_end_ns %0d", longint'(load_end_ns));
+  $display("load window: %0d descriptors in %0d cycles", measure_accepts, load_cycles);
+  if (measure_accepts * 2 != load_cycles) begin
+    fail($sformatf("load window took %0d descriptors in %0d cycles", measure_accepts, load_cycles));
+  end
+  traffic_stop = 1;
+  wait_sent(4000);
+  strict_rate = 0;
+
+  // Idle window: the sweeper alone, with every flow kept
+  ring_write(ADDRESS_TIMEOUT, 32'd255);
+  wait_quiet(2 * CONFIG_DELAY_CYCLES, 20000);
+  idle_start = cycle;
+  idle_start_ns = $realtime;
+  records_before = record_count_total;
+  wait_cycles(idle_cycles);
+  idle_end_ns = $realtime;
+  $display("FIGURE idle_start_ns %0d", longint'(idle_start_ns));
+  $display("FIGURE idle_end_ns %0d", longint'(idle_end_ns));
+  if (record_count_total != records_before || last_accept_cycle >= idle_start) begin
+    fail("traffic in the idle window");
+  end
+  check_counters("after load", values);
+  if (values.displace_count == 0 || values.evict_count == 0 || values.close_count == 0) begin
+    fail("the workload did not displace, evict and close flows");
+  end
+  traffic_stop = 0;
+  drain("workload");
+  $display("FIGURE cycles %0d", cycle);
+endtask
+
+// RESETS
+
+task automatic test_resets();
+  counters_t values;
+  int frame;
+  logic [31:0] data;
+  bit answered;
+  int timeout;
+  watchdog_cycles = 400000;
+  boot();
+  make_hot_pairs(8);
+
+  // Core reset alone in mid-traffic, descriptors offered throughout
+  fork
+    traffic(3000, 60, 30, 20, 200);
+  join_none
+  wait_cycles(2000);
+  core_reset(8);
+  wait_ready(TABLE_CLEAR_CYCLES + 4000, "core reset alone");
+  wait_traffic();
+  check_counters("after core reset", values);
+
+  // Ring reset alone in mid-traffic, with a frame in passage
+  ring_write(ADDRESS_TIMEOUT, 32'd0);
+  ring_write(ADDRESS_CONTROL, 32'd1);
+  fork
+    traffic(2000, 60, 30, 20, 200);
+  join_none
+  wait_cycles(600);
+  ring_frame(RING_READ, ring_id, ADDRESS_DESC_COUNT, 32'h0, 1, frame);
+  while (!frame_last_cycle.exists(frame)) begin
+    @(negedge clk);
+  end
+  ring_reset(4);
+  ring_check(ADDRESS_CONTROL, 32'h1, "ring reset alone");
+  ring_check(ADDRESS_SEED0, SEED_RESET, "ring reset alone");
+  ring_check(ADDRESS_SEED1, SEED_RESET, "ring reset alone");
+  ring_check(ADDRESS_TIMEOUT, 32'h20, "ring reset alone");
+  wait_traffic();
+  // The core keeps TIMEOUT 0, so flows left idle are still exported soon.
+  begin
+    longint count_before;
+    longint start;
+    count_before = board.reason_count[REASON_IDLE];
+    start = cycle;
+    while (board.reason_count[REASON_IDLE] == count_before && cycle - start < 40 * STEP_CYCLES) begin
+      @(negedge clk);
+    end
+    if (board.reason_count[REASON_IDLE] == count_before) begin
+      fail("no idle export after a ring reset alone: the core did not keep TIMEOUT 0");
+    end
+  end
+  ring_write(ADDRESS_TIMEOUT, 32'd32);
+  check_counters("after ring reset", values);
+
+  // First ring frames after the ring reset ends
+  ring_start_cycle = 3;
+  ring_reset(4);
+  ring_check(ADDRESS_ID, ID_BASE + 32'(ring_id), "header in the third cycle after release");
+  ring_start_cycle = 2;
+  ring_reset(4);
+  ring_frame(RING_READ, ring_id, ADDRESS_ID, 32'h0, 1, frame);
+  ring_start_cycle = 3;
+  ring_wait(frame, data, answered);
+  if (answered) begin
+    fail("frame starting in the second cycle after release was answered");
+  end
+  ring_check(ADDRESS_ID, ID_BASE + 32'(ring_id), "first frame after a gap");
+  ring_start_cycle = 1;
+  ring_reset(4);
+  ring_frame(RING_WRITE, ring_id, ADDRESS_TIMEOUT, 32'h11, 0, frame);
+  ring_frame(RING_READ, ring_id, ADDRESS_ID, 32'h0, 1, frame);
+  ring_start_cycle = 3;
+  ring_wait(frame, data, answered);
+  if (answered) begin
+    fail("frame without a gap after release was answered");
+  end
+  ring_check(ADDRESS_TIMEOUT, 32'h20, "words before the first gap");
+
+  // Both resets together, at their minimum lengths, in mid-traffic
+  fork
+    traffic(2000, 60, 30, 20, 200);
+  join_none
+  wait_cycles(1500);
+  fork
+    core_reset(8);
+    ring_reset(4);
+  join
+  traffic_stop = 1;
+  wait_traffic();
+  traffic_stop = 0;
+  wait_ready(TABLE_CLEAR_CYCLES + 4000, "both resets");
+  wait_sent(10000);
+  if (core_seed0 !== SEED_RESET || core_seed1 !== SEED_RESET) begin
+    fail("seeds after both resets are not the defaults");
+  end
+  check_counters("after both resets", values);
+
+  // Core reset in each cycle of a ring write's crossing
+  for (int offset = 0; offset < 80; offset++) begin
+    timeout = 1 + offset % 7;
+    ring_frame(RING_WRITE, ring_id, ADDRESS_TIMEOUT, 32'(timeout), 1, frame);
+    while (!frame_last_cycle.exists(frame)) begin
+      @(negedge clk);
+    end
+    wait_cycles(offset);
+    send_packet(fresh_key(8'd17), 0, 8'h00, 0);
+    core_reset(8);
+    ring_wait(frame, data, answered);
+    if (!answered || data !== 32'(timeout)) begin
+      fail($sformatf("TIMEOUT write answered %0d/%08h", answered, data));
+    end else begin
+      ring_register_written(ADDRESS_TIMEOUT, 32'(timeout));
+    end
+    wait_ready(TABLE_CLEAR_CYCLES + 4000, $sformatf("core reset %0d cycles into a crossing", offset));
+    wait_sent(2000);
+  end
+  timeout = 2;
+  ring_write(ADDRESS_TIMEOUT, 32'(timeout));
+  core_reset(8);
+  wait_ready(TABLE_CLEAR_CYCLES + 4000, "core reset after the crossing sweep");
+  measure_timeout(timeout, "core resets in the crossing", 1);
+
+  // Ring reset in each cycle of a ring write's crossing
+  for (int offset = 0; offset < 16; offset++) begin
+    ring_frame(RING_WRITE, ring_id, offset % 2 ? ADDRESS_TIMEOUT : ADDRESS_CONTROL, 32'(offset % 2 ? 9 : 1), 1,
+               frame);
+    while (!frame_last_cycle.exists(frame)) begin
+      @(negedge clk);
+    end
+    repeat (offset) @(negedge ring_clk);
+    ring_reset(4);
+    send_packet(fresh_key(8'd17), 0, 8'h00, 0);
+  end
+  wait_cycles(100);
+  timeout = 1;
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  ring_write(ADDRESS_TIMEOUT, 32'(timeout));
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  measure_timeout(timeout, "ring resets in the crossing", 3);
+  ring_write(ADDRESS_TIMEOUT, 32'h20);
+  check_counters("after the crossing sweeps", values);
+
+  // Core reset from an idle block
+  wait_traffic();
+  wait_quiet(3000, 20000);
+  core_reset(8);
+  wait_ready(TABLE_CLEAR_CYCLES + 4000, "core reset from idle");
+  traffic(600, 80, 60, 0, 100);
+  drain("resets");
+endtask
+
+// PIPELINE CASES
+
+flow_key_t watch_key;
+bit watch_seen;
+record_t watch_record;
+
+initial begin
+  watch_key = '0;
+  watch_seen = 0;
+  watch_record = '0;
+end
+
+always @(negedge clk) begin
+  if (seen_rec_valid && rec_ready && seen_rec_data[103:0] == watch_key) begin
+    watch_seen = 1;
+    watch_record = seen_rec_data;
+  end
+end
+
+// A flow of two packets stamped by hand, forward 1000 then reverse 998.
+task automatic reversed_stamps();
+  flow_key_t key;
+  key = fresh_key(8'd6);
+  watch_key = key;
+  watch_seen = 0;
+  send(key_descriptor(key, 0, 16'd60, 48'd1000, FLAG_SYN), 0);
+  send(key_descriptor(key, 1, 16'd60, 48'd998, FLAG_SYN | FLAG_ACK), 0);
+endtask
+
+task automatic check_reversed_stamps();
+  if (!watch_seen) begin
+    fail("no record of the reversed-stamp flow");
+  end else if (watch_record[227:200] != 0 || watch_record[199:172] != 0 || watch_record[255:228] != 0) begin
+    fail($sformatf("reversed stamps give turn lag %0d, response lag %0d, duration %0d", watch_record[227:200],
+                   watch_record[199:172], watch_record[255:228]));
+  end
+endtask
+
+task automatic test_pipeline();
+  counters_t values;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  logic [31:0] level;
+  logic [31:0] level_before;
+  logic [31:0] parks_before;
+  logic [31:0] parks_after;
+  watchdog_cycles = 300000;
+  boot();
+  ring_write(ADDRESS_CONTROL, 32'h0);
+  allow_idle = 0;
+  allow_evict = 0;
+  wait_cycles(CONFIG_DELAY_CYCLES);
+
+  // DR-1, free slot: second packet two and four cycles behind the first
+  for (int variant = 0; variant < 4; variant++) begin
+    flow_key_t flow;
+    flow = key_at(free_index(0), free_index(1), 8'd6);
+    send_packet(flow, variant % 2, FLAG_SYN, 0);
+    send_packet(flow, variant / 2 ? !(variant % 2) : variant % 2, FLAG_ACK, variant >= 2 ? 2 : 0);
+    send_packet(flow, variant % 2, FLAG_ACK, 0);
+    wait_sent(1000);
+    wait_cycles(40);
+  end
+  for (int variant = 0; variant < 4; variant++) begin
+    flow_key_t flow;
+    flow_key_t other;
+    flow = key_at(free_index(0), free_index(1), 8'd17);
+    other = fresh_key(8'd17);
+    send_packet(flow, 0, 8'h00, 0);
+    send_packet(other, 0, 8'h00, 0);
+    send_packet(flow, variant % 2, 8'h00, 0);
+    wait_sent(1000);
+    wait_cycles(40);
+  end
+
+  // DR-1, stash: the engine is busy with a cycle of three flows
+  for (int variant = 0; variant < 4; variant++) begin
+    logic [7:0] first0;
+    logic [7:0] first1;
+    logic [7:0] second0;
+    logic [7:0] second1;
+    flow_key_t group [6];
+    first0 = free_index(0);
+    first1 = free_index(1);
+    second0 = free_index(0);
+    second1 = free_index(1);
+    group[0] = key_at(first0, first1, 8'd6);
+    group[1] = key_at(first0, first1, 8'd6);
+    group[2] = key_at(second0, second1, 8'd6);
+    group[3] = key_at(second0, second1, 8'd6);
+    group[4] = key_at(first0, first1, 8'd6);
+    group[5] = key_at(second0, second1, 8'd6);
+    for (int member = 0; member < 4; member++) begin
+      place(group[member]);
+    end
+    send_packet(group[4], 0, FLAG_SYN, 0);
+    send_packet(group[5], 0, FLAG_SYN, 2);
+    send_packet(group[5], variant % 2, FLAG_ACK, variant >= 2 ? 2 : 0);
+    send_packet(group[5], 0, FLAG_ACK, 0);
+    send_packet(group[4], 1, FLAG_ACK, 0);
+    wait_sent(1000);
+    wait_cycles(400);
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd2, $sformatf("stash variant %0d", variant));
+    for (int member = 0; member < 6; member++) begin
+      close_flow(group[member], member % 2, member == 3);
+    end
+    wait_sent(2000);
+    wait_cycles(400);
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("stash variant %0d closed", variant));
+  end
+
+  // DR-1, displacement: the new flow moves one occupant into the carry
+  read_counter(ADDRESS_DISPLACE_COUNT, count_before);
+  for (int variant = 0; variant < 4; variant++) begin
+    logic [7:0] shared0;
+    logic [7:0] other1;
+    logic [7:0] free1;
+    flow_key_t occupant;
+    flow_key_t neighbour;
+    flow_key_t flow;
+    shared0 = free_index(0);
+    other1 = free_index(1);
+    free1 = free_index(1);
+    occupant = key_at(shared0, free1, 8'd6);
+    neighbour = key_at(shared0, other1, 8'd6);
+    flow = key_at(shared0, other1, 8'd6);
+    place(occupant);
+    place(neighbour);
+    send_packet(flow, 0, FLAG_SYN, 0);
+    send_packet(variant >= 2 ? occupant : flow, variant % 2, FLAG_ACK, 0);
+    send_packet(variant >= 2 ? flow : occupant, !(variant % 2), FLAG_ACK, 2);
+    send_packet(flow, 1, FLAG_ACK, 0);
+    wait_sent(1000);
+    wait_cycles(200);
+  end
+  read_counter(ADDRESS_DISPLACE_COUNT, count_after);
+  if (count_after - count_before != 32'd4) begin
+    fail($sformatf("four single displacements counted %0d", count_after - count_before));
+  end
+
+  // DR-2: packets of each carried flow through a three-step displacement
+  for (int delay = 0; delay < 10; delay++) begin
+    logic [7:0] index_a;
+    logic [7:0] index_b;
+    logic [7:0] index_c;
+    logic [7:0] index_d;
+    logic [7:0] index_e;
+    flow_key_t first;
+    flow_key_t second;
+    flow_key_t third;
+    flow_key_t blocker;
+    flow_key_t arriving;
+    flow_key_t filler;
+    index_a = free_index(0);
+    index_c = free_index(0);
+    index_b = free_index(1);
+    index_d = free_index(1);
+    index_e = free_index(1);
+    first = key_at(index_a, index_b, 8'd6);
+    third = key_at(index_c, index_d, 8'd6);
+    second = key_at(index_c, index_b, 8'd6);
+    blocker = key_at(index_a, index_e, 8'd6);
+    arriving = key_at(index_a, index_e, 8'd6);
+    filler = key_at(free_index(0), free_index(1), 8'd17);
+    place(first);
+    place(third);
+    place(second);
+    place(blocker);
+    place(filler);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_before);
+    ring_read(ADDRESS_PARK_COUNT, parks_before);
+    ring_read(ADDRESS_STASH_LEVEL, level_before);
+    send_packet(arriving, 0, FLAG_SYN, 0);
+    for (int frame = 0; frame < delay; frame++) begin
+      send_packet(filler, 0, 8'h00, 0);
+    end
+    for (int frame = 0; frame < 9; frame++) begin
+      send_packet(frame % 3 == 0 ? first : (frame % 3 == 1 ? second : third), frame % 2, FLAG_ACK, 0);
+    end
+    send_packet(arriving, 1, FLAG_ACK, 0);
+    wait_sent(1000);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_after);
+    ring_read(ADDRESS_PARK_COUNT, parks_after);
+    ring_read(ADDRESS_STASH_LEVEL, level);
+    $display("DR-2: packets %0d frames behind, %0d displacements, %0d parks, stash %0d to %0d", delay,
+             count_after - count_before, parks_after - parks_before, level_before, level);
+    // The carry's own packets keep the macros busy, so a park before the
+    // third move is allowed.
+    if (count_after - count_before > 32'd3 ||
+        (count_after - count_before < 32'd3 && parks_after - parks_before != 32'd1)) begin
+      fail($sformatf("three-step displacement with packets %0d frames behind: %0d displacements and %0d parks",
+                     delay, count_after - count_before, parks_after - parks_before));
+    end
+  end
+  check_counters("after DR-1 and DR-2", values);
+
+  // DR-3: one flow writes way 1 in every frame while the carry needs way 1
+  begin
+    logic [7:0] index_a;
+    logic [7:0] index_b;
+    logic [7:0] index_c;
+    logic [7:0] index_d;
+    logic [7:0] index_e;
+    flow_key_t home;
+    flow_key_t streaming;
+    flow_key_t blocker;
+    flow_key_t carried;
+    flow_key_t arriving;
+    longint start;
+    index_a = free_index(0);
+    index_c = free_index(0);
+    index_b = free_index(1);
+    index_d = free_index(1);
+    index_e = free_index(1);
+    home = key_at(index_a, free_index(1), 8'd6);
+    streaming = key_at(index_a, index_b, 8'd17);
+    blocker = key_at(index_a, index_e, 8'd6);
+    carried = key_at(index_c, index_d, 8'd6);
+    arriving = key_at(index_c, index_e, 8'd6);
+    place(home);
+    place(streaming);
+    place(blocker);
+    place(carried);
+    read_counter(ADDRESS_PARK_COUNT, count_before);
+    ring_read(ADDRESS_STASH_LEVEL, level_before);
+    strict_rate = 1;
+    for (int frame = 0; frame < 12; frame++) begin
+      send_paced(packet(streaming, 0, 8'h00), 0);
+    end
+    send_paced(packet(arriving, 0, FLAG_SYN), 0);
+    for (int frame = 0; frame < 40; frame++) begin
+      send_paced(packet(streaming, 0, 8'h00), 0);
+    end
+    wait_sent(1000);
+    strict_rate = 0;
+    read_counter(ADDRESS_PARK_COUNT, count_after);
+    $display("DR-3: PARK_COUNT rose by %0d", count_after - count_before);
+    if (count_after == count_before) begin
+      fail("DR-3: the carried flow was not parked while its way was busy");
+    end
+    start = cycle;
+    level = level_before + 1;
+    while (level != level_before && cycle - start < STASH_DEPTH_MAX * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
+      wait_cycles(CONFIG_DELAY_CYCLES);
+      ring_read(ADDRESS_STASH_LEVEL, level);
+    end
+    if (level != level_before) begin
+      fail($sformatf("DR-3: STASH_LEVEL %0d, the parked flow did not return from the stash", level));
+    end
+    send_packet(carried, 1, FLAG_ACK, 0);
+    send_packet(streaming, 1, 8'h00, 0);
+  end
+
+  // Reversed stamps across the two ports
+  reversed_stamps();
+  wait_sent(1000);
+  check_counters("after DR-3", values);
+  drain("pipeline");
+  check_reversed_stamps();
+endtask
+
+// BACK-PRESSURE
+
+task automatic test_backpressure();
+  counters_t values;
+  longint accepted_before;
+  longint hold_start;
+  watchdog_cycles = 300000;
+  boot();
+  make_hot_pairs(6);
+
+  // Random back-pressure on the record link
+  rec_ready_mode = 2;
+  rec_ready_percent = 40;
+  traffic(3000, 80, 200, 20, 60);
+  wait_sent(10000);
+  rec_ready_mode = 0;
+  wait_quiet(200, 20000);
+
+  // DR-4: rec_ready low through closes, evictions and sweeper exports
+  ring_write(ADDRESS_TIMEOUT, 32'd0);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  rec_ready_mode = 1;
+  hold_start = cycle;
+  accepted_before = accept_count;
+  fork
+    begin
+      traffic(1500, 200, 400, 0, 40);
+    end
+    begin
+      collision_flood(40, 1500, 7);
+    end
+  join_none
+  wait_cycles(6000);
+  traffic_stop = 1;
+  $display("DR-4: %0d descriptors accepted with rec_ready low, last %0d cycles ago", accept_count - accepted_before,
+           cycle - last_accept_cycle);
+  if (cycle - last_accept_cycle < 3000) begin
+    fail("DR-4: desc_ready did not stay low while rec_ready was held low");
+  end
+  if (accept_count - accepted_before < 32) begin
+    fail("DR-4: fewer than 32 descriptors accepted before desc_ready fell");
+  end
+  rec_ready_mode = 0;
+  wait_traffic();
+  traffic_stop = 0;
+  ring_write(ADDRESS_TIMEOUT, 32'd32);
+  check_counters("after DR-4", values);
+  if (values.evict_count == 0 || values.close_count == 0) begin
+    fail("DR-4: the held link saw no eviction or no close");
+  end
+
+  // DR-11: eviction flood with the link free, at full rate
+  strict_rate = 1;
+  collision_flood(48, 3000, 0);
+  wait_sent(1000);
+  strict_rate = 0;
+  check_counters("after DR-11", values);
+  drain("backpressure");
+endtask
+
+// SWEEPER
+
+task automatic test_sweeper();
+  counters_t values;
+  logic [31:0] level;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  flow_key_t pool [24];
+  int gaps [16] = '{1, 2, 3, 4, 5, 6, 7, 8, 15, 16, 31, 32, 127, 128, 255, 257};
+  watchdog_cycles = 400000;
+  boot();
+
+  // DR-5: bursts with odd and even idle gaps while the sweeper exports flows
+  ring_write(ADDRESS_TIMEOUT, 32'd0);
+  for (int member = 0; member < 24; member++) begin
+    pool[member] = fresh_key(member % 3 == 0 ? 8'd17 : 8'd6);
+  end
+  for (int burst = 0; burst < 360; burst++) begin
+    int length;
+    int gap;
+    length = 1 + random.below(5);
+    gap = random.chance(50) ? gaps[burst % 16] : 1 + random.below(600);
+    for (int number = 0; number < length; number++) begin
+      send_paced(packet(pool[random.below(24)], random.chance(50), random.chance(5) ? FLAG_FIN : FLAG_ACK),
+                 number == 0 ? gap : 0);
+    end
+  end
+  wait_sent(20000);
+  ring_write(ADDRESS_TIMEOUT, 32'd32);
+  check_counters("after DR-5", values);
+  if (values.idle_count == 0) begin
+    fail("DR-5: no flow aged out during the bursts");
+  end
+
+  // DR-6: stash flows that go idle are exported by the drain below
+  ring_write(ADDRESS_CONTROL, 32'h0);
+  ring_write(ADDRESS_TIMEOUT, 32'd32);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  check_counters("before the stash cases", values);
+  allow_idle = 0;
+  allow_evict = 0;
+  begin
+    flow_key_t groups [4][3];
+    logic [7:0] pairs [4][2];
+    flow_key_t waiting [3];
+    logic [7:0] h0;
+    logic [7:0] h1;
+    for (int group = 0; group < 4; group++) begin
+      pairs[group][0] = free_index(0);
+      pairs[group][1] = free_index(1);
+      for (int member = 0; member < 3; member++) begin
+        groups[group][member] = key_at(pairs[group][0], pairs[group][1], 8'd6);
+        place(groups[group][member]);
+      end
+    end
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd4, "DR-6 four stash flows");
+
+    // A flow sent to the stash while the engine is busy returns to the table
+    // once its two locations are freed.
+    h0 = free_index(0);
+    h1 = free_index(1);
+    for (int member = 0; member < 3; member++) begin
+      waiting[member] = key_at(h0, h1, 8'd6);
+    end
+    place(waiting[0]);
+    place(waiting[1]);
+    send_packet(key_at(pairs[0][0], pairs[0][1], 8'd6), 0, FLAG_SYN, 0);
+    send_packet(waiting[2], 0, FLAG_SYN, 2);
+    wait_sent(1000);
+    wait_cycles(400);
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd6, "DR-6 two more stash flows");
+    close_flow(waiting[0], 0, 0);
+    close_flow(waiting[1], 1, 1);
+    wait_sent(1000);
+    begin
+      longint start;
+      start = cycle;
+      level = 6;
+      while (level != 5 && cycle - start < STASH_DEPTH_MAX * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
+        wait_cycles(CONFIG_DELAY_CYCLES);
+        ring_read(ADDRESS_STASH_LEVEL, level);
+      end
+      if (level != 5) begin
+        fail($sformatf("DR-6: STASH_LEVEL %0d after the table locations of a stash flow were freed", level));
+      end
+      if (board.pending_of(waiting[2]) != 1) begin
+        fail("DR-6: the returning stash flow left the block");
+      end
+    end
+  end
+
+  // Second review, case 1: three live flows on one index pair go quiet
+  begin
+    logic [7:0] h0;
+    logic [7:0] h1;
+    flow_key_t triple [3];
+    h0 = free_index(0);
+    h1 = free_index(1);
+    for (int member = 0; member < 3; member++) begin
+      triple[member] = key_at(h0, h1, 8'd6);
+    end
+    for (int number = 0; number < 90; number++) begin
+      send_paced(packet(triple[number % 3], number % 2, FLAG_ACK), 0);
+    end
+    wait_sent(2000);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_before);
+    read_counter(ADDRESS_STASH_LEVEL, level);
+    if (level != 6) begin
+      fail($sformatf("case 1: STASH_LEVEL %0d, expected the five earlier stash flows and one more", level));
+    end
+    wait_cycles(34 * STEP_CYCLES);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_after);
+    $display("case 1: DISPLACE_COUNT %0d before the idle segment, %0d after", count_before, count_after);
+    if (count_after != count_before) begin
+      fail($sformatf("case 1: DISPLACE_COUNT rose by %0d with no traffic", count_after - count_before));
+    end
+  end
+  check_counters("before the stash drain", values);
+  drain("sweeper");
+endtask
+
+// RING AND REGISTERS
+
+task automatic test_ring();
+  counters_t values;
+  logic [31:0] data;
+  int frame;
+  bit answered;
+  logic [7:0] unused [10] = '{8'h05, 8'h06, 8'h0A, 8'h0F, 8'h1A, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hFF};
+  watchdog_cycles = 300000;
+  boot();
+
+  // Identity and defaults
+  ring_check(ADDRESS_ID, ID_BASE + 32'(ring_id), "ID");
+  ring_check(ADDRESS_CONTROL, 32'h1, "CONTROL default");
+  ring_check(ADDRESS_SEED0, SEED_RESET, "SEED0 default");
+  ring_check(ADDRESS_SEED1, SEED_RESET, "SEED1 default");
+  ring_check(ADDRESS_TIMEOUT, 32'h20, "TIMEOUT default");
+  for (int address = 8'h10; address <= 8'h19; address++) begin
+    ring_check(8'(address), 32'h0, "counter after reset");
+  end
+
+  // Read-write registers keep their own bits only
+  ring_write(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+  ring_check(ADDRESS_CONTROL, 32'h0, "CONTROL upper bits");
+  ring_write(ADDRESS_CONTROL, 32'h8000_0001);
+  ring_check(ADDRESS_CONTROL, 32'h1, "CONTROL bit 0");
+  ring_write(ADDRESS_TIMEOUT, 32'h1234_56AB);
+  ring_check(ADDRESS_TIMEOUT, 32'hAB, "TIMEOUT bits");
+  ring_write(ADDRESS_SEED0, 32'h0123_4567);
+  ring_check(ADDRESS_SEED0, 32'h0123_4567, "SEED0");
+  ring_write(ADDRESS_SEED1, 32'h89AB_CDEF);
+  ring_check(ADDRESS_SEED1, 32'h89AB_CDEF, "SEED1");
+  ring_write(ADDRESS_SEED0, SEED_RESET);
+  ring_write(ADDRESS_SEED1, SEED_RESET);
+  ring_write(ADDRESS_TIMEOUT, 32'h20);
+
+  // Read-only and unused addresses
+  ring_access(RING_WRITE, ADDRESS_ID, 32'h0BAD_F00D, data);
+  if (data !== ID_BASE + 32'(ring_id)) begin
+    fail($sformatf("write to ID answered %08h", data));
+  end
+  ring_check(ADDRESS_ID, ID_BASE + 32'(ring_id), "ID after a write");
+  ring_access(RING_WRITE, ADDRESS_DESC_COUNT, 32'h1234_5678, data);
+  if (data !== 32'h0) begin
+    fail($sformatf("write to DESC_COUNT answered %08h", data));
+  end
+  ring_check(ADDRESS_DESC_COUNT, 32'h0, "DESC_COUNT after a write");
+  foreach (unused[position]) begin
+    ring_access(RING_WRITE, unused[position], 32'hFFFF_FFFF, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("write to unused address %02h answered %08h", unused[position], data));
+    end
+    ring_check(unused[position], 32'h0, "unused address");
+  end
+
+  // Frames for other nodes, and responses, pass unchanged
+  for (int number = 0; number < 12; number++) begin
+    logic [5:0] node;
+    logic [1:0] operation;
+    node = 6'(random.below(64));
+    operation = 2'(random.below(4));
+    if (node == ring_id && operation <= RING_READ) begin
+      node = node ^ 6'h01;
+    end
+    ring_frame(operation, node, 8'(random.below(256)), random.next(), 1 + number % 3, frame);
+    ring_wait(frame, data, answered);
+    if (answered) begin
+      fail($sformatf("frame op %0d for node %0d was answered", operation, node));
+    end
+  end
+
+  // A write and a read of one register in back-to-back frames
+  ring_frame(RING_WRITE, ring_id, ADDRESS_TIMEOUT, 32'h5C, 1, frame);
+  ring_frame(RING_READ, ring_id, ADDRESS_TIMEOUT, 32'h0, 1, frame);
+  ring_wait(frame, data, answered);
+  if (data !== 32'h5C) begin
+    fail($sformatf("read behind a write of TIMEOUT returned %08h", data));
+  end
+  ring_register_written(ADDRESS_TIMEOUT, 32'h5C);
+  ring_frame(RING_READ, ring_id, ADDRESS_TIMEOUT, 32'h0, 1, frame);
+  ring_frame(RING_WRITE, ring_id, ADDRESS_TIMEOUT, 32'h20, 1, frame);
+  begin
+    int first;
+    first = frame - 1;
+    ring_wait(first, data, answered);
+    if (data !== 32'h5C) begin
+      fail($sformatf("read ahead of a write of TIMEOUT returned %08h", data));
+    end
+    ring_wait(frame, data, answered);
+    ring_register_written(ADDRESS_TIMEOUT, 32'h20);
+  end
+
+  // Counters against the scoreboard
+  make_hot_pairs(8);
+  traffic(3000, 60, 40, 20, 200);
+  wait_sent(10000);
+  check_counters("after traffic", values);
+
+  // DR-7: seeds and TIMEOUT written, core reset alone in mid-traffic
+  ring_write(ADDRESS_SEED0, 32'h1357_9BDF);
+  ring_write(ADDRESS_SEED1, 32'h2468_ACE0);
+  ring_write(ADDRESS_TIMEOUT, 32'd4);
+  fork
+    traffic(1000, 60, 40, 0, 200);
+  join_none
+  wait_cycles(1200);
+  traffic_stop = 1;
+  core_reset(8);
+  wait_ready(TABLE_CLEAR_CYCLES + 4000, "DR-7 reset");
+  wait_traffic();
+  traffic_stop = 0;
+  if (core_seed0 !== 32'h1357_9BDF || core_seed1 !== 32'h2468_ACE0) begin
+    fail("DR-7: the bench did not see the written seeds fetched");
+  end
+  measure_timeout(4, "DR-7", 1);
+  place_seed_probes();
+  check_counters("after DR-7", values);
+  drain("DR-7");
+  check_seed_probes();
+
+  // DR-8: core reset from an idle block
+  wait_traffic();
+  wait_quiet(4 * STEP_CYCLES, 20000);
+  core_reset(8);
+  wait_ready(TABLE_CLEAR_CYCLES + 4000, "DR-8 reset");
+  wait_cycles(CONFIG_DELAY_CYCLES + 200);
+  for (int address = 8'h10; address <= 8'h19; address++) begin
+    ring_check(8'(address), 32'h0, "counter after the idle reset");
+  end
+  traffic(500, 100, 100, 0, 60);
+  drain("ring");
+endtask
+
+// SEED PROBES
+
+// Keys that share an index under one seed share it under every seed, since
+// the CRC is affine in the key. A seed only moves every index by one XOR
+// constant, which shows in the order in which the sweeper reaches flows: for
+// a reference at index r and a probe at r ^ 2^b, the sweeper reaches the probe
+// 2^b steps after or before the reference as bit b of the index the core
+// used is clear or set. Bit 7 moves every index by half a sweep and is not
+// visible this way.
+
+flow_key_t probe_reference [2];
+flow_key_t probe_keys [2][8];
+int probe_offsets [2][8];
+
+task automatic place_seed_probes();
+  logic [7:0] reference;
+  logic [7:0] blocker_index;
+  flow_key_t blocker;
+  probe_time.delete();
+  // Way 0 probes stay clear of the indexes of measure_timeout (1 mod 4).
+  reference = 8'(4 * random.below(64) + 2);
+  probe_reference[0] = key_at(reference, 8'(random.below(256)), 8'd17);
+  for (int bit_number = 0; bit_number < 8; bit_number++) begin
+    logic [7:0] index;
+    index = reference ^ (8'd1 << bit_number);
+    probe_keys[0][bit_number] = key_at(index, 8'(random.below(256)), 8'd17);
+    probe_offsets[0][bit_number] = int'(8'(index - reference));
+  end
+  // Way 1 probes share one way 0 index, held by a blocker.
+  blocker_index = 8'(4 * random.below(64));
+  while (blocker_index == (reference ^ 8'd2)) begin
+    blocker_index = 8'(4 * random.below(64));
+  end
+  reference = 8'(random.below(256));
+  blocker = key_at(blocker_index, reference ^ 8'hFF, 8'd17);
+  probe_reference[1] = key_at(blocker_index, reference, 8'd17);
+  for (int bit_number = 0; bit_number < 8; bit_number++) begin
+    logic [7:0] index;
+    index = reference ^ (8'd1 << bit_number);
+    probe_keys[1][bit_number] = key_at(blocker_index, index, 8'd17);
+    probe_offsets[1][bit_number] = int'(8'(index - reference));
+  end
+  place(probe_reference[0]);
+  place(blocker);
+  place(probe_reference[1]);
+  for (int way = 0; way < 2; way++) begin
+    probe_time[key_text(probe_reference[way])] = -1;
+    for (int bit_number = 0; bit_number < 8; bit_number++) begin
+      probe_time[key_text(probe_keys[way][bit_number])] = -1;
+      place(probe_keys[way][bit_number]);
+    end
+  end
+endtask
+
+task automatic check_seed_probes();
+  for (int way = 0; way < 2; way++) begin
+    longint reference_time;
+    reference_time = probe_time[key_text(probe_reference[way])];
+    for (int bit_number = 0; bit_number < 8; bit_number++) begin
+      longint probe_cycle;
+      int steps;
+      int distance;
+      probe_cycle = probe_time[key_text(probe_keys[way][bit_number])];
+      if (reference_time < 0 || probe_cycle < 0) begin
+        fail($sformatf("DR-7: seed probe of way %0d bit %0d not exported", way, bit_number));
+        continue;
+      end
+      steps = int'((((probe_cycle - reference_time) % FULL_SWEEP_CYCLES + FULL_SWEEP_CYCLES + STEP_CYCLES / 2)
+                    % FULL_SWEEP_CYCLES) / STEP_CYCLES);
+      distance = (steps - probe_offsets[way][bit_number] + 256) % 256;
+      if (distance > 128) begin
+        distance = 256 - distance;
+      end
+      if (distance > 4) begin
+        fail($sformatf("DR-7: way %0d probe for index bit %0d exported %0d steps after its reference, expected %0d: the core did not hash with the written seed",
+                       way, bit_number, steps, probe_offsets[way][bit_number]));
+      end
+    end
+  end
+  probe_time.delete();
+endtask
+
+// MODEL AGREEMENT
+
+localparam int AGREE_ENTRIES = 4096;
+logic [223:0] agree_stimulus [AGREE_ENTRIES];
+
+task automatic test_agree();
+  int count;
+  watchdog_cycles = 200000;
+  for (int entry = 0; entry < AGREE_ENTRIES; entry++) begin
+    agree_stimulus[entry] = {8'd1, 216'd0};
+  end
+  $readmemh("tests/cases/agree.hex", agree_stimulus);
+  boot();
+  print_records = 1;
+  allow_idle = 0;
+  allow_evict = 0;
+  count = 0;
+  for (int entry = 0; entry < AGREE_ENTRIES; entry++) begin
+    if (agree_stimulus[entry][207:200] != 8'd0) begin
+      break;
+    end
+    send_paced(agree_stimulus[entry][191:0], int'(agree_stimulus[entry][199:192]));
+    count++;
+  end
+  $display("agree: %0d descriptors", count);
+  wait_sent(4000);
+  drain("agree");
+endtask

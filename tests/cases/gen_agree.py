@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import fpe_model as model  # noqa: E402
+
+SEED = 20261224
+DESCRIPTORS = 1400
+LIVE_FLOWS = 48
+MASK48 = (1 << 48) - 1
+
+
+class Generator:
+    def __init__(self):
+        self.random = random.Random(SEED)
+        self.serial = 0
+        self.clock = MASK48 - 3000
+        self.words = []
+        self.live = []
+        self.closed_keys = []
+
+    def fresh_key(self, protocol):
+        self.serial += 1
+        low_addr = 0x0A000000 + 2 * self.serial
+        high_addr = 0xC0A80000 + 3 * self.serial
+        low_port = self.random.randrange(1 << 16)
+        high_port = self.random.randrange(1 << 16)
+        return low_addr | (high_addr << 32) | (low_port << 64) | (high_port << 80) | (protocol << 96)
+
+    def emit(self, key, direction, flags=0x10, length=None, stamp=None, gap=None):
+        if length is None:
+            length = self.random.choice([40, 64, 576, 1500, 9000, 65535 - self.random.randrange(8)])
+        if gap is None:
+            gap = self.random.choice([0, 0, 0, 0, 1, 2, 3, 5])
+        self.clock = (self.clock + 2 + gap) & MASK48
+        if stamp is None:
+            stamp = self.clock
+            if direction:
+                stamp = (stamp + self.random.randrange(-12, 13)) & MASK48
+        value = model.key_descriptor(key, direction, length, stamp, flags)
+        self.words.append(model.stimulus_word(model.ENTRY_DESCRIPTOR, gap, value))
+
+    def directed(self):
+        # Reversed stamps across the ports: forward 1000, reverse 998.
+        key = self.fresh_key(6)
+        self.emit(key, 0, 0x02, 60, 1000, 0)
+        self.emit(key, 1, 0x12, 60, 998, 0)
+        # Saturated lags and durations: a reply 2^30 ticks later, then a close.
+        key = self.fresh_key(6)
+        self.emit(key, 1, 0x02, 60, 5, 0)
+        self.emit(key, 0, 0x12, 60, 5 + (1 << 30), 0)
+        self.emit(key, 1, 0x11, 60, 6 + (1 << 30), 0)
+        self.emit(key, 0, 0x11, 60, 7 + (1 << 31), 0)
+        # Stamps across the 48-bit wrap.
+        key = self.fresh_key(17)
+        self.emit(key, 0, 0, 100, MASK48 - 5, 0)
+        self.emit(key, 1, 0, 100, 3, 0)
+        self.emit(key, 0, 0, 100, 9, 0)
+        # FIN and RST on UDP do not close.
+        key = self.fresh_key(17)
+        self.emit(key, 0, 0x01, 80)
+        self.emit(key, 1, 0x04, 80)
+        self.emit(key, 0, 0x00, 80)
+        # One side closes twice, the other never: no close.
+        key = self.fresh_key(6)
+        self.emit(key, 0, 0x01)
+        self.emit(key, 0, 0x01)
+        self.emit(key, 0, 0x10)
+        # Three flows that share both indexes, one of them ends in the stash.
+        h0, h1 = 0x3C, 0xA7
+        group = [model.solve_key(self.fresh_key(6), h0, h1) for _ in range(3)]
+        for key in group:
+            self.emit(key, 0, 0x02, gap=40)
+        for round_number in range(4):
+            for key in group:
+                self.emit(key, round_number % 2)
+        self.emit(group[1], 0, 0x01)
+        self.emit(group[1], 1, 0x11)
+        # A closed key used again starts a new flow.
+        self.emit(group[1], 1, 0x02)
+        self.emit(group[1], 0, 0x10)
+
+    def random_stream(self):
+        while len(self.words) < DESCRIPTORS:
+            choice = self.random.random()
+            if len(self.live) < LIVE_FLOWS // 2 or choice < 0.08:
+                protocol = 6 if self.random.random() < 0.7 else 17
+                if self.closed_keys and self.random.random() < 0.2:
+                    key = self.closed_keys.pop(self.random.randrange(len(self.closed_keys)))
+                else:
+                    key = self.fresh_key(protocol)
+                if len(self.live) < LIVE_FLOWS:
+                    self.live.append([key, [False, False]])
+                self.emit(key, self.random.randrange(2), 0x02)
+            elif choice < 0.26:
+                flow = self.random.choice(self.live)
+                key, closed = flow
+                side = 1 if closed[0] else (0 if closed[1] else self.random.randrange(2))
+                self.emit(key, side, self.random.choice([0x11, 0x11, 0x14]))
+                closed[side] = True
+                if all(closed) and key >> 96 == 6:
+                    self.live.remove(flow)
+                    self.closed_keys.append(key)
+            else:
+                key, _closed = self.random.choice(self.live)
+                self.emit(key, self.random.randrange(2))
+
+    # One 224-bit word a line: the descriptor in bits 191:0, the idle cycles
+    # before it in 199:192 and the entry kind (0 descriptor, 1 end) in 207:200.
+    # Every flow ends by a close or by the final drain, since the stream is
+    # shorter than the default idle timeout and never fills the stash.
+    def write(self, path):
+        self.words.append(model.stimulus_word(model.ENTRY_END, 0, 0))
+        with open(path, "w") as handle:
+            handle.write("// Generated by tests/cases/gen_agree.py, do not edit.\n")
+            for word in self.words:
+                handle.write("%056x\n" % word)
+
+
+def main():
+    generator = Generator()
+    generator.directed()
+    generator.random_stream()
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "agree.hex")
+    generator.write(path)
+    closes, drained = model.model_records(path)
+    print("%s: %d entries, %d close records, %d drained" % (path, len(generator.words), len(closes), len(drained)))
+
+
+if __name__ == "__main__":
+    main()
