@@ -25,7 +25,7 @@ from the Murphi models.
      - Tags carry the 104-bit key as well as the location. Lookup compares
        the packet's key against the tags and against stash and carry
        entries written since cycle 2.
-     - bench run ``test=dr_insert``; pipeline Murphi model
+     - bench run ``test=pipeline``; pipeline Murphi model
    * - DR-2
      - Packet Q of the carried flow C hits the carry. The engine writes C
        into the table and D becomes the carry, so Q's write lands on D or
@@ -33,7 +33,7 @@ from the Murphi models.
      - serious
      - When the engine moves a flow, the tags of that flow's packets in
        flight move to the new location and their writes follow.
-     - bench run ``test=dr_insert``; pipeline Murphi model
+     - bench run ``test=pipeline``; pipeline Murphi model
    * - DR-3
      - One flow writes a way's record in every frame while the engine needs
        that way. The old rule stalled ingress for a frame after eight,
@@ -41,7 +41,7 @@ from the Murphi models.
      - serious
      - Background work never stalls ingress. The engine parks its carry in
        the stash after eight frames, or evicts it when the stash is full.
-     - bench run ``test=dr_starve``, with PARK_COUNT read
+     - bench run ``test=pipeline``, rate checked every frame and PARK_COUNT read
    * - DR-4
      - ``rec_ready`` is low, the queue is full, and an eviction or close is
        handed to join with nowhere to go.
@@ -55,21 +55,21 @@ from the Murphi models.
      - serious
      - One free-running slot-phase flop gives ``desc_ready``, acceptance and
        every arbiter.
-     - bench run ``test=gaps``; the memory-access assertion in the RTL
+     - bench run ``test=sweeper``; the arbiter's assertion that no memory is written in an A slot
    * - DR-6
      - Idle UDP flows in the stash are never visited, so the stash fills and
        live flows are evicted.
      - serious
      - The sweeper visits one stash slot per step and moves a live stash flow
        back to a free table location.
-     - bench run ``test=stash_age``, with STASH_LEVEL read
+     - bench run ``test=sweeper``, with STASH_LEVEL read
    * - DR-7
      - The ring writes a timeout, then the core is reset alone and falls back
        to the default that the ring no longer shows.
      - serious
      - At the end of each core reset the core fetches every ring-held core
        register before ``desc_ready`` rises.
-     - bench run ``test=resets``
+     - bench run ``test=ring``
    * - DR-8
      - ``rst_n`` is asserted while idle, the gates are closed and the gated
        flops keep old or unknown values.
@@ -77,7 +77,7 @@ from the Murphi models.
      - The synchronized reset and the clear state are ORed into every gate
        enable. The minimum reset length covers the synchronizer, the gate
        latch and one edge.
-     - four-state reset simulation; bench run ``test=resets``
+     - four-state reset simulation; bench runs ``test=resets`` and ``test=ring``
    * - DR-9
      - An RVT clock tree with one gate level reaches about 390 ps of
        insertion at SS against the 350 ps limit.
@@ -88,13 +88,13 @@ from the Murphi models.
      - A latency-7 fallback would put the record write into an A slot.
      - minor
      - Stages between read and write come in pairs.
-     - the memory-access assertion, if the fallback is used
+     - the arbiter's slot assertion, if the fallback is used
    * - DR-11
      - In an eviction flood every record costs a write and a read of the
        single-port queue memory.
      - minor
      - A record goes straight to the output flops when the queue is empty.
-     - bench run ``test=workload`` (no credit stall with ``rec_ready`` high)
+     - bench run ``test=backpressure`` (eviction flood at full rate)
    * - DR-12
      - Sizing to 48,000 synthesized cells gives 56,000 to 58,000 routed
        cells after hold buffers and the tree.
@@ -109,11 +109,37 @@ from the Murphi models.
      - serious
      - Stash flows return only into a free candidate, one stash slot per
        sweeper step, never by displacement.
-     - bench run ``test=collide3``
+     - bench run ``test=sweeper`` (DISPLACE_COUNT flat over 34 idle steps)
    * - R2-2
      - A reverse packet from the other port carries a stamp slightly older
        than the forward packet before it, and the unsigned lag becomes
        2^48 - 2 for the rest of the flow.
      - serious
      - Stamp differences are signed modulo 2^48 and clamped at zero.
-     - bench run ``test=stamps``
+     - bench run ``test=pipeline`` (stamps 1000 then 998)
+   * - M-1
+     - A FIN of the carried flow during a displacement leaves the engine
+       running on an empty carry.
+     - serious
+     - A close of the carried flow stops the engine at whatever step it is
+       in.
+     - pipeline Murphi model; no bench case of its own yet
+   * - M-2
+     - A flow displaced while the sweeper's invalidation of it is pending is
+       both exported and carried.
+     - serious
+     - A packet whose compare falls in the invalidation's slot sees the flow
+       gone; one that compared earlier wins the slot and the sweeper retries.
+     - table Murphi model; no bench case of its own yet
+   * - M-3
+     - A stash return copies a stale entry when a packet of that flow writes
+       the stash slot in the same cycle.
+     - serious
+     - The return retries when a packet writes its stash slot.
+     - table Murphi model; no bench case of its own yet
+   * - M-4
+     - A FIN of a stash flow and a new flow of the same key in the same stash
+       slot, with a return pending, moves the new flow.
+     - minor
+     - The return is cancelled when its slot is written.
+     - table Murphi model; no bench case of its own yet

@@ -38,3 +38,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the core flops and the ring_clk tail of scan chain 0"
+
+# POWER
+# The load window of the workload run gives full-load power; the idle window
+# is read by the project's own idle-to-full ratio script.
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
