@@ -12,9 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 under every row and straps on M9, so that M3 to M7 stay
 # for signals. The M9 pitch of 10.8 um puts a strap of each net across every
 # macro, the narrowest being 16.7 um wide.
-# M8 carries no straps. Horizontal M8 straps lie over rails of the same
-# direction, so every stack under them stops on M8, the rails beneath are cut
-# off and pdngen fails (PDN-0179).
+# The core grid has no M8. Horizontal M8 over the horizontal rails would be
+# the first strap layer above them and never crosses them, so pdngen takes
+# every rail for an unconnected channel and stops (PDN-0179). Straps of
+# 0.288 um between the rails stopped it the same way.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -28,11 +29,22 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # MACRO GRID
-# The macros' supply pins are horizontal M4 stripes, reached by stacks from
-# the M9 straps that cross them.
+# The macros' supply pins are horizontal M4 stripes, 0.096 um wide, VSS at a
+# 0.768 um pitch from the macro's bottom edge and VDD 0.384 um above each.
+# They are reached by stacks from the M9 straps that cross them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -orient {R0 MY MX R180} -halo {2.16 2.16 2.16 2.16}
+  -orient {R0 MY MX R180} -halo {2.16 2.16 2.16 2.16} -starts_with GROUND
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
+
+# M8 OVER THE MACROS
+# Straps 0.48 um wide at a 5.376 um pitch tie the M9 straps together across
+# each macro. Each one is centred on an M4 stripe of its own net, so the
+# stacks from M9 to the stripes of the other net pass 0.096 um clear of it.
+# pdngen counts a macro grid's offset from 0.24 um below the macro, so an
+# offset of 0.816 puts the first VSS strap on the stripe at 0.048 um, and the
+# VDD straps 2.688 um above them on VDD stripes.
+add_pdn_stripe -grid macros -layer M8 -width 0.48 -spacing 2.208 -pitch 5.376 -offset 0.816
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 global_connect

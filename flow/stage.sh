@@ -28,3 +28,4 @@ fi
 rm -f "$stamp"
 "$@"
 echo "$hash" > "$stamp"
+echo "$name: done in $SECONDS s"

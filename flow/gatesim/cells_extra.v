@@ -1,0 +1,65 @@
+// Zero-delay models of the kit's clock gates and latches, which read_liberty leaves out or models loosely.
+
+// CLOCK GATES
+// The latch is open while CLK is low, so GCLK only ever passes whole pulses.
+`define FPE_ICG_MODEL(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enable_latched; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable_latched = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+`FPE_ICG_MODEL(ICGx1_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx2_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx3_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx4_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx5_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+`FPE_ICG_MODEL(ICGx1_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx2_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx3_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx4_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx5_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+`FPE_ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`FPE_ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`FPE_ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`FPE_ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`FPE_ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`FPE_ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`FPE_ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
+
+// LATCHES
+`define FPE_LATCH_MODEL(name, open) \
+module name (input CLK, input D, output reg Q); \
+  always_latch begin \
+    if (open) begin \
+      Q = D; \
+    end \
+  end \
+endmodule
+
+`FPE_LATCH_MODEL(DLLx1_ASAP7_75t_R, !CLK)
+`FPE_LATCH_MODEL(DLLx2_ASAP7_75t_R, !CLK)
+`FPE_LATCH_MODEL(DLLx3_ASAP7_75t_R, !CLK)
+`FPE_LATCH_MODEL(DLLx1_ASAP7_75t_L, !CLK)
+`FPE_LATCH_MODEL(DLLx2_ASAP7_75t_L, !CLK)
+`FPE_LATCH_MODEL(DLLx3_ASAP7_75t_L, !CLK)
+`FPE_LATCH_MODEL(DLLx1_ASAP7_75t_SL, !CLK)
+`FPE_LATCH_MODEL(DLLx2_ASAP7_75t_SL, !CLK)
+`FPE_LATCH_MODEL(DLLx3_ASAP7_75t_SL, !CLK)
+`FPE_LATCH_MODEL(DHLx1_ASAP7_75t_R, CLK)
+`FPE_LATCH_MODEL(DHLx2_ASAP7_75t_R, CLK)
+`FPE_LATCH_MODEL(DHLx3_ASAP7_75t_R, CLK)
+`FPE_LATCH_MODEL(DHLx1_ASAP7_75t_L, CLK)
+`FPE_LATCH_MODEL(DHLx2_ASAP7_75t_L, CLK)
+`FPE_LATCH_MODEL(DHLx3_ASAP7_75t_L, CLK)
+`FPE_LATCH_MODEL(DHLx1_ASAP7_75t_SL, CLK)
+`FPE_LATCH_MODEL(DHLx2_ASAP7_75t_SL, CLK)
+`FPE_LATCH_MODEL(DHLx3_ASAP7_75t_SL, CLK)

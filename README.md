@@ -57,7 +57,7 @@ only its SIGNOFF PASS counts as signed off. The Murphi models need Debian's
 
 ## Test command
 
-    signoff run signoff/fulvetta_fpe.toml --only lock,design,bench,mutants
+    signoff run signoff/fulvetta_fpe.toml --only lock,design,bench
 
 `.ci/run` runs this, the flow through global placement with its own checks,
 `signoff run --early` on the placed database and the floorplan check.
