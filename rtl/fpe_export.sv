@@ -23,71 +23,87 @@ module fpe_export (
   logic [5:0]   read_pointer;
   logic [255:0] read_data;
 
-  // HEAD OCCUPANCY
-  // Records are ordered output, prefetch, read in flight, memory, join. The
-  // output and prefetch registers hold at most two of the first three.
-  logic       keep;
-  logic       two_held;
-  logic       queue_empty;
-  logic       direct;
-  logic       write;
-  logic       read;
+  // NEXT STATE FOR EACH ANSWER OF REC_READY
+  // Both outcomes are formed from flops alone, and rec_ready only picks one
+  // at the end, since it arrives late from across the channel.
+  typedef struct packed {
+    logic         rec_valid;
+    logic [255:0] rec_data;
+    logic         prefetch_valid;
+    logic [255:0] prefetch_data;
+    logic         write;
+    logic         read;
+    logic [6:0]   queue_count;
+  } head_t;
 
-  assign keep = rec_valid & ~rec_ready;
-  assign two_held = (keep & prefetch_valid) | (keep & read_pending) | (prefetch_valid & read_pending);
+  logic  queue_empty;
+  head_t taken;
+  head_t held;
+  head_t head_next;
+
   assign queue_empty = queue_count == 7'd0;
 
-  // A record bypasses the memory while nothing older waits in it.
-  assign direct = join_valid & queue_empty & ~two_held;
-  assign write = join_valid & ~direct;
+  // Records are ordered output, prefetch, read in flight, memory, join. The
+  // output and prefetch registers hold at most two of the first three.
+  function automatic head_t head_after(
+    input logic         keep,
+    input logic         join_valid,
+    input logic [255:0] join_record,
+    input logic         queue_empty,
+    input logic [6:0]   queue_count,
+    input logic [255:0] rec_data,
+    input logic         prefetch_valid,
+    input logic [255:0] prefetch_data,
+    input logic         read_pending,
+    input logic [255:0] read_data
+  );
+    head_t head;
+    logic  two_held;
+    logic  direct;
+    two_held = (keep & prefetch_valid) | (keep & read_pending) | (prefetch_valid & read_pending);
 
-  // A read is issued only when its data will find a free register, and never
-  // against a write, since the memory has one port.
-  assign read = ~queue_empty & ~join_valid & ~two_held;
+    // A record bypasses the memory while nothing older waits in it.
+    direct = join_valid & queue_empty & ~two_held;
+    head.write = join_valid & ~direct;
 
-  // NEXT HEAD
-  logic         rec_valid_next;
-  logic [255:0] rec_data_next;
-  logic         prefetch_valid_next;
-  logic [255:0] prefetch_data_next;
+    // A read is issued only when its data will find a free register, and
+    // never against a write, since the memory has one port.
+    head.read = ~queue_empty & ~join_valid & ~two_held;
 
-  always_comb begin
-    rec_valid_next = keep | prefetch_valid | read_pending | direct;
+    head.rec_valid = keep | prefetch_valid | read_pending | direct;
     if (keep) begin
-      rec_data_next = rec_data;
+      head.rec_data = rec_data;
     end else if (prefetch_valid) begin
-      rec_data_next = prefetch_data;
+      head.rec_data = prefetch_data;
     end else if (read_pending) begin
-      rec_data_next = read_data;
+      head.rec_data = read_data;
     end else begin
-      rec_data_next = join_record;
+      head.rec_data = join_record;
     end
-  end
 
-  always_comb begin
     if (keep & prefetch_valid) begin
-      prefetch_valid_next = 1'b1;
-      prefetch_data_next = prefetch_data;
+      head.prefetch_valid = 1'b1;
+      head.prefetch_data = prefetch_data;
     end else if (keep | prefetch_valid) begin
-      prefetch_valid_next = read_pending | direct;
-      prefetch_data_next = read_pending ? read_data : join_record;
+      head.prefetch_valid = read_pending | direct;
+      head.prefetch_data = read_pending ? read_data : join_record;
     end else begin
-      prefetch_valid_next = read_pending & direct;
-      prefetch_data_next = join_record;
+      head.prefetch_valid = read_pending & direct;
+      head.prefetch_data = join_record;
     end
-  end
 
-  // QUEUE COUNT
-  logic [6:0] queue_count_next;
-
-  always_comb begin
-    queue_count_next = queue_count;
-    if (write) begin
-      queue_count_next = queue_count + 7'd1;
-    end else if (read) begin
-      queue_count_next = queue_count - 7'd1;
+    head.queue_count = queue_count;
+    if (head.write) begin
+      head.queue_count = queue_count + 7'd1;
+    end else if (head.read) begin
+      head.queue_count = queue_count - 7'd1;
     end
-  end
+    return head;
+  endfunction
+
+  assign taken = head_after(1'b0, join_valid, join_record, queue_empty, queue_count, rec_data, prefetch_valid, prefetch_data, read_pending, read_data);
+  assign held = head_after(rec_valid, join_valid, join_record, queue_empty, queue_count, rec_data, prefetch_valid, prefetch_data, read_pending, read_data);
+  assign head_next = rec_ready ? taken : held;
 
   // CLOCK GATE
   logic gated_clk;
@@ -114,25 +130,25 @@ module fpe_export (
       space_ok <= 1'b1;
       count_record <= 1'b0;
     end else begin
-      rec_valid <= rec_valid_next;
-      prefetch_valid <= prefetch_valid_next;
-      read_pending <= read;
-      queue_count <= queue_count_next;
-      if (write) begin
+      rec_valid <= head_next.rec_valid;
+      prefetch_valid <= head_next.prefetch_valid;
+      read_pending <= head_next.read;
+      queue_count <= head_next.queue_count;
+      if (head_next.write) begin
         write_pointer <= write_pointer + 6'd1;
       end
-      if (read) begin
+      if (head_next.read) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      space_ok <= queue_count_next <= 7'(QUEUE_DEPTH - MARGIN - 1);
+      space_ok <= head_next.queue_count <= 7'(QUEUE_DEPTH - MARGIN - 1);
       count_record <= rec_valid & rec_ready;
     end
   end
 
   // DATA REGISTERS
   always_ff @(posedge gated_clk) begin
-    rec_data <= rec_data_next;
-    prefetch_data <= prefetch_data_next;
+    rec_data <= head_next.rec_data;
+    prefetch_data <= head_next.prefetch_data;
   end
 
   // QUEUE MEMORY
@@ -141,7 +157,7 @@ module fpe_export (
   fpe_sram_queue u_queue (
     .clk          (gated_clk),
     .test_mode    (scan_en),
-    .chip_enable  (write | read),
+    .chip_enable  (head_next.write | head_next.read),
     .write_enable (join_valid),
     .address      (join_valid ? write_pointer : read_pointer),
     .write_data   (join_record),

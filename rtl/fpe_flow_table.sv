@@ -77,14 +77,16 @@ module fpe_flow_table
   table_op_t              op4;
   location_t              location4;
   flow_entry_t            image4;
+  packet_view_t           view4;
   logic [103:0]           key5;
   logic                   direction5;
   logic [15:0]            length5;
   logic [47:0]            timestamp5;
   logic                   fin5;
   flow_entry_t            image5;
-  flow_entry_t            updated5;
-  logic                   reverse_packet5;
+  packet_view_t           view5;
+  logic                   pass5;
+  flow_entry_t            flow5;
   logic                   close5;
   logic                   state_changed5;
   logic [103:0]           key6;
@@ -102,6 +104,7 @@ module fpe_flow_table
   logic [7:0]             index0_4;
   logic [7:0]             index1_4;
   logic [STASH_DEPTH-1:0] stash4;
+  logic [STASH_DEPTH-1:0] stash4_next;
   logic                   carry4;
   table_op_t              op5;
   location_t              location5;
@@ -154,10 +157,13 @@ module fpe_flow_table
   logic                   sweep_invalidate;
   logic                   sweep_own;
   logic [STASH_DEPTH-1:0] sweep_stash_select;
+  logic [STASH_DEPTH-1:0] sweep_stash_select_next;
   logic [STASH_DEPTH-1:0] sweep_stash_clear;
   logic                   sweep_take;
   logic                   sweep_handoff_way;
   logic                   sweep_handoff_stash;
+  logic                   sweep_way_window;
+  logic                   sweep_stash_window;
 
   // MEMORIES
   logic [1:0]             pipe_way_busy;
@@ -189,7 +195,16 @@ module fpe_flow_table
     return number;
   endfunction
 
-  assign a_slot = slot_phase;
+  // LOCAL SLOT PHASE
+  // A copy of the ingress phase flop, reset and toggled alike, so no one
+  // flop drives the phase across the die.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      a_slot <= 1'b0;
+    end else begin
+      a_slot <= ~a_slot;
+    end
+  end
 
   // SWEEPER, CLEAR AND EPOCH
   fpe_sweeper #(
@@ -197,7 +212,6 @@ module fpe_flow_table
   ) u_sweeper (
     .clk                 (clk),
     .core_reset          (core_reset),
-    .slot_phase          (slot_phase),
     .timeout             (timeout),
     .age_enable          (age_enable),
     .space_ok            (space_ok),
@@ -218,6 +232,7 @@ module fpe_flow_table
     .key_word1           (key_read[1]),
     .own_valid           (sweep_own),
     .stash_select        (sweep_stash_select),
+    .stash_select_next   (sweep_stash_select_next),
     .stash_entry         (stash_entry),
     .slot_in_flight      (slot_in_flight),
     .engine_can_take     (engine_can_take),
@@ -225,6 +240,9 @@ module fpe_flow_table
     .take                (sweep_take),
     .handoff_way         (sweep_handoff_way),
     .handoff_stash       (sweep_handoff_stash),
+    .engine_handoff      (engine_handoff),
+    .way_window          (sweep_way_window),
+    .stash_window        (sweep_stash_window),
     .count_idle          (count_idle),
     .count_retry         (count_retry)
   );
@@ -308,6 +326,7 @@ module fpe_flow_table
     .index0_4          (index0_4),
     .index1_4          (index1_4),
     .stash4            (stash4),
+    .stash4_next       (stash4_next),
     .carry4            (carry4),
     .op5               (op5),
     .location5         (location5),
@@ -338,7 +357,32 @@ module fpe_flow_table
     assign created6[slot] = stage_valid[6] & (op6 == OP_STASH) & (location6 == {LOC_STASH, 8'(slot)});
   end
 
-  assign stash_read_select = a_slot ? sweep_stash_select : stash4;
+  // The read select is registered one cycle ahead, so the wide read mux
+  // starts from flops: the lookup's slot for a B slot, the sweeper's for an
+  // A slot.
+  always_ff @(posedge clk) begin
+    stash_read_select <= a_slot ? stash4_next : sweep_stash_select_next;
+  end
+
+  // READ SELECT CHECK
+  logic select_checked;
+
+  always_ff @(posedge clk) begin
+    select_checked <= ~core_reset & ~clearing;
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_checked && !core_reset && !clearing) begin
+      if (a_slot) begin
+        assert (stash_read_select == sweep_stash_select)
+          else $error("stash read select differs from the sweeper's slot");
+      end else if (stage_valid[4]) begin
+        assert (stash_read_select == stash4)
+          else $error("stash read select differs from the lookup's slot");
+      end
+    end
+  end
+
   assign stash_write_select = pipe_stash_write | (park ? stash_free : '0);
   assign stash_write_entry = a_slot ? carry : written6;
   assign stash_clear_select = pipe_stash_close | sweep_stash_clear;
@@ -379,7 +423,6 @@ module fpe_flow_table
     .core_reset        (core_reset),
     .clearing          (clearing),
     .test_enable       (scan_en),
-    .slot_phase        (slot_phase),
     .key3              (key3),
     .carry_hit3        (carry_hit3),
     .carry             (carry),
@@ -406,7 +449,6 @@ module fpe_flow_table
     .stash_full        (stash_full),
     .stash_create5     (stage_valid[5] & (op5 == OP_STASH)),
     .space_ok          (space_ok),
-    .sweeper_handoff   (sweep_handoff_way | sweep_handoff_stash),
     .read_request      (engine_read),
     .write_request     (engine_write),
     .target_valid      (engine_target_valid),
@@ -434,6 +476,7 @@ module fpe_flow_table
 
   fpe_lookup u_lookup (
     .key           (key4),
+    .direction     (direction4),
     .index0        (index0_4),
     .index1        (index1_4),
     .key_word0     (key_read[0]),
@@ -456,7 +499,8 @@ module fpe_flow_table
     .stash_full    (stash_full4),
     .op            (op4),
     .location      (location4),
-    .image         (image4)
+    .image         (image4),
+    .view          (view4)
   );
 
   always_ff @(posedge lookup_clock) begin
@@ -466,20 +510,22 @@ module fpe_flow_table
     timestamp5 <= timestamp4;
     fin5 <= fin4;
     image5 <= image4;
+    view5 <= view4;
+    pass5 <= (op4 == OP_DISPLACE) | (op4 == OP_EVICT);
   end
 
   // CYCLE 5 UPDATE
   fpe_update u_update (
-    .image          (image5),
-    .direction      (direction5),
-    .length         (length5),
-    .timestamp      (timestamp5),
-    .fin            (fin5),
-    .epoch          (epoch),
-    .updated        (updated5),
-    .reverse_packet (reverse_packet5),
-    .close          (close5),
-    .state_changed  (state_changed5)
+    .image         (image5),
+    .view          (view5),
+    .pass          (pass5),
+    .length        (length5),
+    .timestamp     (timestamp5),
+    .fin           (fin5),
+    .epoch         (epoch),
+    .flow          (flow5),
+    .close         (close5),
+    .state_changed (state_changed5)
   );
 
   always_ff @(posedge lookup_clock) begin
@@ -488,14 +534,14 @@ module fpe_flow_table
     length6 <= length5;
     timestamp6 <= timestamp5;
     fin6 <= fin5;
-    flow6 <= ((op5 == OP_DISPLACE) | (op5 == OP_EVICT)) ? image5 : updated5;
-    record_reverse6 <= (op5 == OP_HIT) & reverse_packet5;
+    flow6 <= flow5;
+    create6 <= (op5 == OP_CREATE) | (op5 == OP_STASH) | (op5 == OP_DISPLACE) | (op5 == OP_EVICT);
+    record_reverse6 <= (op5 == OP_HIT) & view5.reverse_packet;
   end
 
   // CYCLE 6 WRITE OR HAND-OFF
   // For a new flow the written entry is built here from the packet, and the
   // stage keeps the displaced or evicted occupant instead.
-  assign create6 = ((op6 == OP_CREATE) | (op6 == OP_STASH) | (op6 == OP_DISPLACE) | (op6 == OP_EVICT));
   assign written6 = create6 ? new_entry(key6, index0_6, index1_6, direction6, fin6, length6, timestamp6, epoch) : flow6;
   assign record6 = record_reverse6 ? written6.reverse : written6.forward;
 
@@ -515,8 +561,8 @@ module fpe_flow_table
     .write_way        (location5.kind == LOC_WAY1),
     .write_index      (location5.index),
     .write_key        ((op5 != OP_HIT) | close5 | state_changed5),
-    .write_forward    (((op5 == OP_CREATE) | (op5 == OP_DISPLACE) | (op5 == OP_EVICT)) | ((op5 == OP_HIT) & ~close5 & ~reverse_packet5)),
-    .write_reverse    ((op5 == OP_HIT) & ~close5 & reverse_packet5),
+    .write_forward    (((op5 == OP_CREATE) | (op5 == OP_DISPLACE) | (op5 == OP_EVICT)) | ((op5 == OP_HIT) & ~close5 & ~view5.reverse_packet)),
+    .write_reverse    ((op5 == OP_HIT) & ~close5 & view5.reverse_packet),
     .sweep_read       (sweep_read),
     .sweep_invalidate (sweep_invalidate),
     .sweep_way        (sweep_way),
@@ -612,25 +658,19 @@ module fpe_flow_table
   );
 
   // HAND-OFF
-  // Pipeline hand-offs come in B slots; the sweeper and the engine use A
-  // slots, the sweeper first, so at most one reaches join in a cycle.
+  // Pipeline hand-offs come in B slots; the engine and the sweeper use A
+  // slots, and the sweeper yields to the engine, so at most one reaches join
+  // in a cycle. The data is selected from flops alone, and only the valid
+  // waits for the sweeper's idle decision.
   assign pipe_handoff = stage_valid[6] & ((op6 == OP_CLOSE) | (op6 == OP_EVICT));
   assign swept_entry = sweep_way
                      ? entry_from_memory(key_read[1], forward_read[1], reverse_read[1], 1'b1, sweep_index)
                      : entry_from_memory(key_read[0], forward_read[0], reverse_read[0], 1'b0, sweep_index);
 
-  always_comb begin
-    handoff_entry = '0;
-    if (pipe_handoff) begin
-      handoff_entry = flow6;
-    end else if (sweep_handoff_way) begin
-      handoff_entry = swept_entry;
-    end else if (sweep_handoff_stash) begin
-      handoff_entry = stash_entry;
-    end else if (engine_handoff) begin
-      handoff_entry = carry;
-    end
-  end
+  assign handoff_entry = (pipe_handoff ? flow6 : '0)
+                       | (engine_handoff ? carry : '0)
+                       | ((sweep_way_window & ~engine_handoff) ? swept_entry : '0)
+                       | ((sweep_stash_window & ~engine_handoff) ? stash_entry : '0);
 
   assign handoff_valid = pipe_handoff | sweep_handoff_way | sweep_handoff_stash | engine_handoff;
   assign handoff_reason = ((pipe_handoff & (op6 == OP_CLOSE)) ? REASON_CLOSE : 2'd0)

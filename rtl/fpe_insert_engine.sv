@@ -6,7 +6,6 @@ module fpe_insert_engine
   input  logic         core_reset,
   input  logic         clearing,
   input  logic         test_enable,
-  input  logic         slot_phase,
   // cycle 3 compare
   input  logic [103:0] key3,
   output logic         carry_hit3,
@@ -39,7 +38,6 @@ module fpe_insert_engine
   input  logic         stash_full,
   input  logic         stash_create5,
   input  logic         space_ok,
-  input  logic         sweeper_handoff,
   output logic         read_request,
   output logic         write_request,
   output logic         target_valid,
@@ -84,7 +82,16 @@ module fpe_insert_engine
   logic          carry_enable;
   logic          victim_enable;
 
-  assign a_slot = slot_phase;
+  // LOCAL SLOT PHASE
+  // A copy of the ingress phase flop, reset and toggled alike, so no one
+  // flop drives the phase across the die.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      a_slot <= 1'b0;
+    end else begin
+      a_slot <= ~a_slot;
+    end
+  end
 
   // TARGET LOCATION
   assign target_index = target_way ? carry.index1 : carry.index0;
@@ -126,7 +133,8 @@ module fpe_insert_engine
           park = ~stash_full & ~stash_create5;
         end
         ENGINE_EVICT: begin
-          evict_handoff = ~carry_target5 & ~sweeper_handoff;
+          // The sweeper yields join to this hand-off.
+          evict_handoff = ~carry_target5;
         end
         default: begin
         end

@@ -3,6 +3,7 @@ module fpe_lookup
   import fpe_pkg::*;
 (
   input  logic [103:0] key,
+  input  logic         direction,
   input  logic [7:0]   index0,
   input  logic [7:0]   index1,
   input  logic [127:0] key_word0,
@@ -25,7 +26,8 @@ module fpe_lookup
   input  logic         stash_full,
   output table_op_t    op,
   output location_t    location,
-  output flow_entry_t  image
+  output flow_entry_t  image,
+  output packet_view_t view
 );
 
   flow_entry_t memory_entry0;
@@ -124,5 +126,15 @@ module fpe_lookup
                | (select_memory1 ? memory_entry1 : '0)
                | (select_stash ? stash_entry : '0)
                | (select_carry ? carry_entry : '0);
+
+  // VIEW SELECT
+  // Each source's view is formed beside the key compare and selected like
+  // the image, so the update of cycle 5 starts its lag arithmetic from flops.
+  // With no source selected the view is zero, which no hit ever sees.
+  assign view = (select_tag ? packet_view(tag_entry, direction) : '0)
+              | (select_memory0 ? packet_view(memory_entry0, direction) : '0)
+              | (select_memory1 ? packet_view(memory_entry1, direction) : '0)
+              | (select_stash ? packet_view(stash_entry, direction) : '0)
+              | (select_carry ? packet_view(carry_entry, direction) : '0);
 
 endmodule

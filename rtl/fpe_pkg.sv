@@ -45,6 +45,15 @@ package fpe_pkg;
     logic         valid;
   } flow_entry_t;
 
+  // ONE PACKET'S VIEW OF ITS FLOW, TAKEN BEFORE THE UPDATE
+  typedef struct packed {
+    logic        reverse_packet;
+    logic        seen;
+    logic        turn;
+    logic [47:0] other_last;
+    logic [47:0] base_max;
+  } packet_view_t;
+
   // LOCATIONS
   typedef enum logic [1:0] {
     LOC_WAY0  = 2'd0,
@@ -149,6 +158,20 @@ package fpe_pkg;
     entry.forward.packets = 32'd1;
     entry.reverse = '0;
     return entry;
+  endfunction
+
+  // View of ENTRY from a packet of canonical direction DIRECTION. A direction
+  // not seen yet has no maximum, whatever its memory word holds.
+  function automatic packet_view_t packet_view(input flow_entry_t entry, input logic direction);
+    packet_view_t view;
+    view.reverse_packet = direction ^ entry.state.first_dir;
+    view.seen = ~view.reverse_packet | entry.state.reverse_seen;
+    view.turn = entry.state.last_dir ^ view.reverse_packet;
+    view.other_last = view.reverse_packet ? entry.forward.last_ts : entry.reverse.last_ts;
+    view.base_max = view.reverse_packet
+                  ? (entry.state.reverse_seen ? entry.reverse.max_turn_lag : 48'd0)
+                  : entry.forward.max_turn_lag;
+    return view;
   endfunction
 
 endpackage

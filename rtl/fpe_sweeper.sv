@@ -6,7 +6,6 @@ module fpe_sweeper
 ) (
   input  logic             clk,
   input  logic             core_reset,
-  input  logic             slot_phase,
   input  logic [7:0]       timeout,
   input  logic             age_enable,
   input  logic             space_ok,
@@ -30,6 +29,7 @@ module fpe_sweeper
   output logic             own_valid,
   // stash visit
   output logic [DEPTH-1:0] stash_select,
+  output logic [DEPTH-1:0] stash_select_next,
   input  flow_entry_t      stash_entry,
   input  logic             slot_in_flight,
   input  logic             engine_can_take,
@@ -38,6 +38,9 @@ module fpe_sweeper
   // hand-off and counts
   output logic             handoff_way,
   output logic             handoff_stash,
+  input  logic             engine_handoff,
+  output logic             way_window,
+  output logic             stash_window,
   output logic             count_idle,
   output logic             count_retry
 );
@@ -65,7 +68,16 @@ module fpe_sweeper
   logic         complete;
   logic         next_way;
 
-  assign a_slot = slot_phase;
+  // LOCAL SLOT PHASE
+  // A copy of the ingress phase flop, reset and toggled alike, so no one
+  // flop drives the phase across the die.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      a_slot <= 1'b0;
+    end else begin
+      a_slot <= ~a_slot;
+    end
+  end
 
   // TABLE CLEAR
   always_ff @(posedge clk) begin
@@ -97,11 +109,30 @@ module fpe_sweeper
 
   assign tick = table_ready & (timer == 8'd255);
 
+  // IDLE WINDOW
+  // A flow is live while its epoch lies from window_low up to window_high,
+  // modulo 1024. The bounds are registered, so a word read from a memory
+  // meets two compares and no subtraction. They lag the epoch by one cycle,
+  // and no visit is judged in the first cycles of a step.
+  logic [9:0] window_low;
+  logic [9:0] window_high;
+  logic       window_wrap;
+
+  always_ff @(posedge clk) begin
+    window_low <= epoch - {2'd0, timeout};
+    window_high <= epoch;
+    window_wrap <= epoch < {2'd0, timeout};
+  end
+
   // IDLE TESTS
   function automatic logic idle_since(input logic [9:0] stored);
-    logic [9:0] age;
-    age = epoch - stored;
-    return age_enable & (age > {2'd0, timeout});
+    logic above_low;
+    logic below_high;
+    logic live;
+    above_low = stored >= window_low;
+    below_high = stored <= window_high;
+    live = window_wrap ? (above_low | below_high) : (above_low & below_high);
+    return age_enable & ~live;
   endfunction
 
   assign visited = sweep_way ? key_word1 : key_word0;
@@ -110,8 +141,16 @@ module fpe_sweeper
   assign engine_blocks = engine_target_valid & (engine_target_way == sweep_way) & (engine_target_index == sweep_index);
 
   // STASH SLOT OF THE STEP
+  // The slot of the next A slot is also given one B slot ahead. From a B
+  // slot the step can only stay in the stash visit or enter it from the
+  // clear of way 1, and the slot does not move.
+  logic stash_next;
+
+  assign stash_next = ~core_reset & ~clearing & ~tick & ((state == SWEEP_STASH) | ((state == SWEEP_CLEAR) & sweep_way));
+
   for (genvar position = 0; position < DEPTH; position++) begin : g_select
     assign stash_select[position] = (state == SWEEP_STASH) & (slot == 5'(position));
+    assign stash_select_next[position] = stash_next & (slot == 5'(position));
   end
 
   // ACTIONS
@@ -134,7 +173,7 @@ module fpe_sweeper
         SWEEP_DATA: begin
           abort = way_in_flight;
           if (~way_in_flight & visited.valid & visited_idle) begin
-            handoff_way = space_ok & ~pipe_way_busy[sweep_way];
+            handoff_way = space_ok & ~pipe_way_busy[sweep_way] & ~engine_handoff;
             invalidate_request = handoff_way;
           end
           next_way = ~way_in_flight & ~(visited.valid & visited_idle);
@@ -145,8 +184,8 @@ module fpe_sweeper
           end else if (slot_in_flight) begin
             abort = 1'b1;
           end else if (stash_idle) begin
-            handoff_stash = space_ok;
-            complete = space_ok;
+            handoff_stash = space_ok & ~engine_handoff;
+            complete = handoff_stash;
           end else begin
             take = engine_can_take;
             complete = engine_can_take;
@@ -159,6 +198,12 @@ module fpe_sweeper
   end
 
   assign stash_clear = (handoff_stash | take) ? stash_select : '0;
+
+  // HAND-OFF WINDOWS
+  // The A slots in which a hand-off of each kind can happen, known from
+  // flops, so the hand-off data can be selected before the idle decision.
+  assign way_window = a_slot & (state == SWEEP_DATA);
+  assign stash_window = a_slot & (state == SWEEP_STASH);
   assign own_valid = ((state == SWEEP_WAIT) | (state == SWEEP_DATA) | (state == SWEEP_CLEAR));
   assign count_idle = handoff_way | handoff_stash;
   assign count_retry = tick & (aborted | (state != SWEEP_IDLE));

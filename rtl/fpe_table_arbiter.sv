@@ -45,6 +45,18 @@ module fpe_table_arbiter
   logic [1:0] key_source_next [2];
   logic [1:0] record_source_next [2];
   logic [1:0] sweep_use;
+  logic       a_slot;
+
+  // LOCAL SLOT PHASE
+  // A copy of the ingress phase flop, reset and toggled alike, so no one
+  // flop drives the phase across the die.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      a_slot <= 1'b0;
+    end else begin
+      a_slot <= ~a_slot;
+    end
+  end
 
   // BUSY WAYS
   // The pipeline write of a B slot is known from stage 5 in the A slot before.
@@ -72,7 +84,7 @@ module fpe_table_arbiter
         address_next[3*way] = clear_index;
         key_source_next[way] = SOURCE_ZERO;
       end
-    end else if (~slot_phase) begin
+    end else if (~a_slot) begin
       // B slot now, lookup read in the A slot that follows
       if (read_valid) begin
         enable_next = 6'b111111;
@@ -152,6 +164,8 @@ module fpe_table_arbiter
     if (!core_reset && !clearing_applied) begin
       assert (!(slot_phase && (write_enable != 6'd0)))
         else $error("memory write in an A slot");
+      assert (a_slot == slot_phase)
+        else $error("local slot phase out of step");
     end
   end
 

@@ -32,6 +32,7 @@ module fpe_tracker
   output logic [7:0]       index0_4,
   output logic [7:0]       index1_4,
   output logic [DEPTH-1:0] stash4,
+  output logic [DEPTH-1:0] stash4_next,
   output logic             carry4,
   output table_op_t        op5,
   output location_t        location5,
@@ -107,10 +108,12 @@ module fpe_tracker
   // STAGE 4 TAGS
   // A park at the end of cycle 3 moves the carried flow into the stash, and
   // a packet that has just matched the carry follows it there.
+  assign stash4_next = stash3 | ((carry_hit3 & park) ? park_select : '0);
+
   always_ff @(posedge lookup_clk) begin
     index0_4 <= index0_3;
     index1_4 <= index1_3;
-    stash4 <= stash3 | ((carry_hit3 & park) ? park_select : '0);
+    stash4 <= stash4_next;
     carry4 <= carry_hit3 & ~park;
   end
 

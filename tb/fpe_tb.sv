@@ -921,6 +921,15 @@ module fpe_tb;
     return 8'(index);
   endfunction
 
+  // A flow made with random indexes must claim them too, or a later case
+  // that asks for a free index can land on it.
+  function automatic void claim_indexes(flow_key_t key);
+    logic [15:0] pair;
+    pair = index_pair(key, core_seed0, core_seed1);
+    used_way0[pair[7:0]] = 1;
+    used_way1[pair[15:8]] = 1;
+  endfunction
+
   function automatic void free_all_indexes();
     for (int index = 0; index < 256; index++) begin
       used_way0[index] = 0;

@@ -411,6 +411,7 @@ task automatic test_pipeline();
     flow_key_t other;
     flow = key_at(free_index(0), free_index(1), 8'd17);
     other = fresh_key(8'd17);
+    claim_indexes(other);
     send_packet(flow, 0, 8'h00, 0);
     send_packet(other, 0, 8'h00, 0);
     send_packet(flow, variant % 2, 8'h00, 0);
@@ -536,6 +537,17 @@ task automatic test_pipeline();
       fail($sformatf("three-step displacement with packets %0d frames behind: %0d displacements and %0d parks",
                      delay, count_after - count_before, parks_after - parks_before));
     end
+    // Each case starts with an empty stash and an idle engine, so the flows
+    // of this one are closed before the next.
+    close_flow(first, 0, 0);
+    close_flow(second, 0, 0);
+    close_flow(third, 0, 0);
+    close_flow(blocker, 0, 0);
+    close_flow(arriving, 0, 0);
+    close_flow(filler, 0, 0);
+    wait_sent(1000);
+    wait_cycles(400);
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("DR-2 case %0d closed", delay));
   end
   check_counters("after DR-1 and DR-2", values);
 
