@@ -20,12 +20,16 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 COMMON := flow/common.tcl $(LIB)/approved.hash
 SDC := constraints/func.sdc constraints/shift.sdc
 
-# Banned-instance check after a stage: CHECK_CELLS(input, report)
+# Banned-instance check and SLVT share after a stage: CHECK_CELLS(input,
+# report), CHECK_VT(input, report)
 CHECK_CELLS = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_cells.tcl
+CHECK_VT = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_vt.tcl
+# Global placement runs in full (two passes, timing-driven) or quick (one pass)
+PLACE_EFFORT ?= full
 
-.PHONY: all lib synth floorplan pdn place_global scan place checks ci-flow check-cases rebuild clean-flow
+.PHONY: all lib synth floorplan pdn place_global scan repair place image checks ci-flow check-cases rebuild clean-flow
 
-all: place checks
+all: place checks image
 
 # APPROVED CELL LIST
 lib: $(LIB)/approved.hash
@@ -43,10 +47,10 @@ $(OUT)/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/fpe_clock_gat
 # FLOORPLAN, SCAN SWAP, POWER GRID
 floorplan: $(OUT)/floorplan.hash
 $(OUT)/floorplan.hash: $(OUT)/synth.hash $(OUT)/synth/$(TOP).v flow/floorplan.tcl $(COMMON)
-	$(STAGE) floorplan $@ $(filter-out $<,$^) -- sh -c 'NETLIST=$(OUT)/synth/$(TOP).v $(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl && $(call CHECK_CELLS,$(OUT)/floorplan.odb,$(OUT)/floorplan.cells.rpt)'
+	$(STAGE) floorplan $@ $(filter-out $<,$^) -- sh -c 'NETLIST=$(OUT)/synth/$(TOP).v $(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl && $(call CHECK_CELLS,$(OUT)/floorplan.odb,$(OUT)/floorplan.cells.rpt) && $(call CHECK_VT,$(OUT)/floorplan.odb,$(OUT)/floorplan.vt.rpt)'
 
 $(OUT)/scan_swap.hash: $(OUT)/floorplan.hash flow/scan_swap.tcl $(COMMON)
-	$(STAGE) scan_swap $@ $(OUT)/floorplan.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/scan_swap.log flow/scan_swap.tcl && $(call CHECK_CELLS,$(OUT)/scan_swap.odb,$(OUT)/scan_swap.cells.rpt)'
+	$(STAGE) scan_swap $@ $(OUT)/floorplan.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/scan_swap.log flow/scan_swap.tcl && $(call CHECK_CELLS,$(OUT)/scan_swap.odb,$(OUT)/scan_swap.cells.rpt) && $(call CHECK_VT,$(OUT)/scan_swap.odb,$(OUT)/scan_swap.vt.rpt)'
 
 pdn: $(OUT)/pdn.hash
 $(OUT)/pdn.hash: $(OUT)/scan_swap.hash flow/pdn.tcl $(COMMON)
@@ -55,18 +59,24 @@ $(OUT)/pdn.hash: $(OUT)/scan_swap.hash flow/pdn.tcl $(COMMON)
 # PLACEMENT
 place_global: $(OUT)/place_global.hash
 $(OUT)/place_global.hash: $(OUT)/pdn.hash flow/place_global.tcl $(SDC) $(COMMON)
-	$(STAGE) place_global $@ $(OUT)/pdn.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/place_global.log flow/place_global.tcl && $(call CHECK_CELLS,$(OUT)/place_global.odb,$(OUT)/place_global.cells.rpt)'
+	$(STAGE) place_global $@ $(OUT)/pdn.odb $(filter-out $<,$^) -- sh -c 'PLACE_EFFORT=$(PLACE_EFFORT) $(OPENROAD) -log $(OUT)/place_global.log flow/place_global.tcl && $(call CHECK_CELLS,$(OUT)/place_global.odb,$(OUT)/place_global.cells.rpt) && $(call CHECK_VT,$(OUT)/place_global.odb,$(OUT)/place_global.vt.rpt)'
 
 scan: $(OUT)/scan_stitch.hash
 $(OUT)/scan_stitch.hash: $(OUT)/place_global.hash flow/scan_stitch.tcl $(COMMON)
-	$(STAGE) scan_stitch $@ $(OUT)/place_global.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/scan_stitch.log flow/scan_stitch.tcl && $(call CHECK_CELLS,$(OUT)/scan_stitch.odb,$(OUT)/scan_stitch.cells.rpt)'
+	$(STAGE) scan_stitch $@ $(OUT)/place_global.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/scan_stitch.log flow/scan_stitch.tcl && $(call CHECK_CELLS,$(OUT)/scan_stitch.odb,$(OUT)/scan_stitch.cells.rpt) && $(call CHECK_VT,$(OUT)/scan_stitch.odb,$(OUT)/scan_stitch.vt.rpt)'
 
-$(OUT)/repair.hash: $(OUT)/scan_stitch.hash flow/repair.tcl $(SDC) $(COMMON)
-	$(STAGE) repair $@ $(OUT)/scan_stitch.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl && $(call CHECK_CELLS,$(OUT)/repair.odb,$(OUT)/repair.cells.rpt)'
+repair: $(OUT)/repair.hash
+$(OUT)/repair.hash: $(OUT)/scan_stitch.hash flow/repair.tcl flow/report_paths.tcl $(SDC) $(COMMON)
+	$(STAGE) repair $@ $(OUT)/scan_stitch.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl && $(call CHECK_CELLS,$(OUT)/repair.odb,$(OUT)/repair.cells.rpt) && $(call CHECK_VT,$(OUT)/repair.odb,$(OUT)/repair.vt.rpt)'
 
 place: $(OUT)/place_detail.hash
 $(OUT)/place_detail.hash: $(OUT)/repair.hash flow/place_detail.tcl flow/report_paths.tcl $(SDC) $(COMMON)
-	$(STAGE) place_detail $@ $(OUT)/repair.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/place_detail.log flow/place_detail.tcl && $(call CHECK_CELLS,$(OUT)/place_detail.odb,$(OUT)/place_detail.cells.rpt)'
+	$(STAGE) place_detail $@ $(OUT)/repair.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/place_detail.log flow/place_detail.tcl && $(call CHECK_CELLS,$(OUT)/place_detail.odb,$(OUT)/place_detail.cells.rpt) && $(call CHECK_VT,$(OUT)/place_detail.odb,$(OUT)/place_detail.vt.rpt)'
+
+# LAYOUT PICTURE
+image: $(OUT)/image.hash
+$(OUT)/image.hash: $(OUT)/place_detail.hash flow/layout_image.tcl
+	$(STAGE) image $@ $(OUT)/place_detail.odb flow/layout_image.tcl -- sh -c 'QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/layout_image.log flow/layout_image.tcl'
 
 # CHECKS
 # Constraints in both modes, the floorplan and scan targets, and the cell list
@@ -76,9 +86,13 @@ checks: $(OUT)/place_detail.hash
 	CHECK_STAGE=place_detail CHECK_MODE=shift $(OPENROAD) flow/check_constraints.tcl
 	CHECK_INPUT=$(OUT)/place_detail.odb CHECK_CHAINS=1 CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl
 	$(call CHECK_CELLS,$(OUT)/place_detail.odb,$(OUT)/place_detail.cells.rpt)
+	$(call CHECK_VT,$(OUT)/place_detail.odb,$(OUT)/place_detail.vt.rpt)
 
-# The flow through global placement and stitching, as CI runs it
-ci-flow: $(OUT)/scan_stitch.hash check-cases
+# The flow through global placement and stitching, as CI runs it. Its checks
+# need a placed and stitched netlist but no timing-driven placement, so CI
+# places in one quick pass.
+ci-flow: check-cases
+	$(MAKE) PLACE_EFFORT=quick $(OUT)/scan_stitch.hash
 	CHECK_STAGE=scan_stitch CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl
 	CHECK_STAGE=scan_stitch CHECK_MODE=shift $(OPENROAD) flow/check_constraints.tcl
 	CHECK_INPUT=$(OUT)/scan_stitch.odb CHECK_CHAINS=1 $(OPENROAD) flow/check_floorplan.tcl
@@ -89,6 +103,7 @@ check-cases: $(LIB)/approved.hash $(OUT)/floorplan.hash
 	@! CHECK_INPUT=tests/cases/flow_floorplan_bad.def CHECK_CHAINS=1 $(OPENROAD) flow/check_floorplan.tcl || { echo "check_floorplan passed a bad floorplan"; exit 1; }
 	@! CHECK_SDC=tests/cases/flow_unmatched.sdc CHECK_STAGE=floorplan CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl || { echo "check_constraints passed a constraint that matches nothing"; exit 1; }
 	@! CHECK_SDC=tests/cases/flow_unconstrained.sdc CHECK_STAGE=floorplan CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl || { echo "check_constraints passed unconstrained endpoints"; exit 1; }
+	@! CHECK_INPUT=tests/cases/flow_slvt_heavy.def CHECK_REPORT=/tmp/flow_slvt_heavy.rpt $(OPENROAD) flow/check_vt.tcl || { echo "check_vt passed an SLVT share over the limit"; exit 1; }
 	@echo "check-cases: every check failed on its bad input"
 
 # Every result again from the committed files
@@ -97,3 +112,41 @@ rebuild: clean-flow
 
 clean-flow:
 	rm -rf $(LIB) $(OUT)
+
+# GATE-LEVEL CHECKS
+# The routed database replaces the stitched one once it exists.
+GATESIM_DB ?= $(OUT)/scan_stitch.odb
+
+.PHONY: gatesim gatesim-scan gatesim-power gatesim-cases
+
+gatesim: gatesim-scan gatesim-power
+
+gatesim-scan: $(OUT)/scan_stitch.hash
+	flow/gatesim/scan_shift.sh $(GATESIM_DB)
+
+gatesim-power: $(OUT)/scan_stitch.hash
+	flow/gatesim/power_ratio.sh $(GATESIM_DB)
+
+# Each gate-level check must fail once on its bad input.
+gatesim-cases: $(OUT)/scan_stitch.hash
+	@mkdir -p build/gatesim
+	@! flow/gatesim/scan_shift.sh --defect $(GATESIM_DB) > build/gatesim/scan_defect.out 2>&1 || { echo "scan_shift passed a cut and a shortened chain"; exit 1; }
+	@grep -q "^chain 3 .*FAIL" build/gatesim/scan_defect.out && grep -q "^chain 8 .*FAIL, shifts as" build/gatesim/scan_defect.out || { echo "scan_shift failed for another reason, see build/gatesim/scan_defect.out"; exit 1; }
+	@! flow/gatesim/power_ratio.sh --limit 0.1 $(GATESIM_DB) > build/gatesim/power_limit.out 2>&1 || { echo "power_ratio passed a limit of 0.1%"; exit 1; }
+	@grep -q "^POWER RATIO FAIL: standard-cell" build/gatesim/power_limit.out || { echo "power_ratio failed for another reason, see build/gatesim/power_limit.out"; exit 1; }
+	@echo "gatesim-cases: every gate-level check failed on its bad input"
+
+# MURPHI MODELS
+# Outside CI. rumur comes from Debian's packages.
+.PHONY: model-tools
+model-tools:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+model: model-tools
+include model/murphi/model.mk
+
+# BENCH
+.PHONY: bench
+bench:
+	bash tests/run_bench.sh
+	bash tests/reset_x/run.sh

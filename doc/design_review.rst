@@ -143,3 +143,13 @@ from the Murphi models.
      - minor
      - The return is cancelled when its slot is written.
      - table Murphi model; no bench case of its own yet
+   * - P-1
+     - With the key memories at the two ends of the macro row, the lookup
+       select of cycle 4 spans the die: key way 1's compare result crossed
+       about 230 um and 15 buffers to the record select (run place-2, slack
+       -157 ps after detailed placement).
+     - serious
+     - The row is regrouped by field, forward pair, key pair in the middle,
+       reverse pair, each pair way 0 (MY) facing way 1 (R0). This changes
+       the plan's floorplan; the change was checked by placement only.
+     - runs place-2 and place-3

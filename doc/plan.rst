@@ -157,9 +157,11 @@ Floorplan
 ---------
 
 * The six lookup macros stand in one row flush with the north core edge, in
-  face-to-face pairs sharing a pin channel: key way 0 (MY) with forward way 0
-  (R0), reverse way 0 (MY) with forward way 1 (R0), reverse way 1 (MY) with key
-  way 1 (R0).
+  face-to-face pairs sharing a pin channel. Each pair holds one field of both
+  ways, west to east: forward way 0 (MY) with forward way 1 (R0), key way 0
+  (MY) with key way 1 (R0), reverse way 0 (MY) with reverse way 1 (R0). The
+  key pair sits in the middle, so the hit decision starts at the centre of
+  the row and each record field is selected in its own pair's channel.
 * The queue macro sits in the south-east corner, pins west (R0).
 * Logic fills the band under the macro row in data-flow order: ingress and hash
   at the west edge, lookup, update, stash and tracker under the middle

@@ -63,6 +63,31 @@ proc behind_gate {inst} {
   return 0
 }
 
+# The register behind the buffers and inverters that synthesis and repair put
+# between a flop and its loads
+proc launching_cell {inst} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $inst
+    }
+    set driver ""
+    foreach candidate [[$input getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $inst
+    }
+    set inst $driver
+  }
+  return $inst
+}
+
 set excused 0
 set failing {}
 foreach line [split $output "\n"] {
@@ -83,7 +108,7 @@ foreach line [split $output "\n"] {
         }
       }
     }
-    if {$mode eq "shift" && $driver ne "" && [behind_gate $driver]} {
+    if {$mode eq "shift" && $driver ne "" && [behind_gate [launching_cell $driver]]} {
       incr excused
     } else {
       lappend failing $name
@@ -100,7 +125,7 @@ foreach line [split $output "\n"] {
       }
     }
   }
-  if {$mode eq "shift" && $launch ne "" && [behind_gate $launch]} {
+  if {$mode eq "shift" && $launch ne "" && [behind_gate [launching_cell $launch]]} {
     incr excused
   } elseif {[string match SDFH* $master] && (($mode eq "func" && $pin eq "SI") || ($mode eq "shift" && $pin eq "D"))} {
     incr excused

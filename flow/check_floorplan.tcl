@@ -72,12 +72,12 @@ if {[file exists $record]} {
 # MACROS
 # Orientation by instance, legal place, flush edges, and the keep-out ring
 set plan {
-  *u_key_way0* MY north
-  *u_fwd_way0* R0 north
-  *u_rev_way0* MY north
+  *u_fwd_way0* MY north
   *u_fwd_way1* R0 north
-  *u_rev_way1* MY north
+  *u_key_way0* MY north
   *u_key_way1* R0 north
+  *u_rev_way0* MY north
+  *u_rev_way1* R0 north
   *u_queue* R0 south-east
 }
 if {[llength $macros] != 7} {

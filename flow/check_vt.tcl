@@ -1,6 +1,6 @@
 # SLVT share of the instances that have Liberty, against the specification's
 # limit. Taps, fill and decaps are physical only and are not counted.
-# Usage: CHECK_INPUT=<odb> CHECK_REPORT=<file> [VT_LIMIT_PCT=32] openroad -exit check_vt.tcl
+# Usage: CHECK_INPUT=<odb or def> CHECK_REPORT=<file> [VT_LIMIT_PCT=32] openroad -exit check_vt.tcl
 
 set input $::env(CHECK_INPUT)
 set report $::env(CHECK_REPORT)
@@ -10,7 +10,13 @@ if {![file exists $input]} {
   puts "check_vt: FAIL, $input is missing"
   exit 1
 }
-read_db $input
+if {[string match *.def $input]} {
+  source $::env(FLOW_DIR)/common.tcl
+  read_physical_views
+  read_def $input
+} else {
+  read_db $input
+}
 
 # COUNT BY FLAVOUR
 set counts [dict create R 0 L 0 SL 0]

@@ -70,3 +70,16 @@ proc find_macro {pattern} {
   }
   return [lindex $found 0]
 }
+
+# Slack, area and cell counts at the end of a step, with the time it took
+proc report_step {label} {
+  global step_start
+  if {![info exists step_start]} {
+    set step_start [clock seconds]
+  }
+  puts "$label: [expr {[clock seconds] - $step_start}] s"
+  report_worst_slack -max
+  report_tns
+  report_design_area
+  set step_start [clock seconds]
+}

@@ -78,14 +78,16 @@ source $platform/openRoad/make_tracks.tcl
 # MACRO ROW
 # Lookup macros face each other in pairs across a pin channel, and the pairs
 # stand back to back. R0 has its pins on the west edge, MY on the east edge.
+# Each pair holds one field of both ways, with the keys in the middle, so the
+# hit decision starts at the centre of the row.
 set channel 25.002
 set pair_gap 2.16
 set core_left $margin
 set core_top [expr {$margin + $core_height}]
 set row_order {
-  {*u_key_way0* MY} {*u_fwd_way0* R0}
-  {*u_rev_way0* MY} {*u_fwd_way1* R0}
-  {*u_rev_way1* MY} {*u_key_way1* R0}
+  {*u_fwd_way0* MY} {*u_fwd_way1* R0}
+  {*u_key_way0* MY} {*u_key_way1* R0}
+  {*u_rev_way0* MY} {*u_rev_way1* R0}
 }
 set row_width [expr {3 * $channel + 2 * $pair_gap}]
 foreach entry $row_order {
@@ -136,7 +138,7 @@ foreach inst [$block getInsts] {
 }
 
 # PINS BY INTERFACE
-set ring_end [expr {[[[find_macro *u_key_way0*] getBBox] xMin] / double($dbu) - 2}]
+set ring_end [expr {[[[find_macro *u_fwd_way0*] getBBox] xMin] / double($dbu) - 2}]
 set centre [expr {$die_width / 2}]
 set ring_pins [concat [get_ports {ring_in_valid ring_in_data*}] [get_ports {ring_out_valid ring_out_data*}] [get_ports {ring_clk ring_rst_n ring_id*}]]
 set_io_pin_constraint -region left:* -pin_names [get_ports {desc_valid desc_ready desc_data*}]

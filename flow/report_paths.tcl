@@ -1,8 +1,26 @@
 # WORST PATHS BY UNIT
 # Units are the top-level instance names that lead each register's path, so
-# a group shows which pipeline step or link misses.
+# a group shows which pipeline step or link misses. Inside the flow table the
+# sub-unit comes from the register's name: its own modules by instance, and
+# the pipeline registers by the cycle in their name (2 and 3 front, 4 lookup,
+# 5 update, 6 write), so that lookup -> update is the lookup cycle and
+# update -> write the update loop.
 proc unit_of {pin} {
   set name [get_full_name $pin]
+  if {[regexp {^u_flow_table[./](.*)$} $name -> inner]} {
+    switch -regexp -- $inner {
+      {^u_stash|^stash_} { return "table.stash" }
+      {^u_engine} { return "table.engine" }
+      {^u_tracker} { return "table.tracker" }
+      {^u_sweeper} { return "table.sweeper" }
+      {^u_arbiter} { return "table.arbiter" }
+      {^u_(key|fwd|rev)_way} { return "table.memory" }
+    }
+    if {[regexp {^[A-Za-z0-9_]*?([2-6])(\\?\[|\$|/)} $inner -> cycle]} {
+      return "table.[lindex {- - front front lookup update write} $cycle]"
+    }
+    return "table"
+  }
   if {[regexp {^([^./]+)[./]} $name -> unit]} {
     return $unit
   }

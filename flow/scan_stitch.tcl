@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_db $out_dir/place_global.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set chains 12
 
 # The clock port behind a clock pin, through gates and buffers
@@ -67,40 +68,47 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# Core flops follow a serpentine through 10 um columns from west to east and
-# are cut into chains of equal length. Chain 0 is reversed, so that it ends at
-# the west edge and the ring flops in the north-west corner follow it.
-set dbu [$block getDbUnitsPerMicron]
-set column [expr {10 * $dbu}]
+# Core flops are cut by x into bands of equal count. Chain 0 climbs the
+# west-most band from the south edge to the ring flops in the north-west
+# corner, which it then takes from north to south. Every other chain climbs
+# one band and comes back down the next, so it starts and ends at the south
+# edge, and its ports are then placed below its ends.
 set keyed {}
 foreach flop $core_flops {
   lassign [centre $flop] x y
-  set band [expr {$x / $column}]
-  set along [expr {$band % 2 == 0 ? $y : -$y}]
-  lappend keyed [list $band $along $flop]
+  lappend keyed [list $x $y $flop]
 }
-set ordered {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend ordered [lindex $entry 2]
-}
+set by_x [lsort -integer -index 0 $keyed]
 set ring_keyed {}
 foreach flop $ring_flops {
   lassign [centre $flop] x y
-  lappend ring_keyed [list [expr {-$y}] $flop]
+  lappend ring_keyed [list $x $y $flop]
 }
 set ring_ordered {}
-foreach entry [lsort -integer -index 0 $ring_keyed] {
-  lappend ring_ordered [lindex $entry 1]
+foreach entry [lsort -integer -decreasing -index 1 $ring_keyed] {
+  lappend ring_ordered [lindex $entry 2]
 }
 
-set total [expr {[llength $ordered] + [llength $ring_ordered]}]
+# A band as flops ordered by y, climbing or coming down
+proc band {entries direction} {
+  set flops {}
+  foreach entry [lsort -integer -$direction -index 1 $entries] {
+    lappend flops [lindex $entry 2]
+  }
+  return $flops
+}
+
+set total [expr {[llength $by_x] + [llength $ring_ordered]}]
 set first_length [expr {max(0, int(round(double($total) / $chains)) - [llength $ring_ordered])}]
-set rest [expr {[llength $ordered] - $first_length}]
-set members [list [lreverse [lrange $ordered 0 [expr {$first_length - 1}]]]]
+set members [list [band [lrange $by_x 0 [expr {$first_length - 1}]] increasing]]
+set rest [expr {[llength $by_x] - $first_length}]
 set start $first_length
 for {set chain 1} {$chain < $chains} {incr chain} {
   set length [expr {$rest / ($chains - 1) + ($chain <= $rest % ($chains - 1) ? 1 : 0)}]
-  lappend members [lrange $ordered $start [expr {$start + $length - 1}]]
+  set half [expr {$length / 2}]
+  set up [band [lrange $by_x $start [expr {$start + $half - 1}]] increasing]
+  set down [band [lrange $by_x [expr {$start + $half}] [expr {$start + $length - 1}]] decreasing]
+  lappend members [concat $up $down]
   incr start $length
 }
 
@@ -119,6 +127,7 @@ proc settle_tail {flops} {
 set scan_enable [$block findNet scan_en]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set report [open $out_dir/scan_chains.rpt w]
+set port_targets {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [lindex $members $chain]
   if {$chain == 0 && [llength $ring_ordered] > 0} {
@@ -179,10 +188,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old $next
   }
 
+  lappend port_targets [list [lindex [centre [lindex $flops 0]] 0] [$scan_in getName]]
+  lappend port_targets [list [lindex [centre [lindex [concat $flops $ring_part] end]] 0] [$scan_out getName]]
   set length [expr {[llength $flops] + [llength $ring_part]}]
   puts $report "chain $chain length $length ring [llength $ring_part] first [[lindex $flops 0] getName] last [[lindex [concat $flops $ring_part] end] getName]"
 }
 close $report
+
+# SCAN PORTS BY CHAIN
+# Each scan port moves to the south edge below the flop at its end of the
+# chain. Ports stay 2 um apart and clear of the other south pins, of the
+# corners and of the queue macro's foot.
+set gap [expr {2 * $dbu}]
+set die [$block getDieArea]
+set west_limit [expr {[$die xMin] + 5 * $dbu}]
+set east_limit [expr {[[[find_macro *u_queue*] getBBox] xMin] - 2 * $dbu}]
+set fixed {}
+foreach name {clk rst_n scan_en} {
+  set box [[$block findBTerm $name] getBBox]
+  lappend fixed [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pin_box [[$block findBTerm "scan_in\[0\]"] getBBox]
+set pin_size [list [expr {[$pin_box dx] / double($dbu)}] [expr {[$pin_box dy] / double($dbu)}]]
+set previous [expr {$west_limit - $gap}]
+set placed {}
+foreach target [lsort -integer -index 0 $port_targets] {
+  lassign $target x name
+  set x [expr {max($x, $previous + $gap, $west_limit)}]
+  foreach other [lsort -integer $fixed] {
+    if {abs($x - $other) < $gap} {
+      set x [expr {$other + $gap}]
+    }
+  }
+  lappend placed [list $x $name]
+  set previous $x
+}
+# Ports pushed past the east limit come back west, keeping their order.
+set next [expr {$east_limit + $gap}]
+foreach target [lreverse $placed] {
+  lassign $target x name
+  set x [expr {min($x, $next - $gap)}]
+  place_pin -pin_name $name -layer M5 -location [list [expr {$x / double($dbu)}] 0] -pin_size $pin_size -force_to_die_boundary
+  set next $x
+}
 
 global_connect
 puts "scan stitch: $chains chains, [llength $core_flops] core flops, [llength $ring_flops] ring flops"

@@ -38,3 +38,33 @@ standard cells without macros.
      - not run
      - 8,935
      - place-1.rst
+   * - place-2
+     - e42c1a1
+     - detailed placement, stash depth 11
+     - -63.8
+     - -29,000
+     - -7.0 (SS)
+     - not run
+     - not run
+     - 9,379
+     - place-2.rst
+   * - place-3
+     - this commit
+     - detailed placement, macro row by field
+     - +5.9
+     - 0
+     - -6.8 (SS)
+     - not run
+     - not run
+     - 9,379
+     - place-3.rst
+   * - power-1
+     - e42c1a1
+     - gate-level power of the stitched netlist
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - power-1.rst

@@ -25,6 +25,13 @@ for input in "$database" "$report" build/lib/approved.hash; do
   [ -f "$input" ] || fail "missing $input"
 done
 
+# The flow may rewrite its database during the run, so the database and its
+# report are copied together first.
+cp "$database" "$out/database.odb"
+cp "$report" "$out/scan_chains.rpt"
+database=$out/database.odb
+report=$out/scan_chains.rpt
+
 # CELL MODELS
 sh flow/gatesim/cell_models.sh build/lib "$cells"
 

@@ -52,7 +52,8 @@ proc reaches_scan {net chain depth} {
 
 set chain_file [open $out_dir/chains.txt w]
 set chain_links {}
-for {set chain 0} {$chain < 12} {incr chain} {
+set chains [expr {[info exists ::env(GATESIM_CHAINS)] ? $::env(GATESIM_CHAINS) : 12}]
+for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   set inversions 0
@@ -135,3 +136,20 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $out_dir/fulvetta_fpe.v
+
+# Each cell pin with its net, for the activity dump
+if {[info exists ::env(GATESIM_PINS)] && $::env(GATESIM_PINS) ne ""} {
+  set stream [open $::env(GATESIM_PINS) w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $physical} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        puts $stream "[$inst getName]\t[[$iterm getMTerm] getName]\t[$net getName]"
+      }
+    }
+  }
+  close $stream
+}

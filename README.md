@@ -8,30 +8,41 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-Layout picture: not yet (no placed run has landed).
+![Placed design, run place-3](runs/place-3.png)
+
+Placed design (run place-3): the six lookup memories in the north row, grouped
+by field with the key pair in the middle, the record queue in the south-east
+corner, and the standard cells (red) in the band below.
 
 ## Status
 
-Not signed off. The figures below come from the runs named beside them, listed
-in `runs/runs.rst`.
+Not signed off. The design is placed, not yet clock-tree built or routed, so
+no `signoff` run beyond lock, design, bench and the early checks has been
+made. Figures come from the runs named beside them (`runs/runs.rst`), at
+commit e42c1a1 of the RTL and the flow of the commit that adds run place-3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | not yet | |
-| Ring clock | 100 MHz, asynchronous | not yet | |
-| Descriptor rate | 500 M descriptors/s | not yet | |
-| Descriptor input delay | 400 ps | in the SDC | |
-| Record output delay | 500 ps | in the SDC | |
-| Ring port delays | 45% of the ring period | in the SDC | |
-| SLVT share | at most 32% of instances | not yet | |
-| Banned cells | none in any netlist | not yet | |
-| Idle to full power | at most 15% | not yet | |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | placed WNS +5.9 ps, TNS 0, ideal clock; hold -6.8 ps before hold repair | place-3 |
+| Ring clock | 100 MHz, asynchronous | met at placement (+9,600 ps and more) | place-3 |
+| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
+| Descriptor input delay | 400 ps | in the SDC, met at placement | place-3 |
+| Record output delay | 500 ps | in the SDC, met at placement | place-3 |
+| Ring port delays | 45% of the ring period | in the SDC, met at placement | place-3 |
+| SLVT share | at most 32% of instances | 8.0% | place-3 |
+| Banned cells | none in any netlist | none after every stage | place-3 |
+| Idle to full power | at most 15% | 26.9%, a miss (ideal clock) | power-1 |
 | Clock tree | skew 80 ps, insertion 350 ps | not yet | |
-| Floorplan | aspect 1.6:1 at 54% utilization | not yet | |
-| Routing layers | M1 to M7 signals, M8 and M9 power | not yet | |
+| Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600, 52% after placement | place-3 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow, not yet routed | |
 | IR drop | 3% per rail | not yet | |
-| Scan | 12 chains within 10% | not yet | |
-| Pin edges | descriptors west, records east, ring north | not yet | |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096, shift simulation passes | place-3 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check | place-3 |
+| Size | about 48,000 cells | 47,797 synthesized logic cells at stash depth 11 (58,883 placed instances) | sizing-1, place-3 |
+
+Open items are listed in `signoff/pending`. The locked planned size of
+96,000 cells is twice the 48,000 of the scope, so the size check's bound is
+looser than the requirements; our own count is given above.
 
 ## Layout of the repository
 
@@ -59,5 +70,18 @@ only its SIGNOFF PASS counts as signed off. The Murphi models need Debian's
 
     signoff run signoff/fulvetta_fpe.toml --only lock,design,bench
 
-`.ci/run` runs this, the flow through global placement with its own checks,
-`signoff run --early` on the placed database and the floorplan check.
+`.ci/run` runs this, the model agreement check, the four-state reset
+simulation, the flow through global placement with its own checks (banned
+cells, SLVT share, constraints that match nothing, unconstrained endpoints,
+floorplan and scan), and `signoff run --early` on the placed database.
+
+## Other targets
+
+| Target | What it does |
+|---|---|
+| `make all` | approved list, synthesis, floorplan, scan, grid, placement, repair, checks and the picture |
+| `make rebuild` | everything above from a clean build folder |
+| `make bench` | every bench run, the model agreement and the reset check |
+| `make gatesim` | scan shift simulation and idle-to-full power ratio on the stitched netlist |
+| `make check-cases`, `make gatesim-cases` | each check of our own failing on its bad input |
+| `make model` | the two Murphi models, outside CI |
