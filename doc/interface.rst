@@ -13,28 +13,28 @@ Ports
 
 All signals are sampled and driven on the rising edge of their clock.
 
-================== ===== ===== ========== ==============================================
-Port               Dir   Width Clock      Meaning
-================== ===== ===== ========== ==============================================
-``clk``            in    1     --         Core clock, 1.0 GHz
-``rst_n``          in    1     async      Core reset, active low
-``desc_valid``     in    1     ``clk``    Descriptor offered
-``desc_ready``     out   1     ``clk``    Descriptor accepted in this cycle if offered
-``desc_data``      in    192   ``clk``    Descriptor (see Descriptor)
-``rec_valid``      out   1     ``clk``    Merged record offered
-``rec_ready``      in    1     ``clk``    Merged record taken in this cycle if offered
-``rec_data``       out   256   ``clk``    Merged record (see Merged record)
-``ring_clk``       in    1     --         Register ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``     in    1     async      Ring reset, active low
-``ring_in_valid``  in    1     ``ring_clk`` Ring word valid
-``ring_in_data``   in    16    ``ring_clk`` Ring word
-``ring_out_valid`` out   1     ``ring_clk`` Ring word valid, to the next node
-``ring_out_data``  out   16    ``ring_clk`` Ring word, to the next node
-``ring_id``        in    6     static     Node number on the ring, strapped by the chip
-``scan_en``        in    1     static     Scan shift enable, low in functional mode
-``scan_in``        in    12    ``clk``    Scan chain inputs
-``scan_out``       out   12    ``clk``    Scan chain outputs, low in the RTL
-================== ===== ===== ========== ==============================================
+================== === ===== ============ =====================================================
+Port               Dir Width Clock        Meaning
+================== === ===== ============ =====================================================
+``clk``            in  1     --           Core clock, 1.0 GHz
+``rst_n``          in  1     async        Core reset, active low
+``desc_valid``     in  1     ``clk``      Descriptor offered
+``desc_ready``     out 1     ``clk``      Descriptor accepted in this cycle if offered
+``desc_data``      in  192   ``clk``      Descriptor (see Descriptor)
+``rec_valid``      out 1     ``clk``      Merged record offered
+``rec_ready``      in  1     ``clk``      Merged record taken in this cycle if offered
+``rec_data``       out 256   ``clk``      Merged record (see Merged record)
+``ring_clk``       in  1     --           Register ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``     in  1     async        Ring reset, active low
+``ring_in_valid``  in  1     ``ring_clk`` Ring word valid
+``ring_in_data``   in  16    ``ring_clk`` Ring word
+``ring_out_valid`` out 1     ``ring_clk`` Ring word valid, to the next node
+``ring_out_data``  out 16    ``ring_clk`` Ring word, to the next node
+``ring_id``        in  6     static       Node number on the ring, strapped by the chip
+``scan_en``        in  1     static       Scan shift enable, low in functional mode
+``scan_in``        in  12    ``clk``      Scan chain inputs
+``scan_out``       out 12    ``clk``      Scan chain outputs, low in the RTL
+================== === ===== ============ =====================================================
 
 Both links use the usual valid/ready rule: a transfer happens on a rising edge
 where valid and ready are both high. The sender keeps valid and data stable
@@ -44,19 +44,19 @@ and ``rec_data`` is driven from flops.
 Descriptor
 ----------
 
-=========== ======= ==============================================================
-Bits        Field   Meaning
-=========== ======= ==============================================================
-31:0        src_addr IPv4 source address
-63:32       dst_addr IPv4 destination address
-79:64       src_port Source port
-95:80       dst_port Destination port
-103:96      protocol IP protocol number
-119:104     length   Packet length in bytes
-167:120     timestamp Arrival time in ticks of the parser's clock, 48 bits, wraps
-175:168     flags    TCP flags: bit 0 FIN, bit 1 SYN, bit 2 RST, bits 3 to 7 as TCP
-191:176     reserved Ignored
-=========== ======= ==============================================================
+======= ========= ==============================================================
+Bits    Field     Meaning
+======= ========= ==============================================================
+31:0    src_addr  IPv4 source address
+63:32   dst_addr  IPv4 destination address
+79:64   src_port  Source port
+95:80   dst_port  Destination port
+103:96  protocol  IP protocol number
+119:104 length    Packet length in bytes
+167:120 timestamp Arrival time in ticks of the parser's clock, 48 bits, wraps
+175:168 flags     TCP flags: bit 0 FIN, bit 1 SYN, bit 2 RST, bits 3 to 7 as TCP
+191:176 reserved  Ignored
+======= ========= ==============================================================
 
 FIN and RST count only when ``protocol`` is 6 (TCP). Other flags are not used.
 

@@ -254,6 +254,44 @@ engine that moves the carry in the slot where a packet writes it, a credit
 that leaves out the eviction entry, and a sweeper reservation that leaves out
 the packets in flight.
 
+Size and outline
+----------------
+
+The stash is the sizing parameter. A stash entry costs about 1,400
+synthesized cells, and depth 11 comes nearest the 48,000 logic cells of the
+scope (47,563 at the sizing run, 47,797 after the timing fixes to the RTL).
+Throughput does not depend on the depth, only the occupancy at which a new
+flow falls back to eviction.
+
+The outline follows from the synthesized area:
+
+=============================================== ============
+Item                                            Area (um2)
+=============================================== ============
+standard cells after synthesis                  7,802
+scan flops in place of plain flops              958
+tree, hold and repair growth, 15%               1,314
+placed estimate                                 10,074
+taps                                            260
+macros                                          15,537
+total at 54% utilization                        48,270
+=============================================== ============
+
+A core of 278.2 x 172.3 um (47,914 um2) with a 2.16 um margin gives a die
+of 282.5 x 176.6 um, aspect 1.600. After placement and repair the cells,
+taps and macros fill 52% of the core, which leaves the tree and hold repair
+about 2 points to reach the planned 54%.
+
+Lookup cycle
+~~~~~~~~~~~~
+
+The lookup cycle is the tightest in the block. The macro's clock-to-output
+is 240 ps at SS, the 104-bit compare and hit merge take about 260 ps, and the
+select must reach 640 image bits. With the key memories at the two ends of
+the row the hit signal crossed about 230 um and the path missed by 64 ps
+after placement. With the key pair in the middle of the row it has 18 ps to
+spare.
+
 Budgets
 -------
 
