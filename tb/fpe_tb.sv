@@ -250,6 +250,11 @@ module fpe_tb;
   longint measure_first;
   longint measure_wait;
 
+  // Upper bound on idle records while TIMEOUT and age_enable stay fixed
+  longint idle_bound_from;
+  int idle_bound_timeout;
+  longint idle_bound_worst;
+
   initial begin
     cycle = 0;
     core_low_edges = 0;
@@ -284,6 +289,9 @@ module fpe_tb;
     measure_accepts = 0;
     measure_first = -1;
     measure_wait = 0;
+    idle_bound_from = -1;
+    idle_bound_timeout = 0;
+    idle_bound_worst = 0;
     watchdog_cycles = 2_000_000;
     ring_defaults();
     core_seed0 = SEED_RESET;
@@ -347,6 +355,13 @@ module fpe_tb;
       end
       if (!age_possible(result.last_cycle, cycle)) begin
         fail($sformatf("idle record %s while age_enable is clear", key_text(value[103:0])));
+      end
+      if (idle_bound_from >= 0) begin
+        longint since;
+        since = cycle - (result.last_cycle > idle_bound_from ? result.last_cycle : idle_bound_from);
+        if (since > idle_bound_worst) begin
+          idle_bound_worst = since;
+        end
       end
     end
     if (reason == REASON_EVICT && !allow_evict) begin
@@ -892,8 +907,10 @@ module fpe_tb;
   function automatic flow_key_t fresh_key(logic [7:0] protocol);
     flow_key_t key;
     key_serial++;
-    key[31:0] = 32'h0A00_0000 + 32'(key_serial) * 2;
-    key[63:32] = 32'hC0A8_0000 + 32'(key_serial) * 3 + 32'(random.below(2));
+    // Random middle address bits reach every bit of the endpoint compare;
+    // the serial in the low bits keeps keys apart.
+    key[31:0] = {8'h0A, 12'(random.next()), 12'(key_serial * 2)};
+    key[63:32] = {8'hC0, 12'(random.next()), 12'(key_serial * 3 + random.below(2))};
     key[79:64] = 16'(random.next());
     key[95:80] = 16'(random.next());
     key[103:96] = protocol;
@@ -1057,6 +1074,31 @@ module fpe_tb;
     end
   endtask
 
+  // From the given cycle on, with no traffic, a flow idle for more than
+  // (TIMEOUT + 1) steps leaves at the next visit of its location, so every
+  // idle record is at most that plus one full sweep and the retried steps
+  // behind its last packet, or behind the time the settings took effect.
+  logic [31:0] idle_bound_retries;
+
+  task automatic start_idle_bound(input int timeout, input longint settle);
+    idle_bound_from = cycle + settle;
+    idle_bound_timeout = timeout;
+    idle_bound_worst = 0;
+    ring_read(ADDRESS_RETRY_COUNT, idle_bound_retries);
+  endtask
+
+  task automatic check_idle_bound(input string where, input logic [31:0] retries);
+    longint limit;
+    limit = longint'(idle_bound_timeout + 1) * STEP_CYCLES + FULL_SWEEP_CYCLES +
+            longint'(retries - idle_bound_retries) * STEP_CYCLES + 64;
+    $display("%s: latest idle record %0d cycles after its flow went idle, limit %0d", where, idle_bound_worst, limit);
+    if (idle_bound_worst > limit) begin
+      fail($sformatf("%s: idle record %0d cycles after its last packet, TIMEOUT %0d allows %0d", where,
+                     idle_bound_worst, idle_bound_timeout, limit));
+    end
+    idle_bound_from = -1;
+  endtask
+
   // Ends every flow by ageing and checks that nothing is left.
   task automatic drain(input string where);
     counters_t values;
@@ -1068,6 +1110,7 @@ module fpe_tb;
     allow_idle = 1;
     ring_write(ADDRESS_CONTROL, 32'h1);
     ring_write(ADDRESS_TIMEOUT, 32'h0);
+    start_idle_bound(0, CONFIG_DELAY_CYCLES);
     start = cycle;
     while (board.pending_total > 0 && cycle - start < FULL_SWEEP_CYCLES + 8 * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
       @(negedge clk);
@@ -1082,6 +1125,7 @@ module fpe_tb;
     if (values.stash_level != 0) begin
       fail($sformatf("%s: STASH_LEVEL %0d after the drain", where, values.stash_level));
     end
+    check_idle_bound(where, values.retry_count);
     strict_single = 0;
     free_all_indexes();
   endtask

@@ -585,9 +585,23 @@ task automatic test_pipeline();
       send_paced(packet(streaming, 0, 8'h00), 0);
     end
     send_paced(packet(arriving, 0, FLAG_SYN), 0);
-    for (int frame = 0; frame < 40; frame++) begin
-      send_paced(packet(streaming, 0, 8'h00), 0);
-    end
+    // The park must not wait for the stream to end, so PARK_COUNT is read
+    // while the stream still holds way 1.
+    fork
+      begin
+        for (int frame = 0; frame < 1500; frame++) begin
+          send_paced(packet(streaming, 0, 8'h00), 0);
+        end
+      end
+      begin
+        wait_cycles(CONFIG_DELAY_CYCLES + 400);
+        ring_read(ADDRESS_PARK_COUNT, parks_after);
+        if (stimulus.size() == 0 || parks_after == count_before) begin
+          fail($sformatf("DR-3: PARK_COUNT %0d against %0d before, a microsecond after the carried flow waited eight frames (stream %0s)",
+                         parks_after, count_before, stimulus.size() == 0 ? "over" : "running"));
+        end
+      end
+    join
     wait_sent(1000);
     strict_rate = 0;
     read_counter(ADDRESS_PARK_COUNT, count_after);
@@ -666,6 +680,47 @@ task automatic test_backpressure();
   if (values.evict_count == 0 || values.close_count == 0) begin
     fail("DR-4: the held link saw no eviction or no close");
   end
+
+  // Full stash: the carried flow's own packets hold off its eviction, and
+  // every one of them is in its evict record.
+  begin
+    logic [7:0] h0;
+    logic [7:0] h1;
+    flow_key_t first;
+    flow_key_t second;
+    flow_key_t arriving;
+    logic [31:0] level;
+    logic [31:0] evicts_before;
+    logic [31:0] evicts_after;
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(CONFIG_DELAY_CYCLES);
+    h0 = free_index(0);
+    h1 = free_index(1);
+    for (int member = 0; member < STASH_DEPTH_MAX + 2; member++) begin
+      place(key_at(h0, h1, 8'd17));
+    end
+    read_counter(ADDRESS_STASH_LEVEL, level);
+    read_counter(ADDRESS_EVICT_COUNT, evicts_before);
+    h0 = free_index(0);
+    h1 = free_index(1);
+    first = key_at(h0, h1, 8'd17);
+    second = key_at(h0, h1, 8'd17);
+    arriving = key_at(h0, h1, 8'd17);
+    place(first);
+    place(second);
+    send_paced(packet(arriving, 0, 8'h00), 0);
+    for (int frame = 0; frame < 60; frame++) begin
+      send_paced(packet(first, frame % 2, 8'h00), 0);
+    end
+    wait_sent(1000);
+    read_counter(ADDRESS_EVICT_COUNT, evicts_after);
+    $display("full stash: STASH_LEVEL %0d, %0d evictions of the carried flows", level, evicts_after - evicts_before);
+    if (evicts_after == evicts_before) begin
+      fail("full stash: no eviction of a carried flow");
+    end
+    ring_write(ADDRESS_CONTROL, 32'h1);
+  end
+  check_counters("after the full stash", values);
 
   // DR-11: eviction flood with the link free, at full rate
   strict_rate = 1;
@@ -795,6 +850,154 @@ task automatic test_sweeper();
   end
   check_counters("before the stash drain", values);
   drain("sweeper");
+  visit_order("visit order");
+endtask
+
+// VISIT ORDER
+
+// In a quiet table step k visits index k mod 256, so once one reference flow
+// shows where the sweep stands, the cycle of every later idle export is known.
+// Each probe is sent in the middle of a step to the index visited
+// TIMEOUT + 4 steps later, and must leave exactly at that visit. A moved
+// probe is displaced into way 1 by a new flow in the same step, keeps the
+// epoch of its own last packet, and must leave at the visit of its way 1
+// index, two steps later again.
+localparam int ORDER_TIMEOUT = 4;
+localparam int ORDER_REFERENCES = 32;
+localparam int ORDER_PROBES = 16;
+localparam int ORDER_TOLERANCE = 16;
+
+task automatic visit_order(input string where);
+  flow_key_t references [ORDER_REFERENCES];
+  flow_key_t probes [ORDER_PROBES];
+  longint expected [ORDER_PROBES];
+  flow_key_t moved [ORDER_PROBES];
+  flow_key_t arrivals [ORDER_PROBES];
+  flow_key_t blockers [2];
+  longint moved_expected [ORDER_PROBES];
+  logic [7:0] base;
+  logic [7:0] first_index;
+  longint first_cycle;
+  longint start;
+  logic [31:0] retries;
+  int distance;
+  distance = ORDER_TIMEOUT + 4;
+  wait_traffic();
+  rec_ready_mode = 0;
+  allow_idle = 1;
+  ring_write(ADDRESS_CONTROL, 32'h0);
+  ring_write(ADDRESS_TIMEOUT, 32'(ORDER_TIMEOUT));
+  wait_cycles(CONFIG_DELAY_CYCLES);
+
+  // References on every eighth way 0 index, idle before ageing starts
+  probe_time.delete();
+  base = 8'(random.below(8));
+  for (int number = 0; number < ORDER_REFERENCES; number++) begin
+    references[number] = key_at(8'(base + 8 * number), 8'(random.below(256)), 8'd6);
+    probe_time[key_text(references[number])] = -1;
+    send_paced(packet(references[number], 0, 8'h00), 0);
+  end
+  wait_sent(2000);
+  wait_cycles((ORDER_TIMEOUT + 2) * STEP_CYCLES);
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  start_idle_bound(ORDER_TIMEOUT, CONFIG_DELAY_CYCLES);
+  start = cycle;
+  first_cycle = -1;
+  while (first_cycle < 0 && cycle - start < 16 * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
+    @(negedge clk);
+    for (int number = 0; number < ORDER_REFERENCES; number++) begin
+      if (probe_time[key_text(references[number])] >= 0) begin
+        first_cycle = probe_time[key_text(references[number])];
+        first_index = 8'(base + 8 * number);
+      end
+    end
+  end
+  if (first_cycle < 0) begin
+    fail($sformatf("%s: no reference flow aged out", where));
+    return;
+  end
+
+  // The other references end by FIN, well before the sweep reaches them
+  for (int number = 0; number < ORDER_REFERENCES; number++) begin
+    if (probe_time[key_text(references[number])] < 0) begin
+      probe_time.delete(key_text(references[number]));
+      close_flow(references[number], 0, 0);
+    end
+  end
+  wait_sent(1000);
+
+  // A blocker holds way 1 of every arriving flow below, so that each one
+  // displaces a moved probe from way 0 into way 1.
+  blockers[0] = key_at(8'(first_index + 200), 8'(first_index + 200), 8'd6);
+  blockers[1] = key_at(8'(first_index + 200), 8'(first_index + 200), 8'd6);
+  place(blockers[0]);
+  place(blockers[1]);
+
+  // Probes, one per step, and one moved probe that keeps its stored epoch
+  for (int number = 0; number < ORDER_PROBES; number++) begin
+    logic [7:0] index;
+    index = 8'(first_index + 2 + number + distance);
+    probes[number] = key_at(index, 8'(random.below(256)), 8'd17);
+    probe_time[key_text(probes[number])] = -1;
+    expected[number] = first_cycle + longint'(2 + number + distance) * STEP_CYCLES;
+    moved[number] = key_at(8'(first_index + 30 + number + distance), 8'(first_index + 4 + number + distance), 8'd17);
+    arrivals[number] = key_at(8'(first_index + 30 + number + distance), 8'(first_index + 200), 8'd6);
+    probe_time[key_text(moved[number])] = -1;
+    moved_expected[number] = first_cycle + longint'(4 + number + distance) * STEP_CYCLES;
+    while (cycle < first_cycle + longint'(2 + number) * STEP_CYCLES + STEP_CYCLES / 2) begin
+      @(negedge clk);
+    end
+    send(packet(probes[number], 0, 8'h00), 0);
+    send(packet(moved[number], 0, 8'h00), 0);
+    send(packet(arrivals[number], 0, 8'h00), 4);
+  end
+  while (cycle < moved_expected[ORDER_PROBES - 1] + 4 * ORDER_TOLERANCE) begin
+    @(negedge clk);
+  end
+  read_counter(ADDRESS_RETRY_COUNT, retries);
+  for (int number = 0; number < ORDER_PROBES; number++) begin
+    longint exported;
+    exported = probe_time[key_text(probes[number])];
+    if (exported < 0 || exported < expected[number] - ORDER_TOLERANCE || exported > expected[number] + ORDER_TOLERANCE) begin
+      fail($sformatf("%s: probe at index %0d exported at cycle %0d, expected at the visit %0d steps after it, cycle %0d (retries %0d)",
+                     where, 8'(first_index + 2 + number + distance), exported, distance, expected[number],
+                     retries - idle_bound_retries));
+    end
+  end
+  for (int number = 0; number < ORDER_PROBES; number++) begin
+    longint exported;
+    exported = probe_time[key_text(moved[number])];
+    if (exported < 0 || exported < moved_expected[number] - ORDER_TOLERANCE ||
+        exported > moved_expected[number] + 3 * ORDER_TOLERANCE) begin
+      fail($sformatf("%s: moved probe at way 1 index %0d exported at cycle %0d, expected at the visit %0d steps after its last packet, cycle %0d",
+                     where, 8'(first_index + 4 + number + distance), exported, distance + 2, moved_expected[number]));
+    end
+    close_flow(arrivals[number], 0, 0);
+  end
+  close_flow(blockers[0], 0, 0);
+  close_flow(blockers[1], 1, 1);
+  wait_sent(1000);
+  wait_quiet(200, 4000);
+  // Steps count from the end of the table clear, and a retried step does
+  // not advance the index.
+  begin
+    longint since_clear;
+    longint steps;
+    since_clear = first_cycle - release_cycle - TABLE_CLEAR_CYCLES;
+    steps = since_clear / STEP_CYCLES - 1;
+    $display("%s: reference at index %0d left %0d cycles into step %0d, %0d steps retried", where, first_index,
+             since_clear % STEP_CYCLES, steps, retries);
+    if (8'(steps - longint'(retries)) != first_index) begin
+      fail($sformatf("%s: index %0d visited in step %0d after %0d retried steps, expected index %0d", where,
+                     first_index, steps, retries, 8'(steps - longint'(retries))));
+    end
+  end
+  check_idle_bound(where, retries);
+  if (board.pending_total != 0) begin
+    fail($sformatf("%s: %0d descriptors in no record", where, board.pending_total));
+  end
+  probe_time.delete();
+  free_all_indexes();
 endtask
 
 // RING AND REGISTERS

@@ -68,7 +68,7 @@ only its SIGNOFF PASS counts as signed off. The Murphi models need Debian's
 
 ## Test command
 
-    signoff run signoff/fulvetta_fpe.toml --only lock,design,bench
+    signoff run signoff/fulvetta_fpe.toml --only lock,design,bench,mutants
 
 `.ci/run` runs this, the model agreement check, the four-state reset
 simulation, the flow through global placement with its own checks (banned
