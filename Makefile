@@ -150,3 +150,19 @@ include model/murphi/model.mk
 bench:
 	bash tests/run_bench.sh
 	bash tests/reset_x/run.sh
+
+# CLOCK TREE
+# Not yet part of 'all': the first tree misses the insertion and skew limits
+# and its setup repair does not finish (run cts-1).
+CHECK_CLOCK_TREE = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_clock_tree.tcl
+
+.PHONY: cts check-cases-cts
+
+cts: $(OUT)/cts.hash
+$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/check_clock_tree.tcl $(SDC) $(COMMON)
+	$(STAGE) cts $@ $(OUT)/place_detail.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl && $(call CHECK_CELLS,$(OUT)/cts.odb,$(OUT)/cts.cells.rpt) && $(call CHECK_VT,$(OUT)/cts.odb,$(OUT)/cts.vt.rpt) && $(call CHECK_CLOCK_TREE,$(OUT)/cts.odb,$(OUT)/cts.clock.rpt)'
+
+check-cases-cts: $(OUT)/cts.hash
+	@! INSERTION_LIMIT_PS=1 $(call CHECK_CLOCK_TREE,$(OUT)/cts.odb,/tmp/flow_clock_limit.rpt) || { echo "check_clock_tree passed an insertion limit of 1 ps"; exit 1; }
+	@grep -q "FAIL clk insertion over the limit" /tmp/flow_clock_limit.rpt || { echo "check_clock_tree failed for another reason"; exit 1; }
+	@! $(call CHECK_CLOCK_TREE,$(OUT)/no_such.odb,/tmp/flow_clock_missing.rpt) || { echo "check_clock_tree passed a missing database"; exit 1; }

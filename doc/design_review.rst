@@ -83,7 +83,7 @@ from the Murphi models.
        insertion at SS against the 350 ps limit.
      - serious
      - LVT clock buffers and gates, one gate level everywhere.
-     - clock-tree run at SS with the insertion and skew script (not yet run)
+     - run cts-1 with the insertion and skew check (453 ps and 157 ps, a miss)
    * - DR-10
      - A latency-7 fallback would put the record write into an A slot.
      - minor
@@ -109,7 +109,8 @@ from the Murphi models.
      - serious
      - Stash flows return only into a free candidate, one stash slot per
        sweeper step, never by displacement.
-     - bench run ``test=sweeper`` (DISPLACE_COUNT flat over 34 idle steps)
+     - bench run ``test=sweeper`` (DISPLACE_COUNT flat over 34 idle steps);
+       idle power with an unplaceable stash entry not yet measured
    * - R2-2
      - A reverse packet from the other port carries a stamp slightly older
        than the forward packet before it, and the unsigned lag becomes

@@ -68,3 +68,13 @@ standard cells without macros.
      - --
      - --
      - power-1.rst
+   * - cts-1
+     - this commit
+     - clock tree, stopped in setup repair
+     - -391
+     - -83,534
+     - +24.5 (SS), -6.1 (FF), side run
+     - not run
+     - not run
+     - --
+     - cts-1.rst

@@ -16,7 +16,7 @@ corner, and the standard cells (red) in the band below.
 
 ## Status
 
-Not signed off. The design is placed, not yet clock-tree built or routed, so
+Not signed off. The design is placed; a first clock tree misses its limits and nothing is routed, so
 no `signoff` run beyond lock, design, bench and the early checks has been
 made. Figures come from the runs named beside them (`runs/runs.rst`), at
 commit e42c1a1 of the RTL and the flow of the commit that adds run place-3.
@@ -32,7 +32,7 @@ commit e42c1a1 of the RTL and the flow of the commit that adds run place-3.
 | SLVT share | at most 32% of instances | 8.0% | place-3 |
 | Banned cells | none in any netlist | none after every stage | place-3 |
 | Idle to full power | at most 15% | 26.9%, a miss (ideal clock) | power-1 |
-| Clock tree | skew 80 ps, insertion 350 ps | not yet | |
+| Clock tree | skew 80 ps, insertion 350 ps | 157 ps skew, 453 ps insertion, a miss; the stage does not finish | cts-1 |
 | Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600, 52% after placement | place-3 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow, not yet routed | |
 | IR drop | 3% per rail | not yet | |
