@@ -32,3 +32,10 @@ was derived.
 
 Not yet done: the split of idle power by unit, which would show which flops
 still see edges between bursts. That is the next step before any fix.
+
+A second run on the place-3 database did not build: with the bench of commit
+63b00ee, Verilator stops with an internal error (V3Localize, "AstVarRef not
+under function") at the clock generator of the bench when tracing is on.
+Turning tracing off for the bench's files removed the dut's nets from the dump
+as well, so that attempt was dropped. The ratio above is therefore from the
+earlier netlist only.
