@@ -39,3 +39,5 @@ under function") at the clock generator of the bench when tracing is on.
 Turning tracing off for the bench's files removed the dut's nets from the dump
 as well, so that attempt was dropped. The ratio above is therefore from the
 earlier netlist only.
+Building with Verilator's ``-fno-localize`` moved the failure to another
+internal fault, so that was dropped too.
