@@ -124,26 +124,26 @@ from the Murphi models.
      - serious
      - A close of the carried flow stops the engine at whatever step it is
        in.
-     - pipeline Murphi model; no bench case of its own yet
+     - pipeline Murphi model; bench run ``test=pipeline`` (FIN 0 to 9 frames after the displacement)
    * - M-2
      - A flow displaced while the sweeper's invalidation of it is pending is
        both exported and carried.
      - serious
      - A packet whose compare falls in the invalidation's slot sees the flow
        gone; one that compared earlier wins the slot and the sweeper retries.
-     - table Murphi model; no bench case of its own yet
+     - table Murphi model; bench runs ``test=sweeper`` (arrival swept over the visit)
    * - M-3
      - A stash return copies a stale entry when a packet of that flow writes
        the stash slot in the same cycle.
      - serious
      - The return retries when a packet writes its stash slot.
-     - table Murphi model; no bench case of its own yet
+     - table Murphi model; bench run ``test=pipeline`` (packets swept over the stash visit)
    * - M-4
      - A FIN of a stash flow and a new flow of the same key in the same stash
        slot, with a return pending, moves the new flow.
      - minor
      - The return is cancelled when its slot is written.
-     - table Murphi model; no bench case of its own yet
+     - table Murphi model; bench run ``test=pipeline`` (close and new flow swept over the visit)
    * - P-1
      - With the key memories at the two ends of the macro row, the lookup
        select of cycle 4 spans the die: key way 1's compare result crossed

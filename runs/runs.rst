@@ -49,7 +49,7 @@ standard cells without macros.
      - 9,379
      - place-2.rst
    * - place-3
-     - this commit
+     - f884c7c
      - detailed placement, macro row by field
      - +5.9
      - 0
@@ -69,7 +69,7 @@ standard cells without macros.
      - --
      - power-1.rst
    * - cts-1
-     - this commit
+     - 9743952
      - clock tree, stopped in setup repair
      - -391
      - -83,534

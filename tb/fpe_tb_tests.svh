@@ -343,6 +343,264 @@ task automatic test_resets();
   drain("resets");
 endtask
 
+// FLOW-TABLE MODEL CASES
+
+// Step boundaries count from the end of the table clear. Waits for the next
+// boundary plus the offset, at least a few cycles ahead.
+task automatic wait_step_offset(input int offset);
+  longint since;
+  longint target;
+  since = cycle - release_cycle - TABLE_CLEAR_CYCLES;
+  target = release_cycle + TABLE_CLEAR_CYCLES + (since / STEP_CYCLES + 1) * STEP_CYCLES + offset;
+  if (target < cycle + 4) begin
+    target = target + STEP_CYCLES;
+  end
+  while (cycle < target) begin
+    @(negedge clk);
+  end
+endtask
+
+function automatic void release_indexes(logic [7:0] h0, logic [7:0] h1);
+  used_way0[h0] = 0;
+  used_way1[h1] = 0;
+endfunction
+
+task automatic wait_stash_empty(input string where);
+  logic [31:0] level;
+  longint start;
+  start = cycle;
+  level = 1;
+  while (level != 0 && cycle - start < STASH_DEPTH_MAX * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
+    wait_cycles(CONFIG_DELAY_CYCLES);
+    ring_read(ADDRESS_STASH_LEVEL, level);
+  end
+  if (level != 0) begin
+    fail($sformatf("%s: STASH_LEVEL %0d, expected 0", where, level));
+  end
+endtask
+
+// CE1: the flows A, B and C share one index pair, so C moves A into the
+// carry and the three chase each other until A closes.
+task automatic model_case_fin_of_carry();
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  logic [31:0] count_later;
+  for (int delay = 0; delay < 10; delay++) begin
+    logic [7:0] h0;
+    logic [7:0] h1;
+    logic [7:0] filler0;
+    logic [7:0] filler1;
+    flow_key_t flow_a;
+    flow_key_t flow_b;
+    flow_key_t flow_c;
+    flow_key_t filler;
+    string where;
+    where = $sformatf("CE1, FIN %0d frames behind", delay);
+    h0 = free_index(0);
+    h1 = free_index(1);
+    filler0 = free_index(0);
+    filler1 = free_index(1);
+    flow_a = key_at(h0, h1, 8'd6);
+    flow_b = key_at(h0, h1, 8'd6);
+    flow_c = key_at(h0, h1, 8'd6);
+    filler = key_at(filler0, filler1, 8'd17);
+    place(flow_a);
+    place(flow_b);
+    place(filler);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_before);
+    send_packet(flow_c, 0, FLAG_SYN, 0);
+    for (int frame = 0; frame < delay; frame++) begin
+      send_packet(filler, 0, 8'h00, 0);
+    end
+    close_flow(flow_a, delay % 2, 0);
+    wait_sent(1000);
+    wait_cycles(400);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_after);
+    wait_cycles(2000);
+    read_counter(ADDRESS_DISPLACE_COUNT, count_later);
+    $display("%s: %0d displacements", where, count_after - count_before);
+    if (count_later != count_after) begin
+      fail($sformatf("%s: DISPLACE_COUNT still rising (%0d then %0d) after A closed", where, count_after, count_later));
+    end
+    if (count_after - count_before > 32'd9) begin
+      fail($sformatf("%s: %0d displacements from one insert", where, count_after - count_before));
+    end
+    if (board.pending_of(flow_a) != 0) begin
+      fail($sformatf("%s: %0d packets of A in no record", where, board.pending_of(flow_a)));
+    end
+    if (board.pending_of(flow_b) != 1 || board.pending_of(flow_c) != 1) begin
+      fail($sformatf("%s: B holds %0d and C %0d pending packets, expected 1 each", where, board.pending_of(flow_b),
+                     board.pending_of(flow_c)));
+    end
+    // B and C fit the pair once A is gone, so a parked one comes back.
+    wait_stash_empty(where);
+    close_flow(flow_b, 0, 0);
+    close_flow(flow_c, 1, 1);
+    close_flow(filler, 0, 0);
+    wait_sent(1000);
+    wait_cycles(400);
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("%s, closed", where));
+    release_indexes(h0, h1);
+    release_indexes(filler0, filler1);
+  end
+endtask
+
+// S goes to the stash while the engine is busy with a cycle of three flows
+// on another pair, then the way 0 flow of its own pair closes.
+// Flows: 0 and 1 on the first pair, 2 and 3 on the second, 4 the third flow
+// of the first pair, 5 the stash flow S on the second pair.
+task automatic stash_return_setup(output flow_key_t group [6], output logic [7:0] pairs [4], input bit check);
+  pairs[0] = free_index(0);
+  pairs[1] = free_index(1);
+  pairs[2] = free_index(0);
+  pairs[3] = free_index(1);
+  group[0] = key_at(pairs[0], pairs[1], 8'd6);
+  group[1] = key_at(pairs[0], pairs[1], 8'd6);
+  group[2] = key_at(pairs[2], pairs[3], 8'd6);
+  group[3] = key_at(pairs[2], pairs[3], 8'd6);
+  group[4] = key_at(pairs[0], pairs[1], 8'd6);
+  group[5] = key_at(pairs[2], pairs[3], 8'd6);
+  for (int member = 0; member < 4; member++) begin
+    place(group[member]);
+  end
+  send_packet(group[4], 0, FLAG_SYN, 0);
+  send_packet(group[5], 0, FLAG_SYN, 2);
+  wait_sent(1000);
+  wait_cycles(400);
+  if (check) begin
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd2, "stash return setup");
+  end
+  close_flow(group[2], 0, 0);
+  wait_sent(1000);
+endtask
+
+task automatic stash_return_close(input flow_key_t group [6], input logic [7:0] pairs [4], input string where);
+  close_flow(group[0], 0, 0);
+  close_flow(group[1], 1, 0);
+  close_flow(group[3], 0, 1);
+  close_flow(group[4], 1, 0);
+  close_flow(group[5], 0, 0);
+  wait_sent(1000);
+  wait_cycles(400);
+  expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("%s, closed", where));
+  release_indexes(pairs[0], pairs[1]);
+  release_indexes(pairs[2], pairs[3]);
+endtask
+
+// CE3: packets of S at the same offset in every step, so that one of them
+// meets the visit of its stash slot whichever slot it holds.
+task automatic model_case_return_meets_packet();
+  for (int delay = 0; delay < 10; delay++) begin
+    flow_key_t group [6];
+    logic [7:0] pairs [4];
+    string where;
+    where = $sformatf("CE3, packets %0d cycles from the step start", 2 * delay - 8);
+    stash_return_setup(group, pairs, 1);
+    for (int step = 0; step < STASH_DEPTH_MAX + 2; step++) begin
+      wait_step_offset(2 * delay - 8);
+      send_packet(group[5], step % 2, FLAG_ACK, 0);
+    end
+    wait_sent(1000);
+    wait_cycles(400);
+    if (board.pending_of(group[5]) != STASH_DEPTH_MAX + 3) begin
+      fail($sformatf("%s: S holds %0d pending packets, expected %0d", where, board.pending_of(group[5]),
+                     STASH_DEPTH_MAX + 3));
+    end
+    // S must now be back in the table, in one place.
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd1, where);
+    stash_return_close(group, pairs, where);
+    $display("%s: done at cycle %0d", where, cycle);
+  end
+endtask
+
+// CE4: S closes and a new flow of its key follows, in the step that visits
+// its stash slot. The slot is not visible, so every step up to the deepest
+// stash is tried at every offset.
+task automatic model_case_reopen_in_return();
+  for (int delay = 0; delay < 10; delay++) begin
+    for (int steps = 0; steps < 16; steps++) begin
+      flow_key_t group [6];
+      logic [7:0] pairs [4];
+      string where;
+      where = $sformatf("CE4, close %0d steps after the free slot, %0d cycles from the step start", steps, 2 * delay - 8);
+      stash_return_setup(group, pairs, 0);
+      for (int step = 0; step < steps; step++) begin
+        wait_step_offset(64);
+      end
+      wait_step_offset(2 * delay - 8);
+      close_flow(group[5], 0, 0);
+      send_packet(group[5], 1, FLAG_SYN, 0);
+      wait_sent(1000);
+      wait_cycles(400);
+      if (board.pending_of(group[5]) != 1) begin
+        fail($sformatf("%s: %0d packets of S pending, expected the one of the new flow", where,
+                       board.pending_of(group[5])));
+      end
+      stash_return_close(group, pairs, where);
+    end
+    $display("CE4, %0d cycles from the step start: done at cycle %0d", 2 * delay - 8, cycle);
+  end
+endtask
+
+// CE2: an idle flow A at index h0 of way 0, B on way 1 of the pair of C,
+// and C arrives around the sweeper's visit of h0.
+task automatic model_case_displace_in_sweep();
+  logic [31:0] retries;
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  ring_write(ADDRESS_TIMEOUT, 32'd0);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  allow_idle = 1;
+  for (int delay = 0; delay < 10; delay++) begin
+    longint since;
+    longint visit;
+    longint arrival;
+    longint step;
+    logic [7:0] target;
+    flow_key_t flow_a;
+    flow_key_t flow_b;
+    flow_key_t flow_c;
+    string where;
+    read_counter(ADDRESS_RETRY_COUNT, retries);
+    since = cycle - release_cycle - TABLE_CLEAR_CYCLES;
+    step = since / STEP_CYCLES;
+    // The step that starts at boundary m visits index m - 1 less the retries.
+    target = 8'(step + 3 - longint'(retries));
+    visit = release_cycle + TABLE_CLEAR_CYCLES + (step + 4) * STEP_CYCLES;
+    where = $sformatf("CE2, C %0d cycles from the visit step of index %0d", 2 * delay - 8, target);
+    flow_a = key_at(target, 8'(target + 1), 8'd6);
+    flow_b = key_at(8'(target + 100), 8'(target + 100), 8'd6);
+    flow_c = key_at(target, 8'(target + 100), 8'd6);
+    send_packet(flow_a, 0, FLAG_SYN, 0);
+    send_packet(flow_b, 0, FLAG_SYN, 0);
+    wait_sent(1000);
+    probe_time[key_text(flow_a)] = -1;
+    while (cycle < visit + 2 * delay - 8) begin
+      @(negedge clk);
+    end
+    arrival = cycle;
+    send_packet(flow_c, 0, FLAG_SYN, 0);
+    wait_sent(1000);
+    wait_cycles(3 * STEP_CYCLES);
+    $display("%s: A exported %0d cycles after C was sent", where, probe_time[key_text(flow_a)] - arrival);
+    if (probe_time[key_text(flow_a)] < 0 || board.pending_of(flow_a) != 0) begin
+      fail($sformatf("%s: A not exported (%0d packets pending)", where, board.pending_of(flow_a)));
+    end
+    probe_time.delete(key_text(flow_a));
+    if (board.pending_of(flow_c) != 1 || board.pending_of(flow_b) != 1) begin
+      fail($sformatf("%s: B holds %0d and C %0d pending packets, expected 1 each", where, board.pending_of(flow_b),
+                     board.pending_of(flow_c)));
+    end
+    close_flow(flow_b, 0, 0);
+    close_flow(flow_c, 1, 0);
+    wait_sent(1000);
+    wait_cycles(400);
+    expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("%s, closed", where));
+  end
+  if (board.pending_total != 0) begin
+    fail($sformatf("CE2: %0d descriptors in no record", board.pending_total));
+  end
+endtask
+
 // PIPELINE CASES
 
 flow_key_t watch_key;
@@ -549,6 +807,12 @@ task automatic test_pipeline();
     wait_cycles(400);
     expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("DR-2 case %0d closed", delay));
   end
+  // Counterexamples of the flow-table model
+  watchdog_cycles = cycle + 3000000;
+  model_case_fin_of_carry();
+  model_case_return_meets_packet();
+  model_case_reopen_in_return();
+  check_counters("after the model cases", values);
   check_counters("after DR-1 and DR-2", values);
 
   // DR-3: one flow writes way 1 in every frame while the carry needs way 1
@@ -851,6 +1115,7 @@ task automatic test_sweeper();
   check_counters("before the stash drain", values);
   drain("sweeper");
   visit_order("visit order");
+  model_case_displace_in_sweep();
 endtask
 
 // VISIT ORDER

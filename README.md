@@ -19,7 +19,7 @@ corner, and the standard cells (red) in the band below.
 Not signed off. The design is placed; a first clock tree misses its limits and nothing is routed, so
 no `signoff` run beyond lock, design, bench and the early checks has been
 made. Figures come from the runs named beside them (`runs/runs.rst`), at
-commit e42c1a1 of the RTL and the flow of the commit that adds run place-3.
+commit e42c1a1 of the RTL and commit f884c7c of the flow (run place-3).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
