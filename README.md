@@ -85,3 +85,25 @@ floorplan and scan), and `signoff run --early` on the placed database.
 | `make gatesim` | scan shift simulation and idle-to-full power ratio on the stitched netlist |
 | `make check-cases`, `make gatesim-cases` | each check of our own failing on its bad input |
 | `make model` | the two Murphi models, outside CI |
+
+## Known weaknesses
+
+- The CRC seeds cannot change which keys collide. The hash is affine in the
+  key, so a seed only XORs every index with a constant.
+- A flow that the insert engine evicts is handed to join up to about eight
+  cycles after the engine stops matching it, so a newer flow of the same key
+  that closes in that window can leave first.
+- The DR-2 bench cases park the carried flow before its third move, so a full
+  three-move displacement with packets behind it is never exercised. For the
+  stash-return counterexample cases nothing seen at the ports shows that a
+  swept delay hit the hazard window.
+- Surviving mutants: 11, 14, 18, 91, 95 and 100 of the sign-off draw.
+- One FF Liberty copy of the approved list
+  (`asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib`) carries the kit's 250407
+  release, whose XOR2 and XNOR2 arcs differ from the SS file.
+- The memory models scramble read data in idle cycles, which raises
+  gate-level power by about 28%; the gate-level power build fails with a
+  Verilator internal error on the current bench.
+- M8 straps stand only over the macros, since M8 over the rails stops the
+  grid generator (PDN-0179). Congestion is not measured: a global route at
+  this size did not finish in 13 minutes.
