@@ -20,6 +20,7 @@ module fpe_flow_table
   output logic         table_ready,
   // hand-off to join
   output logic         handoff_valid,
+  output logic         handoff_window,
   output logic [1:0]   handoff_reason,
   output logic [103:0] handoff_key,
   output logic         handoff_first_dir,
@@ -147,6 +148,7 @@ module fpe_flow_table
   logic [7:0]             engine_target_index;
   logic                   park;
   logic                   engine_handoff;
+  logic                   engine_evict_window;
   logic                   engine_idle4;
   logic                   engine_can_take;
 
@@ -432,6 +434,7 @@ module fpe_flow_table
     .carry_close       (stage_valid[6] & (op6 == OP_CLOSE) & (location6.kind == LOC_CARRY)),
     .pipeline_entry    (flow6),
     .take              (sweep_take),
+    .take_window       (sweep_stash_window),
     .stash_entry       (stash_entry),
     .key_word0         (key_read[0]),
     .forward_word0     (forward_read[0]),
@@ -456,6 +459,7 @@ module fpe_flow_table
     .target_index      (engine_target_index),
     .park              (park),
     .evict_handoff     (engine_handoff),
+    .evict_window      (engine_evict_window),
     .count_displace    (count_displace),
     .count_park        (count_park)
   );
@@ -673,6 +677,19 @@ module fpe_flow_table
                        | ((sweep_stash_window & ~engine_handoff) ? stash_entry : '0);
 
   assign handoff_valid = pipe_handoff | sweep_handoff_way | sweep_handoff_stash | engine_handoff;
+  assign handoff_window = pipe_handoff | sweep_way_window | sweep_stash_window | engine_evict_window;
+
+  // WINDOW CHECK
+  // The join and insert-engine gates open on the windows, so every hand-off
+  // and every take must fall inside one.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!handoff_valid || handoff_window)
+        else $error("hand-off outside its window");
+      assert (!sweep_take || sweep_stash_window)
+        else $error("stash take outside the sweeper's stash window");
+    end
+  end
   assign handoff_reason = ((pipe_handoff & (op6 == OP_CLOSE)) ? REASON_CLOSE : 2'd0)
                         | ((sweep_handoff_way | sweep_handoff_stash) ? REASON_IDLE : 2'd0)
                         | ((engine_handoff | (pipe_handoff & (op6 == OP_EVICT))) ? REASON_EVICT : 2'd0);

@@ -19,6 +19,7 @@ module fpe_insert_engine
   input  flow_entry_t  pipeline_entry,
   // return of a stash flow
   input  logic         take,
+  input  logic         take_window,
   input  flow_entry_t  stash_entry,
   // memory read data
   input  logic [127:0] key_word0,
@@ -45,6 +46,7 @@ module fpe_insert_engine
   output logic [7:0]   target_index,
   output logic         park,
   output logic         evict_handoff,
+  output logic         evict_window,
   output logic         count_displace,
   output logic         count_park
 );
@@ -143,12 +145,17 @@ module fpe_insert_engine
   end
 
   assign commit_now = ~a_slot & (state == ENGINE_COMMIT);
+  assign evict_window = a_slot & carry_valid & (state == ENGINE_EVICT);
   assign count_displace = commit_now & ~returning;
   assign count_park = park & parked_by_wait;
 
   // CLOCK GATES
-  assign control_enable = carry_valid | displace_load | take | core_reset | clearing;
-  assign carry_enable = displace_load | carry_write | (commit_now & ~returning & victim.valid) | take | core_reset | clearing;
+  // A take is decided from the stash read data late in its cycle, too late
+  // for a gate enable, so the gates open for the sweeper's whole stash window
+  // instead. With no carry held, the carry and control registers load nothing
+  // that is read.
+  assign control_enable = carry_valid | displace_load | take_window | core_reset | clearing;
+  assign carry_enable = displace_load | carry_write | (commit_now & ~returning & victim.valid) | (take_window & ~carry_valid) | core_reset | clearing;
   assign victim_enable = (a_slot & (state == ENGINE_DATA)) | core_reset | clearing;
 
   fpe_clock_gate u_control_gate (

@@ -4,6 +4,7 @@ module fpe_join (
   input  logic         core_reset,
   input  logic         scan_en,
   input  logic         handoff_valid,
+  input  logic         handoff_window,
   input  logic [1:0]   handoff_reason,
   input  logic [103:0] handoff_key,
   input  logic         handoff_first_dir,
@@ -48,11 +49,14 @@ module fpe_join (
   logic [247:0] input_reverse;
   logic [47:0]  input_last;
 
-  // The gate opens for a hand-off and for the two cycles after it, when the
-  // valid bits clear, so the data registers need no load enable.
+  // The gate opens in every cycle in which a hand-off can happen and for the
+  // two cycles after one, when the valid bits clear. The idle decisions come
+  // late in their cycle from the memories' read data, so the gate follows the
+  // hand-off windows, which are known from flops. Data loaded without a
+  // hand-off travels with a clear valid bit.
   fpe_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (handoff_valid | input_valid | join_valid | core_reset),
+    .enable      (handoff_window | input_valid | join_valid | core_reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

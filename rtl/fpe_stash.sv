@@ -29,12 +29,14 @@ module fpe_stash
   // ENTRIES
   // Each entry has its own gate, so an entry that is not written sees no edge.
   // A write always leaves the entry valid, both for a new flow and an update.
+  // A clear is decided late in its cycle from the read data, too late for a
+  // gate enable, so the valid bits run on the free clock.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     flow_entry_t entry;
     logic        entry_valid;
     logic        gate_enable;
 
-    assign gate_enable = write_select[slot] | clear_select[slot] | core_reset | clearing;
+    assign gate_enable = write_select[slot] | core_reset | clearing;
 
     fpe_clock_gate u_gate (
       .clk         (clk),
@@ -47,7 +49,7 @@ module fpe_stash
       entry <= write_entry;
     end
 
-    always_ff @(posedge gated_clock[slot]) begin
+    always_ff @(posedge clk) begin
       if (core_reset) begin
         entry_valid <= 1'b0;
       end else if (write_select[slot]) begin

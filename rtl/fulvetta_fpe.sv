@@ -66,6 +66,7 @@ module fulvetta_fpe #(
   logic [7:0]   timeout;
   logic         age_enable;
   logic         handoff_valid;
+  logic         handoff_window;
   logic [1:0]   handoff_reason;
   logic [103:0] handoff_key;
   logic         handoff_first_dir;
@@ -98,6 +99,7 @@ module fulvetta_fpe #(
     .space_ok             (space_ok),
     .table_ready          (table_ready),
     .handoff_valid        (handoff_valid),
+    .handoff_window       (handoff_window),
     .handoff_reason       (handoff_reason),
     .handoff_key          (handoff_key),
     .handoff_first_dir    (handoff_first_dir),
@@ -124,6 +126,7 @@ module fulvetta_fpe #(
     .core_reset           (core_reset),
     .scan_en              (scan_en),
     .handoff_valid        (handoff_valid),
+    .handoff_window       (handoff_window),
     .handoff_reason       (handoff_reason),
     .handoff_key          (handoff_key),
     .handoff_first_dir    (handoff_first_dir),
