@@ -75,7 +75,8 @@
       "+test=agree",
       "+test=workload +seed=2",
       "+test=backpressure +seed=3",
-      "+test=sweeper +seed=4"
+      "+test=sweeper +seed=4",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

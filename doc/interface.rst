@@ -39,7 +39,9 @@ Port               Dir Width Clock        Meaning
 Both links use the usual valid/ready rule: a transfer happens on a rising edge
 where valid and ready are both high. The sender keeps valid and data stable
 until the transfer. ``desc_ready`` and ``rec_valid`` come straight from flops,
-and ``rec_data`` is driven from flops.
+and ``rec_data`` is driven from flops. While ``rec_valid`` is low,
+``rec_data`` holds its value from the second cycle after the last transfer
+on, so an idle link does not toggle.
 
 Descriptor
 ----------

@@ -237,6 +237,7 @@ module fpe_tb;
   int accept_parity;
   int last_close_serial;
   bit ready_since_release;
+  int rec_low_samples;      // samples before this one with rec_valid low
 
   // Load window counters
   bit measuring;
@@ -285,6 +286,7 @@ module fpe_tb;
     accept_parity = -1;
     last_close_serial = -1;
     ready_since_release = 0;
+    rec_low_samples = 0;
     measuring = 0;
     measure_accepts = 0;
     measure_first = -1;
@@ -425,6 +427,11 @@ module fpe_tb;
       if (desc_ready && seen_desc_ready && !in_reset_window) begin
         fail("desc_ready high in two cycles in a row");
       end
+      // Between records rec_data holds from the second cycle after the last
+      // transfer, so an idle block shows no activity on the record bus.
+      if (!in_reset_window && core_low == 0 && !rec_valid && rec_low_samples >= 2 && rec_data !== seen_rec_data) begin
+        fail("rec_data changed while rec_valid stayed low");
+      end
       if (seen_rec_valid && !rec_ready && core_low == 0) begin
         if (!rec_valid) begin
           fail("rec_valid fell before its record was taken");
@@ -452,6 +459,7 @@ module fpe_tb;
     end
 
     // Samples for the next edge
+    rec_low_samples = rec_valid ? 0 : rec_low_samples + 1;
     seen_desc_ready = desc_ready;
     seen_rec_valid = rec_valid;
     seen_rec_data = rec_data;
@@ -1176,6 +1184,7 @@ module fpe_tb;
       "sweeper": test_sweeper();
       "ring": test_ring();
       "agree": test_agree();
+      "corners": test_corners();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

@@ -1508,3 +1508,113 @@ task automatic test_agree();
   wait_sent(4000);
   drain("agree");
 endtask
+
+// CORNER CASES
+
+// Endpoints that differ in one bit only, so that the order of the two
+// endpoints is decided at that bit, and equal endpoints. Each flow starts in
+// canonical direction 1 and is closed, so its record is checked at once.
+task automatic endpoint_order();
+  for (int position = 0; position <= 48; position++) begin
+    flow_key_t key;
+    logic [47:0] low;
+    logic [47:0] high;
+    low = {random.next(), 16'(random.next())};
+    if (position < 48) begin
+      low[position] = 1'b0;
+      high = low;
+      high[position] = 1'b1;
+    end else begin
+      high = low;
+    end
+    key[31:0] = low[47:16];
+    key[63:32] = high[47:16];
+    key[79:64] = low[15:0];
+    key[95:80] = high[15:0];
+    key[103:96] = 8'd6;
+    claim_indexes(key);
+    send_paced(packet(key, 1, FLAG_SYN), 0);
+    send_paced(packet(key, 0, FLAG_SYN | FLAG_ACK), 0);
+    send_paced(packet(key, 1, FLAG_ACK), 0);
+    close_flow(key, position % 2, position % 3 == 0);
+  end
+  wait_sent(2000);
+  wait_cycles(200);
+endtask
+
+// With the stash full, a carried flow whose packets keep its commit waiting
+// is evicted. Its packets alternate with those of another flow, so that in
+// one of the two phases the eviction waits one frame for a packet that
+// matched the carried flow, and the next packet of the flow arrives in the
+// frame in which the record leaves. That packet must land in a record too,
+// in the evicted flow or in a new one. Each phase runs on two index pairs.
+task automatic carried_eviction(input int phase);
+  logic [7:0] h0;
+  logic [7:0] h1;
+  flow_key_t first;
+  flow_key_t second;
+  flow_key_t arriving;
+  flow_key_t other;
+  logic [31:0] evicts_before;
+  logic [31:0] evicts_after;
+  string where;
+  where = $sformatf("carried eviction, phase %0d", phase);
+  h0 = free_index(0);
+  h1 = free_index(1);
+  first = key_at(h0, h1, 8'd6);
+  second = key_at(h0, h1, 8'd6);
+  arriving = key_at(h0, h1, 8'd6);
+  other = key_at(free_index(0), free_index(1), 8'd6);
+  place(other);
+  place(first);
+  place(second);
+  read_counter(ADDRESS_EVICT_COUNT, evicts_before);
+  strict_rate = 1;
+  send_paced(packet(arriving, 0, 8'h00), 0);
+  for (int frame = 0; frame < 40; frame++) begin
+    send_paced(packet((frame + phase) % 2 ? other : first, frame % 3 == 0, 8'h00), 0);
+  end
+  wait_sent(1000);
+  strict_rate = 0;
+  read_counter(ADDRESS_EVICT_COUNT, evicts_after);
+  $display("%s: %0d evictions", where, evicts_after - evicts_before);
+  if (evicts_after == evicts_before) begin
+    fail($sformatf("%s: no eviction with the stash full", where));
+  end
+  close_flow(first, 0, 0);
+  close_flow(second, 1, 0);
+  close_flow(arriving, 0, 1);
+  close_flow(other, 1, 0);
+  wait_sent(1000);
+  wait_cycles(400);
+  if (board.pending_of(first) != 0 || board.pending_of(other) != 0) begin
+    fail($sformatf("%s: %0d packets of the carried flow and %0d of the other flow in no record", where,
+                   board.pending_of(first), board.pending_of(other)));
+  end
+endtask
+
+task automatic test_corners();
+  counters_t values;
+  logic [7:0] fill0;
+  logic [7:0] fill1;
+  watchdog_cycles = 300000;
+  boot();
+  endpoint_order();
+  check_counters("after the endpoint order", values);
+
+  // Stash filled by flows of one index pair, with no ageing
+  ring_write(ADDRESS_CONTROL, 32'h0);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  fill0 = free_index(0);
+  fill1 = free_index(1);
+  for (int member = 0; member < STASH_DEPTH_MAX + 2; member++) begin
+    place(key_at(fill0, fill1, 8'd17));
+  end
+  wait_cycles(400);
+  for (int phase = 0; phase < 4; phase++) begin
+    carried_eviction(phase);
+  end
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  check_counters("after the carried evictions", values);
+  drain("corners");
+endtask
