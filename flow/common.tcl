@@ -83,3 +83,33 @@ proc report_step {label} {
   report_design_area
   set step_start [clock seconds]
 }
+
+# Setup at SS and hold at FF in one session, as the repair stages need them.
+# The macros have a typical view only, which serves both corners.
+proc read_corners {} {
+  global platform lib_dir macro_masters
+  define_corners slow fast
+  foreach corner {slow fast} process {SS FF} {
+    foreach flavour {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} stamp {211120 220122 211120 211120 220123} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${stamp}.lib
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+# Setup and hold at each loaded corner. The timer's own figures are in seconds.
+proc report_corner_slacks {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup_worst [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    set hold_worst [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]
+    puts [format "%s: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $label $corner $setup_worst $setup_total $hold_worst $hold_total]
+  }
+}

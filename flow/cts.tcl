@@ -2,19 +2,9 @@ source $::env(FLOW_DIR)/common.tcl
 
 # DATABASE AND CORNERS
 # Repair must see hold at FF as well as setup at SS, so both corners are
-# loaded. The macros have a typical view only, which serves both corners.
+# loaded.
 read_db $out_dir/place_detail.odb
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
-  foreach flavour {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} stamp {211120 220122 211120 211120 220123} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${stamp}.lib
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-}
+read_corners
 set_parasitics
 read_mode func
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -42,14 +32,16 @@ puts "cts: [dict size $macro_clock_nets] macro clock pins taken off"
 # LVT buffers from the approved list only. An RVT tree with one gate level
 # comes to about 390 ps at SS, over the specification's insertion limit.
 # Other flavours are barred while the tree is built, since its wire repair
-# would otherwise reach for SLVT buffers. Clusters of 25 sinks within 40 um
-# gave the lowest insertion of the settings tried, and the dummy loads are
-# left out because they are RVT.
+# would otherwise reach for SLVT buffers. On the place-3 database clusters
+# of 25 sinks within 40 um gave 409 ps of insertion and 113 ps of skew at
+# the flops, 40 sinks 424 and 118, and the builder's own clustering 397 and
+# 60, the best of those tried (run cts-2). The dummy loads are left out
+# because they are RVT.
 set other_flavours [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_R */INV*_ASAP7_75t_SL}]
 set_dont_use $other_flavours
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load
 report_step "cts: tree"
 
@@ -60,11 +52,13 @@ read_mode func
 estimate_parasitics -placement
 
 # MACRO HOOKUP
-# Each macro gets its own LVT buffer beside its clock pin, fed from the tree
-# net of its own clock that brings the buffer closest to the mean arrival at
-# the flops. The nearest register leaf can lie 250 um away, and a bare wire
-# of that length clocked a macro about 600 ps late. Only buffers are followed
-# from the macro's original net, so the gating and the phase are kept.
+# Each macro gets its own LVT buffer beside its clock pin, fed from a tree
+# net of its own clock within reach, chosen so that the macro sees the clock
+# a little before the mean flop arrival: the macros launch the lookup cycle,
+# the longest path of the design. Only the builder's buffers are followed
+# from the macro's original net, so the gating and the phase are kept, and
+# no macro is fed from another macro's buffer. In the first tree (run cts-1)
+# feeds up to 250 um long loaded the trunk and clocked two macros late.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -72,6 +66,9 @@ proc tree_nets {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[string match macro_clock_buffer_* [$inst getName]]} {
+      continue
+    }
     if {[string match BUFx* [[$inst getMaster] getName]]} {
       lappend nets {*}[tree_nets [[$inst findITerm Y] getNet]]
     }
@@ -85,15 +82,18 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set total [expr {$total + [get_property $pin arrival_max_rise]}]
   incr count
 }
-set target [expr {$total / $count}]
-puts [format "cts: mean flop clock arrival %.1f ps" $target]
+set mean [expr {$total / $count}]
+set macro_lead 20.0
+set target [expr {$mean - $macro_lead}]
+puts [format "cts: mean flop clock arrival %.1f ps, macro target %.1f ps" $mean $target]
 
 # M5 per micron as the parasitics take it. The buffer's allowance covers its
-# own delay and the load that its wire adds to the feeding buffer. With 25 ps
-# the macros came 40 to 70 ps after the flops.
+# own delay and the load that its wire adds to the feeding buffer. Feeds
+# longer than the reach are taken only where no net lies within it.
 set wire_resistance 19.3e-3
 set wire_capacitance 0.172
 set buffer_delay 75.0
+set reach 60.0
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
@@ -109,6 +109,8 @@ dict for {name net_name} $macro_clock_nets {
   }
   set best ""
   set best_error 1e12
+  set near_best ""
+  set near_error 1e12
   foreach net [tree_nets [$block findNet $net_name]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -124,6 +126,13 @@ dict for {name net_name} $macro_clock_nets {
       set best $net
       set best_error $error
     }
+    if {$length <= $reach && $error < $near_error} {
+      set near_best $net
+      set near_error $error
+    }
+  }
+  if {$near_best ne ""} {
+    set best $near_best
   }
   if {$best eq ""} {
     error "cts: no tree net of $net_name for $name"
@@ -136,9 +145,9 @@ dict for {name net_name} $macro_clock_nets {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $macro_net
   [$inst findITerm clk] connect $macro_net
+  estimate_parasitics -placement
   incr index
 }
-estimate_parasitics -placement
 foreach name [dict keys $macro_clock_nets] {
   set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
   set feed [[[[$buffer getInst] findITerm A] getNet] getName]
@@ -148,6 +157,12 @@ foreach name [dict keys $macro_clock_nets] {
 }
 unset_dont_use $other_flavours
 report_step "cts: propagated clocks"
+
+# SCAN ORDER
+source $::env(FLOW_DIR)/scan_reorder.tcl
+detailed_placement
+estimate_parasitics -placement
+report_step "cts: scan order"
 report_clock_latency -clocks clk
 report_worst_slack -min
 write_db $out_dir/cts_tree.odb
@@ -155,14 +170,12 @@ write_db $out_dir/cts_tree.odb
 # SETUP AND HOLD REPAIR
 # Only the approved list is loaded, so every new or resized cell comes from
 # it. The HB delay cells are fractional drive and banned, so hold is mended
-# with plain buffers.
+# with plain buffers. Setup repair is bounded here and runs again on the
+# global route.
 set utilization_limit 60
-# Setup repair works on the worst endpoint only. The worst misses are unit
-# gate enables, whose gates sit near the root and see the clock about 250 ps
-# before the flops that drive the enables, and ten percent of the endpoints
-# had not finished one pass in four minutes.
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 10 \
-  -max_buffer_percent 10 -max_utilization $utilization_limit \
+report_corner_slacks "cts: before repair"
+repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 10 \
+  -max_buffer_percent 5 -max_utilization $utilization_limit \
   -skip_buffer_removal
 report_step "cts: setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
@@ -173,16 +186,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_step "cts: legal placement"
-# The timer's own figures are in seconds.
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  set setup_worst [expr {1e12 * [sta::worst_slack_scene $scene max]}]
-  set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
-  set hold_worst [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-  puts [format "cts: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner $setup_worst $setup_total $hold_worst]
-}
+report_corner_slacks "cts"
 report_check_types -max_slew -max_capacitance -violators
 report_cell_usage
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 > $out_dir/cts.paths.rpt
 
 # New buffers get their supplies from the grid's connection rules.
 global_connect
