@@ -149,6 +149,7 @@ module fpe_flow_table
   logic                   park;
   logic                   engine_handoff;
   logic                   engine_evict_window;
+  logic                   engine_park_window;
   logic                   engine_idle4;
   logic                   engine_can_take;
 
@@ -386,7 +387,10 @@ module fpe_flow_table
   end
 
   assign stash_write_select = pipe_stash_write | (park ? stash_free : '0);
-  assign stash_write_entry = a_slot ? carry : written6;
+  // The bus carries the carry only where a park can happen, known from flops.
+  // Selected by the slot phase, it changed every cycle while idle, and its
+  // 640 bits reached every stash register's data pin.
+  assign stash_write_entry = engine_park_window ? carry : written6;
   assign stash_clear_select = pipe_stash_close | sweep_stash_clear;
 
   fpe_stash #(
@@ -460,6 +464,7 @@ module fpe_flow_table
     .park              (park),
     .evict_handoff     (engine_handoff),
     .evict_window      (engine_evict_window),
+    .park_window       (engine_park_window),
     .count_displace    (count_displace),
     .count_park        (count_park)
   );
@@ -688,6 +693,8 @@ module fpe_flow_table
         else $error("hand-off outside its window");
       assert (!sweep_take || sweep_stash_window)
         else $error("stash take outside the sweeper's stash window");
+      assert (!park || engine_park_window)
+        else $error("park outside the engine's park window");
     end
   end
   assign handoff_reason = ((pipe_handoff & (op6 == OP_CLOSE)) ? REASON_CLOSE : 2'd0)

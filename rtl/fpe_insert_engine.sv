@@ -47,6 +47,7 @@ module fpe_insert_engine
   output logic         park,
   output logic         evict_handoff,
   output logic         evict_window,
+  output logic         park_window,
   output logic         count_displace,
   output logic         count_park
 );
@@ -68,6 +69,8 @@ module fpe_insert_engine
   logic          evicting;
   logic [3:0]    moves;
   logic [3:0]    wait_frames;
+  localparam int HEAD_WIDTH = $bits(flow_entry_t) - 2 * $bits(record_t);
+
   flow_entry_t   victim;
   flow_entry_t   read_entry;
   logic          a_slot;
@@ -79,7 +82,18 @@ module fpe_insert_engine
   logic          commit_now;
   logic          control_clock;
   logic          carry_clock;
+  logic          carry_forward_clock;
+  logic          carry_reverse_clock;
   logic          victim_clock;
+  logic          victim_forward_clock;
+  logic          victim_reverse_clock;
+  flow_entry_t   carry_next;
+  logic [HEAD_WIDTH-1:0] carry_head;
+  record_t       carry_forward;
+  record_t       carry_reverse;
+  logic [HEAD_WIDTH-1:0] victim_head;
+  record_t       victim_forward;
+  record_t       victim_reverse;
   logic          control_enable;
   logic          carry_enable;
   logic          victim_enable;
@@ -146,6 +160,7 @@ module fpe_insert_engine
 
   assign commit_now = ~a_slot & (state == ENGINE_COMMIT);
   assign evict_window = a_slot & carry_valid & (state == ENGINE_EVICT);
+  assign park_window = a_slot & carry_valid & (state == ENGINE_PUT);
   assign count_displace = commit_now & ~returning;
   assign count_park = park & parked_by_wait;
 
@@ -165,11 +180,28 @@ module fpe_insert_engine
     .gated_clk   (control_clock)
   );
 
+  // The key and state, the forward record and the reverse record of the
+  // carry and the victim each have a gate with the same enable, since their
+  // registers lie beside their memories across the whole core.
   fpe_clock_gate u_carry_gate (
     .clk         (clk),
     .enable      (carry_enable),
     .test_enable (test_enable),
     .gated_clk   (carry_clock)
+  );
+
+  fpe_clock_gate u_carry_forward_gate (
+    .clk         (clk),
+    .enable      (carry_enable),
+    .test_enable (test_enable),
+    .gated_clk   (carry_forward_clock)
+  );
+
+  fpe_clock_gate u_carry_reverse_gate (
+    .clk         (clk),
+    .enable      (carry_enable),
+    .test_enable (test_enable),
+    .gated_clk   (carry_reverse_clock)
   );
 
   fpe_clock_gate u_victim_gate (
@@ -179,20 +211,58 @@ module fpe_insert_engine
     .gated_clk   (victim_clock)
   );
 
+  fpe_clock_gate u_victim_forward_gate (
+    .clk         (clk),
+    .enable      (victim_enable),
+    .test_enable (test_enable),
+    .gated_clk   (victim_forward_clock)
+  );
+
+  fpe_clock_gate u_victim_reverse_gate (
+    .clk         (clk),
+    .enable      (victim_enable),
+    .test_enable (test_enable),
+    .gated_clk   (victim_reverse_clock)
+  );
+
   // CARRY AND VICTIM ENTRIES
-  always_ff @(posedge carry_clock) begin
+  always_comb begin
     if (take) begin
-      carry <= stash_entry;
+      carry_next = stash_entry;
     end else if (commit_now) begin
-      carry <= victim;
+      carry_next = victim;
     end else begin
-      carry <= pipeline_entry;
+      carry_next = pipeline_entry;
     end
   end
 
-  always_ff @(posedge victim_clock) begin
-    victim <= read_entry;
+  always_ff @(posedge carry_clock) begin
+    carry_head <= carry_next[HEAD_WIDTH-1:0];
   end
+
+  always_ff @(posedge carry_forward_clock) begin
+    carry_forward <= carry_next.forward;
+  end
+
+  always_ff @(posedge carry_reverse_clock) begin
+    carry_reverse <= carry_next.reverse;
+  end
+
+  assign carry = {carry_reverse, carry_forward, carry_head};
+
+  always_ff @(posedge victim_clock) begin
+    victim_head <= read_entry[HEAD_WIDTH-1:0];
+  end
+
+  always_ff @(posedge victim_forward_clock) begin
+    victim_forward <= read_entry.forward;
+  end
+
+  always_ff @(posedge victim_reverse_clock) begin
+    victim_reverse <= read_entry.reverse;
+  end
+
+  assign victim = {victim_reverse, victim_forward, victim_head};
 
   // CONTROL
   always_ff @(posedge control_clock) begin

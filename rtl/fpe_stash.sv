@@ -21,20 +21,31 @@ module fpe_stash
   output logic [5:0]          level
 );
 
-  logic        [DEPTH-1:0] gated_clock;
   flow_entry_t             selected [DEPTH+1];
   logic        [5:0]       count [DEPTH+1];
   logic        [DEPTH:0]   taken;
 
   // ENTRIES
-  // Each entry has its own gate, so an entry that is not written sees no edge.
-  // A write always leaves the entry valid, both for a new flow and an update.
-  // A clear is decided late in its cycle from the read data, too late for a
-  // gate enable, so the valid bits run on the free clock.
+  // Each entry has its own gates, so an entry that is not written sees no
+  // edge. A write always leaves the entry valid, both for a new flow and an
+  // update. A clear is decided late in its cycle from the read data, too late
+  // for a gate enable, so the valid bits run on the free clock.
+  // The key and state, the forward record and the reverse record each have a
+  // gate with the same enable: their registers lie beside the key, forward
+  // and reverse memories, across the whole core, and one gate for all of
+  // them made branches of the clock tree that spanned the core.
+  localparam int HEAD_WIDTH = $bits(flow_entry_t) - 2 * $bits(record_t);
+
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    flow_entry_t entry;
-    logic        entry_valid;
-    logic        gate_enable;
+    flow_entry_t           entry;
+    logic [HEAD_WIDTH-1:0] entry_head;
+    record_t               entry_forward;
+    record_t               entry_reverse;
+    logic                  entry_valid;
+    logic                  gate_enable;
+    logic                  head_clock;
+    logic                  forward_clock;
+    logic                  reverse_clock;
 
     assign gate_enable = write_select[slot] | core_reset | clearing;
 
@@ -42,12 +53,36 @@ module fpe_stash
       .clk         (clk),
       .enable      (gate_enable),
       .test_enable (test_enable),
-      .gated_clk   (gated_clock[slot])
+      .gated_clk   (head_clock)
     );
 
-    always_ff @(posedge gated_clock[slot]) begin
-      entry <= write_entry;
+    fpe_clock_gate u_forward_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (forward_clock)
+    );
+
+    fpe_clock_gate u_reverse_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_enable),
+      .gated_clk   (reverse_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      entry_head <= write_entry[HEAD_WIDTH-1:0];
     end
+
+    always_ff @(posedge forward_clock) begin
+      entry_forward <= write_entry.forward;
+    end
+
+    always_ff @(posedge reverse_clock) begin
+      entry_reverse <= write_entry.reverse;
+    end
+
+    assign entry = {entry_reverse, entry_forward, entry_head};
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
