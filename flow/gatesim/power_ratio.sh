@@ -1,22 +1,25 @@
 #!/bin/bash
-# Usage: power_ratio.sh [--limit PERCENT] [--keep] DATABASE [SPEF]
+# Usage: power_ratio.sh [--limit PERCENT] [--keep] [--out FOLDER] [--hold-read] DATABASE [SPEF]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 # The specification holds standard-cell idle power to 15% of full load.
 limit=15
 keep=0
+out=build/gatesim/power
+hold_read=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --limit) limit=$2; shift 2 ;;
     --keep) keep=1; shift ;;
+    --out) out=$2; shift 2 ;;
+    --hold-read) hold_read=1; shift ;;
     *) break ;;
   esac
 done
-database=${1:?usage: power_ratio.sh [--limit PERCENT] [--keep] DATABASE [SPEF]}
+database=${1:?usage: power_ratio.sh [--limit PERCENT] [--keep] [--out FOLDER] [--hold-read] DATABASE [SPEF]}
 spef=${2:-}
-out=build/gatesim/power
-cells=build/gatesim/cells.v
+cells=$out/cells.v
 mkdir -p "$out"
 start=$(date +%s)
 
@@ -54,6 +57,14 @@ esac
 for model in $MACRO_MODELS $BENCH_FILES; do
   [ -f "$model" ] || fail "missing $model"
 done
+
+# The bench's memory models scramble their read data in every cycle without
+# a read, so that a late sample fails, and that toggling reaches every reader
+# of the memories. A compiled SRAM holds its read data until the next read,
+# and with --hold-read the activity comes from models that do the same.
+if [ "$hold_read" -eq 1 ]; then
+  MACRO_MODELS=flow/gatesim/macros_hold.v
+fi
 
 # NETLIST AND CELL MODELS
 sh flow/gatesim/cell_models.sh build/lib "$cells"
