@@ -78,3 +78,33 @@ standard cells without macros.
      - not run
      - --
      - cts-1.rst
+   * - cts-2
+     - 9743952
+     - clock tree trials, no repair
+     - -298 (gate enables)
+     - -6,521
+     - not run
+     - not run
+     - not run
+     - --
+     - cts-2.rst
+   * - cts-3
+     - 03c9623
+     - clock tree, scan order, repair
+     - +5.6
+     - 0
+     - +21.3 (SS), +4.8 (FF)
+     - not run
+     - not run
+     - 10,183
+     - cts-3.rst
+   * - route-1
+     - 03c9623
+     - global route trials on cts-3
+     - --
+     - --
+     - --
+     - 1,394 at 0.25; 0 at 0.10 on M4 to M7
+     - not run
+     - --
+     - route-1.rst

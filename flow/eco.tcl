@@ -1,0 +1,185 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# INPUTS
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out_dir/final/$design.odb"}]
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$out_dir/final/$design.spef"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$out_dir/eco.odb"}]
+set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 5}]
+set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $lib_dir/dont_use.txt]
+if {$edits ne ""} {
+  lappend inputs $edits
+}
+foreach path $inputs {
+  if {![file isfile $path]} {
+    utl::error FLW 401 "eco: missing input $path"
+  }
+}
+file delete -force $output
+set drc_report [file rootname $output].drc.rpt
+file delete -force $drc_report
+
+# DATABASE, CORNERS AND PARASITICS
+# Setup is repaired at SS and hold at FF. The extraction rules have a single
+# corner, so one SPEF is read into both.
+read_db $input
+read_corners
+set_parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_mode $mode
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Only the approved list is loaded, and its don't-use entries are barred too.
+set stream [open $lib_dir/dont_use.txt r]
+foreach pattern [split [string trim [read $stream]] "\n"] {
+  set_dont_use [get_lib_cells */$pattern]
+}
+close $stream
+report_step "eco: start"
+report_corner_slacks "eco: start"
+
+# STARTING STATE
+# Fillers go first, so that new and resized cells find room. The placement
+# check also sets up the legalizer, without which insert_buffer crashes.
+remove_fillers
+check_placement -verbose
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# EDITS OR REPAIR
+# The SPEF stays on untouched nets, and nets that the edits or the repair
+# change are estimated by Steiner tree. Estimates from the incremental global
+# route stopped with RSZ-0074 where the database held no global route.
+global_route -start_incremental
+est::set_parasitics_src placement
+if {$edits ne ""} {
+  source $edits
+  report_step "eco: edits from $edits"
+} else {
+  set utilization_limit 60
+  repair_timing -setup -setup_margin 0 -max_passes $passes -max_utilization $utilization_limit
+  report_step "eco: setup repair"
+  repair_timing -hold -hold_margin 5 -max_passes $passes -max_utilization $utilization_limit
+  report_step "eco: hold repair"
+}
+report_corner_slacks "eco: estimated"
+
+# LEGAL PLACEMENT
+# Cells that kept their master are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $locked] cells held in place"
+
+# TOUCHED NETS
+# Every net with a new, moved or resized pin, or whose pins changed, loses
+# its wires, so that the router draws it again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed cells new, moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental
+
+# ROUTING
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file isfile $drc_report]} {
+  set stream [open $drc_report r]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $stream
+}
+report_step "eco: routed"
+
+# FILL AND SUPPLIES
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER" && [string match FILLER*_ASAP7_75t_* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $output
+if {![file isfile $output] || [file size $output] == 0} {
+  utl::error FLW 402 "eco: $output was not written"
+}
+if {$violations > 0} {
+  utl::error FLW 403 "eco: $violations routing violations left, see $drc_report"
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 404 "eco: nets left unrouted in $output"
+}

@@ -1,0 +1,62 @@
+# FINAL, GDS, VIEWS AND ECO
+# Stages after detailed routing, included from the Makefile once the routed
+# database exists.
+PYTHON_EXE ?= python3
+FINAL := $(OUT)/final
+VIEWS := $(OUT)/views
+ECO_FINAL := $(OUT)/eco_final
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ECO_EDITS ?=
+
+# Final files of a routed database: FINAL_RUN(database, folder)
+FINAL_RUN = FINAL_INPUT=$(1) FINAL_DIR=$(2) $(OPENROAD) -log $(2).log flow/final.tcl \
+  && FINAL_MODE=func FINAL_DIR=$(2) $(OPENROAD) -log $(2).func_sdc.log flow/final_sdc.tcl \
+  && FINAL_MODE=shift FINAL_DIR=$(2) $(OPENROAD) -log $(2).shift_sdc.log flow/final_sdc.tcl \
+  && $(call CHECK_CELLS,$(2)/$(TOP).odb,$(2).cells.rpt) \
+  && $(call CHECK_CELLS,$(2)/$(TOP).v,$(2).netlist_cells.rpt) \
+  && $(call CHECK_VT,$(2)/$(TOP).odb,$(2).vt.rpt)
+# GDS from a final folder: GDS_RUN(folder)
+GDS_RUN = GDS_DEF=$(1)/$(TOP).def GDS_OUTPUT=$(1)/$(TOP).gds GDS_LOG=$(1).gds.log $(PYTHON_EXE) flow/gds.py
+
+.PHONY: final gds views eco eco-final check-cases-handoff
+
+final: $(OUT)/final.hash
+$(OUT)/final.hash: $(OUT)/route_detail.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) final $@ $(OUT)/route_detail.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/route_detail.odb,$(FINAL))'
+
+gds: $(OUT)/gds.hash
+$(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
+	$(STAGE) gds $@ $(FINAL)/$(TOP).def flow/gds.py -- sh -c '$(call GDS_RUN,$(FINAL))'
+
+# One corner a session, slow first: the slow session also writes the
+# abstract and the copies.
+views: $(OUT)/views.hash
+$(OUT)/views.hash: $(OUT)/final.hash flow/views.tcl constraints/func.sdc $(COMMON)
+	$(STAGE) views $@ $(foreach name,odb v pwr.v spef func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $<,$^) -- sh -c 'VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl && VIEWS_CORNER=FF VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl'
+
+# Repair at SS and FF, or the edits of ECO_EDITS (a Tcl file) in its place
+eco: $(OUT)/eco.hash
+$(OUT)/eco.hash: $(OUT)/final.hash flow/eco.tcl $(SDC) $(COMMON) $(ECO_EDITS)
+	$(STAGE) eco $@ $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(FINAL)/$(TOP).odb ECO_SPEF=$(FINAL)/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
+
+# The ECO's database gets final files and a GDS of its own, so that the
+# frozen design's stay as they are.
+eco-final: $(OUT)/eco_final.hash
+$(OUT)/eco_final.hash: $(OUT)/eco.hash flow/final.tcl flow/final_sdc.tcl flow/gds.py $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) eco_final $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/eco.odb,$(ECO_FINAL)) && $(call GDS_RUN,$(ECO_FINAL))'
+
+# Each check of these stages must fail once on its bad input.
+CASES := $(OUT)/cases
+check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
+	@mkdir -p $(CASES)/constraints
+	@! FINAL_UNROUTED= FINAL_INPUT=$(OUT)/place_detail.odb FINAL_DIR=$(CASES)/final $(OPENROAD) -log $(CASES)/final_unrouted.log flow/final.tcl > /dev/null 2>&1 || { echo "final passed an unrouted database"; exit 1; }
+	@grep -q "FLW-0102" $(CASES)/final_unrouted.log || { echo "final failed for another reason, see $(CASES)/final_unrouted.log"; exit 1; }
+	@awk '/^VIAS /{print "VIAS 0 ;"; skip=1; next} /^END VIAS/{skip=0} !skip' $(FINAL)/$(TOP).def > $(CASES)/no_vias.def
+	@! GDS_DEF=$(CASES)/no_vias.def GDS_OUTPUT=$(CASES)/no_vias.gds GDS_LOG=$(CASES)/no_vias.log $(PYTHON_EXE) flow/gds.py > /dev/null 2>&1 || { echo "gds passed a DEF whose vias are lost"; exit 1; }
+	@grep -q "FAIL vias missing" $(CASES)/no_vias.log || { echo "gds failed for another reason, see $(CASES)/no_vias.log"; exit 1; }
+	@grep -v "get_ports {clk ring_clk}" constraints/func.sdc > $(CASES)/constraints/func.sdc
+	@! CONSTRAINTS_DIR=$(CASES)/constraints VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(CASES)/views $(OPENROAD) -log $(CASES)/views_driver.log flow/views.tcl > /dev/null 2>&1 || { echo "views passed func.sdc without the clock drivers"; exit 1; }
+	@grep -q "FLW-0304" $(CASES)/views_driver.log || { echo "views failed for another reason, see $(CASES)/views_driver.log"; exit 1; }
+	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
+	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
+	@echo "check-cases-handoff: every check failed on its bad input"
