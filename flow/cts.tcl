@@ -89,28 +89,21 @@ puts [format "cts: mean flop clock arrival %.1f ps, macro target %.1f ps" $mean 
 
 # M5 per micron as the parasitics take it. The buffer's allowance covers its
 # own delay and the load that its wire adds to the feeding buffer. Feeds
-# longer than the reach are taken only where no net lies within it.
+# longer than the reach are taken only where no net lies within it. The
+# estimate missed by up to 115 ps on the 80 um feeds up to the row macros'
+# clock pins (run cts-3), so each macro is placed twice: once by the
+# estimate, then again with the target moved by the first placement's miss.
 set wire_resistance 19.3e-3
 set wire_capacitance 0.172
 set buffer_delay 75.0
-set reach 60.0
+set reach 120.0
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-dict for {name net_name} $macro_clock_nets {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set orientation [$inst getOrient]
-  set pin_y [expr {[$box yMax] / double($dbu) - 2.0}]
-  if {$orientation eq "MY"} {
-    set pin_x [expr {[$box xMax] / double($dbu) + 1.0}]
-  } else {
-    set pin_x [expr {[$box xMin] / double($dbu) - 1.0}]
-  }
-  set best ""
-  set best_error 1e12
-  set near_best ""
-  set near_error 1e12
+
+# Tree nets of a macro's own clock with their arrival and distance
+proc feed_candidates {net_name pin_x pin_y} {
+  global block dbu wire_resistance wire_capacitance buffer_delay
+  set candidates {}
   foreach net [tree_nets [$block findNet $net_name]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -121,20 +114,50 @@ dict for {name net_name} $macro_clock_nets {
     set length [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
     set wire_delay [expr {$wire_resistance * $length * $wire_capacitance * $length / 2.0}]
     set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    set error [expr {abs($arrival + $wire_delay + $buffer_delay - $target)}]
+    lappend candidates [list $net [expr {$arrival + $wire_delay + $buffer_delay}] $length]
+  }
+  return $candidates
+}
+
+# The candidate whose estimate comes nearest the target, within reach if any
+proc pick_feed {candidates target} {
+  global reach
+  set best {}
+  set best_error 1e12
+  set near {}
+  set near_error 1e12
+  foreach candidate $candidates {
+    lassign $candidate net estimate length
+    set error [expr {abs($estimate - $target)}]
     if {$error < $best_error} {
-      set best $net
+      set best $candidate
       set best_error $error
     }
     if {$length <= $reach && $error < $near_error} {
-      set near_best $net
+      set near $candidate
       set near_error $error
     }
   }
-  if {$near_best ne ""} {
-    set best $near_best
+  if {$near ne ""} {
+    return $near
   }
-  if {$best eq ""} {
+  return $best
+}
+
+set index 0
+set feeds [dict create]
+dict for {name net_name} $macro_clock_nets {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_y [expr {[$box yMax] / double($dbu) - 2.0}]
+  if {[$inst getOrient] eq "MY"} {
+    set pin_x [expr {[$box xMax] / double($dbu) + 1.0}]
+  } else {
+    set pin_x [expr {[$box xMin] / double($dbu) - 1.0}]
+  }
+  set candidates [feed_candidates $net_name $pin_x $pin_y]
+  set choice [pick_feed $candidates $target]
+  if {$choice eq ""} {
     error "cts: no tree net of $net_name for $name"
   }
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
@@ -142,12 +165,27 @@ dict for {name net_name} $macro_clock_nets {
   $buffer setPlacementStatus PLACED
   set macro_net [odb::dbNet_create $block macro_clock_$index]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect [lindex $choice 0]
   [$buffer findITerm Y] connect $macro_net
   [$inst findITerm clk] connect $macro_net
-  estimate_parasitics -placement
+  dict set feeds $name [list $buffer $candidates [lindex $choice 1]]
   incr index
 }
+estimate_parasitics -placement
+
+# Second placement with each macro's own miss taken off its target
+dict for {name feed} $feeds {
+  lassign $feed buffer candidates estimate
+  set miss [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $estimate}]
+  set choice [pick_feed $candidates [expr {$target - $miss}]]
+  set input [$buffer findITerm A]
+  if {[[$input getNet] getName] ne [[lindex $choice 0] getName]} {
+    $input disconnect
+    $input connect [lindex $choice 0]
+  }
+  puts [format "cts: %s first feed missed its estimate by %.1f ps" $name $miss]
+}
+estimate_parasitics -placement
 foreach name [dict keys $macro_clock_nets] {
   set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
   set feed [[[[$buffer getInst] findITerm A] getNet] getName]
