@@ -75,8 +75,8 @@ $(OUT)/place_detail.hash: $(OUT)/repair.hash flow/place_detail.tcl flow/report_p
 
 # LAYOUT PICTURE
 image: $(OUT)/image.hash
-$(OUT)/image.hash: $(OUT)/place_detail.hash flow/layout_image.tcl
-	$(STAGE) image $@ $(OUT)/place_detail.odb flow/layout_image.tcl -- sh -c 'QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/layout_image.log flow/layout_image.tcl'
+$(OUT)/image.hash: $(OUT)/final.hash flow/layout_image.tcl
+	$(STAGE) image $@ $(OUT)/final/$(TOP).odb flow/layout_image.tcl -- sh -c 'IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/layout_image.log flow/layout_image.tcl'
 
 # CHECKS
 # Constraints in both modes, the floorplan and scan targets, and the cell list

@@ -83,7 +83,8 @@ from the Murphi models.
        insertion at SS against the 350 ps limit.
      - serious
      - LVT clock buffers and gates, one gate level everywhere.
-     - run cts-1 with the insertion and skew check (453 ps and 157 ps, a miss)
+     - runs cts-1 and full-1 with the insertion and skew check (full-1: 438.2 ps
+       and 122.0 ps after the tree, a miss)
    * - DR-10
      - A latency-7 fallback would put the record write into an A slot.
      - minor
@@ -154,3 +155,39 @@ from the Murphi models.
        reverse pair, each pair way 0 (MY) facing way 1 (R0). This changes
        the plan's floorplan; the change was checked by placement only.
      - runs place-2 and place-3
+   * - P-2
+     - The stash entries', carry's and join's gate enables came from the
+       sweeper's idle and take decisions, made late in their cycle from
+       memory and stash read data. A gate sits about 200 ps earlier on the
+       tree than its registers, so the enable checks missed setup by 220 to
+       391 ps on every tree tried (runs cts-1 and cts-2).
+     - serious
+     - The join and carry gates open for the whole hand-off or take window,
+       known from flops; the stash valid bits run on the free clock so that
+       the entry gates open on writes only. Assertions check that every
+       hand-off, take and park falls inside its window.
+     - runs cts-2 and cts-3; the flow table's window assertions in every bench run
+   * - P-3
+     - A stash entry, the carry and the victim each hold key, forward record
+       and reverse record beside their own memories across the whole core,
+       so one gate each made gated branches that spanned the core and the
+       latest arrivals (485 ps, run cts-3).
+     - minor
+     - Each of the three fields has its own gate with the same enable.
+     - run full-1 with the insertion and skew check
+   * - P-4
+     - The stash write bus was selected by the slot phase, so its 640 bits
+       changed every cycle while idle and reached every stash register's
+       data pin: 1.37 mW of 2.39 mW idle power.
+     - serious
+     - The bus carries the carry only in the engine's park window, known
+       from flops.
+     - runs power-2 and full-1 with the idle-to-full power check
+   * - P-5
+     - Scan chains stitched by location join neighbours on different
+       branches of the tree; each such shift hop misses hold at FF, and hold
+       repair inserted 19,231 buffers.
+     - serious
+     - The tree stage orders each chain by falling clock arrival, leaf by
+       leaf (1,650 hold buffers on the same design).
+     - run cts-3; scan shift simulation on the final layout

@@ -137,10 +137,22 @@ Clocks and resets
   acknowledge handshake with held data. At the end of each core reset the core
   fetches CONTROL, TIMEOUT and both seeds over a second one before
   ``desc_ready`` rises. Core to ring, counter snapshots go over a third.
-* Clock gates sit at the root of each unit, and each stash entry has one gate
-  with the stash enable folded in, so no path has two gate levels. Only the
-  sweeper, epoch counter, slot phase, reset synchronizers and gate enables run
-  free.
+* Clock gates sit at the root of each unit, and each stash entry has its
+  gates with the stash enable folded in, so no path has two gate levels. Only
+  the sweeper, epoch counter, slot phase, reset synchronizers, gate enables
+  and the stash valid bits run free.
+* A gate enable must settle about 200 ps before the registers' clock edge,
+  since the gate sits that much earlier on the tree. Enables therefore come
+  from flops or short logic. Where a decision is made late in its cycle from
+  memory or stash read data (the sweeper's idle hand-offs and stash takes,
+  the sweeper's stash clears), the gate opens for the whole window in which
+  the decision can fall, known from flops, and the data that it loads without
+  a decision carries a clear valid bit. The stash valid bits run free for the
+  same reason.
+* The stash entries, the carry and the victim hold a flow entry whose key,
+  forward record and reverse record lie beside their own memories, across
+  the whole core. Each of the three parts has its own gate with the same
+  enable, so that no gated branch of the tree spans the core.
 * In ``shift`` both clocks run at 100 MHz in phase, the gates are forced on by
   ``scan_en`` and the memory chip enables are forced off.
 
@@ -259,28 +271,40 @@ Size and outline
 
 The stash is the sizing parameter. A stash entry costs about 1,400
 synthesized cells, and depth 11 comes nearest the 48,000 logic cells of the
-scope (47,563 at the sizing run, 47,797 after the timing fixes to the RTL).
+scope (47,563 at the sizing run, 47,865 at RTL freeze).
 Throughput does not depend on the depth, only the occupancy at which a new
 flow falls back to eviction.
 
-The outline follows from the synthesized area:
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6d078e6. The changes that the first full pass
+called for, each with its cause, are rows P-2 to P-4 of the design review:
+gate enables from flop-known windows, a gate per field of each flow entry,
+and a stash write bus that is quiet while idle. Later changes to rtl/ need
+a new entry in the design review and a new full pass.
+
+The outline is computed by the floorplan script from the synthesized area
+of the frozen RTL (run full-1), for 54% utilization (cells, taps and macros
+over the core) at a die of 1.6:1:
 
 =============================================== ============
 Item                                            Area (um2)
 =============================================== ============
-standard cells after synthesis                  7,802
-scan flops in place of plain flops              958
-tree, hold and repair growth, 15%               1,314
-placed estimate                                 10,074
+standard cells after synthesis                  7,800
+scan flops in place of plain flops              959
+tree, hold and repair growth, 15%               1,313
+placed estimate                                 10,072
 taps                                            260
 macros                                          15,537
-total at 54% utilization                        48,270
+total at 54% utilization                        47,915
 =============================================== ============
 
-A core of 278.2 x 172.3 um (47,914 um2) with a 2.16 um margin gives a die
-of 282.5 x 176.6 um, aspect 1.600. After placement and repair the cells,
-taps and macros fill 52% of the core, which leaves the tree and hold repair
-about 2 points to reach the planned 54%.
+Core 278.154 x 172.260 um (47,915 um2) with a 2.16 um margin: die
+282.474 x 176.580 um, 49,879 um2, aspect 1.600. Measured in run full-1,
+the placed cells, taps and macros take 52.0% of the core after detailed
+placement and 53.4% after the tree, repair and global-route repair
+(25,572 um2), against the planned 54%.
 
 Lookup cycle
 ~~~~~~~~~~~~

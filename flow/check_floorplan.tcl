@@ -271,7 +271,22 @@ foreach net [$block getNets] {
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SI and QN (or the lockup
-# latch's Q) to its scan_out port.
+# latch's Q) to its scan_out port, also through the buffers that hold repair
+# puts on a hop or at a port.
+proc chain_loads {net} {
+  set loads [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[chain_loads $output]
+      }
+    }
+  }
+  return $loads
+}
+
 if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
   set scan_flops 0
   foreach inst [$block getInsts] {
@@ -292,11 +307,13 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
     set last ""
     while {1} {
       set next ""
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
-          set next [$iterm getInst]
+      foreach load_net [chain_loads $net] {
+        foreach iterm [$load_net getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set master [[[$iterm getInst] getMaster] getName]
+          if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+            set next [$iterm getInst]
+          }
         }
       }
       if {$next eq ""} {
@@ -314,9 +331,11 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
     }
     set ends 0
     if {$net ne "NULL"} {
-      foreach port [$net getBTerms] {
-        if {[$port getName] eq "scan_out\[$chain\]"} {
-          set ends 1
+      foreach load_net [chain_loads $net] {
+        foreach port [$load_net getBTerms] {
+          if {[$port getName] eq "scan_out\[$chain\]"} {
+            set ends 1
+          }
         }
       }
     }
