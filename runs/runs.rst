@@ -108,3 +108,23 @@ standard cells without macros.
      - not run
      - --
      - route-1.rst
+   * - power-2
+     - 03c9623, 6d078e6
+     - gate-level power of the stitched netlist, before and after the bus change
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - power-2.rst
+   * - full-1
+     - 6d078e6 (RTL), 6522d97 (flow)
+     - global route; detailed route stopped unfinished (see record)
+     - -126.7 (global route)
+     - -1,719 (global route)
+     - +19.2 (SS), +4.7 (FF)
+     - 0
+     - 25 left after 12 rounds
+     - 10,035
+     - full-1.rst

@@ -12,37 +12,47 @@ It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 
 Placed design (run place-3): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
-corner, and the standard cells (red) in the band below.
+corner, and the standard cells (red) in the band below. No routed picture
+has been made yet.
 
 ## Status
 
-Not signed off. The design is placed; a first clock tree misses its limits and nothing is routed, so
-no `signoff` run beyond lock, design, bench and the early checks has been
-made. Figures come from the runs named beside them (`runs/runs.rst`), at
-commit e42c1a1 of the RTL and commit f884c7c of the flow (run place-3).
+Not signed off. The frozen RTL has been taken through
+synthesis, scan, placement, the clock tree, global routing with repair, and
+detailed routing (run full-1). The first detailed route had not ended after
+two hours and 25 minutes (25 violations left, still in the router's last
+rounds), so the final layout, GDS, hand-off views and a full `signoff run`
+are not yet made; the scripts for them are in the flow (`make final gds
+views signoff`) and were tried only on the placed database.
+
+The RTL is frozen at commit 6d078e6 (doc/plan.rst, RTL freeze). Figures
+come from run full-1 (RTL 6d078e6, flow 6522d97) unless another run is
+named; every run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | placed WNS +5.9 ps, TNS 0, ideal clock; hold -6.8 ps before hold repair | place-3 |
-| Ring clock | 100 MHz, asynchronous | met at placement (+9,600 ps and more) | place-3 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | -126.7 ps worst setup, TNS -1,719 ps after the global-route repair (global-route parasitics), a miss; hold +19.2 ps at SS, +4.7 ps at FF | full-1 |
+| Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
-| Descriptor input delay | 400 ps | in the SDC, met at placement | place-3 |
-| Record output delay | 500 ps | in the SDC, met at placement | place-3 |
-| Ring port delays | 45% of the ring period | in the SDC, met at placement | place-3 |
-| SLVT share | at most 32% of instances | 8.0% | place-3 |
-| Banned cells | none in any netlist | none after every stage | place-3 |
-| Idle to full power | at most 15% | 26.9%, a miss (ideal clock) | power-1 |
-| Clock tree | skew 80 ps, insertion 350 ps | 157 ps skew, 453 ps insertion, a miss; the stage does not finish | cts-1 |
-| Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600, 52% after placement | place-3 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow, not yet routed | |
-| IR drop | 3% per rail | not yet | |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096, shift simulation passes | place-3 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check | place-3 |
-| Size | about 48,000 cells | 47,797 synthesized logic cells at stash depth 11 (58,883 placed instances) | sizing-1, place-3 |
+| Descriptor input delay | 400 ps | in the SDC, met at global route | full-1 |
+| Record output delay | 500 ps | in the SDC, met at global route | full-1 |
+| Ring port delays | 45% of the ring period | in the SDC, met at global route | full-1 |
+| SLVT share | at most 32% of instances | 9.0% | full-1 |
+| Banned cells | none in any netlist | none after every stage | full-1 |
+| Idle to full power | at most 15% | 12.31% on the stitched netlist with an ideal clock (idle 1.087 mW, load 8.835 mW); not yet measured on the routed layout | power-2 |
+| Clock tree | skew 80 ps, insertion 350 ps | 122.0 ps skew, 438.2 ps insertion, a miss | full-1 |
+| Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600; 52.0% after placement, 53.4% after global-route repair | full-1 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow; detailed route not finished | full-1 |
+| IR drop | 3% per rail | not measured | |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096, shift simulation passes on the global-routed database | full-1 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check | full-1 |
+| Coverage | 90% of lines and branches | 782 of 782 lines, 348 of 349 branches (sign-off's coverage check) | bench |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | bench |
+| Size | about 48,000 cells | 47,865 synthesized logic cells at stash depth 11 (62,663 instances after global-route repair) | full-1 |
 
-Open items are listed in `signoff/pending`. The locked planned size of
-96,000 cells is twice the 48,000 of the scope, so the size check's bound is
-looser than the requirements; our own count is given above.
+Open items, each with its figure and cause, are in `signoff/pending`. The
+locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
+size check's bound is looser than the requirements; our own count is above.
 
 ## Layout of the repository
 
@@ -61,35 +71,45 @@ looser than the requirements; our own count is given above.
 ## Tools
 
 The flow needs the machine's OpenROAD, Yosys (with read_slang), Verilator,
-Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command;
-only its SIGNOFF PASS counts as signed off. The Murphi models need Debian's
-`rumur` package and run outside CI with `make model`.
+Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off
+is the installed `signoff` command; only its SIGNOFF PASS counts as signed
+off. The Murphi models need Debian's `rumur` package and run outside CI with
+`make model`.
 
 ## Test command
 
-    signoff run signoff/fulvetta_fpe.toml --only lock,design,bench,mutants
+    signoff run signoff/fulvetta_fpe.toml --only lock,design,bench,mutants,coverage
 
 `.ci/run` runs this, the model agreement check, the four-state reset
 simulation, the flow through global placement with its own checks (banned
 cells, SLVT share, constraints that match nothing, unconstrained endpoints,
 floorplan and scan), and `signoff run --early` on the placed database.
 
-## Other targets
+## Targets of the Makefile
 
 | Target | What it does |
 |---|---|
-| `make all` | approved list, synthesis, floorplan, scan, grid, placement, repair, checks and the picture |
-| `make rebuild` | everything above from a clean build folder |
+| `make all` | approved list, synthesis, floorplan, scan, grid, placement, clock tree, routing, final files, GDS, hand-off views, checks and the picture |
+| `make rebuild` | everything above from an empty build folder |
+| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours) |
+| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation |
+| `make eco` | the ECO stage on the final database: repair at SS and FF, or the edits of `ECO_EDITS` |
+| `make views` | Liberty at SS and at FF (one session each), LEF abstract, netlists, SPEF and SDC for the chip top |
 | `make bench` | every bench run, the model agreement and the reset check |
-| `make gatesim` | scan shift simulation and idle-to-full power ratio on the stitched netlist |
-| `make check-cases`, `make gatesim-cases` | each check of our own failing on its bad input |
+| `make check-cases`, `make gatesim-cases`, `make check-cases-cts`, `make check-cases-handoff` | each check of our own failing on its bad input |
 | `make model` | the two Murphi models, outside CI |
+
+The SDC sets no limit on clock-path slew, so no clock slew script is needed.
+The idle-to-full power check takes its activity from memory models whose
+read data holds between reads, as an SRAM does (run power-2).
 
 ## Known weaknesses
 
 - The CRC seeds cannot change which keys collide. The hash is affine in the
-  key, so a seed only XORs every index with a constant.
+  key, so a seed only XORs every index with a constant. Only one pair of
+  seeds other than the default is exercised, and 27 of the hash's 64 seed
+  inputs never toggle in the bench.
 - A flow that the insert engine evicts is handed to join up to about eight
   cycles after the engine stops matching it, so a newer flow of the same key
   that closes in that window can leave first.
@@ -97,13 +117,21 @@ floorplan and scan), and `signoff run --early` on the placed database.
   three-move displacement with packets behind it is never exercised. For the
   stash-return counterexample cases nothing seen at the ports shows that a
   swept delay hit the hazard window.
-- Surviving mutants: 11, 14, 18, 91, 95 and 100 of the sign-off draw.
-- One FF Liberty copy of the approved list
-  (`asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib`) carries the kit's 250407
-  release, whose XOR2 and XNOR2 arcs differ from the SS file.
-- The memory models scramble read data in idle cycles, which raises
-  gate-level power by about 28%; the gate-level power build fails with a
-  Verilator internal error on the current bench.
+- Surviving mutants of the sign-off draw: 10 (one frame earlier for the
+  engine when the sweeper hands nothing off, timing that the specification
+  leaves open), 18 (queue test-mode logic, seen only with `scan_en` high,
+  which the functional bench never drives), 95 and 108 (equivalent at the
+  ports). The scan-only logic is exercised only by the scan shift simulation.
+- The kit's file `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib` holds the
+  250407 release, whose XOR2 and XNOR2 arcs differ from the SS file
+  (STA-1111), so FF timing through those cells rests on the newer release.
+- The bench's memory models scramble unread data; the power check uses
+  holding models instead (run power-2). Figures that rest on the SRAMs'
+  abstract, typical-only models (macro delays, macro power) are estimates.
 - M8 straps stand only over the macros, since M8 over the rails stops the
-  grid generator (PDN-0179). Congestion is not measured: a global route at
-  this size did not finish in 13 minutes.
+  grid generator (PDN-0179).
+- Each stash entry's registers spread over the whole core width, which
+  lengthens the gated branches of the tree; the clock tree misses both its
+  limits.
+- The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
+  physical-only filler and the cell check exempts fillers.
