@@ -17,9 +17,10 @@ clock tree and repair           setup +11.2 ps (SS), hold +22.6 ps (SS) and +5.0
 global route and repair         no overflow (3 min 18 s); setup -126.7 ps, TNS -1,719 ps at
                                 SS; hold +19.2 ps (SS), +4.7 ps (FF); 62,663 instances,
                                 53.4%, SLVT 9.0%
-detailed route                  40,441 violations after the first round, 11,329, 10,468,
-                                then 557, 332, 246, 202, 151, 125, 54, 25; still in the
-                                router's stubborn-tile rounds at 2 h 25 min (29 GB)
+detailed route                  40,441 violations after the first round, then 11,329,
+                                10,468, 1,434, 557, 332, 246, 202, 151, 125, 54, 25, then
+                                between 8 and 27 in the router's later rounds; not ended at
+                                3 h 20 min (29 GB, 8 threads), stopped with the session
 =============================== ============================================================
 
 Tool lines of the tree check on the tree stage's database::
@@ -45,3 +46,10 @@ Scan: on the global-routed database the chains trace to 1,096 and 1,095
 flops, and the scan shift simulation passes::
 
     SCAN SHIFT PASS: 12 chains, 2256 edges
+
+The detailed route did not converge: from the eleventh round on the count
+hovered between 8 and 27, and no routed database was written. Next run:
+end the route at a bounded number of rounds and mend the rest by the ECO
+stage, and find why the first round leaves 40,441 violations (the grid's
+via stacks from M9 to the M2 rails under every strap crossing are the first
+suspect: they block tracks on M3 to M8).

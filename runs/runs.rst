@@ -125,6 +125,6 @@ standard cells without macros.
      - -1,719 (global route)
      - +19.2 (SS), +4.7 (FF)
      - 0
-     - 25 left after 12 rounds
+     - 8 to 27 in later rounds, not ended
      - 10,035
      - full-1.rst

@@ -20,8 +20,8 @@ has been made yet.
 Not signed off. The frozen RTL has been taken through
 synthesis, scan, placement, the clock tree, global routing with repair, and
 detailed routing (run full-1). The first detailed route had not ended after
-two hours and 25 minutes (25 violations left, still in the router's last
-rounds), so the final layout, GDS, hand-off views and a full `signoff run`
+three hours and 20 minutes (its violation count hovering between 8 and 27 in
+the router's later rounds), and wrote no database, so the final layout, GDS, hand-off views and a full `signoff run`
 are not yet made; the scripts for them are in the flow (`make final gds
 views signoff`) and were tried only on the placed database.
 
@@ -42,7 +42,7 @@ named; every run has a row in `runs/runs.rst`.
 | Idle to full power | at most 15% | 12.31% on the stitched netlist with an ideal clock (idle 1.087 mW, load 8.835 mW); not yet measured on the routed layout | power-2 |
 | Clock tree | skew 80 ps, insertion 350 ps | 122.0 ps skew, 438.2 ps insertion, a miss | full-1 |
 | Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600; 52.0% after placement, 53.4% after global-route repair | full-1 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow; detailed route not finished | full-1 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow; detailed route did not converge (8 to 27 violations left) | full-1 |
 | IR drop | 3% per rail | not measured | |
 | Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096, shift simulation passes on the global-routed database | full-1 |
 | Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check | full-1 |
