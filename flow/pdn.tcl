@@ -47,6 +47,81 @@ add_pdn_stripe -grid macros -layer M8 -width 0.48 -spacing 2.208 -pitch 5.376 -o
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
+
+# STACKS CLEAR OF THE PIN EDGES
+# The macros' signal pins are M4 stubs along one edge. Where an M9 strap
+# crosses that edge, its stacks to the M4 stripes stand beside the pins, one
+# every 0.768 um up the whole edge, and block the pins' escapes on M4 to M7:
+# the first detailed route (run full-1) ended with all its violations along
+# the key_way0 pin edge, under the strap at x = 128.56 um. Stack shapes (vias
+# and their landing pads, narrower than 0.3 um) whose centre lies within
+# 2.5 um of a pin edge are removed; every macro keeps stacks of both nets
+# further in, which the count below checks. The M8 and M9 straps stay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(2.5 * $dbu)}]
+set narrow [expr {round(0.3 * $dbu)}]
+set macro_windows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set left 0
+  set right 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} { incr left } else { incr right }
+  }
+  set edge [expr {$left >= $right ? [$box xMin] : [$box xMax]}]
+  lappend macro_windows [list $inst $edge [$box yMin] [$box yMax]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape xMax] - [$shape xMin] >= $narrow} { continue }
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2 M4 M9}} { continue }
+      set centre_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set centre_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach window $macro_windows {
+        lassign $window inst edge y_min y_max
+        if {$centre_y >= $y_min && $centre_y <= $y_max && abs($centre_x - $edge) <= $clearance} {
+          odb::dbSBox_destroy $shape
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed stack shapes removed beside macro pin edges"
+
+# Each macro must keep M4-to-M5 vias of both nets over it.
+set failed 0
+foreach window $macro_windows {
+  set inst [lindex $window 0]
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set kept 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} { continue }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne "M4"} { continue }
+        set centre_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set centre_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax]} { incr kept }
+      }
+    }
+    puts "pdn: [$inst getName] keeps $kept $net_name stacks"
+    if {$kept == 0} { set failed 1 }
+  }
+}
+if {$failed} {
+  puts "pdn: FAIL, a macro has lost every stack of a supply"
+  exit 1
+}
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

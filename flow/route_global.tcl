@@ -32,18 +32,34 @@ report_step "route_global: routed"
 
 # REPAIR ON THE ROUTE
 # Slew and load first, then setup at SS and hold at FF, from the approved
-# list only, with bounded passes. Moved cells get their routes again.
+# list only, with bounded passes. Moved cells get their routes again. In run
+# full-1 one round ended at -6.4 ps on the estimate, but the new and moved
+# nets took detours when routed again, and setup fell back to -126.7 ps with
+# 21 slew misses on them. So each round is judged on its new route, and a
+# further round follows while setup or slew misses, three rounds at most.
+set utilization_limit 62
+proc repair_round {} {
+  global utilization_limit
+  repair_design -max_utilization $utilization_limit
+  repair_timing -setup -setup_margin 5 -max_passes 20 -max_buffer_percent 5 \
+    -max_utilization $utilization_limit -skip_buffer_removal
+  repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::out_dir/route_global.congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+}
 estimate_parasitics -global_routing
 report_corner_slacks "route_global: before repair"
-set utilization_limit 62
-repair_design -max_utilization $utilization_limit
-repair_timing -setup -setup_margin 5 -max_passes 20 -max_buffer_percent 5 \
-  -max_utilization $utilization_limit -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/route_global.congestion_repair.rpt
-global_connect
+for {set round 1} {$round <= 3} {incr round} {
+  repair_round
+  report_corner_slacks "route_global: after repair round $round"
+  set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set slew_misses [sta::max_slew_violation_count]
+  puts [format "route_global: round %d, setup WNS %.1f ps, %d slew misses" $round $setup_worst $slew_misses]
+  if {$setup_worst >= 0 && $slew_misses == 0} { break }
+}
 report_step "route_global: repaired"
 
 # ANTENNAS
