@@ -191,3 +191,13 @@ from the Murphi models.
      - The tree stage orders each chain by falling clock arrival, leaf by
        leaf (1,650 hold buffers on the same design).
      - run cts-3; scan shift simulation on the final layout
+   * - P-6
+     - Where an M9 strap crosses a macro's pin edge, the grid's stacks to the
+       macro's M4 supply stripes stand beside the signal pins every 0.768 um
+       up the edge and block their escapes on M4 to M7; every violation left
+       in the later rounds of the first detailed route lay along the key way
+       0 pin edge (run full-1).
+     - serious
+     - The grid stage removes stack shapes within 2.5 um of each pin edge and
+       fails if a macro keeps no stack of a supply.
+     - run full-2
