@@ -261,9 +261,14 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
-      fail "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  # The decoder walks the wire's paths and vias; its layer after a via is
+  # the via's upper layer, so a via up to M8 counts as M8.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
+      fail "signal net [$net getName] is routed on [$layer getName]"
       break
     }
   }

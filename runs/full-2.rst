@@ -66,3 +66,57 @@ and reached the same figures (global route +5.1 ps and +19.7 ps at SS,
 +158.0 ps and +4.7 ps at FF). It was stopped in detailed routing so that
 the machine's memory (41 of 47 GB in use with both routes) and cores served
 this run; it did not reach GDS or the sign-off command.
+
+Detailed route, final files and sign-off
+----------------------------------------
+
+The route converged: 40,100, 10,853, 10,111, 1,395, then 200, 110, 66, 23,
+18, 9, 9 and 0 after the twelfth round (full-1: 151 after round 8, then 8 to
+27 without end)::
+
+    route_detail: routed: 9330 s
+    route_detail: 0 routing violations left
+    final: 60322 nets in the SPEF, 60322 routed signal nets
+    gds: build/flow/final/fulvetta_fpe.gds written with 1000521 vias in 29 s
+
+``signoff run`` in full, both modes, every corner, 8 threads. Lines of the
+checks that failed::
+
+    FAIL  structure    6 of 7 items passed
+            fail unread_input: 22 unread inputs not listed under [[allow]] what = "unread_input": desc_data[169], ...
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 1570 crossings with no [[crossing]] entry: ...
+    FAIL  electrical   4 of 13 items passed
+            fail slew/func/SS: 277 pins over; worst _54391_/B 0.4256 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst _51029_/Y 23.16 fF (at most 23.04)
+            fail port_buffers: 31 ports meet logic with no buffer or pad between: desc_valid, rec_ready, ...
+    FAIL  slack        28 of 36 items passed
+            fail setup/func/SS: -0.1149 ns (at least 0), u_flow_table.record_reverse6$_DFF_P_/QN to u_flow_table.u_fwd_way1.u_macro/wd_in[16]; 980 of 27915 endpoints miss
+            fail hold/func/FF: -0.006711 ns (at least 0), ...; 15 of 27906 endpoints miss
+            fail hold/shift/SS: -0.15699 ns (at least 0), u_ring_node.fetch_acknowledge$_SDFF_PN0_/QN to u_ring_bridge.u_fetch_acknowledge_sync.stage1$_DFF_P_/D; 76 of 27906 endpoints miss
+            fail output_hold/shift/SS: -0.078235 ns (at least 0), u_ring_node.address[4]$_DFFE_PP_/QN to scan_out[0]
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 212.43 ps (at most 60), u_flow_table.u_arbiter.address[0]$_DFFE_PP_/CLK; 21 of 13149 pins over
+
+Passed: lock, design, size, bench, placement, coverage, equiv, lvs (metal
+and vias traced to the cells' pins; the kit has no LVS deck), grid,
+parasitics, corners, constrained, exceptions, sdc, power, macros, ir,
+routing. Antenna is not applicable (the kit has no antenna rules).
+
+Structure and crossings were the configuration's: the unread inputs are the
+descriptor's unused flags and reserved bits, and the three handshakes and
+two reset synchronizers had no entries. With those added, a run of the two
+checks alone passed (``PASS structure 7 of 7``, ``PASS crossings 9 of 9``).
+
+Own checks on the final layout: banned cells none, SLVT 9.2%, floorplan and
+chains pass (the M8 and M9 rule of the floorplan check first stopped on an
+odb method that routed wires lack, and now walks each wire by decoder), scan
+shift simulation passes (``SCAN SHIFT PASS: 12 chains, 2256 edges``), reset
+four-state simulation passes, clock tree 438.3 ps and 121.9 ps (a miss), and
+the idle-to-full power ratio misses::
+
+    POWER RATIO FAIL: standard-cell idle 2.381 mW, load 15.443 mW, ratio 15.42% (limit 15%)
+
+Next: an ECO round on the final layout with the SPEF: slew and setup repair
+at SS, hold at FF in func and in shift, port buffers, the clock net behind
+the arbiter's address registers, then the final files and sign-off again.

@@ -128,3 +128,13 @@ standard cells without macros.
      - 8 to 27 in later rounds, not ended
      - 10,035
      - full-1.rst
+   * - full-2
+     - 6d078e6 (RTL), de45a7d (flow)
+     - final layout, GDS, views, full sign-off run (FAIL, see record)
+     - +5.1 (global route); -114.9 (extracted, sign-off)
+     - 0 (global route); 980 endpoints miss (extracted)
+     - +4.7 (FF, global route); -6.7 (FF), -157 (shift) extracted
+     - 0
+     - 0 (router)
+     - 10,044
+     - full-2.rst

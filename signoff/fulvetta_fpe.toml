@@ -95,6 +95,58 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the core flops and the ring_clk tail of scan chain 0"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[169]", "desc_data[171]", "desc_data[172]", "desc_data[173]", "desc_data[174]", "desc_data[175]", "desc_data[176]", "desc_data[177]", "desc_data[178]", "desc_data[179]", "desc_data[180]", "desc_data[181]", "desc_data[182]", "desc_data[183]", "desc_data[184]", "desc_data[185]", "desc_data[186]", "desc_data[187]", "desc_data[188]", "desc_data[189]", "desc_data[190]", "desc_data[191]"]
+reason = "the descriptor format of the interface specification uses only FIN and RST of the TCP flags and ignores the reserved bits 176 to 191"
+# CLOCK-DOMAIN CROSSINGS
+# The design plan, clocks and resets: each reset passes a two-flop
+# synchronizer on its own clock, and the ring and core clocks meet only in
+# three four-phase handshakes with held data.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core_sync.stage1"]
+modes = ["func"]
+reason = "the core reset's two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync.u_ring_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset's two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.fetch_request", "u_ring_bridge.snapshot_request", "u_ring_bridge.update_acknowledge", "u_ring_node.fetch_acknowledge", "u_ring_node.snapshot_acknowledge", "u_ring_node.update_request"]
+reason = "request and acknowledge of the three four-phase handshakes, each into a two-flop synchronizer on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.snapshot_data", "u_ring_bridge.snapshot_index"]
+to = ["u_ring_node.counter_copy", "u_ring_node.stash_level_copy"]
+reason = "counter snapshot, held by the core while snapshot_request is high and taken by the ring node on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.update_data"]
+to = ["u_ring_bridge.age_enable", "u_ring_bridge.timeout"]
+reason = "CONTROL and TIMEOUT writes, held by the ring node while update_request is high and taken by the bridge on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.fetch_data"]
+to = ["u_ring_bridge.age_enable", "u_ring_bridge.seed0", "u_ring_bridge.seed1", "u_ring_bridge.timeout"]
+reason = "configuration fetched after a core reset, held by the ring node while fetch_acknowledge is high and taken by the bridge on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.address[4]"]
+to = ["scan_out"]
+reason = "the ring_clk tail of scan chain 0 drives scan_out[0], which the tester reads only in shift, where both clocks run in phase; in func the port carries no data"
+
 # POWER
 # The load window of the workload run gives full-load power; the idle window
 # is read by the project's own idle-to-full ratio script.

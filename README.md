@@ -8,47 +8,52 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Placed design, run place-3](runs/place-3.png)
+![Routed design, run full-2](runs/full-2.png)
 
-Placed design (run place-3): the six lookup memories in the north row, grouped
+Final layout (run full-2): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
-corner, and the standard cells (red) in the band below. No routed picture
-has been made yet.
+corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. The frozen RTL has been taken through
-synthesis, scan, placement, the clock tree, global routing with repair, and
-detailed routing (run full-1). The first detailed route had not ended after
-three hours and 20 minutes (its violation count hovering between 8 and 27 in
-the router's later rounds), and wrote no database, so the final layout, GDS, hand-off views and a full `signoff run`
-are not yet made; the scripts for them are in the flow (`make final gds
-views signoff`) and were tried only on the placed database.
+Not signed off. The frozen RTL has been taken through every stage to the
+final layout, GDS and hand-off views, and `signoff run` has run in full on
+them in both modes (run full-2, flow of commit de45a7d). Detailed routing
+ended clean (0 violations after 12 rounds, 2 h 35 min at 8 threads) once the
+grid's stacks were cleared from the macros' pin edges. Sign-off's timing
+misses on the extracted layout are open: setup -114.9 ps at SS on write data
+into the macros, hold in shift into the handshake synchronizers, slew at 277
+pins, 31 ports without buffers and clock slew at TT. They are listed with
+their figures in `signoff/pending`; the ECO stage that should mend them has
+not yet run on this layout. `make signoff` from a fresh clone rebuilt every
+stage to global route with the same figures and was stopped in detailed
+routing for time (runs/full-2.rst), so no clean-checkout run has yet reached
+GDS.
 
 The RTL is frozen at commit 6d078e6 (doc/plan.rst, RTL freeze). Figures
-come from run full-1 (RTL 6d078e6, flow 6522d97) unless another run is
-named; every run has a row in `runs/runs.rst`.
+come from run full-2 unless another run is named; every run has a row in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | -126.7 ps worst setup, TNS -1,719 ps after the global-route repair (global-route parasitics), a miss; hold +19.2 ps at SS, +4.7 ps at FF | full-1 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -114.9 ps at SS (980 endpoints), hold -6.7 ps at FF in func, -157 ps in shift, a miss; global route read +5.1 ps and +4.7 ps | full-2 |
 | Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
-| Descriptor input delay | 400 ps | in the SDC, met at global route | full-1 |
-| Record output delay | 500 ps | in the SDC, met at global route | full-1 |
-| Ring port delays | 45% of the ring period | in the SDC, met at global route | full-1 |
-| SLVT share | at most 32% of instances | 9.0% | full-1 |
-| Banned cells | none in any netlist | none after every stage | full-1 |
-| Idle to full power | at most 15% | 12.31% on the stitched netlist with an ideal clock (idle 1.087 mW, load 8.835 mW); not yet measured on the routed layout | power-2 |
-| Clock tree | skew 80 ps, insertion 350 ps | 122.0 ps skew, 438.2 ps insertion, a miss | full-1 |
-| Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600; 52.0% after placement, 53.4% after global-route repair | full-1 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow; detailed route did not converge (8 to 27 violations left) | full-1 |
-| IR drop | 3% per rail | not measured | |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096, shift simulation passes on the global-routed database | full-1 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check | full-1 |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-2 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-2 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-2 |
+| SLVT share | at most 32% of instances | 9.2% | full-2 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-2 |
+| Idle to full power | at most 15% | 15.42% on the final layout with extracted parasitics (idle 2.381 mW, load 15.443 mW), a miss; 12.31% on the stitched netlist with an ideal clock (power-2) | full-2 |
+| Clock tree | skew 80 ps, insertion 350 ps | 121.9 ps skew, 438.3 ps insertion on the final layout, a miss; clock slew at TT up to 212.4 ps against sign-off's 60 ps at 21 pins | full-2 |
+| Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600; 53.4% on the final layout | full-2 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes | full-2 |
+| IR drop | 3% per rail | sign-off's ir check passes (static, supplies over the 26 M9 pin shapes of each net) | full-2 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-2 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-2 |
 | Coverage | 90% of lines and branches | 782 of 782 lines, 348 of 349 branches (sign-off's coverage check) | bench |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | bench |
-| Size | about 48,000 cells | 47,865 synthesized logic cells at stash depth 11 (62,663 instances after global-route repair) | full-1 |
+| Size | about 48,000 cells | 47,865 synthesized logic cells at stash depth 11; 58,613 instances in the final netlist without fill and taps | full-2 |
 
 Open items, each with its figure and cause, are in `signoff/pending`. The
 locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
