@@ -20,8 +20,15 @@ Not signed off. The frozen RTL has been taken through every stage to the
 final layout, GDS and hand-off views, and `signoff run` has run in full on
 them in both modes (run full-2, flow of commit de45a7d). Detailed routing
 ended clean (0 violations after 12 rounds, 2 h 35 min at 8 threads) once the
-grid's stacks were cleared from the macros' pin edges. Sign-off's timing
-misses on the extracted layout are open: setup -114.9 ps at SS on write data
+grid's stacks were cleared from the macros' pin edges. The verdict was SIGNOFF FAIL: 21 checks
+passed, and rtl, structure, crossings, drc, slack, clocks and electrical
+failed. Structure and crossings lacked configuration entries (the
+descriptor's unused bits, the handshakes and reset synchronizers) and pass
+in a run of the two alone with them added. The rtl check finds 9,143
+registers whose next state differs from the RTL while equiv and gatesim
+pass, a cause not yet found; DRC finds 42 M8 minimum-area markers in grid
+stacks at one macro pin edge. The timing misses on the extracted layout are
+open: setup -114.9 ps at SS on write data
 into the macros, hold in shift into the handshake synchronizers, slew at 277
 pins, 31 ports without buffers and clock slew at TT. They are listed with
 their figures in `signoff/pending`; the ECO stage that should mend them has
