@@ -64,6 +64,52 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort $pins]
 }
 
+# GRID REMNANTS
+# The grid stage clears stack shapes narrower than 0.3 um beside the macro
+# pin edges, but a stack's M8-to-M9 via can be 1.0 um wide along the strap,
+# and then stays alone under the strap with an M8 enclosure below the
+# minimum area (M8.A.1, 42 markers in run full-2). Each via of the grid
+# whose lower layer is M8, lower than 0.3 um and within 2.5 um of a pin edge
+# goes; the M8 straps' own vias are 0.48 um high and stay.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(2.5 * $dbu)}]
+set low [expr {round(0.3 * $dbu)}]
+set windows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set left 0
+  set right 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} { incr left } else { incr right }
+  }
+  lappend windows [list [expr {$left >= $right ? [$box xMin] : [$box xMax]}] [$box yMin] [$box yMax]]
+}
+set remnants 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape yMax] - [$shape yMin] >= $low} { continue }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getBlockVia] }
+      if {[[$via getBottomLayer] getName] ne "M8"} { continue }
+      set centre_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set centre_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach window $windows {
+        lassign $window edge y_min y_max
+        if {$centre_y >= $y_min && $centre_y <= $y_max && abs($centre_x - $edge) <= $clearance} {
+          odb::dbSBox_destroy $shape
+          incr remnants
+          break
+        }
+      }
+    }
+  }
+}
+puts "eco: $remnants lone M8-to-M9 grid vias removed beside macro pin edges"
+
 # EDITS OR REPAIR
 # The SPEF stays on untouched nets, and nets that the edits or the repair
 # change are estimated by Steiner tree. Estimates from the incremental global
@@ -74,8 +120,41 @@ if {$edits ne ""} {
   source $edits
   report_step "eco: edits from $edits"
 } else {
+  # Run full-2's sign-off found 31 ports that meet logic with no buffer, a
+  # leaf clock net whose far sinks had 212 ps of slew at TT, 277 pins over
+  # the slew limit at SS once extracted, and setup and hold misses. Ports are
+  # buffered first, then long clock wires, slew and load, setup and hold.
   set utilization_limit 60
-  repair_timing -setup -setup_margin 0 -max_passes $passes -max_utilization $utilization_limit
+  # Only ports whose net meets a cell other than a buffer get one, placed
+  # at that cell: buffer_ports buffered all 306 ports at the ports
+  # themselves, and those of the north edge found no row within reach of
+  # the macro row (DPL-0036).
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]]} { lappend cells [$iterm getInst] }
+    }
+    if {[llength $cells] == 0} { continue }
+    if {[$bterm getName] in {clk ring_clk}} { continue }
+    lassign [[lindex $cells 0] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer_$port_buffers
+    incr port_buffers
+  }
+  puts "eco: $port_buffers port buffers"
+  report_step "eco: port buffers"
+  repair_clock_nets -max_wire_length 60
+  report_step "eco: clock wires"
+  repair_design -max_utilization $utilization_limit -slew_margin 10 -cap_margin 10
+  report_step "eco: slew and load"
+  # Buffer removal joins routed nets, and the incremental global route then
+  # stopped with GRT-0703 (no segment at a pin), so buffers stay.
+  repair_timing -setup -setup_margin 0 -max_passes $passes -max_utilization $utilization_limit \
+    -skip_buffer_removal
   report_step "eco: setup repair"
   repair_timing -hold -hold_margin 5 -max_passes $passes -max_utilization $utilization_limit
   report_step "eco: hold repair"

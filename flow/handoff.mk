@@ -60,3 +60,17 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
 	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
 	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
 	@echo "check-cases-handoff: every check failed on its bad input"
+
+# A second ECO round in shift on the first round's final files, for the hold
+# misses that only shift times (paths from ring_clk into clk, whose trees are
+# 250 ps apart while the tester pulses both together), with final files and a
+# GDS of its own.
+ECO_SHIFT_FINAL := $(OUT)/eco_shift_final
+.PHONY: eco-shift eco-shift-final
+eco-shift: $(OUT)/eco_shift.hash
+$(OUT)/eco_shift.hash: $(OUT)/eco_final.hash flow/eco.tcl $(SDC) $(COMMON)
+	$(STAGE) eco_shift $@ $(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_MODE=shift ECO_INPUT=$(ECO_FINAL)/$(TOP).odb ECO_SPEF=$(ECO_FINAL)/$(TOP).spef ECO_OUTPUT=$(OUT)/eco_shift.odb $(OPENROAD) -log $(OUT)/eco_shift.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco_shift.odb,$(OUT)/eco_shift.cells.rpt) && $(call CHECK_VT,$(OUT)/eco_shift.odb,$(OUT)/eco_shift.vt.rpt)'
+
+eco-shift-final: $(OUT)/eco_shift_final.hash
+$(OUT)/eco_shift_final.hash: $(OUT)/eco_shift.hash flow/final.tcl flow/final_sdc.tcl flow/gds.py $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) eco_shift_final $@ $(OUT)/eco_shift.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/eco_shift.odb,$(ECO_SHIFT_FINAL)) && $(call GDS_RUN,$(ECO_SHIFT_FINAL))'

@@ -138,3 +138,13 @@ standard cells without macros.
      - 0 (router)
      - 10,044
      - full-2.rst
+   * - eco-1
+     - 6d078e6 (RTL), this record's commit (flow)
+     - ECO round on full-2's final layout; detailed route unfinished
+     - +0.3 (estimated)
+     - 0 (estimated)
+     - +0.4 (FF, estimated)
+     - --
+     - not ended
+     - --
+     - eco-1.rst

@@ -2,10 +2,15 @@ include = "signoff/fulvetta_fpe.limits.toml"
 design = "design.json"
 patience = 6
 
+# The final folder: "final" for the routed design, "eco_final" after the
+# ECO stage (signoff run ... -D final=eco_final).
+[vars]
+final = "final"
+
 [files]
 synth = "build/flow/synth/fulvetta_fpe.v"
-odb = "build/flow/final/fulvetta_fpe.odb"
-gds = "build/flow/final/fulvetta_fpe.gds"
+odb = "build/flow/$final/fulvetta_fpe.odb"
+gds = "build/flow/$final/fulvetta_fpe.gds"
 
 # MODES
 

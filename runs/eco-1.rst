@@ -1,0 +1,38 @@
+eco-1: first ECO round on the final layout of full-2
+=====================================================
+
+Flow of this commit, ``make eco`` on ``build/flow/final/fulvetta_fpe.odb``
+with its SPEF read at both corners, func mode, 8 threads, 10 repair passes.
+Its starting slacks equal sign-off's on the same layout::
+
+    eco: start: slow corner, setup WNS -114.9 ps, TNS -20990.4 ps, hold WNS 15.7 ps, TNS 0.0 ps
+    eco: start: fast corner, setup WNS 115.8 ps, TNS 0.0 ps, hold WNS -6.7 ps, TNS -25.0 ps
+
+Edits, in order, and what each gave:
+
+- Lone M8-to-M9 grid vias beside the macro pin edges, left by the grid
+  stage's stack removal (the cause of sign-off's M8.A.1 markers), removed:
+  ``eco: 334 lone M8-to-M9 grid vias removed beside macro pin edges``.
+- Port buffers: the first try, ``buffer_ports``, buffered all 306 ports at
+  the ports and legalization then failed on 33 of them (DPL-0036), those of
+  the north edge having no row within reach of the macro row. Only ports
+  whose net meets a cell other than a buffer now get one, at that cell:
+  ``eco: 33 port buffers``.
+- Long clock wires: ``Found 38 long wires``, ``Inserted 59 buffers in 38
+  nets`` (limit 60 um).
+- Slew and load: ``Found 256 slew violations``, ``Inserted 180 buffers in
+  255 nets``.
+- Setup at SS and hold at FF: the second try stopped in setup repair with
+  GRT-0703 (no route segment at a pin) once buffer removal joined routed
+  nets; with buffers kept, the estimate reached::
+
+      eco: estimated: slow corner, setup WNS 0.3 ps, TNS 0.0 ps, hold WNS 22.1 ps, TNS 0.0 ps
+      eco: estimated: fast corner, setup WNS 166.7 ps, TNS 0.0 ps, hold WNS 0.4 ps, TNS 0.0 ps
+      eco: 58456 cells held in place
+      eco: 588 cells new, moved or resized, 1297 nets touched, 859 wires removed
+
+The detailed route of the round started over every tile (4,802 violations
+at 30% of its first pass, 30 GB) and had not ended when this record was
+written, so the round has no routed database, extracted timing or sign-off
+run yet. The shift-mode hold misses (ring_clk into clk) are left to a second
+round in shift (``make eco-shift``), not yet run.
