@@ -31,8 +31,9 @@ stacks at one macro pin edge. The timing misses on the extracted layout are
 open: setup -114.9 ps at SS on write data
 into the macros, hold in shift into the handshake synchronizers, slew at 277
 pins, 31 ports without buffers and clock slew at TT. They are listed with
-their figures in `signoff/pending`; the ECO stage that should mend them has
-not yet run on this layout. `make signoff` from a fresh clone rebuilt every
+their figures in `signoff/pending`; a first ECO round on this layout reached
++0.3 ps setup and +0.4 ps hold on its estimates, but its detailed route
+had not ended at the time of writing (runs/eco-1.rst). `make signoff` from a fresh clone rebuilt every
 stage to global route with the same figures and was stopped in detailed
 routing for time (runs/full-2.rst), so no clean-checkout run has yet reached
 GDS.
