@@ -31,8 +31,14 @@ Edits, in order, and what each gave:
       eco: 58456 cells held in place
       eco: 588 cells new, moved or resized, 1297 nets touched, 859 wires removed
 
-The detailed route of the round started over every tile (4,802 violations
-at 30% of its first pass, 30 GB) and had not ended when this record was
-written, so the round has no routed database, extracted timing or sign-off
+The detailed route of the round worked over every tile, not only the 859
+rerouted nets: its first pass ended with 14,644 violations (30 GB, 27
+minutes), about a third of full-2's first pass, and it had not ended when
+this record was written, so the round has no routed database, extracted timing or sign-off
 run yet. The shift-mode hold misses (ring_clk into clk) are left to a second
 round in shift (``make eco-shift``), not yet run.
+
+A round of this size costs nearly a full detailed route here. Before the
+next one, the router's work should be held to the touched nets' region
+(fewer wires destroyed, or the round's guides kept for untouched nets), and
+the ECO should be judged at its estimate first, as this one was.
