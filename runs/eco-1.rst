@@ -33,8 +33,9 @@ Edits, in order, and what each gave:
 
 The detailed route of the round worked over every tile, not only the 859
 rerouted nets: its first pass ended with 14,644 violations (30 GB, 27
-minutes), about a third of full-2's first pass, and it had not ended when
-this record was written, so the round has no routed database, extracted timing or sign-off
+minutes), about a third of full-2's first pass; the second pass left 1,428
+(full-2: 10,853), and the third had not ended 70 minutes after the route
+began, when this record was written, so the round has no routed database, extracted timing or sign-off
 run yet. The shift-mode hold misses (ring_clk into clk) are left to a second
 round in shift (``make eco-shift``), not yet run.
 

@@ -145,6 +145,6 @@ standard cells without macros.
      - 0 (estimated)
      - +0.4 (FF, estimated)
      - --
-     - not ended
+     - 14,644, then 1,428; not ended
      - --
      - eco-1.rst
