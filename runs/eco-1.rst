@@ -34,8 +34,13 @@ Edits, in order, and what each gave:
 The detailed route of the round worked over every tile, not only the 859
 rerouted nets: its first pass ended with 14,644 violations (30 GB, 27
 minutes), about a third of full-2's first pass; the second pass left 1,428
-(full-2: 10,853), and the third had not ended 70 minutes after the route
-began, when this record was written, so the round has no routed database, extracted timing or sign-off
+(full-2: 10,853), and the third stopped the router 76 minutes in::
+
+    [ERROR DRT-1231] Pin u_flow_table.u_stash.g_entry\[0\].entry_forward\[32\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 229 DRT-1231
+
+The pin's net was not among those the round rerouted. The next round must
+also destroy the wires of nets whose pins lose access and route again, so the round has no routed database, extracted timing or sign-off
 run yet. The shift-mode hold misses (ring_clk into clk) are left to a second
 round in shift (``make eco-shift``), not yet run.
 

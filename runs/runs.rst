@@ -140,11 +140,11 @@ standard cells without macros.
      - full-2.rst
    * - eco-1
      - 6d078e6 (RTL), this record's commit (flow)
-     - ECO round on full-2's final layout; detailed route unfinished
+     - ECO round on full-2's final layout; detailed route stopped
      - +0.3 (estimated)
      - 0 (estimated)
      - +0.4 (FF, estimated)
      - --
-     - 14,644, then 1,428; not ended
+     - 14,644, then 1,428; stopped with DRT-1231
      - --
      - eco-1.rst

@@ -33,7 +33,8 @@ into the macros, hold in shift into the handshake synchronizers, slew at 277
 pins, 31 ports without buffers and clock slew at TT. They are listed with
 their figures in `signoff/pending`; a first ECO round on this layout reached
 +0.3 ps setup and +0.4 ps hold on its estimates, but its detailed route
-had not ended at the time of writing (runs/eco-1.rst). `make signoff` from a fresh clone rebuilt every
+stopped in its third pass with DRT-1231, a pin without an access point on
+a net it had not touched, so the round wrote no database (runs/eco-1.rst). `make signoff` from a fresh clone rebuilt every
 stage to global route with the same figures and was stopped in detailed
 routing for time (runs/full-2.rst), so no clean-checkout run has yet reached
 GDS.
