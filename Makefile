@@ -206,7 +206,7 @@ own-checks: $(OUT)/final.hash
 	  "$(call CHECK_VT,$(FINAL_ODB),$(OUT)/final_check.vt.rpt)" \
 	  "CHECK_INPUT=$(FINAL_ODB) CHECK_CHAINS=1 CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl" \
 	  "$(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/final_check.clock.rpt)" \
-	  "flow/gatesim/scan_shift.sh $(FINAL_ODB)" \
+	  "flow/gatesim/scan_shift.sh $(FINAL_ODB) $(OUT)/scan_chains.rpt" \
 	  "flow/gatesim/power_ratio.sh --hold-read $(FINAL_ODB) $(OUT)/final/$(TOP).spef" \
 	  "bash tests/reset_x/run.sh"; do \
 	  if sh -c "$$check" > build/own_check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; tail -5 build/own_check.log; failed=$$((failed + 1)); fi; \

@@ -79,7 +79,17 @@ set removed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape xMax] - [$shape xMin] >= $narrow} { continue }
+      # A stack's M8-to-M9 via can be 1.0 um wide along the strap and lower
+      # than 0.3 um; left alone under the strap, its M8 enclosure is below the
+      # minimum area (M8.A.1, 42 markers in run full-2), so it goes too. The
+      # M8 straps' own vias are 0.48 um high and stay.
+      set lone_via 0
+      if {[$shape isVia] && [$shape yMax] - [$shape yMin] < $narrow} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getBlockVia] }
+        set lone_via [expr {[[$via getBottomLayer] getName] eq "M8"}]
+      }
+      if {!$lone_via && [$shape xMax] - [$shape xMin] >= $narrow} { continue }
       if {![$shape isVia] && [[$shape getTechLayer] getName] in {M1 M2 M4 M9}} { continue }
       set centre_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
       set centre_y [expr {([$shape yMin] + [$shape yMax]) / 2}]

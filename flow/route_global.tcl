@@ -37,11 +37,17 @@ report_step "route_global: routed"
 # nets took detours when routed again, and setup fell back to -126.7 ps with
 # 21 slew misses on them. So each round is judged on its new route, and a
 # further round follows while setup or slew misses, three rounds at most.
+# Run full-2 closed at +5.1 ps on this route's estimate and read -114.9 ps
+# once extracted. On its worst path (into u_fwd_way1.u_macro/wd_in[16]) the
+# data arrived 204 ps later extracted than estimated, 107 ps of it on one
+# net whose routed wire carried 45 fF against 26 estimated, with 357 ps of
+# slew at its sink; 277 pins were over the slew limit once extracted. Slew
+# and load are therefore repaired with a 20% margin, and setup with 40 ps.
 set utilization_limit 62
 proc repair_round {} {
   global utilization_limit
-  repair_design -max_utilization $utilization_limit
-  repair_timing -setup -setup_margin 5 -max_passes 20 -max_buffer_percent 5 \
+  repair_design -max_utilization $utilization_limit -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 40 -max_passes 20 -max_buffer_percent 5 \
     -max_utilization $utilization_limit -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
   global_route -start_incremental

@@ -63,11 +63,14 @@ read_verilog -overwrite $::env(FLOW_DIR)/fpe_clock_gate_icg.v
 hierarchy -check -top $top
 
 # COARSE SYNTHESIS
-synth -top $top -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The fsm pass is left out: in run full-2 it recoded the insert engine's and
+# the sweeper's state registers, and sign-off's RTL match then paired 9,143
+# registers with nothing. State registers keep the RTL's encoding.
+synth -top $top -flatten -noabc -nofsm -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Arrays in flops (the stash) are mapped here, never inferred as RAM
 memory_map
 opt -full
-synth -top $top -noabc -run fine:
+synth -top $top -noabc -nofsm -run fine:
 chformal -remove
 delete t:\$print
 
