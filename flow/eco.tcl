@@ -7,7 +7,7 @@ set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$out_d
 set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 5}]
-set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $lib_dir/dont_use.txt]
+set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $::env(CONSTRAINTS_DIR)/shift.sdc $::env(FLOW_DIR)/shift_hold.tcl $lib_dir/dont_use.txt]
 if {$edits ne ""} {
   lappend inputs $edits
 }
@@ -123,7 +123,8 @@ if {$edits ne ""} {
   # Run full-2's sign-off found 31 ports that meet logic with no buffer, a
   # leaf clock net whose far sinks had 212 ps of slew at TT, 277 pins over
   # the slew limit at SS once extracted, and setup and hold misses. Ports are
-  # buffered first, then long clock wires, slew and load, setup and hold.
+  # buffered first, then long clock wires, slew and load, setup and hold,
+  # and hold again in shift.
   set utilization_limit 60
   # Only ports whose net meets a cell other than a buffer get one, placed
   # at that cell: buffer_ports buffered all 306 ports at the ports
@@ -158,6 +159,11 @@ if {$edits ne ""} {
   report_step "eco: setup repair"
   repair_timing -hold -hold_margin 5 -max_passes $passes -max_utilization $utilization_limit
   report_step "eco: hold repair"
+  if {$mode eq "func"} {
+    source $::env(FLOW_DIR)/shift_hold.tcl
+    repair_shift_hold eco 5 $utilization_limit
+    report_step "eco: shift hold repair"
+  }
 }
 report_corner_slacks "eco: estimated"
 
@@ -226,7 +232,33 @@ puts "eco: $changed cells new, moved or resized, [dict size $touched] nets touch
 global_route -end_incremental
 
 # ROUTING
-detailed_route -output_drc $drc_report -verbose 1
+# Pin access is computed again only for the pins of touched nets. In run
+# eco-1 the router stopped in its third round with DRT-1231 (no access
+# point) on the scan input of a stash register whose net the round had not
+# touched, so no database came out. Each such pin's net loses its wires too,
+# and the route starts again, five times at most. The rounds are bounded as
+# in the detailed-route stage.
+set attempts 0
+while {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
+  incr attempts
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {[llength $pins] == 0 || $attempts > 5} {
+    utl::error FLW 405 "eco: detailed route stopped: $message"
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 406 "eco: DRT-1231 names $pin, which is not in the design"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: no access point at $pin, wires of [$net getName] removed, route again"
+  }
+}
 set violations 0
 if {[file isfile $drc_report]} {
   set stream [open $drc_report r]
