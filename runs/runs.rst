@@ -148,3 +148,13 @@ standard cells without macros.
      - 14,644, then 1,428; stopped with DRT-1231
      - --
      - eco-1.rst
+   * - eco-2
+     - 6d078e6 (RTL), faa9b71 (flow)
+     - ECO repair with hold in shift on full-2's final layout, to its estimate only
+     - -0.3 (estimated)
+     - -0.3 (estimated)
+     - +0.4 (FF, func), +5.7 (FF, shift), estimated
+     - --
+     - not run
+     - --
+     - eco-2.rst
