@@ -190,24 +190,31 @@ include flow/handoff.mk
 # layout. It takes hours and runs outside CI. The command's verdict is the
 # sign-off; the own checks each print PASS or FAIL, and every one runs even
 # when an earlier one fails.
+# signoff-eco does the same on the ECO stage's final files.
 SIGNOFF_OUT := build/signoff/full
-FINAL_ODB := $(OUT)/final/$(TOP).odb
+FINAL_NAME ?= final
+FINAL_ODB := $(OUT)/$(FINAL_NAME)/$(TOP).odb
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-eco own-checks
 signoff: gds views
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) | tee build/signoff_full.log; \
 	  $(MAKE) own-checks
 	@tail -1 build/signoff_full.log
 
-own-checks: $(OUT)/final.hash
+signoff-eco: eco-final
+	signoff run signoff/$(TOP).toml -D final=eco_final -j $(THREADS) --out build/signoff/eco | tee build/signoff_eco.log; \
+	  $(MAKE) own-checks FINAL_NAME=eco_final
+	@tail -1 build/signoff_eco.log
+
+own-checks: $(OUT)/$(FINAL_NAME).hash
 	@failed=0; \
 	for check in \
-	  "$(call CHECK_CELLS,$(FINAL_ODB),$(OUT)/final_check.cells.rpt)" \
-	  "$(call CHECK_VT,$(FINAL_ODB),$(OUT)/final_check.vt.rpt)" \
+	  "$(call CHECK_CELLS,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.cells.rpt)" \
+	  "$(call CHECK_VT,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.vt.rpt)" \
 	  "CHECK_INPUT=$(FINAL_ODB) CHECK_CHAINS=1 CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl" \
-	  "$(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/final_check.clock.rpt)" \
+	  "$(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.clock.rpt)" \
 	  "flow/gatesim/scan_shift.sh $(FINAL_ODB) $(OUT)/scan_chains.rpt" \
-	  "flow/gatesim/power_ratio.sh --hold-read $(FINAL_ODB) $(OUT)/final/$(TOP).spef" \
+	  "flow/gatesim/power_ratio.sh --hold-read $(FINAL_ODB) $(OUT)/$(FINAL_NAME)/$(TOP).spef" \
 	  "bash tests/reset_x/run.sh"; do \
 	  if sh -c "$$check" > build/own_check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; tail -5 build/own_check.log; failed=$$((failed + 1)); fi; \
 	done; \

@@ -7,7 +7,8 @@ set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$out_d
 set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 5}]
-set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $::env(CONSTRAINTS_DIR)/shift.sdc $::env(FLOW_DIR)/shift_hold.tcl $lib_dir/dont_use.txt]
+set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $::env(CONSTRAINTS_DIR)/shift.sdc \
+  $::env(FLOW_DIR)/shift_hold.tcl $::env(FLOW_DIR)/leakage_recovery.tcl $lib_dir/dont_use.txt]
 if {$edits ne ""} {
   lappend inputs $edits
 }
@@ -123,8 +124,8 @@ if {$edits ne ""} {
   # Run full-2's sign-off found 31 ports that meet logic with no buffer, a
   # leaf clock net whose far sinks had 212 ps of slew at TT, 277 pins over
   # the slew limit at SS once extracted, and setup and hold misses. Ports are
-  # buffered first, then long clock wires, slew and load, setup and hold,
-  # and hold again in shift.
+  # buffered first, then long clock wires, slew and load, leakage, setup and
+  # hold, and hold again in shift.
   set utilization_limit 60
   # Only ports whose net meets a cell other than a buffer get one, placed
   # at that cell: buffer_ports buffered all 306 ports at the ports
@@ -152,6 +153,11 @@ if {$edits ne ""} {
   report_step "eco: clock wires"
   repair_design -max_utilization $utilization_limit -slew_margin 10 -cap_margin 10
   report_step "eco: slew and load"
+  # Leakage goes before setup repair, so that repair mends what the swaps
+  # cost on neighbouring paths.
+  source $::env(FLOW_DIR)/leakage_recovery.tcl
+  recover_leakage eco 30
+  report_step "eco: leakage recovery"
   # Buffer removal joins routed nets, and the incremental global route then
   # stopped with GRT-0703 (no segment at a pin), so buffers stay.
   repair_timing -setup -setup_margin 0 -max_passes $passes -max_utilization $utilization_limit \
@@ -168,15 +174,20 @@ if {$edits ne ""} {
 report_corner_slacks "eco: estimated"
 
 # LEGAL PLACEMENT
-# Cells that kept their master are locked, so that only new and resized
-# cells move.
+# Cells that kept their footprint are locked, so that only new and resized
+# cells move. The kit's three flavours of a cell have the same footprint and
+# pins, and differ in their implant layers only.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -190,14 +201,18 @@ puts "eco: [llength $locked] cells held in place"
 
 # TOUCHED NETS
 # Every net with a new, moved or resized pin, or whose pins changed, loses
-# its wires, so that the router draws it again.
+# its wires, so that the router draws it again. A change of flavour alone
+# keeps the wires.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {[lreplace $was 0 0 [footprint [lindex $was 0]]] eq $now} {
+      continue
+    }
   }
   incr changed
   foreach iterm [$inst getITerms] {

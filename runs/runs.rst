@@ -158,3 +158,13 @@ standard cells without macros.
      - not run
      - --
      - eco-2.rst
+   * - leakage-1
+     - 6d078e6 (RTL), this row's commit (flow)
+     - flavour swaps by slack on full-2's final layout, power check on the result
+     - -114.8 (extracted, unchanged)
+     - -21,194
+     - -6.7 (FF, unchanged)
+     - --
+     - not run
+     - --
+     - leakage-1.rst

@@ -1,0 +1,86 @@
+# LEAKAGE RECOVERY
+# In run full-2 leakage was 0.92 mW of the 2.38 mW of standard-cell power
+# in the idle window at SS, 0.69 mW of it in combinational cells, and the
+# idle-to-full ratio missed its limit (15.42% against 15%). Logic cells of
+# the SLVT and LVT flavours whose worst setup path has room to spare are
+# swapped to the RVT cell of the same function and size, which has the same
+# footprint and pins, so the route stays as it is. Clock-tree cells keep
+# their flavour.
+#
+# All candidates with at least twice the margin are swapped at once. Swaps
+# whose cell then has less than the margin are undone, and the check is
+# repeated until none is left under it, or the worst slack of the design is
+# below its level before the swaps, where every swap of the round is undone.
+# Pin slacks come in the session's unit (ps); the scene figures in seconds.
+# The procedure returns the number of swaps kept.
+proc leakage_candidates {margin_ps} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} { continue }
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match ICG* $master]} { continue }
+    set name [$inst getName]
+    if {[string match clk* $name] || [string match delaybuf_* $name] || [string match macro_clock_buffer_* $name]} { continue }
+    set output ""
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      if {[$net getSigType] eq "CLOCK"} { set clock_net 1 }
+      if {[$iterm isOutputSignal]} { set output [[$iterm getMTerm] getName] }
+    }
+    if {$clock_net || $output eq ""} { continue }
+    set target [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    if {[llength $target] == 0} { continue }
+    set pin [get_pins -quiet $name/$output]
+    if {[llength $pin] == 0} { continue }
+    if {[get_property $pin slack_max] < 2 * $margin_ps} { continue }
+    lappend candidates [list $name $master [lindex $target 0] $pin]
+  }
+  return $candidates
+}
+
+proc recover_leakage {label margin_ps} {
+  set start_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set candidates [leakage_candidates $margin_ps]
+  foreach candidate $candidates {
+    lassign $candidate name master target pin
+    replace_cell [get_cells $name] $target
+  }
+  puts "$label: [llength $candidates] cells swapped to RVT"
+  set kept $candidates
+  for {set round 1} {$round <= 10} {incr round} {
+    # After thousands of cell changes the incremental update read the worst
+    # slack 4.3 ns off (run eco-2's trial), so each round times afresh.
+    sta::delays_invalid
+    set undo {}
+    set still {}
+    foreach candidate $kept {
+      if {[get_property [lindex $candidate 3] slack_max] < $margin_ps} {
+        lappend undo $candidate
+      } else {
+        lappend still $candidate
+      }
+    }
+    foreach candidate $undo {
+      lassign $candidate name master
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    set kept $still
+    sta::delays_invalid
+    set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    puts [format "%s: round %d, %d swaps undone, %d kept, setup WNS %.1f ps" $label $round [llength $undo] [llength $kept] $worst]
+    if {[llength $undo] == 0} { break }
+  }
+  if {$worst < min($start_worst, 0.0) - 0.05} {
+    foreach candidate $kept {
+      lassign $candidate name master
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    sta::delays_invalid
+    puts [format "%s: setup WNS %.1f ps under %.1f ps before the swaps, all undone" $label $worst $start_worst]
+    set kept {}
+  }
+  return [llength $kept]
+}
