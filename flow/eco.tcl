@@ -169,6 +169,11 @@ if {$edits ne ""} {
     source $::env(FLOW_DIR)/shift_hold.tcl
     repair_shift_hold eco 5 $utilization_limit
     report_step "eco: shift hold repair"
+    # The shift buffers unload their drivers' other branches, which left
+    # func hold at -8.4 ps at FF on the trial's estimate, so func hold is
+    # repaired once more.
+    repair_timing -hold -hold_margin 5 -max_passes $passes -max_utilization $utilization_limit
+    report_step "eco: hold repair again in func"
   }
 }
 report_corner_slacks "eco: estimated"

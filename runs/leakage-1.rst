@@ -1,7 +1,7 @@
 leakage-1: flavour swaps by slack on full-2's final layout
 ==========================================================
 
-Flow of this record's commit, ``recover_leakage`` of
+Flow of commit aee9f90, ``recover_leakage`` of
 ``flow/leakage_recovery.tcl`` with a 30 ps margin, alone, on full-2's final
 layout with its SPEF at both corners, 4 threads; the database was written to
 a scratch folder, and the power check ran on it with full-2's SPEF (a swap

@@ -159,7 +159,7 @@ standard cells without macros.
      - --
      - eco-2.rst
    * - leakage-1
-     - 6d078e6 (RTL), this row's commit (flow)
+     - 6d078e6 (RTL), aee9f90 (flow)
      - flavour swaps by slack on full-2's final layout, power check on the result
      - -114.8 (extracted, unchanged)
      - -21,194
