@@ -17,8 +17,19 @@ proc repair_shift_hold {label margin utilization} {
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
   read_mode shift
+  # The case value of scan_en also holds the clock gates' test enables at 1,
+  # and an ICG held so passes no edge in OpenSTA, which left every register
+  # behind a gate untimed: 4 hold misses where sign-off, which times them,
+  # counted 76 on full-3's layout (-8.16 ns in all at SS; sign-off -8.10).
+  # The value is therefore put on the scan flops' enables alone.
+  set scan_enables [lsearch -all -inline -glob \
+    [lmap pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "direction == input"] {get_full_name $pin}] */SE]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins $scan_enables]
+  puts "$label: scan enable held at [llength $scan_enables] scan flops in shift"
   report_corner_slacks "$label: shift before hold repair"
   repair_timing -hold -hold_margin $margin -max_utilization $utilization
   report_corner_slacks "$label: shift after hold repair"
+  unset_case_analysis [get_pins $scan_enables]
   read_mode func
 }
