@@ -201,3 +201,40 @@ from the Murphi models.
      - The grid stage removes stack shapes within 2.5 um of each pin edge and
        fails if a macro keeps no stack of a supply.
      - run full-2
+   * - P-7
+     - In shift the tester pulses ``clk`` and ``ring_clk`` together, so the
+       paths between the two domains have a hold check there, which func,
+       with its asynchronous clocks, waives. The flow repaired hold in func
+       only, and sign-off found hold misses in shift of up to 157 ps into
+       the handshake synchronizers' first stages and at ``scan_out[0]``
+       (run full-2).
+     - serious
+     - The ECO stage lifts func's exceptions between the clocks, reads the
+       shift constraints with the scan enable held at the scan flops only
+       (held on the port, it also holds the clock gates' test enables, and
+       the registers behind them went untimed), repairs hold, reads func
+       again and repairs func hold once more.
+     - run eco-2 (the four misses it could see closed on the estimate); run
+       full-3's record (the session's shift hold TNS equal to sign-off's once
+       the gated registers are timed); a routed ECO round and sign-off on it
+       are open
+   * - P-8
+     - Leakage was 0.92 of the 2.38 mW of standard-cell power in the idle
+       window, and the idle-to-full ratio missed its limit at 15.42% (run
+       full-2), since repair had left SLVT and LVT cells on paths with room
+       to spare.
+     - serious
+     - The ECO stage swaps logic cells with at least 30 ps to spare to their
+       RVT twins, which keep footprint and pins, ahead of its setup repair.
+     - run leakage-1 (14.50% on full-2's layout); a routed ECO round and
+       the power check on it are open
+   * - P-9
+     - Synthesis recoded the insert engine's and sweeper's state machines,
+       and sign-off's RTL match paired 9,143 registers with nothing while
+       the equivalence check between netlists passed (run full-2).
+     - serious
+     - Synthesis runs without the fsm pass, so state registers keep the
+       RTL's encoding.
+     - run full-3 with sign-off's rtl check: 9,143 unpaired registers became
+       75 undecided ones, which lie behind one register that synthesis still
+       merges or drops (open)

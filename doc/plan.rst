@@ -271,7 +271,8 @@ Size and outline
 
 The stash is the sizing parameter. A stash entry costs about 1,400
 synthesized cells, and depth 11 comes nearest the 48,000 logic cells of the
-scope (47,563 at the sizing run, 47,865 at RTL freeze).
+scope (47,563 at the sizing run, 47,865 at RTL freeze, 47,953 once
+synthesis kept the state machines' encoding, run full-3).
 Throughput does not depend on the depth, only the occupancy at which a new
 flow falls back to eviction.
 
@@ -285,26 +286,29 @@ and a stash write bus that is quiet while idle. Later changes to rtl/ need
 a new entry in the design review and a new full pass.
 
 The outline is computed by the floorplan script from the synthesized area
-of the frozen RTL (run full-1), for 54% utilization (cells, taps and macros
-over the core) at a die of 1.6:1:
+of the frozen RTL, for 54% utilization (cells, taps and macros over the
+core) at a die of 1.6:1. Synthesis keeps the state machines' encoding since
+run full-3 (the fsm pass recoded the insert engine's and sweeper's states,
+which sign-off's RTL match could not pair), which changed the synthesized
+area by 4.7 um2 and the core by 9 um2; the figures are those of run full-3:
 
 =============================================== ============
 Item                                            Area (um2)
 =============================================== ============
-standard cells after synthesis                  7,800
-scan flops in place of plain flops              959
+standard cells after synthesis (13,144 flops)   7,795
+scan flops in place of plain flops              958
 tree, hold and repair growth, 15%               1,313
-placed estimate                                 10,072
+placed estimate                                 10,066
 taps                                            260
 macros                                          15,537
-total at 54% utilization                        47,915
+total at 54% utilization                        47,906
 =============================================== ============
 
-Core 278.154 x 172.260 um (47,915 um2) with a 2.16 um margin: die
-282.474 x 176.580 um, 49,879 um2, aspect 1.600. Measured in run full-1,
-the placed cells, taps and macros take 52.0% of the core after detailed
-placement and 53.4% after the tree, repair and global-route repair
-(25,572 um2), against the planned 54%.
+Core 278.100 x 172.260 um (47,906 um2) with a 2.16 um margin: die
+282.420 x 176.580 um, 49,870 um2, aspect 1.599 (run full-1: core 278.154
+um, die 49,879 um2, aspect 1.600). Measured in run full-3, the placed
+cells, taps and macros take 53% of the core after the tree, repair and
+global-route repair (25,615 um2), against the planned 54%.
 
 Lookup cycle
 ~~~~~~~~~~~~

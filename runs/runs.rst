@@ -168,3 +168,13 @@ standard cells without macros.
      - not run
      - --
      - leakage-1.rst
+   * - full-3
+     - 6d078e6 (RTL), 25e2ba4 (flow)
+     - make signoff from a clean checkout: GDS, views, full sign-off run (FAIL, see record), own checks
+     - +23.8 (global route); -81.3 (extracted, sign-off)
+     - 0 (global route); 194 endpoints miss (extracted)
+     - +3.6 (FF, global route); -16.0 (FF), -148.6 (shift) extracted
+     - 0
+     - 0 (router); 0 judged markers (deck)
+     - 9,957
+     - full-3.rst

@@ -8,61 +8,61 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-2](runs/full-2.png)
+![Routed design, run full-3](runs/full-3.png)
 
-Final layout (run full-2): the six lookup memories in the north row, grouped
+Final layout (run full-3): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. The frozen RTL has been taken through every stage to the
-final layout, GDS and hand-off views, and `signoff run` has run in full on
-them in both modes (run full-2, flow of commit de45a7d). Detailed routing
-ended clean (0 violations after 12 rounds, 2 h 35 min at 8 threads) once the
-grid's stacks were cleared from the macros' pin edges. The verdict was SIGNOFF FAIL: 21 checks
-passed, and rtl, structure, crossings, drc, slack, clocks and electrical
-failed. Structure and crossings lacked configuration entries (the
-descriptor's unused bits, the handshakes and reset synchronizers) and pass
-in a run of the two alone with them added. The rtl check finds 9,143
-registers whose next state differs from the RTL while equiv and gatesim
-pass, a cause not yet found; DRC finds 42 M8 minimum-area markers in grid
-stacks at one macro pin edge. The timing misses on the extracted layout are
-open: setup -114.9 ps at SS on write data
-into the macros, hold in shift into the handshake synchronizers, slew at 277
-pins, 31 ports without buffers and clock slew at TT. They are listed with
-their figures in `signoff/pending`; a first ECO round on this layout reached
-+0.3 ps setup and +0.4 ps hold on its estimates, but its detailed route
-stopped in its third pass with DRT-1231, a pin without an access point on
-a net it had not touched, so the round wrote no database (runs/eco-1.rst). `make signoff` from a fresh clone rebuilt every
-stage to global route with the same figures and was stopped in detailed
-routing for time (runs/full-2.rst), so no clean-checkout run has yet reached
-GDS.
+Not signed off. `make signoff` has run from a clean checkout of commit
+25e2ba4 through every stage to the final layout, GDS and hand-off views,
+then `signoff run` in full in both modes and the project's own checks, in
+4 h 07 min at 8 threads (run full-3). Detailed routing ended clean after 17
+rounds. The verdict was SIGNOFF FAIL: 21 checks passed; crossings failed on
+a configuration entry that named the old tail flop of scan chain 0 (now
+named anew), drc only on its stale pending row (0 judged markers, the grid
+remnants being gone), and record because the figures moved from run
+full-2's record as intended. Open, each in `signoff/pending` with its figure
+and cause: slack (setup -81.3 ps at SS on write data into the macros, hold
+-16.0 ps at FF, hold in shift -148.6 ps), electrical (91 slew pins, 23
+unbuffered ports), clocks (96.2 ps of clock slew at TT against 60) and rtl
+(the arbiter's write-source select register has no partner after
+synthesis; 624 macro inputs differ). The own checks miss the clock tree
+(403.1 ps and 117.5 ps) and the idle-to-full power ratio (15.96%).
+
+The ECO stage, run on full-3's extracted layout, buffers ports and long
+clock wires, repairs slew, swaps logic cells with slack to RVT for leakage
+(which brought full-2's ratio to 14.50%, run leakage-1), repairs setup and
+hold in func and hold in shift, with the scan enable held at the scan flops
+only so that registers behind clock gates are timed. Its routed round and
+sign-off on it (`make signoff-eco`) are not yet in this README.
 
 The RTL is frozen at commit 6d078e6 (doc/plan.rst, RTL freeze). Figures
-come from run full-2 unless another run is named; every run has a row in
-`runs/runs.rst`.
+come from run full-3 (flow of commit 25e2ba4) unless another run is named;
+every run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -114.9 ps at SS (980 endpoints), hold -6.7 ps at FF in func, -157 ps in shift, a miss; global route read +5.1 ps and +4.7 ps | full-2 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -81.3 ps at SS (194 endpoints), hold -16.0 ps at FF in func, -148.6 ps in shift, a miss; global route read +23.8 ps and +3.6 ps | full-3 |
 | Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-2 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-2 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-2 |
-| SLVT share | at most 32% of instances | 9.2% | full-2 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-2 |
-| Idle to full power | at most 15% | 15.42% on the final layout with extracted parasitics (idle 2.381 mW, load 15.443 mW), a miss; 12.31% on the stitched netlist with an ideal clock (power-2) | full-2 |
-| Clock tree | skew 80 ps, insertion 350 ps | 121.9 ps skew, 438.3 ps insertion on the final layout, a miss; clock slew at TT up to 212.4 ps against sign-off's 60 ps at 21 pins | full-2 |
-| Floorplan | aspect 1.6:1 at 54% utilization | aspect 1.600; 53.4% on the final layout | full-2 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes | full-2 |
-| IR drop | 3% per rail | sign-off's ir check passes (static, supplies over the 26 M9 pin shapes of each net) | full-2 |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-2 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-2 |
-| Coverage | 90% of lines and branches | 782 of 782 lines, 348 of 349 branches (sign-off's coverage check) | bench |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | bench |
-| Size | about 48,000 cells | 47,865 synthesized logic cells at stash depth 11; 58,613 instances in the final netlist without fill and taps | full-2 |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-3 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-3 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-3 |
+| SLVT share | at most 32% of instances | 9.7% | full-3 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-3 |
+| Idle to full power | at most 15% | 15.96% on the final layout with extracted parasitics (idle 2.336 mW, load 14.633 mW), a miss; 14.50% on full-2's layout with leakage swaps (leakage-1) | full-3 |
+| Clock tree | skew 80 ps, insertion 350 ps | 117.5 ps skew, 403.1 ps insertion of clk on the final layout, a miss (ring_clk 32.7 and 211.1 ps); clock slew at TT up to 96.2 ps against sign-off's 60 ps at 12 pins | full-3 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599; 53.5% on the final layout (sign-off's figure) | full-3 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-3 |
+| IR drop | 3% per rail | 1.83% (11.5 mV), sign-off's ir check (static, supplies over the 26 M9 pin shapes of each net) | full-3 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-3 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-3 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-3 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-3 |
+| Size | about 48,000 cells | 47,953 synthesized logic cells at stash depth 11; 59,049 instances in the final netlist | full-3 |
 
 Open items, each with its figure and cause, are in `signoff/pending`. The
 locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
@@ -109,6 +109,7 @@ floorplan and scan), and `signoff run --early` on the placed database.
 | `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours) |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation |
 | `make eco` | the ECO stage on the final database: repair at SS and FF, or the edits of `ECO_EDITS` |
+| `make signoff-eco` | the ECO stage's final files and GDS, `signoff run` on them (`-D final=eco_final`) and the own checks |
 | `make views` | Liberty at SS and at FF (one session each), LEF abstract, netlists, SPEF and SDC for the chip top |
 | `make bench` | every bench run, the model agreement and the reset check |
 | `make check-cases`, `make gatesim-cases`, `make check-cases-cts`, `make check-cases-handoff` | each check of our own failing on its bad input |
@@ -131,11 +132,17 @@ read data holds between reads, as an SRAM does (run power-2).
   three-move displacement with packets behind it is never exercised. For the
   stash-return counterexample cases nothing seen at the ports shows that a
   swept delay hit the hazard window.
-- Surviving mutants of the sign-off draw: 10 (one frame earlier for the
-  engine when the sweeper hands nothing off, timing that the specification
-  leaves open), 18 (queue test-mode logic, seen only with `scan_en` high,
-  which the functional bench never drives), 95 and 108 (equivalent at the
-  ports). The scan-only logic is exercised only by the scan shift simulation.
+- Surviving mutants of the sign-off draw (run full-3, as in full-2): 11
+  (`state == SWEEP_DATA` stuck at 0 in the sweeper's `own_valid`; by a
+  reading of the RTL, not a test, it hands the engine its frame one frame
+  earlier when the sweeper hands nothing off, timing that the specification
+  leaves open), 18 (queue
+  test-mode logic, seen only with `scan_en` high, which the functional bench
+  never drives), 95 (a sweep index bit inverted) and 108 (a bit of the
+  engine's move value on close), the last two not told apart at the ports
+  by the bench; this README listed the first as 10 until run full-3. No
+  better test has been written for them yet. The scan-only logic is
+  exercised only by the scan shift simulation.
 - The kit's file `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib` holds the
   250407 release, whose XOR2 and XNOR2 arcs differ from the SS file
   (STA-1111), so FF timing through those cells rests on the newer release.
