@@ -213,11 +213,12 @@ from the Murphi models.
        shift constraints with the scan enable held at the scan flops only
        (held on the port, it also holds the clock gates' test enables, and
        the registers behind them went untimed), repairs hold, reads func
-       again and repairs func hold once more.
+       again and repairs func hold once more; the global-route repair does
+       the same in each round.
      - run eco-2 (the four misses it could see closed on the estimate); run
        full-3's record (the session's shift hold TNS equal to sign-off's once
-       the gated registers are timed); a routed ECO round and sign-off on it
-       are open
+       the gated registers are timed); runs eco-3 and gr-1 (closed on the
+       estimate); a routed layout with it and sign-off on it are open
    * - P-8
      - Leakage was 0.92 of the 2.38 mW of standard-cell power in the idle
        window, and the idle-to-full ratio missed its limit at 15.42% (run
@@ -226,7 +227,8 @@ from the Murphi models.
      - serious
      - The ECO stage swaps logic cells with at least 30 ps to spare to their
        RVT twins, which keep footprint and pins, ahead of its setup repair.
-     - run leakage-1 (14.50% on full-2's layout); a routed ECO round and
+     - run leakage-1 (14.50% on full-2's layout); run eco-3 (4,335 swaps
+       kept on full-3's layout, route not finished); a routed ECO round and
        the power check on it are open
    * - P-9
      - Synthesis recoded the insert engine's and sweeper's state machines,

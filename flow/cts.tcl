@@ -201,6 +201,13 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 detailed_placement
 estimate_parasitics -placement
 report_step "cts: scan order"
+
+# PORT BUFFERS
+# Before repair, so that setup and hold repair see them. The ECO stage put
+# them in after routing in run full-3 (25 ports).
+source $::env(FLOW_DIR)/port_buffers.tcl
+check_placement -verbose
+puts "cts: [buffer_ports_at_logic port_buffer] port buffers"
 report_clock_latency -clocks clk
 report_worst_slack -min
 write_db $out_dir/cts_tree.odb

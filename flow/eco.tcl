@@ -8,7 +8,8 @@ set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 5}]
 set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $::env(CONSTRAINTS_DIR)/shift.sdc \
-  $::env(FLOW_DIR)/shift_hold.tcl $::env(FLOW_DIR)/leakage_recovery.tcl $lib_dir/dont_use.txt]
+  $::env(FLOW_DIR)/shift_hold.tcl $::env(FLOW_DIR)/leakage_recovery.tcl $::env(FLOW_DIR)/port_buffers.tcl \
+  $lib_dir/dont_use.txt]
 if {$edits ne ""} {
   lappend inputs $edits
 }
@@ -127,26 +128,8 @@ if {$edits ne ""} {
   # buffered first, then long clock wires, slew and load, leakage, setup and
   # hold, and hold again in shift.
   set utilization_limit 60
-  # Only ports whose net meets a cell other than a buffer get one, placed
-  # at that cell: buffer_ports buffered all 306 ports at the ports
-  # themselves, and those of the north edge found no row within reach of
-  # the macro row (DPL-0036).
-  set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-    set cells {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]]} { lappend cells [$iterm getInst] }
-    }
-    if {[llength $cells] == 0} { continue }
-    if {[$bterm getName] in {clk ring_clk}} { continue }
-    lassign [[lindex $cells 0] getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer_$port_buffers
-    incr port_buffers
-  }
+  source $::env(FLOW_DIR)/port_buffers.tcl
+  set port_buffers [buffer_ports_at_logic port_buffer]
   puts "eco: $port_buffers port buffers"
   report_step "eco: port buffers"
   repair_clock_nets -max_wire_length 60

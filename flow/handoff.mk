@@ -36,7 +36,7 @@ $(OUT)/views.hash: $(OUT)/final.hash flow/views.tcl constraints/func.sdc $(COMMO
 
 # Repair at SS and FF, or the edits of ECO_EDITS (a Tcl file) in its place
 eco: $(OUT)/eco.hash
-$(OUT)/eco.hash: $(OUT)/final.hash flow/eco.tcl flow/shift_hold.tcl flow/leakage_recovery.tcl $(SDC) $(COMMON) $(ECO_EDITS)
+$(OUT)/eco.hash: $(OUT)/final.hash flow/eco.tcl flow/shift_hold.tcl flow/leakage_recovery.tcl flow/port_buffers.tcl $(SDC) $(COMMON) $(ECO_EDITS)
 	$(STAGE) eco $@ $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(FINAL)/$(TOP).odb ECO_SPEF=$(FINAL)/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
 
 # The ECO's database gets final files and a GDS of its own, so that the

@@ -50,6 +50,9 @@ proc repair_round {} {
   repair_timing -setup -setup_margin 40 -max_passes 20 -max_buffer_percent 5 \
     -max_utilization $utilization_limit -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
+  # Hold in shift, then func hold again (design review P-7).
+  repair_shift_hold route_global 5 $utilization_limit
+  repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::out_dir/route_global.congestion_repair.rpt
@@ -58,6 +61,10 @@ proc repair_round {} {
 }
 estimate_parasitics -global_routing
 report_corner_slacks "route_global: before repair"
+# Leakage recovery stays in the ECO stage: here, after its swaps on the
+# estimated parasitics of this route, the next repair stopped with EST-0104
+# (inconsistent parasitics state), with the estimate made again or not.
+source $::env(FLOW_DIR)/shift_hold.tcl
 for {set round 1} {$round <= 3} {incr round} {
   repair_round
   report_corner_slacks "route_global: after repair round $round"

@@ -178,3 +178,23 @@ standard cells without macros.
      - 0 (router); 0 judged markers (deck)
      - 9,957
      - full-3.rst
+   * - eco-3
+     - 6d078e6 (RTL), b998588 (flow)
+     - ECO round on full-3's final layout; detailed route stopped by hand in its fourth round
+     - +0.1 (estimated)
+     - 0 (estimated)
+     - +5.0 (FF, func), +5.0 (FF, shift), estimated
+     - --
+     - 57,069, 9,480, 6,752; stopped
+     - --
+     - eco-3.rst
+   * - gr-1
+     - 6d078e6 (RTL), this row's commit (flow)
+     - clock tree and global route from full-3's placement: port buffers, shift hold in repair
+     - -33.9 (global route, round 1)
+     - -33.9
+     - +5.1 (FF, func and shift)
+     - 0
+     - not run
+     - --
+     - gr-1.rst

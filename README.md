@@ -32,12 +32,18 @@ unbuffered ports), clocks (96.2 ps of clock slew at TT against 60) and rtl
 synthesis; 624 macro inputs differ). The own checks miss the clock tree
 (403.1 ps and 117.5 ps) and the idle-to-full power ratio (15.96%).
 
-The ECO stage, run on full-3's extracted layout, buffers ports and long
-clock wires, repairs slew, swaps logic cells with slack to RVT for leakage
-(which brought full-2's ratio to 14.50%, run leakage-1), repairs setup and
-hold in func and hold in shift, with the scan enable held at the scan flops
-only so that registers behind clock gates are timed. Its routed round and
-sign-off on it (`make signoff-eco`) are not yet in this README.
+The ECO stage, run on full-3's extracted layout (run eco-3), buffers ports
+and long clock wires, repairs slew, swaps logic cells with slack to RVT for
+leakage (which brought full-2's ratio to 14.50%, run leakage-1), and repairs
+setup and hold in func and hold in shift, with the scan enable held at the
+scan flops only so that registers behind clock gates are timed. On its
+estimate every timing miss of full-3 closed (+0.1 ps setup at SS, +5.0 ps
+hold at FF in both modes), but its detailed route reworked the whole die
+(57,069, 9,480, 6,752 violations in three rounds) and was stopped for time:
+no ECO layout has been signed off. The port buffers have since moved to the
+clock-tree stage and the shift hold round into the global-route repair
+(run gr-1, judged at global route only); `make signoff-eco` runs sign-off
+and the own checks on an ECO round's files.
 
 The RTL is frozen at commit 6d078e6 (doc/plan.rst, RTL freeze). Figures
 come from run full-3 (flow of commit 25e2ba4) unless another run is named;
