@@ -1,7 +1,7 @@
 gr-1: port buffers at the tree stage and hold in shift at global route
 ======================================================================
 
-Flow of this record's commit, the clock-tree and global-route scripts run by
+Flow of commit 32e2c39, the clock-tree and global-route scripts run by
 hand into a scratch folder from run full-3's placed database, 4 threads;
 judged at global route only, as the changes are to the stages before
 routing.

@@ -189,7 +189,7 @@ standard cells without macros.
      - --
      - eco-3.rst
    * - gr-1
-     - 6d078e6 (RTL), this row's commit (flow)
+     - 6d078e6 (RTL), 32e2c39 (flow)
      - clock tree and global route from full-3's placement: port buffers, shift hold in repair
      - -33.9 (global route, round 1)
      - -33.9
