@@ -25,8 +25,14 @@ routing.
       route_global: after repair round 1: fast corner, setup WNS 139.1 ps, TNS 0.0 ps, hold WNS 5.1 ps, TNS 0.0 ps
 
   Round 1 left -33.9 ps of setup and 3 slew misses on its new route
-  (full-3: -1.2 ps and none), so a second round followed; its figures were
-  not in when this record was written.
+  (full-3: -1.2 ps and none), so a second round followed, and the stage
+  ended clean, with more room than full-3's (+23.8, +20.7 and +3.6 ps)::
+
+      route_global: round 2, setup WNS 36.4 ps, 0 slew misses
+      route_global: slow corner, setup WNS 36.4 ps, TNS 0.0 ps, hold WNS 16.1 ps, TNS 0.0 ps
+      route_global: fast corner, setup WNS 187.6 ps, TNS 0.0 ps, hold WNS 5.1 ps, TNS 0.0 ps
+
+  The placed cells took 25,659 um2, 54% of the core.
 - Leakage swaps before the rounds failed here twice: the next repair stopped
   with ``[ERROR EST-0104] inconsistent parasitics state``, whether or not
   the global-route estimate was made again after the swaps. They stay in

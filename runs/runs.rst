@@ -191,8 +191,8 @@ standard cells without macros.
    * - gr-1
      - 6d078e6 (RTL), 32e2c39 (flow)
      - clock tree and global route from full-3's placement: port buffers, shift hold in repair
-     - -33.9 (global route, round 1)
-     - -33.9
+     - +36.4 (global route)
+     - 0
      - +5.1 (FF, func and shift)
      - 0
      - not run

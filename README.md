@@ -42,7 +42,7 @@ hold at FF in both modes), but its detailed route reworked the whole die
 (57,069, 9,480, 6,752 violations in three rounds) and was stopped for time:
 no ECO layout has been signed off. The port buffers have since moved to the
 clock-tree stage and the shift hold round into the global-route repair
-(run gr-1, judged at global route only); `make signoff-eco` runs sign-off
+(run gr-1, judged at global route only: +36.4 ps setup at SS, hold +5.1 ps at FF in both modes); `make signoff-eco` runs sign-off
 and the own checks on an ECO round's files.
 
 The RTL is frozen at commit 6d078e6 (doc/plan.rst, RTL freeze). Figures
