@@ -43,7 +43,6 @@ module fpe_table_arbiter
   logic [5:0] write_next;
   logic [7:0] address_next [6];
   logic [1:0] key_source_next [2];
-  logic [1:0] record_source_next [2];
   logic [1:0] sweep_use;
   logic       a_slot;
 
@@ -75,7 +74,6 @@ module fpe_table_arbiter
     end
     for (int way = 0; way < 2; way++) begin
       key_source_next[way] = SOURCE_PIPE;
-      record_source_next[way] = SOURCE_PIPE;
     end
     if (clearing) begin
       for (int way = 0; way < 2; way++) begin
@@ -119,7 +117,6 @@ module fpe_table_arbiter
           enable_next[3*way+:3] = 3'b111;
           write_next[3*way+:3] = {3{engine_write}};
           key_source_next[way] = SOURCE_ENGINE;
-          record_source_next[way] = SOURCE_ENGINE;
           for (int macro = 0; macro < 3; macro++) begin
             address_next[3*way+macro] = engine_index;
           end
@@ -147,8 +144,18 @@ module fpe_table_arbiter
     end
     for (int way = 0; way < 2; way++) begin
       key_source[way] <= key_source_next[way];
-      record_source[way] <= record_source_next[way];
     end
+  end
+
+  // RECORD SOURCE
+  // The records come from the insert engine exactly when the key does, and
+  // from the pipeline otherwise (a clear or a sweep writes no record), so
+  // the record select is decoded from the key select rather than held in a
+  // register of its own. A register of its own had the same next state as
+  // key_source's low bit, synthesis merged the two, and sign-off's rtl check
+  // then found no partner for key_source in the netlist.
+  for (genvar way = 0; way < 2; way++) begin : g_record_source
+    assign record_source[way] = (key_source[way] == SOURCE_ENGINE) ? SOURCE_ENGINE : SOURCE_PIPE;
   end
 
   // SLOT CHECK
