@@ -33,6 +33,30 @@ proc read_timing_views {{corner SS}} {
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
+  # Signal layers M2 to M7 and the signal mean carry 13% more capacitance
+  # than the platform's values: on run full-3's routed layout the extraction gave 173.9 pF of
+  # wire capacitance, where the platform's values over the same routed
+  # lengths of each layer give 153.7 pF. Estimates at placement, tree and
+  # global route use the scaled values, so that repair sees what sign-off
+  # extracts (the global route read +23.8 ps of setup, the extraction
+  # -81.3 ps).
+  set stream [open $platform/setRC.tcl r]
+  set text [read $stream]
+  close $stream
+  set scaled 0
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.13 * $capacitance}]
+    incr scaled
+  }
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    incr scaled -1
+  } else {
+    set_wire_rc -signal -resistance $resistance -capacitance [expr {1.13 * $capacitance}]
+  }
+  if {$scaled != 6} {
+    error "set_parasitics: found $scaled of the 6 signal layers M2 to M7 and the signal mean in $platform/setRC.tcl"
+  }
   # The platform leaves M8 and M9 without resistance.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3

@@ -20,9 +20,16 @@ GDS_RUN = GDS_DEF=$(1)/$(TOP).def GDS_OUTPUT=$(1)/$(TOP).gds GDS_LOG=$(1).gds.lo
 
 .PHONY: final gds views eco eco-final check-cases-handoff
 
+# Leakage recovery on the routed database: flavour swaps chosen on the
+# extraction, then applied to the routed database, with no new route.
+.PHONY: leakage
+leakage: $(OUT)/leakage.hash
+$(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/leakage_recovery.tcl $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) leakage $@ $(OUT)/route_detail.odb $(filter-out $<,$^) -- sh -c 'LEAKAGE_STEP=choose $(OPENROAD) -log $(OUT)/leakage_choose.log flow/leakage.tcl && LEAKAGE_STEP=apply $(OPENROAD) -log $(OUT)/leakage_apply.log flow/leakage.tcl && $(call CHECK_CELLS,$(OUT)/leakage.odb,$(OUT)/leakage.cells.rpt) && $(call CHECK_VT,$(OUT)/leakage.odb,$(OUT)/leakage.vt.rpt)'
+
 final: $(OUT)/final.hash
-$(OUT)/final.hash: $(OUT)/route_detail.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
-	$(STAGE) final $@ $(OUT)/route_detail.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/route_detail.odb,$(FINAL))'
+$(OUT)/final.hash: $(OUT)/leakage.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) final $@ $(OUT)/leakage.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/leakage.odb,$(FINAL))'
 
 gds: $(OUT)/gds.hash
 $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py

@@ -43,16 +43,19 @@ report_step "route_global: routed"
 # net whose routed wire carried 45 fF against 26 estimated, with 357 ps of
 # slew at its sink; 277 pins were over the slew limit once extracted. Slew
 # and load are therefore repaired with a 20% margin, and setup with 40 ps.
+# Run full-3 read +3.6 ps of hold at FF on this route's estimate and -16.0 ps
+# extracted, so hold is repaired with 20 ps.
 set utilization_limit 62
+set hold_margin 20
 proc repair_round {} {
-  global utilization_limit
+  global utilization_limit hold_margin
   repair_design -max_utilization $utilization_limit -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 40 -max_passes 20 -max_buffer_percent 5 \
     -max_utilization $utilization_limit -skip_buffer_removal
-  repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $utilization_limit
   # Hold in shift, then func hold again (design review P-7).
-  repair_shift_hold route_global 5 $utilization_limit
-  repair_timing -hold -hold_margin 5 -max_utilization $utilization_limit
+  repair_shift_hold route_global $hold_margin $utilization_limit
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $utilization_limit
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::out_dir/route_global.congestion_repair.rpt
