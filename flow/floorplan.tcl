@@ -61,6 +61,22 @@ set lookup_height [expr {[[[ord::get_db] findMaster fakeram7_256x256] getHeight]
 set queue_width [expr {[[[ord::get_db] findMaster fakeram7_64x256] getWidth] / double($dbu)}]
 set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+
+# FROZEN OUTLINE
+# The outline derived at RTL freeze (the plan, RTL freeze) is kept: with one
+# register fewer the solved die came out 0.162 um wider, which moved the
+# macros against the grid's straps, and the grid check then found pieces of
+# a macro's M4 supply pins with no stack left (PSM-0069). The solved core
+# stays as a check: more than 1% away from the frozen one fails.
+set frozen_width 278.100
+set frozen_height 172.260
+set solved [expr {$core_width * $core_height}]
+puts "outline: solved core [format %.3f $core_width] x [format %.3f $core_height] um, frozen [format %.3f $frozen_width] x [format %.3f $frozen_height] um"
+if {abs($solved / ($frozen_width * $frozen_height) - 1.0) > 0.01} {
+  utl::error FLW 11 "floorplan: solved core area [format %.0f $solved] um2 is more than 1% from the frozen outline"
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_area [expr {$core_width * $core_height}]
