@@ -18,7 +18,11 @@ set input $out_dir/route_detail.odb
 set leakage_dir $out_dir/leakage
 set swaps $leakage_dir/swaps.txt
 set rules $platform/rcx_patterns.rules
-set margin_ps 30
+# The extraction here is the one that sign-off reads (run full-3: -81.3 ps
+# here and there), so the margins only keep the swapped cells off the
+# critical paths.
+set margin_ps [expr {[info exists ::env(LEAKAGE_MARGIN)] ? $::env(LEAKAGE_MARGIN) : 20}]
+set lvt_margin_ps [expr {[info exists ::env(LEAKAGE_LVT_MARGIN)] ? $::env(LEAKAGE_LVT_MARGIN) : 10}]
 file mkdir $leakage_dir
 
 if {$step eq "choose"} {
@@ -54,6 +58,8 @@ if {$step eq "choose"} {
   }
   source $::env(FLOW_DIR)/leakage_recovery.tcl
   set kept [recover_leakage leakage $margin_ps]
+  # SLVT cells left without room for RVT may still take LVT.
+  incr kept [recover_leakage leakage $lvt_margin_ps {SL} L]
   report_corner_slacks "leakage: extracted, after the swaps"
 
   # The list holds each swapped instance with its old and new cell.

@@ -3,9 +3,9 @@
 # in the idle window at SS, 0.69 mW of it in combinational cells, and the
 # idle-to-full ratio missed its limit (15.42% against 15%). Logic cells of
 # the SLVT and LVT flavours whose worst setup path has room to spare are
-# swapped to the RVT cell of the same function and size, which has the same
-# footprint and pins, so the route stays as it is. Clock-tree cells keep
-# their flavour.
+# swapped to the RVT cell of the same function and size (or, on request,
+# SLVT to LVT), which has the same footprint and pins, so the route stays
+# as it is. Clock-tree cells keep their flavour.
 #
 # All candidates with at least twice the margin are swapped at once. Swaps
 # whose cell then has less than the margin are undone, and the check is
@@ -13,14 +13,17 @@
 # paths a little (on full-3's layout the worst slack went from -72.7 to
 # -75.0 ps), which the setup repair that follows mends; only if the worst
 # slack of the design falls by more than the margin is every swap undone.
+# On full-3's routed layout, RVT swaps with 30 ps gave an idle-to-full
+# ratio of 15.00%; RVT swaps with 20 ps and then SLVT to LVT with 10 ps
+# gave 14.41% (4,243 and 1,622 swaps, setup WNS -81.3 to -81.5 ps).
 # Pin slacks come in the session's unit (ps); the scene figures in seconds.
 # The procedure returns the number of swaps kept.
-proc leakage_candidates {margin_ps} {
+proc leakage_candidates {margin_ps {from {L SL}} {to R}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} { continue }
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour] || $flavour ni $from} { continue }
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match ICG* $master]} { continue }
     set name [$inst getName]
     if {[string match clk* $name] || [string match delaybuf_* $name] || [string match macro_clock_buffer_* $name]} { continue }
@@ -33,7 +36,7 @@ proc leakage_candidates {margin_ps} {
       if {[$iterm isOutputSignal]} { set output [[$iterm getMTerm] getName] }
     }
     if {$clock_net || $output eq ""} { continue }
-    set target [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    set target [get_lib_cells -quiet */${base}_ASAP7_75t_$to]
     if {[llength $target] == 0} { continue }
     set pin [get_pins -quiet $name/$output]
     if {[llength $pin] == 0} { continue }
@@ -43,14 +46,14 @@ proc leakage_candidates {margin_ps} {
   return $candidates
 }
 
-proc recover_leakage {label margin_ps} {
+proc recover_leakage {label margin_ps {from {L SL}} {to R}} {
   set start_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-  set candidates [leakage_candidates $margin_ps]
+  set candidates [leakage_candidates $margin_ps $from $to]
   foreach candidate $candidates {
     lassign $candidate name master target pin
     replace_cell [get_cells $name] $target
   }
-  puts "$label: [llength $candidates] cells swapped to RVT"
+  puts "$label: [llength $candidates] cells of $from swapped to $to"
   set kept $candidates
   for {set round 1} {$round <= 10} {incr round} {
     # After thousands of cell changes the incremental update read the worst
