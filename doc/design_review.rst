@@ -225,18 +225,45 @@ from the Murphi models.
        full-2), since repair had left SLVT and LVT cells on paths with room
        to spare.
      - serious
-     - The ECO stage swaps logic cells with at least 30 ps to spare to their
-       RVT twins, which keep footprint and pins, ahead of its setup repair.
-     - run leakage-1 (14.50% on full-2's layout); run eco-3 (4,335 swaps
-       kept on full-3's layout, route not finished); a routed ECO round and
-       the power check on it are open
+     - A leakage stage after detailed routing swaps logic cells with room
+       on their setup paths to their RVT twins (20 ps), then SLVT cells to
+       LVT (10 ps), timed on the extraction; a swap keeps footprint and
+       pins, so no new route follows. The ECO stage does the same ahead of
+       its setup repair.
+     - run leakage-1 (14.50% on full-2's layout); run eco-3 (route not
+       finished); run leakage-2 (14.41% on full-3's routed layout); run
+       full-4
    * - P-9
      - Synthesis recoded the insert engine's and sweeper's state machines,
        and sign-off's RTL match paired 9,143 registers with nothing while
        the equivalence check between netlists passed (run full-2).
      - serious
      - Synthesis runs without the fsm pass, so state registers keep the
-       RTL's encoding.
-     - run full-3 with sign-off's rtl check: 9,143 unpaired registers became
-       75 undecided ones, which lie behind one register that synthesis still
-       merges or drops (open)
+       RTL's encoding. The arbiter's record select, a register whose next
+       state always equalled the key select's low bit, is decoded from the
+       key select (RTL commit 4abb197), so synthesis has no equal pair to
+       merge.
+     - run full-3 with sign-off's rtl check (9,143 unpaired registers became
+       75 undecided ones behind ``u_flow_table.key_source[0]``, which
+       synthesis merged); run rtl-1 (the check passes on the new
+       synthesis); run full-4
+   * - P-10
+     - Repair at placement, tree and global route used the platform's wire
+       capacitance, and the extraction of run full-3's routed layout gave
+       173.9 pF where those values over the same routed lengths give
+       153.7 pF; setup read +23.8 ps at global route and -81.3 ps
+       extracted, hold at FF +3.6 and -16.0 ps.
+     - serious
+     - Estimates carry 13% more capacitance on M2 to M7, and global-route
+       repair works to a 20 ps hold margin.
+     - run full-4
+   * - P-11
+     - With one register fewer the floorplan's solved core came out 0.162 um
+       wider, the macros moved against the grid's straps, and the grid's
+       connectivity check found pieces of a macro's M4 supply pins with no
+       stack left (PSM-0069, run full-4's first start).
+     - minor
+     - The floorplan keeps the outline frozen at RTL freeze and fails if the
+       solved core lies more than 1% from it. The grid's stack removal
+       beside pin edges still depends on where the straps fall.
+     - run full-4

@@ -279,18 +279,28 @@ flow falls back to eviction.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 6d078e6. The changes that the first full pass
-called for, each with its cause, are rows P-2 to P-4 of the design review:
-gate enables from flop-known windows, a gate per field of each flow entry,
-and a stash write bus that is quiet while idle. Later changes to rtl/ need
-a new entry in the design review and a new full pass.
+The RTL was first frozen at commit 6d078e6, and is frozen again at commit
+4abb197 after one change that sign-off's rtl check called for. The changes
+that the first full pass called for, each with its cause, are rows P-2 to
+P-4 of the design review: gate enables from flop-known windows, a gate per
+field of each flow entry, and a stash write bus that is quiet while idle.
+The change of 4abb197 is row P-9: the arbiter's record select is decoded
+from its key select instead of being a register of its own, since the two
+registers always held the same low bit, synthesis merged them, and the rtl
+check then found no partner for the key select (run full-3). Later changes
+to rtl/ need a new entry in the design review and a new full pass.
 
 The outline is computed by the floorplan script from the synthesized area
 of the frozen RTL, for 54% utilization (cells, taps and macros over the
 core) at a die of 1.6:1. Synthesis keeps the state machines' encoding since
 run full-3 (the fsm pass recoded the insert engine's and sweeper's states,
 which sign-off's RTL match could not pair), which changed the synthesized
-area by 4.7 um2 and the core by 9 um2; the figures are those of run full-3:
+area by 4.7 um2 and the core by 9 um2; the figures are those of run full-3.
+Since run full-4 the floorplan keeps this outline: with the register of
+4abb197 gone the solved core came out 0.162 um wider, which moved the
+macros against the grid's straps and failed the grid's connectivity check,
+so the solved core now only has to lie within 1% of the frozen one
+(278.262 um against 278.100 um in run full-4).
 
 =============================================== ============
 Item                                            Area (um2)

@@ -198,3 +198,23 @@ standard cells without macros.
      - not run
      - --
      - gr-1.rst
+   * - leakage-2
+     - 6d078e6 (RTL), b973f82 and 6bf993a (flow)
+     - leakage stage alone on full-3's routed database, final files and the power check; two margins
+     - -81.5 (extracted, after the swaps)
+     - -3,418 (extracted)
+     - -14.3 (FF, extracted)
+     - --
+     - --
+     - --
+     - leakage-2.rst
+   * - rtl-1
+     - 4abb197 (RTL)
+     - synthesis and floorplan; sign-off's rtl check alone on the synthesized netlist
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - rtl-1.rst
