@@ -138,17 +138,27 @@ read data holds between reads, as an SRAM does (run power-2).
   three-move displacement with packets behind it is never exercised. For the
   stash-return counterexample cases nothing seen at the ports shows that a
   swept delay hit the hazard window.
-- Surviving mutants of the sign-off draw (run full-3, as in full-2): 11
-  (`state == SWEEP_DATA` stuck at 0 in the sweeper's `own_valid`; by a
-  reading of the RTL, not a test, it hands the engine its frame one frame
-  earlier when the sweeper hands nothing off, timing that the specification
-  leaves open), 18 (queue
-  test-mode logic, seen only with `scan_en` high, which the functional bench
-  never drives), 95 (a sweep index bit inverted) and 108 (a bit of the
-  engine's move value on close), the last two not told apart at the ports
-  by the bench; this README listed the first as 10 until run full-3. No
-  better test has been written for them yet. The scan-only logic is
-  exercised only by the scan shift simulation.
+- Surviving mutants of the sign-off draw (run full-3, as in full-2), each
+  applied by hand in a scratch copy of the RTL and run through the bench
+  with a digest of every output port in every cycle; no test catches them
+  yet:
+  - 95 (`sweep_index[1]` inverted) and 108 (bit 3 of the engine's `moves`
+    forced to 0 outside a close) left the port digests of all 12 bench
+    runs unchanged. By reading the RTL, 95 differs only in B slots, where
+    no reader of the index acts, and 108 only in a value that the engine
+    never reads, since eight moves end the displacement and every new one
+    reloads the count. These are arguments and simulations, not proofs.
+  - 11 (`state == SWEEP_DATA` stuck at 0 in the sweeper's `own_valid`)
+    drops the sweeper's conflict check, so the engine reads or commits one
+    frame earlier when it targets the slot that the sweeper is judging.
+    The bench never reaches that meeting; a scratch test reached it 6
+    times in 72 cases and saw the stash level and displace count differ,
+    but the specification does not fix how many cycles a move takes, so no
+    test may pin it.
+  - 18 (`~test_mode` stuck at 1 in the record queue's enable) shows only
+    with `scan_en` high, where the specification gives no functional
+    outcome and sign-off's gate-level runs could not pass such a run.
+  - The scan-only logic is exercised only by the scan shift simulation.
 - The kit's file `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib` holds the
   250407 release, whose XOR2 and XNOR2 arcs differ from the SS file
   (STA-1111), so FF timing through those cells rests on the newer release.
@@ -159,6 +169,15 @@ read data holds between reads, as an SRAM does (run power-2).
   grid generator (PDN-0179).
 - Each stash entry's registers spread over the whole core width, which
   lengthens the gated branches of the tree; the clock tree misses both its
-  limits.
+  limits. On run full-3's final layout the latest register was the join's
+  `input_forward[36]` (419 ps at SS with derates): one net of the join's
+  gated tree fans out to nine leaf buffers up to 110 um apart, and its wire
+  alone costs 145 ps. The free registers are then held back by up to eight
+  delay buffers at the root to match, which sets the insertion of the
+  whole tree.
+- The grid stage's removal of stacks beside macro pin edges depends on
+  where the straps fall against the macros: a die 0.162 um wider left
+  pieces of a macro's M4 supply pins unconnected (PSM-0069), so the
+  floorplan keeps the outline frozen at RTL freeze.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
