@@ -170,6 +170,7 @@ check-cases-cts: $(OUT)/cts.hash
 	@! INSERTION_LIMIT_PS=1 $(call CHECK_CLOCK_TREE,$(OUT)/cts.odb,/tmp/flow_clock_limit.rpt) || { echo "check_clock_tree passed an insertion limit of 1 ps"; exit 1; }
 	@grep -q "FAIL clk insertion over the limit" /tmp/flow_clock_limit.rpt || { echo "check_clock_tree failed for another reason"; exit 1; }
 	@! $(call CHECK_CLOCK_TREE,$(OUT)/no_such.odb,/tmp/flow_clock_missing.rpt) || { echo "check_clock_tree passed a missing database"; exit 1; }
+	@! CHECK_SPEF=$(OUT)/no_such.spef $(call CHECK_CLOCK_TREE,$(OUT)/cts.odb,/tmp/flow_clock_missing.rpt) || { echo "check_clock_tree passed a missing SPEF"; exit 1; }
 
 # ROUTING
 .PHONY: route_global route_detail route
@@ -212,7 +213,7 @@ own-checks: $(OUT)/$(FINAL_NAME).hash
 	  "$(call CHECK_CELLS,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.cells.rpt)" \
 	  "$(call CHECK_VT,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.vt.rpt)" \
 	  "CHECK_INPUT=$(FINAL_ODB) CHECK_CHAINS=1 CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl" \
-	  "$(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.clock.rpt)" \
+	  "CHECK_SPEF=$(OUT)/$(FINAL_NAME)/$(TOP).spef $(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.clock.rpt)" \
 	  "flow/gatesim/scan_shift.sh $(FINAL_ODB) $(OUT)/scan_chains.rpt" \
 	  "flow/gatesim/power_ratio.sh --hold-read $(FINAL_ODB) $(OUT)/$(FINAL_NAME)/$(TOP).spef" \
 	  "bash tests/reset_x/run.sh"; do \

@@ -1,16 +1,20 @@
 # Insertion delay and skew of each clock at SS, against the specification's
 # limits, from the latest arrival of the rising edge at every register and
 # macro clock pin.
-# Usage: CHECK_INPUT=<odb> CHECK_REPORT=<file> [INSERTION_LIMIT_PS=350] [SKEW_LIMIT_PS=80] openroad -exit check_clock_tree.tcl
+# Usage: CHECK_INPUT=<odb> CHECK_REPORT=<file> [CHECK_SPEF=<spef>] [INSERTION_LIMIT_PS=350] [SKEW_LIMIT_PS=80] openroad -exit check_clock_tree.tcl
+# With CHECK_SPEF the wires are the extraction's, else placement estimates.
 
 set input $::env(CHECK_INPUT)
 set report $::env(CHECK_REPORT)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80}]
 
-if {![file exists $input]} {
-  puts "check_clock_tree: FAIL, $input is missing"
-  exit 1
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+foreach path [concat [list $input] [expr {$spef eq "" ? {} : [list $spef]}]] {
+  if {![file exists $path]} {
+    puts "check_clock_tree: FAIL, $path is missing"
+    exit 1
+  }
 }
 
 # TIMING AT SS
@@ -22,7 +26,13 @@ read_timing_views SS
 set_parasitics
 set ::clock_tree_built 1
 read_mode func
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+  set wires "extracted wires from $spef"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimates of the wires"
+}
 
 # MACRO CLOCK PINS
 # The SRAM views have no register group, so all_registers leaves them out.
@@ -34,7 +44,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ARRIVALS
-set lines {}
+set lines [list "check_clock_tree: $input at SS, $wires"]
 set status PASS
 foreach clock [all_clocks] {
   set name [get_name $clock]
