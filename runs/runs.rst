@@ -218,3 +218,13 @@ standard cells without macros.
      - --
      - --
      - rtl-1.rst
+   * - cts-4
+     - 4abb197 (RTL), 6bf993a (flow)
+     - clock tree alone on full-4's placement, three tree builder settings against the baseline
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cts-4.rst
