@@ -148,9 +148,9 @@ reason = "configuration fetched after a core reset, held by the ring node while 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.timeout[4]"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
-reason = "the ring_clk tail of scan chain 0 (u_ring_node.timeout[4] since run full-3; the stitch orders by location) drives scan_out[0], which the tester reads only in shift, where both clocks run in phase; in func the port carries no data"
+reason = "the ring_clk tail of scan chain 0 drives scan_out[0], which the tester reads only in shift, where both clocks run in phase; in func the port carries no data. The stitch orders by location, so the tail flop changes with the layout (u_ring_node.timeout[4] in run full-3, u_ring_node.counter_copy[160] in run full-4), and the entry names the ring node's registers"
 
 # POWER
 # The load window of the workload run gives full-load power; the idle window
