@@ -228,3 +228,13 @@ standard cells without macros.
      - --
      - --
      - cts-4.rst
+   * - full-4
+     - 4abb197 (RTL), edb5e36 to 322b89a (flow)
+     - make signoff from a clean checkout; in detailed routing at the time of this table
+     - +15.2 (global route)
+     - 0 (global route)
+     - +20.0 (FF, func and shift, global route)
+     - 0
+     - 59 after the tenth round (router), running
+     - 10,454 (global route, taps included)
+     - full-4.rst

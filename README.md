@@ -16,38 +16,53 @@ corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. `make signoff` has run from a clean checkout of commit
-25e2ba4 through every stage to the final layout, GDS and hand-off views,
-then `signoff run` in full in both modes and the project's own checks, in
-4 h 07 min at 8 threads (run full-3). Detailed routing ended clean after 17
-rounds. The verdict was SIGNOFF FAIL: 21 checks passed; crossings failed on
-a configuration entry that named the old tail flop of scan chain 0 (now
-named anew), drc only on its stale pending row (0 judged markers, the grid
-remnants being gone), and record because the figures moved from run
-full-2's record as intended. Open, each in `signoff/pending` with its figure
-and cause: slack (setup -81.3 ps at SS on write data into the macros, hold
--16.0 ps at FF, hold in shift -148.6 ps), electrical (91 slew pins, 23
-unbuffered ports), clocks (96.2 ps of clock slew at TT against 60) and rtl
-(the arbiter's write-source select register has no partner after
-synthesis; 624 macro inputs differ). The own checks miss the clock tree
-(403.1 ps and 117.5 ps) and the idle-to-full power ratio (15.96%).
+Not signed off. The latest complete run is full-3: `make signoff` from a
+clean checkout of commit 25e2ba4 through every stage to the final layout,
+GDS and hand-off views, then `signoff run` in full in both modes and the
+project's own checks, in 4 h 07 min at 8 threads. Detailed routing ended
+clean after 17 rounds. Its verdict was SIGNOFF FAIL: 21 checks passed;
+crossings failed on a configuration entry that named the old tail flop of
+scan chain 0, drc only on its stale pending row (0 judged markers), and
+record because the figures moved from run full-2's record as intended.
+Open on that layout: slack (setup -81.3 ps at SS on write data into the
+macros, hold -16.0 ps at FF, hold in shift -148.6 ps), electrical (91 slew
+pins, 23 unbuffered ports), clocks (96.2 ps of clock slew at TT against
+60) and rtl (a register merged by synthesis; 624 macro inputs differ). The
+own checks missed the clock tree (419.1 ps and 134.8 ps with the final
+SPEF; 403.1 and 117.5 on placement estimates, as the check then read) and
+the idle-to-full power ratio (15.96%).
 
-The ECO stage, run on full-3's extracted layout (run eco-3), buffers ports
-and long clock wires, repairs slew, swaps logic cells with slack to RVT for
-leakage (which brought full-2's ratio to 14.50%, run leakage-1), and repairs
-setup and hold in func and hold in shift, with the scan enable held at the
-scan flops only so that registers behind clock gates are timed. On its
-estimate every timing miss of full-3 closed (+0.1 ps setup at SS, +5.0 ps
-hold at FF in both modes), but its detailed route reworked the whole die
-(57,069, 9,480, 6,752 violations in three rounds) and was stopped for time:
-no ECO layout has been signed off. The port buffers have since moved to the
-clock-tree stage and the shift hold round into the global-route repair
-(run gr-1, judged at global route only: +36.4 ps setup at SS, hold +5.1 ps at FF in both modes); `make signoff-eco` runs sign-off
-and the own checks on an ECO round's files.
+Since full-3, with the run that showed each need:
 
-The RTL is frozen at commit 6d078e6 (doc/plan.rst, RTL freeze). Figures
-come from run full-3 (flow of commit 25e2ba4) unless another run is named;
-every run has a row in `runs/runs.rst`.
+- RTL: the arbiter's record select is decoded from the key select, so no
+  register is merged; sign-off's rtl check passes on the new synthesis
+  (run rtl-1). The RTL is frozen again at commit 4abb197 (the plan, RTL
+  freeze).
+- Estimates carry 13% more wire capacitance, which full-3's extraction
+  measured (design review P-10), and global-route repair works to a 20 ps
+  hold margin.
+- Port buffers at the clock-tree stage and the shift hold round in each
+  global-route repair round (run gr-1).
+- A leakage stage on the routed database swaps flavours on the extraction
+  with no new route: on full-3's routed layout the power ratio fell from
+  15.96% to 14.41% with setup moved by 0.2 ps (run leakage-2).
+- The floorplan keeps the frozen outline (design review P-11), and the
+  crossing entry for scan chain 0's ring tail names the ring node's
+  registers, since the tail flop changes with the layout.
+
+Run full-4, `make signoff` from a clean checkout with all of these, was in
+detailed routing when this was written: global route with no overflow,
++15.2 ps setup at SS and +20.0 ps hold at FF in func and shift on its
+estimate, and 59 router violations after the tenth round (its record in runs/).
+Its final layout, sign-off and own checks are not known yet, so no figure
+below comes from it unless it names full-4.
+
+The ECO stage (run eco-3 on full-3) closed every timing miss on its
+estimate, but its detailed route reworked the whole die and was stopped
+for time; no ECO layout has been signed off.
+
+Figures come from run full-3 (flow of commit 25e2ba4) unless another run
+is named; every run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,8 +74,8 @@ every run has a row in `runs/runs.rst`.
 | Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-3 |
 | SLVT share | at most 32% of instances | 9.7% | full-3 |
 | Banned cells | none in any netlist | none after every stage and in the final netlist | full-3 |
-| Idle to full power | at most 15% | 15.96% on the final layout with extracted parasitics (idle 2.336 mW, load 14.633 mW), a miss; 14.50% on full-2's layout with leakage swaps (leakage-1) | full-3 |
-| Clock tree | skew 80 ps, insertion 350 ps | 117.5 ps skew, 403.1 ps insertion of clk on the final layout, a miss (ring_clk 32.7 and 211.1 ps); clock slew at TT up to 96.2 ps against sign-off's 60 ps at 12 pins | full-3 |
+| Idle to full power | at most 15% | 15.96% on the final layout with extracted parasitics (idle 2.336 mW, load 14.633 mW), a miss; 14.41% on the same routed layout after the leakage stage (idle 2.057 mW, load 14.279 mW) | full-3, leakage-2 |
+| Clock tree | skew 80 ps, insertion 350 ps | 134.8 ps skew, 419.1 ps insertion of clk on the final layout with its SPEF, a miss (117.5 and 403.1 ps on placement estimates; ring_clk 49.8 and 193.5 ps); clock slew at TT up to 96.2 ps against sign-off's 60 ps at 12 pins | full-3 |
 | Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599; 53.5% on the final layout (sign-off's figure) | full-3 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-3 |
 | IR drop | 3% per rail | 1.83% (11.5 mV), sign-off's ir check (static, supplies over the 26 M9 pin shapes of each net) | full-3 |
@@ -68,7 +83,7 @@ every run has a row in `runs/runs.rst`.
 | Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-3 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-3 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-3 |
-| Size | about 48,000 cells | 47,953 synthesized logic cells at stash depth 11; 59,049 instances in the final netlist | full-3 |
+| Size | about 48,000 cells | 47,953 synthesized logic cells at stash depth 11; 59,049 instances in the final netlist; 48,353 logic cells after the RTL change of 4abb197 | full-3, full-4 |
 
 Open items, each with its figure and cause, are in `signoff/pending`. The
 locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
@@ -110,9 +125,10 @@ floorplan and scan), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make all` | approved list, synthesis, floorplan, scan, grid, placement, clock tree, routing, final files, GDS, hand-off views, checks and the picture |
+| `make all` | approved list, synthesis, floorplan, scan, grid, placement, clock tree, routing, leakage, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
-| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours) |
+| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record |
+| `make leakage` | flavour swaps on the extracted routed database, with no new route |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation |
 | `make eco` | the ECO stage on the final database: repair at SS and FF, or the edits of `ECO_EDITS` |
 | `make signoff-eco` | the ECO stage's final files and GDS, `signoff run` on them (`-D final=eco_final`) and the own checks |
