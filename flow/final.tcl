@@ -77,6 +77,32 @@ check_placement -verbose
 report_design_area
 puts "final: filled in [expr {[clock seconds] - $started}] s"
 
+# NET NAMES
+# Buffering a port's net can leave the port's own name on an inner net: in
+# run full-4, repair put a buffer behind scan_out[11]'s port buffer and kept
+# the name scan_out[11] on the net beyond it, which the written netlist then
+# joined to the port, a loop with two drivers (sign-off's structure check).
+# An inner net that carries a port's name without the port is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} {
+    continue
+  }
+  set base [string map {[ _ ] {}} $name]
+  set new_name "${base}_inner"
+  set suffix 0
+  while {[$block findNet $new_name] ne "NULL"} {
+    incr suffix
+    set new_name "${base}_inner$suffix"
+  }
+  puts "final: net $name does not carry its port, renamed $new_name"
+  $net rename $new_name
+  incr renamed
+}
+puts "final: $renamed nets renamed"
+
 # LAYOUT AND NETLISTS
 # Written ahead of extraction, which drops the router's patches. The plain
 # netlist leaves out the physical-only cells, and the one with supplies keeps
