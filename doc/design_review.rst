@@ -218,7 +218,8 @@ from the Murphi models.
      - run eco-2 (the four misses it could see closed on the estimate); run
        full-3's record (the session's shift hold TNS equal to sign-off's once
        the gated registers are timed); runs eco-3 and gr-1 (closed on the
-       estimate); a routed layout with it and sign-off on it are open
+       estimate); run full-4's sign-off (hold in shift -0.8 ps at FF at one
+       endpoint, the same as in func; -148.6 ps in full-3)
    * - P-8
      - Leakage was 0.92 of the 2.38 mW of standard-cell power in the idle
        window, and the idle-to-full ratio missed its limit at 15.42% (run
@@ -232,7 +233,8 @@ from the Murphi models.
        its setup repair.
      - run leakage-1 (14.50% on full-2's layout); run eco-3 (route not
        finished); run leakage-2 (14.41% on full-3's routed layout); run
-       full-4
+       full-4 (14.13% on its final layout, 7,848 swaps, setup -2.7 to
+       -1.7 ps)
    * - P-9
      - Synthesis recoded the insert engine's and sweeper's state machines,
        and sign-off's RTL match paired 9,143 registers with nothing while
@@ -256,7 +258,8 @@ from the Murphi models.
      - serious
      - Estimates carry 13% more capacitance on M2 to M7, and global-route
        repair works to a 20 ps hold margin.
-     - run full-4
+     - run full-4 (global route +15.2 ps setup and +20.0 ps hold at FF,
+       extracted -1.7 and -0.8 ps)
    * - P-11
      - With one register fewer the floorplan's solved core came out 0.162 um
        wider, the macros moved against the grid's straps, and the grid's
@@ -266,4 +269,4 @@ from the Murphi models.
      - The floorplan keeps the outline frozen at RTL freeze and fails if the
        solved core lies more than 1% from it. The grid's stack removal
        beside pin edges still depends on where the straps fall.
-     - run full-4
+     - run full-4 (the grid's check and sign-off's grid check pass)

@@ -9,8 +9,13 @@ margins) during the clock-tree stage, to bce6d0b (the clock tree check
 reads the final SPEF) and to 322b89a (sign-off configuration and pending
 list) during detailed routing. No stage that had run reads those files.
 
-This record is written while the run is in detailed routing; the stages
-after it and the sign-off are not yet known.
+After the GDS the make run was stopped and sign-off was started by hand
+with 12 jobs, beside the own checks and ``make views`` (hand-off views from
+the first final folder), to end within the session. Sign-off found a loop with two drivers on ``scan_out[11]``
+in the written netlist (see below), so the final stage was run again from
+the leakage stage's database with commit e4fb415's ``flow/final.tcl`` into
+``final_fixed``, and sign-off ran in full on that folder (``-D
+final=final_fixed --record``).
 
 Changes from full-3
 -------------------
@@ -26,8 +31,8 @@ Changes from full-3
   extraction, no new route (run leakage-2, design review P-8).
 - The floorplan keeps the outline of RTL freeze (design review P-11).
 
-Stages so far
--------------
+Stages
+------
 
 =============================== ============================================================
 Stage                           Result
@@ -45,14 +50,51 @@ global route and repair         no overflow; before repair -425.9 ps at SS; roun
                                 misses), round 2 -37.6 ps, round 3 +15.2 ps, no slew misses;
                                 hold +43.2 ps (SS) and +20.0 ps (FF), shift hold +20.0 ps
                                 (FF); 67,234 instances, 54%, SLVT 11.4%; 3,263 s
-detailed route                  41,241, 10,700, 9,784, 1,335, 383, 173, 100, 82, 68, 59 after
-                                the tenth round (07:57), in shorts and spacing at a few
-                                places near x = 129, 150 and 199 um
+detailed route                  41,241, 10,700, 9,784, 1,335, 383, 173, 100, 82, 68, 59, 34,
+                                15, 14, 14, 1, 1, 0 after the seventeenth round, 12,254 s
+leakage                         extracted: setup -2.7 ps at SS (TNS -4.0 ps), hold -0.8 ps
+                                at FF; 4,866 RVT and 2,982 LVT swaps kept; after them setup
+                                -1.7 ps, hold -0.8 ps; SLVT 4.8%
+final files                     64,804 nets in the SPEF, all routed; 63,096 instances in the
+                                netlist; GDS with 1,015,525 vias
 =============================== ============================================================
+
+The leakage stage's lines::
+
+    leakage: extracted, before the swaps: slow corner, setup WNS -2.7 ps, TNS -4.0 ps, hold WNS 24.0 ps, TNS 0.0 ps
+    leakage: extracted, before the swaps: fast corner, setup WNS 135.5 ps, TNS 0.0 ps, hold WNS -0.8 ps, TNS -0.8 ps
+    leakage: 12270 cells of L SL swapped to R
+    leakage: round 2, 0 swaps undone, 4866 kept, setup WNS -2.7 ps
+    leakage: 5570 cells of SL swapped to L
+    leakage: round 2, 0 swaps undone, 2982 kept, setup WNS -1.7 ps
+
+On full-3 the same extraction read -81.3 ps of setup and -16.0 ps of hold
+at FF; the estimates with 13% more wire capacitance and the 20 ps hold
+margin brought the global route's figures within 17 ps of the extraction
+(+15.2 against -1.7 ps), where full-3's were 105 ps apart.
 
 The global route took 54 minutes against full-3's 21: each round's hold
 buffers (func and shift, 20 ps) were routed again, and the first round
 left 32 slew misses and -240.5 ps on the new route. The detailed route's
-rounds took 25, 33, 25, 17, 7, 4, 4, 24, 11 and 11 minutes; full-3's
-took 26, 34, 27, 16, 6, 4, 3, 3, 2, 4, 9, 3, 1, 1, 7 and 1 minutes from
-the same point, so the last rounds here are slower on fewer violations.
+rounds took 25, 33, 25, 17, 7, 4, 4, 24, 11 and 11 minutes to the tenth,
+where full-3's took 26, 34, 27, 16, 6, 4, 3, 3, 2 and 4, so the later
+rounds here were slower on fewer violations; it ended clean in 3 h 24 min
+against 2 h 34 min.
+
+Netlist names
+-------------
+
+Sign-off's structure check on the first final folder::
+
+    FAIL  structure    5 of 7 items passed, 28 s
+            fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (port_buffer_19313954)
+            fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[11]
+
+The port buffer of ``scan_out[11]`` drives the port's net, a repair buffer
+on that net drives an inner net that kept the name ``scan_out[11]``, and the
+written netlist joins a net of that name to the port. The database itself
+held no loop. The final stage now renames such an inner net
+(``final: net scan_out[11] does not carry its port, renamed
+scan_out_11_inner``), and the check passed on the new folder.
+
+SIGN-OFF-PLACEHOLDER

@@ -16,74 +16,61 @@ corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. The latest complete run is full-3: `make signoff` from a
-clean checkout of commit 25e2ba4 through every stage to the final layout,
-GDS and hand-off views, then `signoff run` in full in both modes and the
-project's own checks, in 4 h 07 min at 8 threads. Detailed routing ended
-clean after 17 rounds. Its verdict was SIGNOFF FAIL: 21 checks passed;
-crossings failed on a configuration entry that named the old tail flop of
-scan chain 0, drc only on its stale pending row (0 judged markers), and
-record because the figures moved from run full-2's record as intended.
-Open on that layout: slack (setup -81.3 ps at SS on write data into the
-macros, hold -16.0 ps at FF, hold in shift -148.6 ps), electrical (91 slew
-pins, 23 unbuffered ports), clocks (96.2 ps of clock slew at TT against
-60) and rtl (a register merged by synthesis; 624 macro inputs differ). The
-own checks missed the clock tree (419.1 ps and 134.8 ps with the final
-SPEF; 403.1 and 117.5 on placement estimates, as the check then read) and
-the idle-to-full power ratio (15.96%).
+Not signed off. Run full-4 is the latest: `make signoff THREADS=8
+RECORD=1` from a clean checkout of commit edb5e36 (brought forward to
+e4fb415 before the stages that read the later files; its record lists
+each step) built every stage to the final layout and GDS. Detailed routing
+ended clean after 17 rounds. After the GDS the make run was stopped to end
+within the session, the final stage was run again with the net rename of
+e4fb415, and `signoff run` ran in full in both modes on that folder with
+`--record`, beside the own checks and `make views`, which wrote the
+hand-off views from the first final folder, before the rename.
 
-Since full-3, with the run that showed each need:
+SIGN-OFF-STATUS
+
+Since run full-3, with the run that showed each need:
 
 - RTL: the arbiter's record select is decoded from the key select, so no
-  register is merged; sign-off's rtl check passes on the new synthesis
-  (run rtl-1). The RTL is frozen again at commit 4abb197 (the plan, RTL
-  freeze).
+  register is merged (run rtl-1). The RTL is frozen again at commit
+  4abb197 (the plan, RTL freeze).
 - Estimates carry 13% more wire capacitance, which full-3's extraction
   measured (design review P-10), and global-route repair works to a 20 ps
-  hold margin.
+  hold margin; the global route's setup now lies within 17 ps of the
+  extraction (+15.2 against -1.7 ps), where full-3's lay 105 ps apart.
 - Port buffers at the clock-tree stage and the shift hold round in each
   global-route repair round (run gr-1).
 - A leakage stage on the routed database swaps flavours on the extraction
-  with no new route: on full-3's routed layout the power ratio fell from
-  15.96% to 14.41% with setup moved by 0.2 ps (run leakage-2).
+  with no new route (runs leakage-2 and full-4).
+- The final stage renames an inner net that carries a port's name, which
+  the written netlist had joined to `scan_out[11]` (run full-4).
 - The floorplan keeps the frozen outline (design review P-11), and the
   crossing entry for scan chain 0's ring tail names the ring node's
   registers, since the tail flop changes with the layout.
 
-Run full-4, `make signoff` from a clean checkout with all of these, was in
-detailed routing when this was written: global route with no overflow,
-+15.2 ps setup at SS and +20.0 ps hold at FF in func and shift on its
-estimate, and 59 router violations after the tenth round (its record in runs/).
-Its final layout, sign-off and own checks are not known yet, so no figure
-below comes from it unless it names full-4.
-
-The ECO stage (run eco-3 on full-3) closed every timing miss on its
-estimate, but its detailed route reworked the whole die and was stopped
-for time; no ECO layout has been signed off.
-
-Figures come from run full-3 (flow of commit 25e2ba4) unless another run
-is named; every run has a row in `runs/runs.rst`.
+The ECO stage has not run on full-4's layout. Figures come from run full-4
+(flow of commits edb5e36 to e4fb415) unless another run is named; every
+run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -81.3 ps at SS (194 endpoints), hold -16.0 ps at FF in func, -148.6 ps in shift, a miss; global route read +23.8 ps and +3.6 ps | full-3 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -1.7 ps at SS (1 endpoint), hold -0.8 ps at FF in func and shift (1 endpoint), a miss; global route read +15.2 ps and +20.0 ps (full-3: -81.3, -16.0 and -148.6 ps in shift) | full-4 |
 | Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
 | Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-3 |
 | Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-3 |
 | Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-3 |
-| SLVT share | at most 32% of instances | 9.7% | full-3 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-3 |
-| Idle to full power | at most 15% | 15.96% on the final layout with extracted parasitics (idle 2.336 mW, load 14.633 mW), a miss; 14.41% on the same routed layout after the leakage stage (idle 2.057 mW, load 14.279 mW) | full-3, leakage-2 |
-| Clock tree | skew 80 ps, insertion 350 ps | 134.8 ps skew, 419.1 ps insertion of clk on the final layout with its SPEF, a miss (117.5 and 403.1 ps on placement estimates; ring_clk 49.8 and 193.5 ps); clock slew at TT up to 96.2 ps against sign-off's 60 ps at 12 pins | full-3 |
-| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599; 53.5% on the final layout (sign-off's figure) | full-3 |
+| SLVT share | at most 32% of instances | 4.8% on the final layout (11.4% before the leakage stage) | full-4 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-4 |
+| Idle to full power | at most 15% | 14.13% on the final layout with extracted parasitics (idle 2.082 mW, load 14.728 mW, from the check's window reports); full-3: 15.96% | full-4 |
+| Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); full-3: 134.8 and 419.1 ps | full-4 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-4 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-3 |
 | IR drop | 3% per rail | 1.83% (11.5 mV), sign-off's ir check (static, supplies over the 26 M9 pin shapes of each net) | full-3 |
 | Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-3 |
 | Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-3 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-3 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-3 |
-| Size | about 48,000 cells | 47,953 synthesized logic cells at stash depth 11; 59,049 instances in the final netlist; 48,353 logic cells after the RTL change of 4abb197 | full-3, full-4 |
+| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,096 instances in the final netlist | full-4 |
 
 Open items, each with its figure and cause, are in `signoff/pending`. The
 locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
@@ -195,5 +182,12 @@ read data holds between reads, as an SRAM does (run power-2).
   where the straps fall against the macros: a die 0.162 um wider left
   pieces of a macro's M4 supply pins unconnected (PSM-0069), so the
   floorplan keeps the outline frozen at RTL freeze.
+- Global-route repair at a 20 ps hold margin put in about 4,400 hold
+  buffers in func and shift (run full-4), and global and detailed routing
+  took 54 minutes and 3 h 24 min, against 21 minutes and 2 h 34 min in
+  run full-3.
+- Run full-4's hand-off views come from its first final folder, whose
+  written netlist still joined an inner net to `scan_out[11]`; they have
+  not been written again from the renamed one.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
