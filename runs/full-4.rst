@@ -97,4 +97,54 @@ held no loop. The final stage now renames such an inner net
 (``final: net scan_out[11] does not carry its port, renamed
 scan_out_11_inner``), and the check passed on the new folder.
 
-SIGN-OFF-PLACEHOLDER
+Sign-off
+--------
+
+Verdict line, on the renamed final folder::
+
+    SIGNOFF OPEN fulvetta_fpe (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Everything that failed is on the pending list. Figures beside full-3's:
+
+=============================== ======================== ========================
+Item                            full-3                   full-4
+=============================== ======================== ========================
+setup at SS, func               -81.3 ps, 194 endpoints  -1.7 ps, 1 endpoint
+hold at FF, func                -16.0 ps, 74 endpoints   -0.8 ps, 1 endpoint
+hold in shift                   -148.6 ps (SS), 76       -0.8 ps (FF), 1 endpoint
+slew at SS                      91 pins                  60 pins (worst 395.1 ps)
+ports without a buffer          23                       0
+clock slew at TT                96.2 ps, 12 pins         158.9 ps, 29 pins
+RTL match                       75 undecided, 624 differ pass
+power (workload, SS)            61.6 mW                  62.4 mW (leakage 1.51 mW)
+wire length                     890,330 um               905,400 um
+IR drop                         1.83%                    1.84%
+DRC markers judged              0                        0
+=============================== ======================== ========================
+
+- The setup miss runs from the key way 0 macro's read data to
+  ``u_flow_table.image5[376]``; the hold miss from
+  ``u_flow_table.u_arbiter.address[42]`` to the scan input of
+  ``u_flow_table.u_engine.victim_forward[230]``, in both modes.
+- record: with ``--record`` the 19 figures were written to the record
+  (committed) and not compared.
+- The mutants check drew the same four survivors as full-3 (11, 18, 95,
+  108) and passed at 28 of 30 and 18 of 20.
+- Passed: design, size, structure, bench, placement, coverage, crossings,
+  equiv, lvs, grid, parasitics, corners, rtl, exceptions, constrained, sdc,
+  macros, drc, gatesim, power, routing, mutants, ir, goals.
+
+Own checks, on the first final folder (the same database; one net name
+differs): banned cells none, SLVT 4.8%, floorplan and chains pass, scan
+shift simulation passes (12 chains of 1,095 and 1,096), four-state reset
+simulation passes, the power ratio passes, and the clock tree misses::
+
+    clk: 12642 clock pins, insertion 443.9 ps (limit 350), skew 200.1 ps (limit 80)
+      latest  u_flow_table.u_arbiter.write_enable[2]$_SDFF_PP0_/CLK
+      earliest u_flow_table.u_key_way1.u_macro/clk at 243.8 ps
+    ring_clk: 509 clock pins, insertion 178.0 ps (limit 350), skew 32.9 ps (limit 80)
+
+The power check's window reports give 2.082 mW of standard-cell power idle
+and 14.728 mW under load at SS, 14.13% (full-3: 15.96%).
+
+The routed picture of this run is ``runs/full-4.png``.

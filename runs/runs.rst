@@ -229,12 +229,12 @@ standard cells without macros.
      - --
      - cts-4.rst
    * - full-4
-     - 4abb197 (RTL), edb5e36 to 322b89a (flow)
-     - make signoff from a clean checkout; in detailed routing at the time of this table
-     - +15.2 (global route)
-     - 0 (global route)
-     - +20.0 (FF, func and shift, global route)
+     - 4abb197 (RTL), edb5e36 to e4fb415 (flow)
+     - make signoff from a clean checkout to GDS; final stage again with the net rename; full sign-off run (OPEN), own checks, views
+     - +15.2 (global route); -1.7 (extracted, sign-off)
+     - 0 (global route); -1.7, 1 endpoint (extracted)
+     - +20.0 (FF, func and shift, global route); -0.8 (FF, func and shift, extracted)
      - 0
-     - 59 after the tenth round (router), running
-     - 10,454 (global route, taps included)
+     - 0 (router); 0 judged markers (deck)
+     - 10,334 (sign-off)
      - full-4.rst

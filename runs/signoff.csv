@@ -5,16 +5,16 @@ fulvetta_fpe,bench_idle_start_ns,21844
 fulvetta_fpe,bench_load_end_ns,19832
 fulvetta_fpe,bench_load_start_ns,3448
 fulvetta_fpe,bench_mdesc_per_s,500
-fulvetta_fpe,cell_area_um2,9923.64
-fulvetta_fpe,core_area_um2,47914.8
-fulvetta_fpe,die_area_um2,49879.3
+fulvetta_fpe,cell_area_um2,10333.7
+fulvetta_fpe,core_area_um2,47905.5
+fulvetta_fpe,die_area_um2,49869.7
 fulvetta_fpe,excepted_endpoints,758
 fulvetta_fpe,exceptions,10
-fulvetta_fpe,hold_slack_ns,-0.15699
+fulvetta_fpe,hold_slack_ns,-0.000815
 fulvetta_fpe,max_delays_ns,1
 fulvetta_fpe,period_ns,1
-fulvetta_fpe,power_mw,63.0981
-fulvetta_fpe,setup_slack_ns,-0.114905
-fulvetta_fpe,synth_cells,52698
-fulvetta_fpe,timed_endpoints,56397
-fulvetta_fpe,wire_length_um,922237
+fulvetta_fpe,power_mw,62.4343
+fulvetta_fpe,setup_slack_ns,-0.001652
+fulvetta_fpe,synth_cells,52966
+fulvetta_fpe,timed_endpoints,56381
+fulvetta_fpe,wire_length_um,905400

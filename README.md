@@ -8,9 +8,9 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-3](runs/full-3.png)
+![Routed design, run full-4](runs/full-4.png)
 
-Final layout (run full-3): the six lookup memories in the north row, grouped
+Final layout (run full-4): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
@@ -26,7 +26,15 @@ e4fb415, and `signoff run` ran in full in both modes on that folder with
 `--record`, beside the own checks and `make views`, which wrote the
 hand-off views from the first final folder, before the rename.
 
-SIGN-OFF-STATUS
+The verdict is SIGNOFF OPEN: 24 checks passed, and the three that failed,
+slack, clocks and electrical, are on the pending list with their figures.
+Setup misses by 1.7 ps at SS at one endpoint and hold by 0.8 ps at FF at
+one endpoint in func and shift (run full-3: -81.3, -16.0 and -148.6 ps).
+60 pins exceed the slew limit at SS, and clock slew at TT reaches
+158.9 ps against 60 at 29 pins. rtl, structure, drc and the rest pass, and
+every port meets a buffer. The own checks pass except the clock tree,
+443.9 ps of insertion and 200.1 ps of skew on the final SPEF; the
+idle-to-full power ratio passes at 14.13%.
 
 Since run full-3, with the run that showed each need:
 
@@ -56,20 +64,20 @@ run has a row in `runs/runs.rst`.
 | Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -1.7 ps at SS (1 endpoint), hold -0.8 ps at FF in func and shift (1 endpoint), a miss; global route read +15.2 ps and +20.0 ps (full-3: -81.3, -16.0 and -148.6 ps in shift) | full-4 |
 | Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-3 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-3 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-3 |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-4 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-4 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-4 |
 | SLVT share | at most 32% of instances | 4.8% on the final layout (11.4% before the leakage stage) | full-4 |
 | Banned cells | none in any netlist | none after every stage and in the final netlist | full-4 |
 | Idle to full power | at most 15% | 14.13% on the final layout with extracted parasitics (idle 2.082 mW, load 14.728 mW, from the check's window reports); full-3: 15.96% | full-4 |
 | Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); full-3: 134.8 and 419.1 ps | full-4 |
 | Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-4 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-3 |
-| IR drop | 3% per rail | 1.83% (11.5 mV), sign-off's ir check (static, supplies over the 26 M9 pin shapes of each net) | full-3 |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-3 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-3 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-3 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-3 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-4 |
+| IR drop | 3% per rail | 1.84% (11.6 mV), sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-4 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-4 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-4 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-4 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-4 |
 | Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,096 instances in the final netlist | full-4 |
 
 Open items, each with its figure and cause, are in `signoff/pending`. The
@@ -141,7 +149,7 @@ read data holds between reads, as an SRAM does (run power-2).
   three-move displacement with packets behind it is never exercised. For the
   stash-return counterexample cases nothing seen at the ports shows that a
   swept delay hit the hazard window.
-- Surviving mutants of the sign-off draw (run full-3, as in full-2), each
+- Surviving mutants of the sign-off draw (runs full-3 and full-4, as in full-2), each
   applied by hand in a scratch copy of the RTL and run through the bench
   with a digest of every output port in every cycle; no test catches them
   yet:
