@@ -66,3 +66,18 @@ load_ff = 2
 [[goal]]
 figure = "bench_mdesc_per_s"
 min = 500
+
+# Floorplan fixed at RTL freeze: a rectangle of aspect 1.6:1 at 54%
+# utilization, which the specification derives as a die of 282.420 x
+# 176.580 um (49,870 um2). The bounds allow half a percent for the site and
+# track grid.
+[[goal]]
+figure = "die_area_um2"
+min = 49620
+max = 50120
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608
