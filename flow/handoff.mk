@@ -36,10 +36,13 @@ $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
 	$(STAGE) gds $@ $(FINAL)/$(TOP).def flow/gds.py -- sh -c '$(call GDS_RUN,$(FINAL))'
 
 # One corner a session, slow first: the slow session also writes the
-# abstract and the copies.
+# abstract and the copies, and the last session checks the written views.
+# The folder is cleared first, so that it holds only what these sessions
+# write; the abstract, both Liberty files and both top constraints are the
+# committed views.
 views: $(OUT)/views.hash
-$(OUT)/views.hash: $(OUT)/final.hash flow/views.tcl constraints/func.sdc $(COMMON)
-	$(STAGE) views $@ $(foreach name,odb v pwr.v spef func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $<,$^) -- sh -c 'VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl && VIEWS_CORNER=FF VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl'
+$(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl constraints/func.sdc $(RCX_RULES) $(COMMON)
+	$(STAGE) views $@ $(foreach name,odb v pwr.v spef gds func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $(OUT)/final.hash $(OUT)/gds.hash,$^) -- sh -c 'rm -rf $(VIEWS) && VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl && VIEWS_CORNER=FF VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl && VIEWS_STEP=check VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_check.log flow/views.tcl'
 
 # Repair at SS and FF, or the edits of ECO_EDITS (a Tcl file) in its place
 eco: $(OUT)/eco.hash

@@ -160,3 +160,27 @@ reason = "the ring_clk tail of scan chain 0 drives scan_out[0], which the tester
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# HAND-OFF VIEWS
+# make views writes them from the final folder; the abstract, the Liberty
+# view and the top constraints of each corner are committed under views/.
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe.lef"
+built = "build/flow/views/fulvetta_fpe.lef"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_SS.lib"
+built = "build/flow/views/fulvetta_fpe_SS.lib"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_FF.lib"
+built = "build/flow/views/fulvetta_fpe_FF.lib"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_SS.sdc"
+built = "build/flow/views/fulvetta_fpe_SS.sdc"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_FF.sdc"
+built = "build/flow/views/fulvetta_fpe_FF.sdc"
