@@ -1,81 +1,353 @@
 Fulvetta-FPE integration notes
 ==============================
 
-The chip carries 16 copies of ``fulvetta_fpe``. Each copy sits between the
-parser of two 100GbE ports on its west side and the export block across a
-channel on its east side, with the register ring along its north edge. This
-note gives what the chip top needs to place, clock, power and test the block.
-The port behaviour is in the interface note (Fulvetta-FPE interface).
+The chip carries 16 copies of ``fulvetta_fpe``. Each copy takes its
+descriptors from the parser of two 100GbE ports on its west edge, sends
+merged records east to the export block across a channel, and joins the
+register ring on its north edge. This note gives what the chip top needs to
+place, connect, clock, power and test the block. The behaviour at the ports
+is specified in the interface note (Fulvetta-FPE interface).
+
+The figures come from run full-4's final layout (folder ``final_fixed``)
+and its sign-off unless another run is named. The block is not signed off
+(see Known limits). Three scripts give the figures again for any final
+folder:
+
+* ``flow/report_pins.tcl`` gives every port's edge, layer and place, by
+  bus with its range and pitch, and the supply pins
+  (``PINS_INPUT=<odb> PINS_REPORT=<file>``).
+* ``flow/report_analyses.tcl`` gives the clock latencies at one corner a
+  session, with the final SPEF (``ANALYSIS_CORNER=SS`` or ``FF``,
+  ``ANALYSIS_INPUT=<final folder>``, ``ANALYSIS_DIR=<folder>``), and at SS
+  also the scan chains, the clock gates and the paths of the
+  ``analysis-*`` run records.
+* ``flow/report_views.tcl`` gives the port timing of a hand-off Liberty
+  view by bus (``tclsh flow/report_views.tcl <lib> constraints/func.sdc
+  <file>``).
+
+The OpenROAD scripts run from the repository root with the environment of
+the flow (``CONSTRAINTS_DIR``, ``FLOW_DIR``, ``LIB_DIR``, ``OUT_DIR``,
+``THREADS``).
+
+Outline and pins
+----------------
+
+The die is 282.420 x 176.580 um (aspect 1.599), with the macro row along
+the north edge and the record queue in the south-east corner. The pins
+below are run full-4's. Positions are pin centres along their edge, measured from the die's south-west
+corner. Within a bus the bits are not in bit order, since the pins were
+placed next to their logic; ``report_pins.tcl`` lists every port.
+
+====== ==================== ===== ====== =============================== ===============
+Edge   Ports                Bits  Layer  Position (um)                   Pitch (um)
+====== ==================== ===== ====== =============================== ===============
+west   ``desc_data``        192   M4     25.932 to 103.980 (the 170 read 0.096 and up
+                                         bits), 173.484 to 175.500 (the
+                                         22 unread bits 169, 171 to 191)
+west   ``desc_valid``       1     M4     29.964
+west   ``desc_ready``       1     M4     30.156
+east   ``rec_data``         256   M4     50.988 to 75.660                0.096 to 0.192
+east   ``rec_valid``        1     M4     72.876
+east   ``rec_ready``        1     M4     75.468
+north  ``ring_in_data``     16    M5     12.396 to 16.236                0.096 to 0.960
+north  ``ring_out_data``    16    M5     12.588 to 15.948                0.096 to 0.576
+north  ``ring_in_valid``    1     M5     13.548
+north  ``ring_out_valid``   1     M5     16.140
+north  ``ring_clk``         1     M5     12.300
+north  ``ring_rst_n``       1     M5     13.068
+north  ``ring_id``          6     M5     12.972 to 15.660                0.096 to 0.768
+south  ``clk``              1     M5     138.252
+south  ``rst_n``            1     M5     144.204
+south  ``scan_en``          1     M5     24.204
+south  ``scan_in``          12    M5     13.644 to 242.988               6.960 to 33.696
+south  ``scan_out``         12    M5     42.636 to 245.004               2.832 to 36.480
+====== ==================== ===== ====== =============================== ===============
+
+The LEF abstract obstructs M1 to M9 over the whole outline, so the chip
+routes no signal over the block.
 
 Clocks and resets
 -----------------
 
-================ ============ ==================================================
+================ ============ ======================================================
 Clock            Period       Notes
-================ ============ ==================================================
-``clk``          1.0 ns       enters at the south centre, one tree with unit gates
-                              near the core centre
-``ring_clk``     10 ns        asynchronous to ``clk`` in functional mode
-================ ============ ==================================================
+================ ============ ======================================================
+``clk``          1.0 ns       south edge, one tree with 46 clock gates
+``ring_clk``     10 ns        north edge, asynchronous to ``clk`` in func
+================ ============ ======================================================
 
-Both resets are asserted asynchronously and released anywhere. Each is
-synchronized inside the block, so the chip needs no reset synchronizer of its
-own. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n``
-for at least 4 ``ring_clk`` cycles, with both clocks running.
+The chip balances its own clock to the block's latency. Arrivals of the
+rising edge at the block's register clock pins, from the clock port with
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-4's
+extraction (``report_analyses.tcl``, one corner a session, with the one
+SPEF that serves both corners):
 
-``ring_id`` is a static strap. The block times it as a ring input so that it
-keeps a bound, but the chip must not change it while the block runs.
+.. list-table::
+   :header-rows: 1
 
-Port budgets
-------------
+   * - Clock
+     - Corner
+     - Pins
+     - Early: mean (min to max)
+     - Late: mean (min to max)
+     - Midpoint: mean (min to max)
+   * - ``clk``
+     - SS
+     - 12,635
+     - 314.9 (275.1 to 386.5)
+     - 367.5 (320.2 to 443.9)
+     - 341.2 (297.6 to 415.2)
+   * - ``clk``
+     - FF
+     - 12,635
+     - 194.9 (165.9 to 254.9)
+     - 226.5 (192.8 to 298.3)
+     - 210.7 (179.3 to 276.6)
+   * - ``ring_clk``
+     - SS
+     - 509
+     - 130.9 (123.5 to 152.3)
+     - 154.2 (145.1 to 178.0)
+     - 142.5 (134.3 to 165.2)
+   * - ``ring_clk``
+     - FF
+     - 509
+     - 84.5 (77.4 to 102.5)
+     - 99.7 (90.5 to 119.7)
+     - 92.1 (83.9 to 111.1)
 
-All budgets count from the mean clock arrival at the block's registers.
+All values are in ps. The midpoint means are the mean arrivals from which
+the port budgets count, and sign-off gives the same four figures. The seven
+macros' clock pins are not in the table: at SS their late arrivals lie
+between 243.8 and 367.9 ps, since the macros hang on the tree ahead of the
+registers. The Liberty views carry the same tree as clock-tree arcs
+(shortest to longest, rise and fall, without the driving cell): ``clk``
+192.7 to 422.7 ps at SS and 128.1 to 293.5 ps at FF, ``ring_clk`` 104.7
+to 154.1 ps and 73.0 to 113.4 ps.
 
-=================== ============= ============== ===================================
-Ports               Input delay   Output delay   Driver and load
-=================== ============= ============== ===================================
-``desc_*``          400 ps        400 ps         BUFx2 driver, 2 fF load
-``rec_*``           500 ps        500 ps         BUFx4 driver, 10 fF load
-``ring_in_*``       4.5 ns        --             BUFx2 driver
-``ring_out_*``      --            4.5 ns         2 fF load
-=================== ============= ============== ===================================
+Both resets are asserted asynchronously and may be released anywhere. Each
+passes a two-flop synchronizer on its own clock, so the chip needs none of
+its own. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles (40 ns), with both clocks
+running. At power-up both are asserted, and ``rst_n`` is released no
+earlier than ``ring_rst_n``. A core released first can fetch its registers
+before the ring's synchronizer has seen the ring reset (two ``ring_clk``
+cycles, 20 ns, longer than the core's 8 ns minimum), and then keeps the
+values from before the ring reset. A fetch that starts while the ring is in
+reset waits for it.
 
-Crossings between ``clk`` and ``ring_clk`` are handshakes with held data,
-bounded in the SDC by one ``set_max_delay -ignore_clock_latency`` of 1000 ps
-in each direction with the hold check removed.
+Port timing
+-----------
 
-Pins and floorplan
-------------------
+Budgets from the SDC, counted from the mean clock arrival above (the
+``clk`` budgets against ``clk``, the ring budgets against ``ring_clk``):
 
-* Descriptor pins are on the west edge, record pins on the east edge, ring
-  pins side by side on the north edge, clock and reset at the south centre,
-  scan pins on the south edge.
-* The die is 1.6:1 (width to height) at 54% utilization. The outline is given
-  in the plan with its derivation.
-* Signals route on M1 to M7. M8 and M9 carry power only, so the chip can route
-  over the block on M8 and above only where it keeps clear of the block's
-  straps.
+=============================== ============ ============== ================ ================
+Ports                           Clock        Input delay    Output delay     Driver, load
+                                             (min to max)   (min to max)
+=============================== ============ ============== ================ ================
+``desc_valid``, ``desc_data``   ``clk``      0 to 400 ps    --               ``BUFx2`` driver
+``desc_ready``                  ``clk``      --             0 to 400 ps      2 fF
+``rec_ready``                   ``clk``      0 to 500 ps    --               ``BUFx4`` driver
+``rec_valid``, ``rec_data``     ``clk``      --             0 to 500 ps      10 fF
+``ring_in_valid``,              ``ring_clk`` 0 to 4.5 ns    --               ``BUFx2`` driver
+``ring_in_data``, ``ring_id``
+``ring_out_valid``,             ``ring_clk`` --             0 to 4.5 ns      2 fF
+``ring_out_data``
+``scan_in``, ``scan_out``       ``clk``      0 to 500 ps    0 to 500 ps      ``BUFx2``, 2 fF
+``rst_n``, ``ring_rst_n``       --           at most 1000   --               ``BUFx2`` driver,
+                                             ps, no hold                     to a synchronizer
+=============================== ============ ============== ================ ================
+
+In ``shift`` both clocks run at 10 ns in phase and every port has 2.0 ns
+in and out against its clock. ``ring_id`` is a static strap. It is timed
+as a ring input so that it keeps a bound, and the chip must not change it
+while the block runs. Crossings between ``clk`` and ``ring_clk`` are
+handshakes with held data, bounded inside the block at 1000 ps in each
+direction.
+
+Port timing of run full-4's hand-off views (``make views``, written from
+the final folder before the net rename of ``scan_out[11]``; the timing of
+that layout is the same). The views are timing models of the block in
+func with its clock tree inside, so the constraints count from the edge at
+the clock port. Output delays are read at the SDC's loads. Worst values
+over each bus, in ps (``report_views.tcl``):
+
+======================= ============= ============= ============= =============
+Port                    SS setup      SS hold       FF setup      FF hold
+======================= ============= ============= ============= =============
+``desc_data``           -43.2         195.2         -72.8         149.2
+``desc_valid``          56.5          168.2         -7.4          131.1
+``rec_ready``           88.2          128.9         95.0          111.2
+``ring_in_data``        642.3         -29.3         299.2         -5.0
+``ring_in_valid``       726.3         -45.7         318.5         -19.1
+``ring_id``             613.9         -81.4         290.3         -16.6
+``scan_in``             -71.2         191.3         -89.8         146.9
+======================= ============= ============= ============= =============
+
+======================= ====================== ======================
+Port                    SS clock to output     FF clock to output
+======================= ====================== ======================
+``desc_ready``          497.1 to 502.6         289.3 to 289.8
+``rec_valid``           546.8 to 552.7         306.8 to 310.0
+``rec_data``            470.3 to 605.9         270.2 to 329.9
+``ring_out_valid``      301.1 to 305.3         179.8 to 180.9
+``ring_out_data``       282.4 to 311.0         172.8 to 182.7
+``scan_out``            404.6 to 464.1         242.3 to 274.1
+======================= ====================== ======================
+
+The descriptor inputs must hold for up to 195.2 ps after the clock edge at
+``clk`` at SS, because the block's registers see that edge through its
+tree. ``scan_out[0]`` is timed against ``ring_clk`` (422.7 to 437.7 ps at
+SS).
+
+Register ring
+-------------
+
+The ring nodes of the 16 blocks form one daisy chain on ``ring_clk``:
+each block's ``ring_out_valid`` and ``ring_out_data`` drive the next
+block's ``ring_in_valid`` and ``ring_in_data``, and the ring's master
+closes the loop. Every node passes each word on one ``ring_clk`` cycle
+later, so a frame comes back to the master 16 cycles (160 ns) after it
+left, whichever node answers it. The order of the blocks on the chain is
+free.
+
+``ring_id`` is strapped to a different number on each block (0 to 63, of
+which the chip uses 16), best in chain order. A node answers only a write
+or read frame that carries its own number, and turns it into a response,
+which later nodes pass unchanged. Of two nodes strapped alike, only the
+first on the chain would answer. The ID register reads ``0x4650_0100``
+plus ``ring_id``, which lets software check the straps.
+
+A core reset alone drops every flow, queued record and counter, clears
+the table (256 cycles) and then fetches CONTROL, TIMEOUT, SEED0 and SEED1
+from the ring before ``desc_ready`` rises. Seeds written over the ring
+take effect only through this fetch. A ring reset alone returns the ring's
+registers to their reset values and leaves the core's copies and its
+traffic untouched, so the ring then shows defaults that the core does not
+use until they are written again or the core is reset.
+
+Scan
+----
+
+The chains of run full-4:
+
+============= =========================================================================
+Item          Value
+============= =========================================================================
+chains        12, ``scan_in[n]`` to ``scan_out[n]``; 1,096 flops in chains 1 to 4 and
+              1,095 in the others (13,144 flops)
+inversion     every flop inverts (the scan flops have only QN) and no inverter lies on
+              a chain, so a chain of odd length delivers its input inverted
+lockup latch  ``scan_lockup`` (``DLLx1_ASAP7_75t_R``) in chain 0, between its 586 core
+              flops and its 509 ``ring_clk`` flops
+chain 0 tail  the 509 ``ring_clk`` flops end the chain; its last flop is
+              ``u_ring_node.counter_copy[160]``, so ``scan_out[0]`` launches on ``ring_clk``
+``scan_en``   low and static in func; high while shifting, which opens every clock
+              gate and disables the seven memories
+shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
+============= =========================================================================
+
+The chains were traced from the final database (``report_analyses.tcl``,
+``scan.rpt``), and the scan shift simulation on the first final folder
+(the same layout) passed through every chain with these lengths and
+inversions (run full-4). The
+order of the flops and the last flop of chain 0 change with each layout,
+since the chains are stitched by place and reordered by clock arrival.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on M1 and M2 rails with straps
-on M9 (and M8 where the stacks allow). The IR-drop limit is 3% of 0.63 V per
-rail, with each macro taken at 3 mW. The chip feeds the block from its own
-M9 straps or bumps over the block.
+The block has one supply pair. Its pins are the M9 straps (run full-4):
 
-Test
-----
+====== ====== ========= ============ ================================ ============
+Net    Straps Width     Pitch        Centres (x, um)                  Span (y, um)
+====== ====== ========= ============ ================================ ============
+VDD    26     1.000 um  10.800 um    10.260 to 280.260                2.151 to 174.429
+VSS    26     1.000 um  10.800 um    4.860 to 274.860                 2.151 to 174.429
+====== ====== ========= ============ ================================ ============
 
-``scan_en`` high opens every clock gate and disables the seven memories. The
-block has 12 chains that invert (the scan flops have only an inverted output).
-The ``ring_clk`` flops form the tail of chain 0 behind a lockup latch, so the
-tester must run both clocks in phase at 100 MHz while shifting.
+The straps run north to south over the whole core, VSS 5.4 um west of each
+VDD. Below them the grid has M1 and M2 rails under every row and M8
+straps over the macros only, with stacks down to the rails and to the
+macros' M4 supply pins. The chip feeds the block from above M9 onto these
+straps.
+
+Sign-off's static IR check feeds each net over these M9 pins and reads a
+worst drop in run full-4 of 1.84% (11.6 mV of 0.63 V) against the specification's 3%
+(18.9 mV). The check takes the workload's power at SS from the final
+netlist and adds 3 mW to each of the seven macros, as the sign-off
+configuration's power section sets. Since the drops of the block and of
+the chip's grid add, the chip's grid to these pins has 1.16% (7.3 mV) left
+within the 3%.
+
+Sign-off's power on the workload at SS is 62.4 mW per block in run full-4, 1.51 mW of
+it leakage (macros included): 20.4 mW of standard cells (3.98 mW clock,
+5.97 mW sequential, 10.47 mW combinational) and 42.0 mW of macros, of
+which 21.0 mW comes from the macros' typical models and 21.0 mW is the
+added 3 mW each.
+That run uses the bench's memory models, whose read data changes in every
+cycle without a read. The idle-to-full check, with models that hold their
+read data as an SRAM does, gives 14.73 mW of standard cells under load and
+2.08 mW idle (14.13%, run analysis-idle).
+
+Memories and their models
+-------------------------
+
+The seven SRAM macros (``fakeram_256x128`` twice, ``fakeram7_256x256`` four
+times, ``fakeram7_64x256`` once) have behavioural models for the testbench
+and gate-level runs and a Liberty view at the typical corner only (0.7 V,
+25 C). The same view serves SS and FF, with 10% of derate on the macros'
+delays (late 1.10, early 0.90), so their clock to read data is 239.8 ps
+late at both corners.
+
+=========================================== ===========================================
+Model                                       Used by
+=========================================== ===========================================
+the bench's models, read data valid only in testbench, sign-off's gate-level runs and
+the cycle after a read and changed in every its power check
+other cycle
+models that hold their read data            the idle-to-full power check (run power-2)
+models that drive zeros                     the scan shift simulation, in which the
+                                            memories are disabled
+=========================================== ===========================================
+
+What rests on the typical-only view is an estimate: every path that
+starts or ends at a macro at SS and FF (among them the lookup cycle and
+its -1.7 ps, run analysis-lookup), the macros' setup and hold, their
+power (21.0 mW of sign-off's figure), and the hand-off views' arcs through
+the macros.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database: GDS, LEF
-abstract, Liberty at each corner (each written in a session of its own, from
-an SDC without a driving cell on the clock), netlist, SPEF and SDC. These
-views are not built yet; the first routed run has not landed.
+``make views`` writes the hand-off views from the final folder: Liberty at
+SS and at FF (each in a session of its own, from the func SDC without the
+clock ports' driving cells), the LEF abstract, the netlist with and without
+supplies, the SPEF (one extraction, which serves both corners, since the
+kit's rules hold one process corner) and the SDC of func and shift. Run
+full-4's views were written from its first final folder, before the final
+stage renamed the inner net that the netlist had joined to
+``scan_out[11]``, and have not been written again.
+
+Known limits
+------------
+
+* Setup misses by 1.7 ps at SS at one endpoint (the lookup cycle, run
+  analysis-lookup) and hold by 0.8 ps at FF at one endpoint in func and
+  shift (run full-4). No ECO round has run on that layout.
+* The clock tree misses its limits: 443.9 ps of insertion and 200.1 ps of
+  skew for ``clk`` at SS, macros included (run full-4). The latencies above
+  spread over 117.6 ps between the registers at SS (midpoints).
+* Clock slew reaches 158.9 ps at TT against 60 ps at 29 clock pins, and 60
+  pins exceed the 320 ps slew limit at SS (run full-4).
+* The update loop meets with 17.8 ps and the stash CAM with 20.2 ps at SS
+  (runs analysis-update and analysis-lookup), so little margin is left for
+  a new layout.
+* FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
+  Liberty release, which the FF file holds (the README, Known
+  weaknesses).
+* Macro delays and macro power come from the typical-only view and are
+  estimates.
+* The CRC seeds cannot change which keys collide, since the hash is affine
+  in the key.
