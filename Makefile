@@ -184,6 +184,7 @@ $(OUT)/route_detail.hash: $(OUT)/route_global.hash flow/route_detail.tcl $(SDC) 
 	$(STAGE) route_detail $@ $(OUT)/route_global.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/route_detail.log flow/route_detail.tcl && $(call CHECK_CELLS,$(OUT)/route_detail.odb,$(OUT)/route_detail.cells.rpt) && $(call CHECK_VT,$(OUT)/route_detail.odb,$(OUT)/route_detail.vt.rpt)'
 
 include flow/handoff.mk
+include flow/own_checks.mk
 
 # SIGN-OFF
 # Every result from the committed files to GDS and the hand-off views, the

@@ -57,8 +57,17 @@ puts "floorplan: utilization [format %.1f $utilization]% now"
 if {$utilization > 56 || $utilization < 40} {
   fail "utilization [format %.1f $utilization]% is far from 54%"
 }
-set record [file join [file dirname $input] floorplan.rpt]
-if {[file exists $record]} {
+# The floorplan stage's record lies beside the stage databases, one folder
+# above a final folder's.
+set record ""
+foreach folder [list [file dirname $input] [file dirname [file dirname $input]]] {
+  if {$record eq "" && [file exists [file join $folder floorplan.rpt]]} {
+    set record [file join $folder floorplan.rpt]
+  }
+}
+if {$record eq ""} {
+  puts "floorplan: planned utilization not judged, no floorplan.rpt beside $input or one folder up"
+} else {
   set stream [open $record r]
   array set planned [read $stream]
   close $stream

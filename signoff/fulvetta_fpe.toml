@@ -184,3 +184,53 @@ built = "build/flow/views/fulvetta_fpe_SS.sdc"
 [[rebuilt]]
 committed = "views/fulvetta_fpe_FF.sdc"
 built = "build/flow/views/fulvetta_fpe_FF.sdc"
+
+# FAULTS OF THE OWN CHECKS
+# Each own check runs alone through its own-check-* target on the final
+# folder. The odb faults damage the copy's final database before the check.
+
+[[fault]]
+name = "banned_cell"
+build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/banned_cell.tcl"
+command = "make own-check-cells FINAL_NAME=$final"
+says = "INVxp67_ASAP7_75t_R banned (1)"
+needs = ["build/flow/$final/fulvetta_fpe.odb"]
+
+[[fault]]
+name = "slvt_share"
+build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/slvt_share.tcl"
+command = "make own-check-vt FINAL_NAME=$final"
+says = "check_vt: FAIL"
+needs = ["build/flow/$final/fulvetta_fpe.odb"]
+
+[[fault]]
+name = "pin_off_edge"
+build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/pin_off_edge.tcl"
+command = "make own-check-floorplan FINAL_NAME=$final"
+says = "pin desc_valid is on the east edge"
+needs = ["build/flow/$final/fulvetta_fpe.odb"]
+
+[[fault]]
+name = "clock_leaf_delay"
+build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/clock_leaf_delay.tcl"
+command = "make own-check-clock-tree FINAL_NAME=$final"
+says = "FAIL ring_clk skew over the limit"
+needs = ["build/flow/$final/fulvetta_fpe.odb", "build/flow/$final/fulvetta_fpe.spef", "build/lib/*"]
+
+[[fault]]
+name = "scan_enable_low"
+build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/scan_enable_low.tcl"
+command = "make own-check-scan FINAL_NAME=$final"
+says = "SCAN SHIFT FAIL: 1 of 12 chains"
+needs = ["build/flow/$final/fulvetta_fpe.odb", "build/lib/*"]
+
+[[fault]]
+patch = "tests/faults/idle_window_busy.patch"
+command = "make own-check-power FINAL_NAME=$final"
+says = "POWER RATIO FAIL: standard-cell idle"
+needs = ["build/flow/$final/fulvetta_fpe.odb", "build/flow/$final/fulvetta_fpe.spef", "build/lib/*"]
+
+[[fault]]
+patch = "tests/faults/slot_phase_reset.patch"
+command = "make own-check-reset"
+says = "desc_ready unknown"
