@@ -1,12 +1,14 @@
 source $::env(FLOW_DIR)/common.tcl
 
-# LEAKAGE RECOVERY ON THE ROUTED DATABASE
+# LEAKAGE AND SLEW BY FLAVOUR ON THE ROUTED DATABASE
 # Run full-3 missed the idle-to-full power ratio (15.96% against 15%), with
 # about 0.9 mW of the 2.34 mW idle figure in leakage. Logic cells with room
 # on their setup paths are swapped to RVT (recover_leakage, design review
 # P-8). A flavour swap keeps the footprint and the pins, so the route stays
 # as it is and no detailed route follows: in run eco-3 an ECO round whose
-# detailed route had to mend new cells reworked the whole die.
+# detailed route had to mend new cells reworked the whole die. Then each
+# driver of a pin over the Liberty slew limit on the extraction takes a
+# faster flavour the same way (run leakage-3).
 #
 # Two sessions: the first extracts the routed database, times it on the
 # extraction and writes the kept swaps as a list (LEAKAGE_STEP=choose);
@@ -23,6 +25,8 @@ set rules $platform/rcx_patterns.rules
 # critical paths.
 set margin_ps [expr {[info exists ::env(LEAKAGE_MARGIN)] ? $::env(LEAKAGE_MARGIN) : 20}]
 set lvt_margin_ps [expr {[info exists ::env(LEAKAGE_LVT_MARGIN)] ? $::env(LEAKAGE_LVT_MARGIN) : 10}]
+# Hold through a driver made faster for slew must keep this much at FF.
+set slew_hold_margin_ps 5
 file mkdir $leakage_dir
 
 if {$step eq "choose"} {
@@ -61,6 +65,9 @@ if {$step eq "choose"} {
   # SLVT cells left without room for RVT may still take LVT.
   incr kept [recover_leakage leakage $lvt_margin_ps {SL} L]
   report_corner_slacks "leakage: extracted, after the swaps"
+  # A driver swapped back for slew counts twice but changes once.
+  incr kept [repair_slew_by_flavour leakage $slew_hold_margin_ps]
+  report_corner_slacks "leakage: extracted, after the slew swaps"
 
   # The list holds each swapped instance with its old and new cell.
   set stream [open $swaps w]
@@ -75,7 +82,7 @@ if {$step eq "choose"} {
     }
   }
   close $stream
-  if {$listed != $kept} {
+  if {$listed > $kept} {
     utl::error FLW 502 "leakage: $listed cells changed for $kept swaps kept"
   }
   puts "leakage: $listed swaps listed in $swaps"

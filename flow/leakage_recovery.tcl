@@ -8,8 +8,8 @@
 # as it is. Clock-tree cells keep their flavour.
 #
 # All candidates with at least twice the margin are swapped at once. Swaps
-# whose cell then has less than the margin are undone, and the check is
-# repeated until none is left under it. The swaps load their neighbours'
+# whose cell then has less than the margin, or drives a pin over the slew
+# limit, are undone, and the check is repeated until none is left. The swaps load their neighbours'
 # paths a little (on full-3's layout the worst slack went from -72.7 to
 # -75.0 ps), which the setup repair that follows mends; only if the worst
 # slack of the design falls by more than the margin is every swap undone.
@@ -59,10 +59,21 @@ proc recover_leakage {label margin_ps {from {L SL}} {to R}} {
     # After thousands of cell changes the incremental update read the worst
     # slack 4.3 ns off (run eco-2's trial), so each round times afresh.
     sta::delays_invalid
+    # A swapped driver of a pin over the slew limit is undone too.
+    set slow_drivers [dict create]
+    foreach name [slew_violator_pins] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {[llength $net] == 0} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
     set undo {}
     set still {}
     foreach candidate $kept {
-      if {[get_property [lindex $candidate 3] slack_max] < $margin_ps} {
+      if {[get_property [lindex $candidate 3] slack_max] < $margin_ps || [dict exists $slow_drivers [lindex $candidate 0]]} {
         lappend undo $candidate
       } else {
         lappend still $candidate
@@ -88,4 +99,106 @@ proc recover_leakage {label margin_ps {from {L SL}} {to R}} {
     set kept {}
   }
   return [llength $kept]
+}
+
+# SLEW BY FLAVOUR
+# On run full-4's routed layout the extraction read 28 pins over the
+# Liberty slew limit before the leakage swaps and 60 after them, none on the
+# global route's estimate. A driver of a pin over the limit takes the next
+# faster flavour of the same cell (RVT to LVT, LVT to SLVT), which keeps the
+# footprint and the pins, so the route stays; a swap that leaves a hold path
+# through the cell under the margin at the fast corner is undone. The
+# procedure returns the pins still over the limit.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew_violator_pins: unparsed line: $line"
+    }
+  }
+  return $pins
+}
+
+proc faster_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  set target [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
+  if {[llength $target] == 0} {
+    return ""
+  }
+  return [lindex $target 0]
+}
+
+proc repair_slew_by_flavour {label hold_margin_ps} {
+  set block [ord::get_db_block]
+  set original [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
+    sta::delays_invalid
+    set pins [slew_violator_pins]
+    set this_round [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst_name [get_full_name [get_cells -of_objects $driver]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $this_round $inst_name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set target [faster_flavour $master]
+      if {$target eq ""} {
+        continue
+      }
+      if {![dict exists $original $inst_name]} {
+        dict set original $inst_name $master
+      }
+      replace_cell [get_cells $inst_name] $target
+      dict set this_round $inst_name 1
+    }
+    puts "$label: round $round, [llength $pins] pins over the slew limit, [dict size $this_round] drivers made faster"
+    if {[dict size $this_round] == 0} {
+      break
+    }
+  }
+
+  # A faster driver shortens the paths through it.
+  sta::delays_invalid
+  set undone 0
+  dict for {name master} $original {
+    set worst 1e12
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < $hold_margin_ps} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      incr undone
+    }
+  }
+  sta::delays_invalid
+  set left [slew_violator_pins]
+  puts "$label: [dict size $original] drivers made faster, $undone undone for hold under $hold_margin_ps ps, [llength $left] pins over the slew limit left"
+  return [expr {[dict size $original] - $undone}]
 }
