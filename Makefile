@@ -70,7 +70,7 @@ $(OUT)/repair.hash: $(OUT)/scan_stitch.hash flow/repair.tcl flow/report_paths.tc
 	$(STAGE) repair $@ $(OUT)/scan_stitch.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl && $(call CHECK_CELLS,$(OUT)/repair.odb,$(OUT)/repair.cells.rpt) && $(call CHECK_VT,$(OUT)/repair.odb,$(OUT)/repair.vt.rpt)'
 
 place: $(OUT)/place_detail.hash
-$(OUT)/place_detail.hash: $(OUT)/repair.hash flow/place_detail.tcl flow/report_paths.tcl $(SDC) $(COMMON)
+$(OUT)/place_detail.hash: $(OUT)/repair.hash flow/place_detail.tcl flow/spare_cells.tcl flow/report_paths.tcl $(SDC) $(COMMON)
 	$(STAGE) place_detail $@ $(OUT)/repair.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/place_detail.log flow/place_detail.tcl && $(call CHECK_CELLS,$(OUT)/place_detail.odb,$(OUT)/place_detail.cells.rpt) && $(call CHECK_VT,$(OUT)/place_detail.odb,$(OUT)/place_detail.vt.rpt)'
 
 # LAYOUT PICTURE

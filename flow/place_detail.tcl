@@ -5,10 +5,12 @@ read_mode func
 set_routing_layers -signal M2-M7 -clock M4-M7
 report_step "place_detail: start"
 
-# LEGAL PLACEMENT
+# SPARE CELLS AND LEGAL PLACEMENT
+source $::env(FLOW_DIR)/spare_cells.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spare_cells $out_dir/spare_cells.rpt
 
 # PLACED TIMING
 estimate_parasitics -placement
