@@ -73,7 +73,7 @@
       "+test=sweeper",
       "+test=ring",
       "+test=agree",
-      "+test=workload +seed=2",
+      "+test=seeds +seed=2",
       "+test=backpressure +seed=3",
       "+test=sweeper +seed=4",
       "+test=corners"

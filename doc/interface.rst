@@ -193,8 +193,35 @@ reverse values are 0 when the reverse direction was not seen, and so is
 ``response_lag``. The three 28-bit lag and duration fields are signed
 differences clamped at zero and saturated at 2^28 - 1.
 
-Records leave on the ``rec_`` link in the order that their flows ended. Two
-flows that end in the same cycle leave in an order that is free.
+Record order and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted here from the cycle after a descriptor's transfer, which is
+its cycle 0. A descriptor's update is written to its flow's records, or its
+flow handed to join, in its cycle 6 (the limit is cycle 9). A flow ends in the
+cycle in which it is handed to join, and at most one flow ends in a cycle:
+
+* a descriptor that closes its flow, or that takes the way 0 location of a
+  flow and evicts it, ends that flow in its own write cycle;
+* the sweeper ends an idle flow at the visit of its location;
+* the insert engine ends a carried flow that it evicts.
+
+Records leave on the ``rec_`` link in the order that their flows ended. While
+no record waits in the block and ``rec_ready`` is high, a record is offered on
+``rec_valid`` exactly three cycles after its flow ended, so the record of a
+flow that a descriptor closes is offered in that descriptor's cycle 9 (at the
+limit, cycle 12).
+
+A flow ends no later than cycle 4 of the first descriptor of its key that it
+does not hold, two cycles before that descriptor's own write. That descriptor
+starts a newer flow of the key, which cannot end before the write, so the
+records of one key leave in the order of their descriptors. This holds for a
+flow that the insert engine evicts too. The engine stops matching the carried
+flow when it decides to evict it, but a descriptor accepted two cycles after
+one that the flow holds is still counted in the flow, and the engine hands the
+flow to join once the last of these has been written. A descriptor of the key
+accepted after a longer gap starts the newer flow, and the evicted record
+leaves first.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -347,7 +374,9 @@ Each case below has one outcome that the testbench can check.
   flow. No flow is ever inserted twice.
 * A descriptor of a flow that the insert engine is carrying, displacing,
   parking or evicting, or that the sweeper is returning from the stash:
-  counted in that flow, before its record leaves if the flow is evicted.
+  counted in that flow, before its record leaves if the flow is evicted. While
+  the engine evicts a flow, a descriptor of its key counts in it or starts a
+  newer flow as Record order and latency states.
 * A descriptor behind the one that closes its flow: starts a new flow.
 * A sweeper visit to a location with a descriptor in flight: the step is
   retried. A descriptor accepted after the sweeper has ended its flow starts a
@@ -366,3 +395,8 @@ With ``scan_en`` high every clock gate is open and the memories are disabled.
 The 12 chains shift on ``clk`` and ``ring_clk``, which the tester runs at
 100 MHz in phase. The chains and their lengths are given in the integration
 notes. In the RTL ``scan_out`` is low.
+
+``scan_en`` must be low in functional operation. While it is high every
+memory is disabled, and the flow table, the record queue and the counters
+are undefined; ``rst_n`` must then be pulsed for its minimum time before
+descriptors are offered again.

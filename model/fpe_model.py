@@ -263,18 +263,50 @@ class StreamModel:
             self.end_flow(key, REASON_IDLE)
 
 
-def check_records(accepted, records):
+# RECORD ORDER
+# A flow ends in the cycle in which it is handed to join, and its record is
+# offered three cycles later when no record waits ahead of it. A flow ends no
+# later than cycle 4 of the first descriptor of its key that it does not hold
+# (cycle 0 is the cycle after a transfer), two cycles before that
+# descriptor's own write, so a newer flow of a key never leaves before an
+# older one. A closing descriptor ends its flow by cycle 9.
+
+WRITE_LIMIT = 9
+FOLLOW_LIMIT = 4
+JOIN_CYCLES = 3
+
+
+def newer_run(queue, value):
+    """Whether the record is a run that starts after the first pending descriptor of its key."""
+    reason = record_fields(value)["reason"]
+    for start in range(1, len(queue)):
+        flow = Flow(queue[start].key, queue[start].direction)
+        for descriptor in queue[start:]:
+            closed = flow.update(descriptor)
+            if flow.merged(reason) == value:
+                return True
+            if closed:
+                break
+    return False
+
+
+def check_records(accepted, records, accept_cycles=None, record_cycles=None):
     """Properties that hold for any timing.
 
     accepted: descriptor values in acceptance order. records: merged record
     values in arrival order. Every descriptor must be in exactly one record,
     each record must be a run of its key's descriptors unbroken in acceptance
-    order, close records end exactly at the closing packet, and every field
-    equals the merged record of the run. Returns a list of error strings.
+    order, the records of one key leave in the order of their runs, close
+    records end exactly at the closing packet, and every field equals the
+    merged record of the run. With the cycles of the transfers and of the
+    cycles in which the records were offered, on a link that took every
+    record at once, the ends are also held to WRITE_LIMIT and FOLLOW_LIMIT.
+    Returns a list of error strings.
     """
     pending = {}
-    for value in accepted:
+    for position, value in enumerate(accepted):
         descriptor = Descriptor(value)
+        descriptor.cycle = accept_cycles[position] if accept_cycles else None
         pending.setdefault(descriptor.key, []).append(descriptor)
     errors = []
     for number, value in enumerate(records):
@@ -297,13 +329,25 @@ def check_records(accepted, records):
         if flow is None:
             errors.append("record %d: key %026x has no pending descriptor" % (number, fields["key"]))
             continue
+        expected = flow.merged(fields["reason"])
+        if expected != value and newer_run(queue, value):
+            errors.append("record %d: a newer flow of key %026x left before an older one" % (number, fields["key"]))
+            pending[fields["key"]] = queue[taken:]
+            continue
         if closed and fields["reason"] != REASON_CLOSE:
             errors.append("record %d: run closes at packet %d but reason is %d" % (number, taken, fields["reason"]))
         if fields["reason"] == REASON_CLOSE and not closed:
             errors.append("record %d: close record does not end at a closing packet" % number)
-        expected = flow.merged(fields["reason"])
         if expected != value:
             errors.append("record %d: expected %064x got %064x" % (number, expected, value))
+        if record_cycles:
+            ended = record_cycles[number] - JOIN_CYCLES
+            last = queue[taken - 1]
+            if fields["reason"] == REASON_CLOSE and ended - last.cycle > WRITE_LIMIT:
+                errors.append("record %d: closing descriptor handed to join in its cycle %d" % (number, ended - last.cycle))
+            if taken < len(queue) and queue[taken].cycle <= record_cycles[number] and ended - queue[taken].cycle > FOLLOW_LIMIT:
+                errors.append("record %d: ended in cycle %d of the first descriptor of its key that it does not hold"
+                              % (number, ended - queue[taken].cycle))
         pending[fields["key"]] = queue[taken:]
     left = sum(len(queue) for queue in pending.values())
     if left:

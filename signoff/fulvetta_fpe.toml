@@ -234,3 +234,8 @@ needs = ["build/flow/$final/fulvetta_fpe.odb", "build/flow/$final/fulvetta_fpe.s
 patch = "tests/faults/slot_phase_reset.patch"
 command = "make own-check-reset"
 says = "desc_ready unknown"
+
+# The bench's bound of nine cycles from acceptance to the record write
+[[fault]]
+patch = "tests/faults/latency_bound.patch"
+fails = "bench"

@@ -86,6 +86,7 @@ module fpe_tb;
   endfunction
 
   task automatic finish_run();
+    timing_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -334,6 +335,7 @@ module fpe_tb;
       fail($sformatf("record %s: %s", key_text(value[103:0]), result.message));
       return;
     end
+    check_record_timing(value, result);
     if (strict_single && result.left != 0) begin
       fail($sformatf("record %s holds %0d packets but %0d more of the flow are pending", key_text(value[103:0]),
                      result.taken, result.left));
@@ -1167,6 +1169,8 @@ module fpe_tb;
   endtask
 
   `include "fpe_tb_tests.svh"
+  `include "fpe_tb_tests_idle.svh"
+  `include "fpe_tb_tests_mutants.svh"
 
   // TEST SELECTION
 
@@ -1185,6 +1189,9 @@ module fpe_tb;
       "ring": test_ring();
       "agree": test_agree();
       "corners": test_corners();
+      "seeds": test_seeds();
+      "idle_stash": test_idle_stash();
+      "sweep_meeting": test_sweep_meeting();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

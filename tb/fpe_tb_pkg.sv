@@ -432,6 +432,7 @@ package fpe_tb_pkg;
     int left;
     longint last_cycle;
     int last_serial;
+    longint next_cycle;       // first descriptor of the key left pending, or -1
     string message;
   } match_t;
 
@@ -501,6 +502,27 @@ package fpe_tb_pkg;
       return count;
     endfunction
 
+    // Whether the record equals a run that starts after the first of the key's
+    // pending descriptors, so that it belongs to a newer flow of the key.
+    // Used only to name a record that overtook an older one.
+    function bit newer_run(string name, record_t value);
+      for (int start = 1; start < flows[name].items.size(); start++) begin
+        FlowState flow;
+        flow = new(value[103:0]);
+        for (int position = start; position < flows[name].items.size(); position++) begin
+          bit closed;
+          closed = flow.update(flows[name].items[position].descriptor);
+          if (flow.merged(int'(value[107:106])) === value) begin
+            return 1;
+          end
+          if (closed) begin
+            break;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
     // Takes the run of the key's pending descriptors whose packet counts match
     // the record, and compares every field with serial processing of the run.
     function match_t take(record_t value);
@@ -511,11 +533,13 @@ package fpe_tb_pkg;
       int count;
       int reason;
       record_t expected;
+      bit overtaking;
       result.ok = 0;
       result.taken = 0;
       result.left = 0;
       result.last_cycle = 0;
       result.last_serial = -1;
+      result.next_cycle = -1;
       result.message = "";
       reason = int'(value[107:106]);
       name = key_text(value[103:0]);
@@ -542,6 +566,7 @@ package fpe_tb_pkg;
         end
       end
       expected = flow.merged(reason);
+      overtaking = expected !== value && newer_run(name, value);
       result.taken = count;
       result.last_cycle = flows[name].items[count - 1].cycle;
       result.last_serial = flows[name].items[count - 1].serial;
@@ -550,8 +575,16 @@ package fpe_tb_pkg;
       end
       pending_total -= count;
       result.left = flows[name].items.size();
+      if (result.left > 0) begin
+        result.next_cycle = flows[name].items[0].cycle;
+      end
       records++;
       reason_count[reason]++;
+      if (overtaking) begin
+        result.message = $sformatf("record of a newer flow of the key left before an older record of the key\n  received %s",
+                                   record_text(value));
+        return result;
+      end
       if (closed && reason != REASON_CLOSE) begin
         result.message = $sformatf("run of %0d packets closes but the reason is %0d", count, reason);
         return result;

@@ -890,6 +890,10 @@ task automatic test_pipeline();
   reversed_stamps();
   wait_sent(1000);
   check_counters("after DR-3", values);
+
+  // DR-2 with all three moves, last so that the cases above keep their
+  // timing against the sweeper's steps
+  full_displacement();
   drain("pipeline");
   check_reversed_stamps();
 endtask
@@ -1614,7 +1618,485 @@ task automatic test_corners();
   for (int phase = 0; phase < 4; phase++) begin
     carried_eviction(phase);
   end
+  eviction_order();
   ring_write(ADDRESS_CONTROL, 32'h1);
   check_counters("after the carried evictions", values);
   drain("corners");
+endtask
+
+// RECORD TIMING
+
+// Cycles count from the cycle after a descriptor's transfer, where the bench
+// sees the transfer. A record handed to join is offered three cycles later,
+// and the bench sees it taken one cycle after that, so the cycle in which a
+// flow ended is the record's cycle less four. That holds only while no
+// record waits ahead, so it is judged only where rec_ready has been high for
+// 256 cycles, long enough to empty the queue.
+localparam int WRITE_LIMIT = 9;
+localparam int JOIN_CYCLES = 3;
+localparam int FOLLOW_LIMIT = 4;
+localparam int FREE_CYCLES = 256;
+
+longint rec_ready_low_cycle;
+int timed_closes;
+longint latest_write;
+int timed_follows;
+longint latest_follow;
+
+typedef struct {
+  longint cycle;
+  int reason;
+  int taken;
+  longint next_cycle;
+} order_entry_t;
+
+bit order_watch [string];
+order_entry_t order_log [string][$];
+
+initial begin
+  rec_ready_low_cycle = 0;
+  timed_closes = 0;
+  latest_write = -1;
+  timed_follows = 0;
+  latest_follow = -1000;
+end
+
+always @(negedge clk) begin
+  if (!rec_ready) begin
+    rec_ready_low_cycle = cycle;
+  end
+end
+
+function automatic void check_record_timing(record_t value, match_t result);
+  int reason;
+  longint ended;
+  reason = int'(value[107:106]);
+  ended = cycle - longint'(JOIN_CYCLES + 1);
+
+  // Fixed latency of a closing descriptor
+  if (reason == REASON_CLOSE && rec_ready_low_cycle < result.last_cycle - FREE_CYCLES) begin
+    longint write_cycle;
+    write_cycle = ended - result.last_cycle;
+    timed_closes++;
+    if (write_cycle > latest_write) begin
+      latest_write = write_cycle;
+    end
+    if (write_cycle > WRITE_LIMIT) begin
+      fail($sformatf("close record %s handed to join in cycle %0d of its closing descriptor, limit %0d",
+                     key_text(value[103:0]), write_cycle, WRITE_LIMIT));
+    end
+  end
+
+  // End against the first descriptor of the key that the record does not hold
+  if (result.next_cycle >= 0 && rec_ready_low_cycle < result.next_cycle - FREE_CYCLES) begin
+    longint behind;
+    behind = ended - result.next_cycle;
+    timed_follows++;
+    if (behind > latest_follow) begin
+      latest_follow = behind;
+    end
+    if (behind > FOLLOW_LIMIT) begin
+      fail($sformatf("record %s (reason %0d) ended in cycle %0d of the first descriptor of its key that it does not hold, limit %0d",
+                     key_text(value[103:0]), reason, behind, FOLLOW_LIMIT));
+    end
+  end
+
+  if (order_watch.exists(key_text(value[103:0]))) begin
+    order_entry_t entry;
+    entry.cycle = cycle;
+    entry.reason = reason;
+    entry.taken = result.taken;
+    entry.next_cycle = result.next_cycle;
+    order_log[key_text(value[103:0])].push_back(entry);
+  end
+endfunction
+
+function automatic void timing_summary();
+  if (timed_closes > 0) begin
+    $display("record timing: %0d close records timed, latest hand-off in cycle %0d of the closing descriptor (limit %0d)",
+             timed_closes, latest_write, WRITE_LIMIT);
+  end
+  if (timed_follows > 0) begin
+    $display("record timing: %0d records left with a newer descriptor of the key pending, latest end in cycle %0d of that descriptor (limit %0d)",
+             timed_follows, latest_follow, FOLLOW_LIMIT);
+  end
+endfunction
+
+// FULL DISPLACEMENT
+
+// DR-2 with all three moves: first, second and third each move once while a
+// packet of one of them, or a sparse stream of all three, follows the
+// arriving flow. Each packet is sent at its own frame offset, so across the
+// cases a packet of the carried flow meets every cycle of every step.
+task automatic full_displacement_case(input int choice, input int offset, input bit stream, inout logic [31:0] moves,
+                                      inout logic [31:0] parks, output bit full);
+  logic [7:0] index_a;
+  logic [7:0] index_b;
+  logic [7:0] index_c;
+  logic [7:0] index_d;
+  logic [7:0] index_e;
+  flow_key_t movers [3];
+  flow_key_t blocker;
+  flow_key_t arriving;
+  logic [31:0] moves_after;
+  logic [31:0] parks_after;
+  string where;
+  where = stream ? $sformatf("DR-2 full, stream from frame %0d", offset)
+                 : $sformatf("DR-2 full, packet of mover %0d at frame %0d", choice, offset);
+  index_a = free_index(0);
+  index_c = free_index(0);
+  index_b = free_index(1);
+  index_d = free_index(1);
+  index_e = free_index(1);
+  movers[0] = key_at(index_a, index_b, 8'd6);
+  movers[2] = key_at(index_c, index_d, 8'd6);
+  movers[1] = key_at(index_c, index_b, 8'd6);
+  blocker = key_at(index_a, index_e, 8'd6);
+  arriving = key_at(index_a, index_e, 8'd6);
+  place(movers[0]);
+  place(movers[2]);
+  place(movers[1]);
+  place(blocker);
+
+  // The arriving flow moves the first mover into the carry, which displaces
+  // the second, which displaces the third into its free way 1 location.
+  send_paced(packet(arriving, 0, FLAG_SYN), 0);
+  if (stream) begin
+    for (int number = 0; number < 9; number++) begin
+      send(packet(movers[number % 3], number % 2, FLAG_ACK), number == 0 ? 2 * offset : 2);
+    end
+  end else begin
+    send(packet(movers[choice], offset % 2, FLAG_ACK), 2 * offset);
+  end
+  wait_sent(1000);
+  read_counter(ADDRESS_DISPLACE_COUNT, moves_after);
+  ring_read(ADDRESS_PARK_COUNT, parks_after);
+  full = moves_after - moves == 32'd3 && parks_after == parks;
+  if (!full) begin
+    fail($sformatf("%s: %0d displacements and %0d parks, expected three moves and no park", where,
+                   moves_after - moves, parks_after - parks));
+  end
+  moves = moves_after;
+  parks = parks_after;
+  for (int mover = 0; mover < 3; mover++) begin
+    close_flow(movers[mover], mover % 2, 0);
+  end
+  close_flow(blocker, 0, 1);
+  close_flow(arriving, 1, 0);
+  wait_sent(1000);
+  wait_cycles(200);
+  for (int mover = 0; mover < 3; mover++) begin
+    if (board.pending_of(movers[mover]) != 0) begin
+      fail($sformatf("%s: %0d packets of mover %0d in no record", where, board.pending_of(movers[mover]), mover));
+    end
+  end
+  if (board.pending_of(blocker) != 0 || board.pending_of(arriving) != 0) begin
+    fail($sformatf("%s: packets of the blocker or the arriving flow in no record", where));
+  end
+  release_indexes(index_a, index_b);
+  release_indexes(index_c, index_d);
+  used_way1[index_e] = 0;
+endtask
+
+// Placing the five flows of a case moves nothing, so the counters read
+// after one case are the start of the next.
+localparam int FULL_OFFSETS = 12;
+
+task automatic full_displacement();
+  int full_cases;
+  bit full;
+  logic [31:0] moves;
+  logic [31:0] parks;
+  full_cases = 0;
+  claim_pending();
+  read_counter(ADDRESS_DISPLACE_COUNT, moves);
+  ring_read(ADDRESS_PARK_COUNT, parks);
+  for (int choice = 0; choice < 3; choice++) begin
+    for (int offset = 0; offset < FULL_OFFSETS; offset++) begin
+      full_displacement_case(choice, offset, 0, moves, parks, full);
+      full_cases += full;
+    end
+  end
+  for (int offset = 0; offset < 6; offset++) begin
+    full_displacement_case(0, offset, 1, moves, parks, full);
+    full_cases += full;
+  end
+  $display("DR-2 full: %0d of %0d cases made all three moves with no park", full_cases, 3 * FULL_OFFSETS + 6);
+endtask
+
+// EVICTION ORDER
+
+// The insert engine evicts the carried flow, with the stash full, after the
+// flow's own packets have kept it from moving for eight frames. The packets
+// go on, so the engine has stopped matching the carry while packets that
+// follow the ones that matched it are still counted in it. After a gap a
+// FIN in each direction follows: the first one the evicted flow does not
+// hold starts a newer flow of the key, which then closes at once. The evicted
+// record must leave first, by cycle 4 of that descriptor.
+task automatic eviction_order_case(input int frames, input int gap, output bit newer);
+  logic [7:0] h0;
+  logic [7:0] h1;
+  flow_key_t occupant;
+  flow_key_t neighbour;
+  flow_key_t arriving;
+  string name;
+  string where;
+  where = $sformatf("eviction order, %0d frames then a gap of %0d", frames, gap);
+  h0 = free_index(0);
+  h1 = free_index(1);
+  occupant = key_at(h0, h1, 8'd6);
+  neighbour = key_at(h0, h1, 8'd6);
+  arriving = key_at(h0, h1, 8'd6);
+  place(occupant);
+  place(neighbour);
+  name = key_text(occupant);
+  order_watch[name] = 1;
+  order_log.delete(name);
+  strict_rate = 1;
+  send_paced(packet(arriving, 0, FLAG_SYN), 0);
+  for (int frame = 0; frame < frames; frame++) begin
+    send_paced(packet(occupant, frame % 3 == 1, FLAG_ACK), 0);
+  end
+  send(packet(occupant, 0, FLAG_FIN | FLAG_ACK), 2 * gap);
+  send(packet(occupant, 1, FLAG_FIN | FLAG_ACK), 0);
+  wait_sent(1000);
+  strict_rate = 0;
+  wait_cycles(200);
+  newer = 0;
+  if (board.pending_of(occupant) != 0) begin
+    fail($sformatf("%s: %0d packets of the carried flow in no record", where, board.pending_of(occupant)));
+  end else if (order_log[name].size() == 2 && order_log[name][0].reason == REASON_EVICT &&
+               order_log[name][1].reason == REASON_CLOSE && order_log[name][1].taken == 2) begin
+    newer = 1;
+    $display("%s: evict record of %0d packets at cycle %0d, %0d cycles after the newer flow's first descriptor; its close record at cycle %0d",
+             where, order_log[name][0].taken, order_log[name][0].cycle,
+             order_log[name][0].cycle - order_log[name][0].next_cycle, order_log[name][1].cycle);
+  end else begin
+    $display("%s: %0d records of the carried key, the first of reason %0d holding %0d packets", where,
+             order_log[name].size(), order_log[name].size() > 0 ? order_log[name][0].reason : -1,
+             order_log[name].size() > 0 ? order_log[name][0].taken : 0);
+  end
+  order_watch.delete(name);
+  close_flow(neighbour, 0, 0);
+  close_flow(arriving, 1, 0);
+  wait_sent(1000);
+  wait_cycles(200);
+  if (board.pending_of(neighbour) != 0 || board.pending_of(arriving) != 0) begin
+    fail($sformatf("%s: packets of the other two flows of the pair in no record", where));
+  end
+  release_indexes(h0, h1);
+endtask
+
+task automatic eviction_order();
+  int frame_counts [9] = '{4, 8, 9, 10, 11, 12, 14, 16, 24};
+  int newer_cases;
+  bit newer;
+  newer_cases = 0;
+  foreach (frame_counts[position]) begin
+    for (int gap = 1; gap <= 2; gap++) begin
+      eviction_order_case(frame_counts[position], gap, newer);
+      newer_cases += newer;
+    end
+  end
+  $display("eviction order: %0d of %0d cases evicted the carried flow with a newer flow of its key behind it", newer_cases,
+           2 * 9);
+  if (newer_cases == 0) begin
+    fail("eviction order: no case evicted a carried flow with a newer flow of its key behind it");
+  end
+endtask
+
+// SEEDS
+
+// Seed pairs written on the ring reach the core at the next core reset. The
+// first pair is random and the second its complement, so every seed input
+// of the hash rises and falls. After each reset probe flows are placed at
+// indexes that the sweeper reaches a few steps later: with TIMEOUT 0 each
+// leaves at the visit of its own index, which shows that the core hashes
+// with the pair the ring holds.
+localparam int SEED_PAIRS = 4;
+localparam int SEED_PROBES = 3;
+localparam int PROBE_WINDOW = 64;
+
+bit seed_high [64];
+bit seed_fell [64];
+
+function automatic void note_seeds();
+  logic [63:0] both;
+  both = {core_seed1, core_seed0};
+  for (int position = 0; position < 64; position++) begin
+    if (both[position]) begin
+      seed_high[position] = 1;
+    end else if (seed_high[position]) begin
+      seed_fell[position] = 1;
+    end
+  end
+endfunction
+
+function automatic int seeds_toggled();
+  int count;
+  count = 0;
+  for (int position = 0; position < 64; position++) begin
+    count += seed_fell[position];
+  end
+  return count;
+endfunction
+
+function automatic logic [7:0] index_from(int way, int low);
+  for (int index = low; index < 256; index++) begin
+    if (way == 0 && !used_way0[index]) begin
+      used_way0[index] = 1;
+      return 8'(index);
+    end
+    if (way == 1 && !used_way1[index]) begin
+      used_way1[index] = 1;
+      return 8'(index);
+    end
+  end
+  $display("no free index from %0d in way %0d", low, way);
+  return 8'(low);
+endfunction
+
+// Flows with descriptors pending hold their indexes.
+function automatic void claim_pending();
+  foreach (board.flows[name]) begin
+    if (board.flows[name].items.size() > 0) begin
+      claim_indexes(descriptor_key(board.flows[name].items[0].descriptor));
+    end
+  end
+endfunction
+
+task automatic check_seed_indexes(input string where);
+  flow_key_t probes [2][SEED_PROBES];
+  logic [7:0] indexes [2][SEED_PROBES];
+  logic [31:0] retries_before;
+  logic [31:0] retries_after;
+  longint since;
+  longint first;
+  longint last_visit;
+  // The ring's counter copies hold their values from before the reset
+  // until the first refresh.
+  wait_sent(2000);
+  wait_cycles(CONFIG_DELAY_CYCLES + 100);
+  free_all_indexes();
+  claim_pending();
+  ring_read(ADDRESS_RETRY_COUNT, retries_before);
+
+  // Step m, from boundary m after the table clear, visits index m - 1.
+  since = cycle - release_cycle - TABLE_CLEAR_CYCLES;
+  first = since / STEP_CYCLES + 3;
+  for (int number = 0; number < SEED_PROBES; number++) begin
+    indexes[0][number] = index_from(0, int'(first) + 2 * number);
+    probes[0][number] = key_at(indexes[0][number], free_index(1), 8'd17);
+  end
+  // Way 1 probes share way 0's first probe index, so they go to way 1.
+  for (int number = 0; number < SEED_PROBES; number++) begin
+    indexes[1][number] = index_from(1, int'(first) + 2 * number + 1);
+    probes[1][number] = key_at(indexes[0][0], indexes[1][number], 8'd17);
+  end
+  probe_time.delete();
+  for (int way = 0; way < 2; way++) begin
+    for (int number = 0; number < SEED_PROBES; number++) begin
+      probe_time[key_text(probes[way][number])] = -1;
+      send_paced(packet(probes[way][number], 0, 8'h00), 0);
+    end
+  end
+  wait_sent(1000);
+  last_visit = 0;
+  for (int way = 0; way < 2; way++) begin
+    for (int number = 0; number < SEED_PROBES; number++) begin
+      longint visit;
+      visit = release_cycle + TABLE_CLEAR_CYCLES + (longint'(indexes[way][number]) + 1) * STEP_CYCLES;
+      if (visit > last_visit) begin
+        last_visit = visit;
+      end
+    end
+  end
+  while (cycle < last_visit + 4 * STEP_CYCLES) begin
+    @(negedge clk);
+  end
+  ring_read(ADDRESS_RETRY_COUNT, retries_after);
+  for (int way = 0; way < 2; way++) begin
+    for (int number = 0; number < SEED_PROBES; number++) begin
+      longint visit;
+      longint exported;
+      longint late;
+      exported = probe_time[key_text(probes[way][number])];
+      visit = release_cycle + TABLE_CLEAR_CYCLES + (longint'(indexes[way][number]) + 1) * STEP_CYCLES;
+      late = longint'(PROBE_WINDOW) + longint'(32'(retries_after - retries_before)) * STEP_CYCLES;
+      if (exported < visit || exported > visit + late) begin
+        fail($sformatf("%s: way %0d probe at index %0d left at cycle %0d, expected in the %0d cycles from %0d: the core did not hash with seeds %08h %08h",
+                       where, way, indexes[way][number], exported, PROBE_WINDOW, visit, core_seed0, core_seed1));
+      end else if (number == 0) begin
+        $display("%s: way %0d probe at index %0d left %0d cycles into the step that visits it", where, way,
+                 indexes[way][number], exported - visit);
+      end
+    end
+  end
+  probe_time.delete();
+  free_all_indexes();
+endtask
+
+task automatic test_seeds();
+  logic [31:0] pairs [SEED_PAIRS][2];
+  watchdog_cycles = 1500000;
+  for (int position = 0; position < 64; position++) begin
+    seed_high[position] = 0;
+    seed_fell[position] = 0;
+  end
+  pairs[0][0] = random.next();
+  pairs[0][1] = random.next();
+  pairs[1][0] = ~pairs[0][0];
+  pairs[1][1] = ~pairs[0][1];
+  for (int pair = 2; pair < SEED_PAIRS; pair++) begin
+    pairs[pair][0] = random.next();
+    pairs[pair][1] = random.next();
+  end
+  boot();
+  note_seeds();
+  ring_write(ADDRESS_TIMEOUT, 32'd2);
+  make_hot_pairs(16);
+  fork
+    traffic(1500, 60, 60, 25, 150);
+  join_none
+  wait_cycles(1500);
+
+  for (int pair = 0; pair < SEED_PAIRS; pair++) begin
+    string where;
+    where = $sformatf("seed pair %0d (%08h %08h)", pair, pairs[pair][0], pairs[pair][1]);
+
+    // Seeds and TIMEOUT written during traffic, then the core reset alone
+    strict_rate = 0;
+    ring_write(ADDRESS_SEED0, pairs[pair][0]);
+    ring_write(ADDRESS_SEED1, pairs[pair][1]);
+    ring_write(ADDRESS_TIMEOUT, 32'd0);
+    wait_cycles(400);
+    traffic_stop = 1;
+    core_reset(8);
+    wait_ready(TABLE_CLEAR_CYCLES + 4000, where);
+    wait_traffic();
+    traffic_stop = 0;
+    if (core_seed0 !== pairs[pair][0] || core_seed1 !== pairs[pair][1]) begin
+      fail($sformatf("%s: the ring holds %08h %08h after the reset", where, ring_seed0, ring_seed1));
+    end
+    note_seeds();
+    check_seed_indexes(where);
+
+    // Traffic on index pairs hashed with the new seeds
+    ring_write(ADDRESS_TIMEOUT, 32'd4);
+    make_hot_pairs(16);
+    strict_rate = 1;
+    fork
+      traffic(4000, 60, 70, 25, 150);
+    join_none
+    wait_cycles(6000);
+  end
+  strict_rate = 0;
+  traffic_stop = 1;
+  wait_traffic();
+  traffic_stop = 0;
+  $display("seeds: %0d of the 64 seed inputs rose and fell", seeds_toggled());
+  if (seeds_toggled() != 64) begin
+    fail($sformatf("seeds: only %0d of the 64 seed inputs rose and fell", seeds_toggled()));
+  end
+  drain("seeds");
 endtask

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 eval "$(python3 - <<'PY'
@@ -24,7 +24,7 @@ print("RUNS=%s" % shlex.quote("\n".join(plusargs)))
 PY
 )"
 
-verilator --binary --timing -O2 --x-assign unique -j 4 -Wno-fatal -Wno-lint -Wno-style $INCLUDES -Irtl \
+verilator --binary --timing -O2 --x-assign unique -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style $INCLUDES -Irtl \
   --top-module "$BENCH_TOP" -Mdir "$out/obj" $DESIGN_FILES $BENCH_FILES -o bench > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
   echo "0 passed, 1 failed"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: power_ratio.sh [--limit PERCENT] [--keep] [--out FOLDER] [--hold-read] DATABASE [SPEF]
+# Usage: power_ratio.sh [--limit PERCENT] [--keep] [--out FOLDER] [--hold-read] [--workload PLUSARGS] DATABASE [SPEF]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -8,16 +8,18 @@ limit=15
 keep=0
 out=build/gatesim/power
 hold_read=0
+workload=
 while [ $# -gt 0 ]; do
   case "$1" in
     --limit) limit=$2; shift 2 ;;
     --keep) keep=1; shift ;;
     --out) out=$2; shift 2 ;;
     --hold-read) hold_read=1; shift ;;
+    --workload) workload=$2; shift 2 ;;
     *) break ;;
   esac
 done
-database=${1:?usage: power_ratio.sh [--limit PERCENT] [--keep] [--out FOLDER] [--hold-read] DATABASE [SPEF]}
+database=${1:?usage: power_ratio.sh [--limit PERCENT] [--keep] [--out FOLDER] [--hold-read] [--workload PLUSARGS] DATABASE [SPEF]}
 spef=${2:-}
 cells=$out/cells.v
 mkdir -p "$out"
@@ -37,11 +39,15 @@ database=$out/database.odb
 # BENCH SOURCES
 # The bench's files, include folders and workload run come from design.json,
 # and each macro gets its behavioural model, since the bench needs its function.
-eval "$(python3 - <<'PY'
-import json, shlex
+# With --workload the run is the one given, which must print the same four
+# window figures.
+eval "$(WORKLOAD_OPTION=$workload python3 - <<'PY'
+import json, os, shlex
 design = json.load(open("design.json"))
 bench = design["bench"]
 runs = [run for run in bench["plusargs"] if "+test=workload" in run.split()]
+if os.environ["WORKLOAD_OPTION"]:
+    runs = [os.environ["WORKLOAD_OPTION"]]
 period = design["clocks"][0]["period_ns"]
 print("BENCH_FILES=%s" % shlex.quote(" ".join(bench["files"])))
 print("INCLUDES=%s" % shlex.quote(" ".join("-I" + path for path in (design.get("inc") or []) + (bench.get("inc") or []))))
@@ -50,10 +56,17 @@ print("WORKLOAD=%s" % shlex.quote("%s +period_ns=%g" % (runs[0] if runs else "",
 PY
 )"
 [ -n "$MACRO_MODELS" ] || fail "design.json names no macro models"
+if [ -z "$workload" ]; then
+  case "$WORKLOAD" in
+    *test=workload*) ;;
+    *) fail "design.json has no +test=workload run" ;;
+  esac
+fi
 case "$WORKLOAD" in
-  *test=workload*) ;;
-  *) fail "design.json has no +test=workload run" ;;
+  *+test=*) ;;
+  *) fail "the workload run names no test: $WORKLOAD" ;;
 esac
+echo "power: workload run $WORKLOAD"
 for model in $MACRO_MODELS $BENCH_FILES; do
   [ -f "$model" ] || fail "missing $model"
 done
