@@ -111,7 +111,10 @@ from the Murphi models.
      - Stash flows return only into a free candidate, one stash slot per
        sweeper step, never by displacement.
      - bench run ``test=sweeper`` (DISPLACE_COUNT flat over 34 idle steps);
-       idle power with an unplaceable stash entry not yet measured
+       bench test ``idle_stash`` run through the power check on run full-4's
+       final layout: 13.71% with a stash entry that cannot return; the
+       ordinary workload's idle window already holds 11 such entries, one
+       take and one park in each of its 16 steps, 14.13%
    * - R2-2
      - A reverse packet from the other port carries a stamp slightly older
        than the forward packet before it, and the unsigned lag becomes
@@ -270,3 +273,41 @@ from the Murphi models.
        solved core lies more than 1% from it. The grid's stack removal
        beside pin edges still depends on where the straps fall.
      - run full-4 (the grid's check and sign-off's grid check pass)
+   * - P-12
+     - The bit-sliced buses spread each gated unit's and stash entry's
+       registers over up to 222 um, the gated branches took up to 255 ps
+       below their gates, and the tree builder held the shorter branches
+       and the free registers back with up to twelve delay buffers: 443.9 ps
+       of insertion and 200.1 ps of skew on run full-4's final layout.
+     - serious
+     - Before the tree, each gate whose registers span more than 100 x
+       60 um is cloned by location (ICGx4, the same enable and test enable),
+       and the free registers are cut the same way behind buffers; gates
+       stand near the root; after the tree the delay buffers are made
+       smaller, the free tree's buffers BUFx8 where slew allows, and the
+       branches are balanced on the timer.
+     - run cts-5 (on full-4's placement, estimates: 377.1 ps and 57.8 ps
+       against 483.7 and 217.4 ps for full-4's own tree stage, and an
+       idle-to-full ratio at the tree stage of 17.18% against 16.19%); not
+       yet on a routed layout
+   * - P-13
+     - The leakage stage's RVT swaps doubled the pins over the Liberty slew
+       limit on the extraction (28 before, 60 after, run full-4), and six
+       long nets missed it before any swap.
+     - serious
+     - A swap whose cell drives a pin over the limit is undone, drivers of
+       pins still over it take a faster flavour, and the closing ECO round
+       resizes the rest.
+     - run leakage-3 (39 pins after the swaps, 35 left for the ECO round);
+       run eco-4
+   * - P-14
+     - A released block has no spare cells, so a metal-only change has
+       nothing to rewire.
+     - minor
+     - 76 groups of ten spare gates and a flop, about 1% of the logic area,
+       on an even grid away from the macros, placed before the tree; inputs
+       tied, outputs free, the flop on its nearest register's clock.
+     - runs spare-1 (a flop with a tied clock was an unclocked endpoint) and
+       spare-2 (constraint checks clean in both modes); run cts-5 from
+       trial spare-2 on
+

@@ -155,6 +155,18 @@ Clocks and resets
   enable, so that no gated branch of the tree spans the core.
 * In ``shift`` both clocks run at 100 MHz in phase, the gates are forced on by
   ``scan_en`` and the memory chip enables are forced off.
+* The bit-sliced buses still spread a unit's or an entry's registers over up
+  to 222 um, so before the tree is built each gate whose registers span
+  more than 100 um across or 60 um up is cloned by location: its registers
+  are cut at the median until each part fits, and each part gets an
+  ``ICGx4`` of its own, with the original gate's clock, enable and test
+  enable, placed three quarters of the way from the part's central register
+  to the core's centre, so that every gate stands near the root and the
+  free tree stays short. The free-running registers are cut the same way,
+  each part behind one LVT buffer, and an LVT buffer at the clock port
+  drives the wire to the tree's root. After the tree is built, the
+  builder's delay buffers with one load become ``BUFx4``, and the branches
+  below the gates are balanced on the timer's arrivals (run cts-5).
 
 Scan
 ----
@@ -183,6 +195,47 @@ Floorplan
   side by side on the north edge, clock and reset at the south centre.
 * Power: M1 and M2 rails, straps on M8 and M9, via stacks down to the rails and
   the macros' M4 pins. Signals route on M1 to M7.
+
+Spare cells
+~~~~~~~~~~~
+
+For metal-only changes after release, groups of spare cells stand on an even
+grid over the standard-cell area, at least 5 um from the macros, placed with
+the logic before the clock tree and the route. Each group holds one
+``DFFHQNx1``, two ``NAND2x1``, two ``NOR2x1``, one ``INVx2``, one ``BUFx4``,
+one ``AOI22x1``, one ``OAI21x1`` and one ``AO22x1`` (all RVT), with every
+input on the group's own ``TIELOx1`` and every output free. Groups are added
+until they reach 1% of the logic cells' area: on run full-4's placement 76
+groups, 760 cells and 90.9 um2 (0.97%). They are don't-touch, so no repair
+sizes or removes them. The flop is a plain ``DFFHQN`` with its clock tied
+low, so the scan stages leave it out of the chains and the tree builder
+leaves it alone. The detailed placement stage lists each group and the
+place of its tie cell in ``build/flow/spare_cells.rpt``; a metal-only change
+rewires the cells of the nearest group and moves none.
+
+The groups and the places of their tie cells in um, from run spare-2 (run
+full-4's placement with this stage; each group's cells stand beside its tie
+cell after legalization)::
+
+      spare_0 (  11.4,   11.6)    spare_1 (  30.0,   11.6)    spare_2 (  48.5,   11.6)    spare_3 (  67.1,   11.6)
+      spare_4 (  85.6,   11.6)    spare_5 ( 104.1,   11.6)    spare_6 ( 122.7,   11.6)    spare_7 ( 141.2,   11.6)
+      spare_8 ( 159.7,   11.6)    spare_9 ( 178.3,   11.6)   spare_10 ( 196.8,   11.6)   spare_11 ( 215.4,   11.6)
+     spare_12 ( 233.9,   11.6)   spare_13 (  11.5,   30.8)   spare_14 (  30.1,   30.8)   spare_15 (  48.5,   30.8)
+     spare_16 (  67.1,   30.8)   spare_17 (  85.6,   30.8)   spare_18 ( 104.1,   30.5)   spare_19 ( 122.7,   30.5)
+     spare_20 ( 141.2,   30.8)   spare_21 ( 159.7,   30.8)   spare_22 ( 178.3,   30.8)   spare_23 ( 196.8,   30.8)
+     spare_24 ( 215.4,   30.5)   spare_25 ( 233.9,   30.8)   spare_26 (  30.0,   50.0)   spare_27 (  48.5,   49.7)
+     spare_28 (  67.1,   50.0)   spare_29 (  85.4,   50.0)   spare_30 ( 104.0,   50.0)   spare_31 ( 122.7,   50.0)
+     spare_32 ( 141.2,   49.7)   spare_33 ( 159.7,   50.0)   spare_34 ( 178.3,   50.0)   spare_35 ( 196.8,   49.7)
+     spare_36 ( 215.4,   50.0)   spare_37 ( 234.1,   50.0)   spare_38 (  11.4,   69.1)   spare_39 (  30.0,   69.1)
+     spare_40 (  48.5,   69.1)   spare_41 (  67.1,   69.1)   spare_42 (  85.6,   68.6)   spare_43 ( 104.1,   69.1)
+     spare_44 ( 122.6,   69.1)   spare_45 ( 141.2,   69.1)   spare_46 ( 159.6,   69.1)   spare_47 ( 178.3,   69.1)
+     spare_48 ( 196.3,   69.1)   spare_49 ( 215.4,   69.1)   spare_50 ( 233.9,   69.1)   spare_51 ( 270.6,   69.4)
+     spare_52 (  11.4,   87.2)   spare_53 (  67.1,   88.3)   spare_54 ( 141.0,   88.3)   spare_55 ( 215.4,   88.3)
+     spare_56 ( 270.2,   87.8)   spare_57 (  11.1,   87.2)   spare_58 (  67.3,  106.9)   spare_59 ( 141.2,  107.5)
+     spare_60 ( 215.4,  107.5)   spare_61 ( 270.4,   87.5)   spare_62 (  10.7,   87.2)   spare_63 (  67.2,  126.6)
+     spare_64 ( 141.3,  126.9)   spare_65 ( 215.4,  126.6)   spare_66 ( 271.2,   86.9)   spare_67 (  53.8,  146.9)
+     spare_68 (  67.1,  145.8)   spare_69 ( 141.2,  145.8)   spare_70 ( 215.4,  145.8)   spare_71 ( 228.4,  144.7)
+     spare_72 (  54.7,  165.2)   spare_73 (  67.1,  165.0)   spare_74 ( 141.2,  165.0)   spare_75 ( 215.4,  165.0)
 
 Flow-table model
 ----------------

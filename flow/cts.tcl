@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clock_nets] macro clock pins taken off"
 
+# CLOCK GATE SPLIT
+source $::env(FLOW_DIR)/clock_gate_split.tcl
+detailed_placement
+estimate_parasitics -placement
+report_step "cts: clock gates split"
+
 # TREE
 # LVT buffers from the approved list only. An RVT tree with one gate level
 # comes to about 390 ps at SS, over the specification's insertion limit.
@@ -44,6 +50,56 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load
 report_step "cts: tree"
+
+# BUFFERS ON MACROS
+# The builder puts a subtree's first buffer at the centre of its sinks, which
+# can lie on a macro when the sinks sit in the channels on either side
+# or above them at the core's edge (clkbuf_0_clock_group_6 in run cts-5,
+# which legalization could not place). Such a buffer moves onto the nearest
+# of its loads.
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set own [$inst getBBox]
+  set on_macro [expr {[$own xMin] < [$core xMin] || [$own yMin] < [$core yMin] ||
+    [$own xMax] > [$core xMax] || [$own yMax] > [$core yMax]}]
+  foreach box $macro_boxes {
+    if {[$own xMin] < [$box xMax] && [$own xMax] > [$box xMin] && [$own yMin] < [$box yMax] && [$own yMax] > [$box yMin]} {
+      set on_macro 1
+    }
+  }
+  if {!$on_macro} {
+    continue
+  }
+  set best {}
+  set best_distance 1e18
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $load_x $load_y]
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation {*}$best
+    incr moved
+  }
+}
+puts "cts: $moved tree buffers moved off macros"
 
 # PROPAGATED CLOCKS
 # The port budgets follow the built tree, so the constraints are read again.
@@ -195,6 +251,11 @@ foreach name [dict keys $macro_clock_nets] {
 }
 unset_dont_use $other_flavours
 report_step "cts: propagated clocks"
+
+# BALANCE AT THE GATES
+source $::env(FLOW_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+report_step "cts: balanced"
 
 # SCAN ORDER
 source $::env(FLOW_DIR)/scan_reorder.tcl
