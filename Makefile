@@ -203,21 +203,15 @@ include flow/own_checks.mk
 # layout. It takes hours and runs outside CI. The command's verdict is the
 # sign-off; the own checks each print PASS or FAIL, and every one runs even
 # when an earlier one fails.
-# signoff-eco does the same on the ECO stage's final files.
 SIGNOFF_OUT := build/signoff/full
 FINAL_NAME ?= final
 FINAL_ODB := $(OUT)/$(FINAL_NAME)/$(TOP).odb
 
-.PHONY: signoff signoff-eco own-checks
+.PHONY: signoff own-checks
 signoff: gds views
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) | tee build/signoff_full.log; \
 	  $(MAKE) own-checks
 	@tail -1 build/signoff_full.log
-
-signoff-eco: eco-final
-	signoff run signoff/$(TOP).toml -D final=eco_final -j $(THREADS) --out build/signoff/eco | tee build/signoff_eco.log; \
-	  $(MAKE) own-checks FINAL_NAME=eco_final
-	@tail -1 build/signoff_eco.log
 
 own-checks: $(OUT)/$(FINAL_NAME).hash
 	@failed=0; \

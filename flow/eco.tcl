@@ -122,40 +122,30 @@ if {$edits ne ""} {
   source $edits
   report_step "eco: edits from $edits"
 } else {
-  # Run full-2's sign-off found 31 ports that meet logic with no buffer, a
-  # leaf clock net whose far sinks had 212 ps of slew at TT, 277 pins over
-  # the slew limit at SS once extracted, and setup and hold misses. Ports are
-  # buffered first, then long clock wires, slew and load, leakage, setup and
-  # hold, and hold again in shift.
+  # The closing round on the extracted layout: the ports are buffered at the
+  # clock-tree stage and leakage and slew by flavour are the leakage stage's
+  # (run full-4), so this round mends only what the extraction still shows:
+  # slew and load, setup at SS and hold at FF, in func and in shift, each
+  # with a small margin, so that few cells change and the detailed route
+  # stays local. Run eco-3's round of 1,051 cells reworked the whole die.
   set utilization_limit 60
-  source $::env(FLOW_DIR)/port_buffers.tcl
-  set port_buffers [buffer_ports_at_logic port_buffer]
-  puts "eco: $port_buffers port buffers"
-  report_step "eco: port buffers"
-  repair_clock_nets -max_wire_length 60
-  report_step "eco: clock wires"
-  repair_design -max_utilization $utilization_limit -slew_margin 10 -cap_margin 10
+  repair_design -max_utilization $utilization_limit -slew_margin 5 -cap_margin 5
   report_step "eco: slew and load"
-  # Leakage goes before setup repair, so that repair mends what the swaps
-  # cost on neighbouring paths.
-  source $::env(FLOW_DIR)/leakage_recovery.tcl
-  recover_leakage eco 30
-  report_step "eco: leakage recovery"
   # Buffer removal joins routed nets, and the incremental global route then
   # stopped with GRT-0703 (no segment at a pin), so buffers stay.
-  repair_timing -setup -setup_margin 0 -max_passes $passes -max_utilization $utilization_limit \
+  repair_timing -setup -setup_margin 3 -max_passes $passes -max_utilization $utilization_limit \
     -skip_buffer_removal
   report_step "eco: setup repair"
-  repair_timing -hold -hold_margin 5 -max_passes $passes -max_utilization $utilization_limit
+  repair_timing -hold -hold_margin 3 -max_passes $passes -max_utilization $utilization_limit
   report_step "eco: hold repair"
   if {$mode eq "func"} {
     source $::env(FLOW_DIR)/shift_hold.tcl
-    repair_shift_hold eco 5 $utilization_limit
+    repair_shift_hold eco 3 $utilization_limit
     report_step "eco: shift hold repair"
     # The shift buffers unload their drivers' other branches, which left
-    # func hold at -8.4 ps at FF on the trial's estimate, so func hold is
+    # func hold at -8.4 ps at FF on run eco-3's estimate, so func hold is
     # repaired once more.
-    repair_timing -hold -hold_margin 5 -max_passes $passes -max_utilization $utilization_limit
+    repair_timing -hold -hold_margin 3 -max_passes $passes -max_utilization $utilization_limit
     report_step "eco: hold repair again in func"
   }
 }
@@ -242,7 +232,11 @@ global_route -end_incremental
 # and the route starts again, five times at most. The rounds are bounded as
 # in the detailed-route stage.
 set attempts 0
-while {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
+set route_needed [expr {$changed > 0 || $destroyed > 0}]
+if {!$route_needed} {
+  puts "eco: nothing changed, no route"
+}
+while {$route_needed && [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
   incr attempts
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
   if {[llength $pins] == 0 || $attempts > 5} {
@@ -294,6 +288,17 @@ if {![file isfile $output] || [file size $output] == 0} {
 if {$violations > 0} {
   utl::error FLW 403 "eco: $violations routing violations left, see $drc_report"
 }
-if {![design_is_routed -verbose]} {
-  utl::error FLW 404 "eco: nets left unrouted in $output"
+# design_is_routed stopped here with "invalid command name" (run eco-4), so
+# the wires are counted as the final stage counts them.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 404 "eco: $unrouted nets left unrouted in $output"
 }

@@ -4,7 +4,6 @@
 PYTHON_EXE ?= python3
 FINAL := $(OUT)/final
 VIEWS := $(OUT)/views
-ECO_FINAL := $(OUT)/eco_final
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_EDITS ?=
 
@@ -18,7 +17,7 @@ FINAL_RUN = FINAL_INPUT=$(1) FINAL_DIR=$(2) $(OPENROAD) -log $(2).log flow/final
 # GDS from a final folder: GDS_RUN(folder)
 GDS_RUN = GDS_DEF=$(1)/$(TOP).def GDS_OUTPUT=$(1)/$(TOP).gds GDS_LOG=$(1).gds.log $(PYTHON_EXE) flow/gds.py
 
-.PHONY: final gds views eco eco-final check-cases-handoff
+.PHONY: final gds views eco check-cases-handoff
 
 # Leakage recovery on the routed database: flavour swaps chosen on the
 # extraction, then applied to the routed database, with no new route.
@@ -27,9 +26,17 @@ leakage: $(OUT)/leakage.hash
 $(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/leakage_recovery.tcl $(RCX_RULES) $(SDC) $(COMMON)
 	$(STAGE) leakage $@ $(OUT)/route_detail.odb $(filter-out $<,$^) -- sh -c 'LEAKAGE_STEP=choose $(OPENROAD) -log $(OUT)/leakage_choose.log flow/leakage.tcl && LEAKAGE_STEP=apply $(OPENROAD) -log $(OUT)/leakage_apply.log flow/leakage.tcl && $(call CHECK_CELLS,$(OUT)/leakage.odb,$(OUT)/leakage.cells.rpt) && $(call CHECK_VT,$(OUT)/leakage.odb,$(OUT)/leakage.vt.rpt)'
 
+# The closing ECO round on the leakage stage's database and its extraction
+# (flavour swaps keep every wire, so the extraction still holds): slew, setup
+# and hold mended with small margins, then an incremental route of the
+# touched nets, or no route where nothing changed (run eco-4).
+eco: $(OUT)/eco.hash
+$(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.tcl flow/shift_hold.tcl $(SDC) $(COMMON) $(ECO_EDITS)
+	$(STAGE) eco $@ $(OUT)/leakage.odb $(OUT)/leakage/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(OUT)/leakage.odb ECO_SPEF=$(OUT)/leakage/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
+
 final: $(OUT)/final.hash
-$(OUT)/final.hash: $(OUT)/leakage.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
-	$(STAGE) final $@ $(OUT)/leakage.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/leakage.odb,$(FINAL))'
+$(OUT)/final.hash: $(OUT)/eco.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) final $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/eco.odb,$(FINAL))'
 
 gds: $(OUT)/gds.hash
 $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
@@ -43,17 +50,6 @@ $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
 views: $(OUT)/views.hash
 $(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl constraints/func.sdc $(RCX_RULES) $(COMMON)
 	$(STAGE) views $@ $(foreach name,odb v pwr.v spef gds func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $(OUT)/final.hash $(OUT)/gds.hash,$^) -- sh -c 'rm -rf $(VIEWS) && VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl && VIEWS_CORNER=FF VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl && VIEWS_STEP=check VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_check.log flow/views.tcl'
-
-# Repair at SS and FF, or the edits of ECO_EDITS (a Tcl file) in its place
-eco: $(OUT)/eco.hash
-$(OUT)/eco.hash: $(OUT)/final.hash flow/eco.tcl flow/shift_hold.tcl flow/leakage_recovery.tcl flow/port_buffers.tcl $(SDC) $(COMMON) $(ECO_EDITS)
-	$(STAGE) eco $@ $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(FINAL)/$(TOP).odb ECO_SPEF=$(FINAL)/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
-
-# The ECO's database gets final files and a GDS of its own, so that the
-# frozen design's stay as they are.
-eco-final: $(OUT)/eco_final.hash
-$(OUT)/eco_final.hash: $(OUT)/eco.hash flow/final.tcl flow/final_sdc.tcl flow/gds.py $(RCX_RULES) $(SDC) $(COMMON)
-	$(STAGE) eco_final $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/eco.odb,$(ECO_FINAL)) && $(call GDS_RUN,$(ECO_FINAL))'
 
 # Each check of these stages must fail once on its bad input.
 CASES := $(OUT)/cases
@@ -70,17 +66,3 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
 	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
 	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
 	@echo "check-cases-handoff: every check failed on its bad input"
-
-# A second ECO round in shift on the first round's final files, for the hold
-# misses that only shift times (paths from ring_clk into clk, whose trees are
-# 250 ps apart while the tester pulses both together), with final files and a
-# GDS of its own.
-ECO_SHIFT_FINAL := $(OUT)/eco_shift_final
-.PHONY: eco-shift eco-shift-final
-eco-shift: $(OUT)/eco_shift.hash
-$(OUT)/eco_shift.hash: $(OUT)/eco_final.hash flow/eco.tcl $(SDC) $(COMMON)
-	$(STAGE) eco_shift $@ $(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_MODE=shift ECO_INPUT=$(ECO_FINAL)/$(TOP).odb ECO_SPEF=$(ECO_FINAL)/$(TOP).spef ECO_OUTPUT=$(OUT)/eco_shift.odb $(OPENROAD) -log $(OUT)/eco_shift.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco_shift.odb,$(OUT)/eco_shift.cells.rpt) && $(call CHECK_VT,$(OUT)/eco_shift.odb,$(OUT)/eco_shift.vt.rpt)'
-
-eco-shift-final: $(OUT)/eco_shift_final.hash
-$(OUT)/eco_shift_final.hash: $(OUT)/eco_shift.hash flow/final.tcl flow/final_sdc.tcl flow/gds.py $(RCX_RULES) $(SDC) $(COMMON)
-	$(STAGE) eco_shift_final $@ $(OUT)/eco_shift.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/eco_shift.odb,$(ECO_SHIFT_FINAL)) && $(call GDS_RUN,$(ECO_SHIFT_FINAL))'

@@ -121,6 +121,8 @@ proc spare_clock_net {x y} {
 set step [expr {double([llength $points]) / $groups_wanted}]
 set spare_count 0
 set spare_area 0.0
+set spare_fixed {}
+set spare_nets {}
 for {set group 0} {$group < $groups_wanted} {incr group} {
   lassign [lindex $points [expr {int($group * $step)}]] x y
   set tie [odb::dbInst_create $spare_block [$spare_db findMaster $spare_tie_master] spare_${group}_tie]
@@ -128,7 +130,7 @@ for {set group 0} {$group < $groups_wanted} {incr group} {
   [$tie findITerm L] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend spare_fixed $tie
   set offset 0
   set index 0
   foreach name $spare_masters {
@@ -149,13 +151,23 @@ for {set group 0} {$group < $groups_wanted} {incr group} {
     $inst setPlacementStatus PLACED
     # A don't-touch flop stops the tree builder (ODB-0370).
     if {[$master getName] ne [lindex $spare_masters 0]} {
-      $inst setDoNotTouch 1
+      lappend spare_fixed $inst
     }
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($spare_dbu * $spare_dbu)}]
     incr spare_count
     incr index
   }
-  $tie_net setDoNotTouch 1
+  lappend spare_nets $tie_net
+}
+
+# Supplies first: the grid's connection rules skip a don't-touch cell, and
+# the final stage found 1,520 spare supply pins unconnected (run cts-5).
+global_connect
+foreach inst $spare_fixed {
+  $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+  $net setDoNotTouch 1
 }
 puts [format "spare_cells: %d groups of %d cells and a tie cell, %d cells, %.1f um2, %.2f%% of %.1f um2 of logic cells" \
   $groups_wanted [llength $spare_masters] $spare_count $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
