@@ -166,12 +166,13 @@ while the block runs. Crossings between ``clk`` and ``ring_clk`` are
 handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
-Port timing of run full-4's hand-off views (``make views``, written from
-the final folder before the net rename of ``scan_out[11]``; the timing of
-that layout is the same). The views are timing models of the block in
-func with its clock tree inside, so the constraints count from the edge at
-the clock port. Output delays are read at the SDC's loads. Worst values
-over each bus, in ps (``report_views.tcl``):
+Port timing of the committed hand-off views (``views/``, written by
+``make views`` from run full-4's final folder ``final_fixed``, run views-1).
+The views are timing models of the block in func with its clock tree
+inside, so the constraints count from the edge at the clock port. Their
+output arcs are indexed by the load outside the block, and the table gives
+them at the SDC's loads. Worst values over each bus, in ps
+(``report_views.tcl``):
 
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
@@ -188,13 +189,20 @@ Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          497.1 to 502.6         289.3 to 289.8
-``rec_valid``           546.8 to 552.7         306.8 to 310.0
-``rec_data``            470.3 to 605.9         270.2 to 329.9
-``ring_out_valid``      301.1 to 305.3         179.8 to 180.9
-``ring_out_data``       282.4 to 311.0         172.8 to 182.7
-``scan_out``            404.6 to 464.1         242.3 to 274.1
+``desc_ready``          491.1 to 495.0         286.1 to 286.2
+``rec_valid``           515.2 to 518.0         290.4 to 292.0
+``rec_data``            442.9 to 563.9         256.5 to 311.9
+``ring_out_valid``      295.3 to 297.9         176.7 to 177.4
+``ring_out_data``       276.6 to 304.0         169.6 to 179.6
+``scan_out``            397.2 to 457.4         239.1 to 270.0
 ======================= ====================== ======================
+
+At a top of one slice that reads these views (run views-1), the port paths
+read up to 19.3 ps more setup slack at SS and up to 21.2 ps more hold slack
+at FF than flat timing of the block on its SPEF: the models carry no
+derates, and each output has one table, taken from the late paths, for
+setup and hold alike. A chip top should time the slice's port paths flat
+or keep that margin at them.
 
 The descriptor inputs must hold for up to 195.2 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
@@ -321,14 +329,18 @@ the macros.
 Views
 -----
 
-``make views`` writes the hand-off views from the final folder: Liberty at
-SS and at FF (each in a session of its own, from the func SDC without the
-clock ports' driving cells), the LEF abstract, the netlist with and without
-supplies, the SPEF (one extraction, which serves both corners, since the
-kit's rules hold one process corner) and the SDC of func and shift. Run
-full-4's views were written from its first final folder, before the final
-stage renamed the inner net that the netlist had joined to
-``scan_out[11]``, and have not been written again.
+``make views`` writes the hand-off views from the final folder, one corner
+a session: Liberty at SS and at FF from the func SDC without the clock
+ports' driving cells and without port loads, with VDD and VSS as supply
+pins; the LEF abstract with every pin on its edge and the M8 and M9 supply
+straps; constraints for the top at each corner (clocks and port budgets
+counted from the clock port); the GDS with the macros as the kit ships
+them (empty cells); the netlist with and without supplies; one SPEF,
+``fulvetta_fpe_all_corners.spef``, since the kit's extraction rules hold
+one process corner and sign-off's SS, TT and FF files are the same
+extraction; and the func and shift SDC. A last session checks the written
+files. The abstract, both Liberty views and both top SDC files are
+committed under ``views/`` and compared with each new build by sign-off.
 
 Known limits
 ------------

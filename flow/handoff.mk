@@ -66,3 +66,12 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
 	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
 	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
 	@echo "check-cases-handoff: every check failed on its bad input"
+
+# The committed views come from the closing run's final folder: after a pass
+# that changes the layout, this copies the built ones over them, and
+# sign-off's rebuilt check compares the two on every run.
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_SS.sdc $(TOP)_FF.sdc
+.PHONY: views-copy
+views-copy: $(OUT)/views.hash
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/

@@ -127,3 +127,9 @@ A global route with its repair from trial h's database (4 threads) read
 -332.4 ps of setup at SS before repair (full-4: -425.9 ps) and was stopped
 by hand in its first repair round after 50 minutes, once trial m had
 replaced h; it decided nothing.
+
+Trial q's database, taken through the final stage without routing (the
+spare cells' supplies connected first, see run spare-1), passed sign-off's
+structure (7 of 7), equiv (6 of 6) and rtl (7 of 7) checks against full-4's
+synthesized netlist: the cloned gates and the group buffers keep every
+register's clock function.

@@ -55,3 +55,8 @@ hour and a half here, so the round belongs in every pass after the leakage
 stage, on that stage's database and extraction, and the stage skips the
 route when the repair changes nothing. Views, GDS and the full sign-off
 were not made from this folder.
+
+Sign-off's clocks check on the same folder failed as on full-4 (clock
+slew 158.9 ps at TT at 29 pins, worst ``u_arbiter.address[46]``), since
+the round leaves the tree alone; its figures read +4.0 ps of setup and
++5.5 ps of hold.

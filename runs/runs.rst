@@ -238,3 +238,123 @@ standard cells without macros.
      - 0 (router); 0 judged markers (deck)
      - 10,334 (sign-off)
      - full-4.rst
+   * - route-2
+     - 4abb197 (RTL), 85c8f7b (flow)
+     - full-4's detailed-route markers and congestion read; one global route trial with more derating on the cell rows
+     - --
+     - --
+     - --
+     - 0 (trial)
+     - --
+     - --
+     - route-2.rst
+   * - views-1
+     - 4abb197 (RTL), d48090b (flow)
+     - hand-off views of full-4's final folder; a one-slice top against flat timing
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - views-1.rst
+   * - analysis-idle
+     - 4abb197 (RTL), c269416 (flow)
+     - idle window of full-4's final layout: power check and clock gates
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - analysis-idle.rst
+   * - analysis-update
+     - 4abb197 (RTL), c269416 (flow)
+     - update loop on full-4's final SPEF at SS
+     - +17.8 (the loop)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - analysis-update.rst
+   * - analysis-latency
+     - 4abb197 (RTL), c269416 (flow)
+     - record latency from the plan and the bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - analysis-latency.rst
+   * - analysis-lookup
+     - 4abb197 (RTL), c269416 (flow)
+     - lookup cycle and stash CAM on full-4's final SPEF at SS
+     - -1.7 (lookup), +20.2 (CAM)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - analysis-lookup.rst
+   * - analysis-hash
+     - 4abb197 (RTL), c269416 (flow)
+     - hash index fanout to the six macros; one unrestricted synthesis for its area
+     - +98.0 (index), +340.6 (to the macros)
+     - --
+     - --
+     - --
+     - --
+     - 6,885.6 against 7,827.8 (synthesis)
+     - analysis-hash.rst
+   * - power-3
+     - 4abb197 (RTL), 6ad985c (bench)
+     - power check on full-4's final layout with an idle window that opens on a stash entry that cannot return
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - power-3.rst
+   * - leakage-3
+     - 4abb197 (RTL), 80686f5 (flow)
+     - leakage stage's choice on full-4's routed database with the slew guard
+     - -1.7 (extracted)
+     - -1.7 (extracted)
+     - -0.8 (FF, extracted)
+     - --
+     - --
+     - --
+     - leakage-3.rst
+   * - spare-1
+     - 4abb197 (RTL), a6ff053 and 33c86e7 (flow)
+     - detailed placement with spare cells on full-4's repaired database, three trials
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - spare-1.rst
+   * - cts-5
+     - 4abb197 (RTL), 0d3a109 (flow)
+     - clock tree stage alone on full-4's placement, 19 trials of gate cloning, grouping, placement and balance
+     - +10.8 (SS, estimate, trial q)
+     - 0
+     - +5.0 (FF, estimate)
+     - --
+     - --
+     - --
+     - cts-5.rst
+   * - eco-4
+     - 4abb197 (RTL), 33c86e7 (flow)
+     - closing ECO round on full-4's final layout, routed; final files and sign-off's slack, electrical and clocks checks
+     - +7.1 (estimate); +4.0 (sign-off)
+     - 0
+     - +5.9 (FF, estimate); +5.5 (sign-off)
+     - --
+     - 0 (router)
+     - --
+     - eco-4.rst

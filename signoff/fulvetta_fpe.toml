@@ -2,8 +2,8 @@ include = "signoff/fulvetta_fpe.limits.toml"
 design = "design.json"
 patience = 6
 
-# The final folder: "final" for the routed design, "eco_final" after the
-# ECO stage (signoff run ... -D final=eco_final).
+# The final folder: "final" for the routed design (signoff run ... -D
+# final=NAME for another folder under build/flow).
 [vars]
 final = "final"
 

@@ -16,52 +16,56 @@ corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. Run full-4 is the latest: `make signoff THREADS=8
-RECORD=1` from a clean checkout of commit edb5e36 (brought forward to
-e4fb415 before the stages that read the later files; its record lists
-each step) built every stage to the final layout and GDS. Detailed routing
-ended clean after 17 rounds. After the GDS the make run was stopped to end
-within the session, the final stage was run again with the net rename of
-e4fb415, and `signoff run` ran in full in both modes on that folder with
-`--record`, beside the own checks and `make views`, which wrote the
-hand-off views from the first final folder, before the rename.
+Not signed off. Run full-4 is the latest complete pass: `make signoff
+THREADS=8 RECORD=1` from a clean checkout of commit edb5e36 (brought
+forward to e4fb415 before the stages that read the later files; its record
+lists each step) built every stage to the final layout and GDS, and
+`signoff run` ran in full in both modes on its final folder with
+`--record`. The verdict is SIGNOFF OPEN: 24 checks passed, and slack,
+clocks and electrical failed, each on the pending list with its figure.
+The own checks pass except the clock tree (443.9 ps of insertion and
+200.1 ps of skew on the final SPEF); the idle-to-full ratio passes at
+14.13%.
 
-The verdict is SIGNOFF OPEN: 24 checks passed, and the three that failed,
-slack, clocks and electrical, are on the pending list with their figures.
-Setup misses by 1.7 ps at SS at one endpoint and hold by 0.8 ps at FF at
-one endpoint in func and shift (run full-3: -81.3, -16.0 and -148.6 ps).
-60 pins exceed the slew limit at SS, and clock slew at TT reaches
-158.9 ps against 60 at 29 pins. rtl, structure, drc and the rest pass, and
-every port meets a buffer. The own checks pass except the clock tree,
-443.9 ps of insertion and 200.1 ps of skew on the final SPEF; the
-idle-to-full power ratio passes at 14.13%.
+Since full-4 the flow has changed at each open item, each change tried on
+full-4's own databases, stage by stage; no full pass has run with them yet,
+so the figures of the target table below are still full-4's:
 
-Since run full-3, with the run that showed each need:
+- Clock tree (run cts-5, design review P-12): clock gates whose registers
+  span more than 100 x 60 um are cloned by location as ICGx4 near the root,
+  the free registers are cut into groups behind buffers, an LVT buffer
+  drives the clock port's wire, and after the tree the delay buffers are
+  made smaller and the branches balanced on the timer. On full-4's
+  placement: 377.1 ps of insertion and 57.8 ps of skew on the estimate,
+  against 483.7 and 217.4 ps for full-4's own tree stage; full-4's
+  extraction read 0.94 of the estimate, so about 355 and 54 ps are
+  expected, insertion still a few ps over its limit. The idle-to-full
+  ratio at the tree stage rose from 16.19% to 17.18%, which would put the
+  final ratio near its limit. The cloned netlist passes sign-off's equiv,
+  rtl and structure checks.
+- Timing and slew (runs leakage-3 and eco-4, P-13): the leakage stage
+  undoes swaps that break the slew limit and makes drivers of slow pins
+  faster by flavour, and an ECO round now runs in every pass after it.
+  On full-4's final layout that round changed 31 cells, routed clean in
+  1 h 34 min, and sign-off's slack check then passed in both modes at every
+  corner (+4.0 ps setup, +5.5 ps hold); 17 pins at SS stayed over the slew
+  limit, all on drivers that full-4's old leakage stage had made RVT.
+- Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
+  logic area, placed before the tree (the plan, Spare cells).
+- Route run time (run route-2): the slow late rounds of full-4's detailed
+  route sat on the grid's M2-to-M9 via stacks in the densest bins; the
+  fixes that data suggests are not yet tried on a route.
+- Hand-off views (run views-1), integration notes, the analyses of the
+  requirements' risks (runs analysis-idle, -update, -latency, -lookup,
+  -hash), bench cases for the listed test gaps, proofs for two surviving
+  mutants (`make formal`) and faults for every own check are in place.
 
-- RTL: the arbiter's record select is decoded from the key select, so no
-  register is merged (run rtl-1). The RTL is frozen again at commit
-  4abb197 (the plan, RTL freeze).
-- Estimates carry 13% more wire capacitance, which full-3's extraction
-  measured (design review P-10), and global-route repair works to a 20 ps
-  hold margin; the global route's setup now lies within 17 ps of the
-  extraction (+15.2 against -1.7 ps), where full-3's lay 105 ps apart.
-- Port buffers at the clock-tree stage and the shift hold round in each
-  global-route repair round (run gr-1).
-- A leakage stage on the routed database swaps flavours on the extraction
-  with no new route (runs leakage-2 and full-4).
-- The final stage renames an inner net that carries a port's name, which
-  the written netlist had joined to `scan_out[11]` (run full-4).
-- The floorplan keeps the frozen outline (design review P-11), and the
-  crossing entry for scan chain 0's ring tail names the ring node's
-  registers, since the tail flop changes with the layout.
-
-The ECO stage has not run on full-4's layout. Figures come from run full-4
-(flow of commits edb5e36 to e4fb415) unless another run is named; every
-run has a row in `runs/runs.rst`.
+Figures come from run full-4 (flow of commits edb5e36 to e4fb415) unless
+another run is named; every run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -1.7 ps at SS (1 endpoint), hold -0.8 ps at FF in func and shift (1 endpoint), a miss; global route read +15.2 ps and +20.0 ps (full-3: -81.3, -16.0 and -148.6 ps in shift) | full-4 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -1.7 ps at SS (1 endpoint), hold -0.8 ps at FF in func and shift (1 endpoint), a miss; after the ECO round on the same layout sign-off's slack check passes (+4.0 and +5.5 ps) | full-4; eco-4 |
 | Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
 | Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-4 |
@@ -69,8 +73,8 @@ run has a row in `runs/runs.rst`.
 | Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-4 |
 | SLVT share | at most 32% of instances | 4.8% on the final layout (11.4% before the leakage stage) | full-4 |
 | Banned cells | none in any netlist | none after every stage and in the final netlist | full-4 |
-| Idle to full power | at most 15% | 14.13% on the final layout with extracted parasitics (idle 2.082 mW, load 14.728 mW, from the check's window reports); full-3: 15.96% | full-4 |
-| Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); full-3: 134.8 and 419.1 ps | full-4 |
+| Idle to full power | at most 15% | 14.13% on the final layout with extracted parasitics (idle 2.082 mW, load 14.728 mW, from the check's window reports); 13.71% with an idle window that opens on a stash entry that cannot return (bench test `idle_stash`, same layout) | full-4; power check on full-4 |
+| Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); the new tree stage on full-4's placement: 57.8 and 377.1 ps on the estimate | full-4; cts-5 |
 | Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-4 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-4 |
 | IR drop | 3% per rail | 1.84% (11.6 mV), sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-4 |
@@ -96,7 +100,8 @@ size check's bound is looser than the requirements; our own count is above.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | table of runs and records of the runs that decided something |
-| `tests/` | test inputs written here (`tests/cases/`) and the four-state reset simulation |
+| `tests/` | test inputs written here (`tests/cases/`), the four-state reset simulation, faults for the own checks (`tests/faults/`), proofs (`tests/formal/`) and the one-slice top (`tests/top/`) |
+| `views/` | hand-off views of the final layout, generated by `make views` and compared with each build by sign-off |
 
 ## Tools
 
@@ -105,7 +110,8 @@ Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off
 is the installed `signoff` command; only its SIGNOFF PASS counts as signed
 off. The Murphi models need Debian's `rumur` package and run outside CI with
-`make model`.
+`make model`; the proofs of `make formal` need SymbiYosys (`sby`) with
+Yosys's ABC.
 
 ## Test command
 
@@ -120,15 +126,16 @@ floorplan and scan), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make all` | approved list, synthesis, floorplan, scan, grid, placement, clock tree, routing, leakage, final files, GDS, hand-off views, checks and the picture |
+| `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
 | `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record |
-| `make leakage` | flavour swaps on the extracted routed database, with no new route |
-| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation |
-| `make eco` | the ECO stage on the final database: repair at SS and FF, or the edits of `ECO_EDITS` |
-| `make signoff-eco` | the ECO stage's final files and GDS, `signoff run` on them (`-D final=eco_final`) and the own checks |
-| `make views` | Liberty at SS and at FF (one session each), LEF abstract, netlists, SPEF and SDC for the chip top |
+| `make leakage` | flavour swaps on the extracted routed database for leakage and slew, with no new route |
+| `make eco` | the closing ECO round on the leakage stage's database: slew, setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
+| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation; `make own-check-cells` and the like run one |
+| `make views` | Liberty at SS and at FF (one session each), LEF abstract, top SDC per corner, netlists, SPEF, GDS and the check of the written views |
+| `make views-copy` | copies the built abstract, Liberty views and top SDC over the committed ones in `views/`, after a pass that changes the layout |
 | `make bench` | every bench run, the model agreement and the reset check |
+| `make formal` | proofs that mutants 95 and 108 change no port and that `scan_en` disables the memories and opens every clock gate (outside CI, about 16 minutes) |
 | `make check-cases`, `make gatesim-cases`, `make check-cases-cts`, `make check-cases-handoff` | each check of our own failing on its bad input |
 | `make model` | the two Murphi models, outside CI |
 
@@ -139,63 +146,72 @@ read data holds between reads, as an SRAM does (run power-2).
 ## Known weaknesses
 
 - The CRC seeds cannot change which keys collide. The hash is affine in the
-  key, so a seed only XORs every index with a constant. Only one pair of
-  seeds other than the default is exercised, and 27 of the hash's 64 seed
-  inputs never toggle in the bench.
-- A flow that the insert engine evicts is handed to join up to about eight
-  cycles after the engine stops matching it, so a newer flow of the same key
-  that closes in that window can leave first.
-- The DR-2 bench cases park the carried flow before its third move, so a full
-  three-move displacement with packets behind it is never exercised. For the
-  stash-return counterexample cases nothing seen at the ports shows that a
-  swept delay hit the hazard window.
-- Surviving mutants of the sign-off draw (runs full-3 and full-4, as in full-2), each
-  applied by hand in a scratch copy of the RTL and run through the bench
-  with a digest of every output port in every cycle; no test catches them
-  yet:
+  key, so a seed only XORs every index with a constant. The bench's `seeds`
+  run writes four seed pairs through the ring across core resets, and all
+  64 seed inputs now toggle; its probes tell seeds apart only by the low
+  8 bits of the CRC, which is all the index uses.
+- The interface now fixes the order of one key's records (Record order and
+  latency): a flow ends by cycle 4 of the first descriptor of its key that
+  it does not hold, so records leave in descriptor order, evictions by the
+  insert engine included. A flow whose descriptors arrive in every accept
+  slot keeps the engine busy, and its evict record waits as long as the
+  stream lasts; the specification sets no bound on that.
+- The nine-cycle latency from acceptance to the record write is checked at
+  the record ports on closing descriptors only, where `rec_ready` has been
+  high for 256 cycles; that the queue is then empty is an argument, not a
+  proof.
+- Surviving mutants of sign-off's draw (runs full-3 and full-4):
   - 95 (`sweep_index[1]` inverted) and 108 (bit 3 of the engine's `moves`
-    forced to 0 outside a close) left the port digests of all 12 bench
-    runs unchanged. By reading the RTL, 95 differs only in B slots, where
-    no reader of the index acts, and 108 only in a value that the engine
-    never reads, since eight moves end the displacement and every new one
-    reloads the count. These are arguments and simulations, not proofs.
+    forced to 0 outside a close) are proved to change no output of the
+    flow table and the insert engine (`make formal`; 108 unbounded from a
+    start with every register at zero; 95 in three machine-checked parts
+    whose joining over time is argued in the script). Sign-off still
+    counts them as survivors.
   - 11 (`state == SWEEP_DATA` stuck at 0 in the sweeper's `own_valid`)
-    drops the sweeper's conflict check, so the engine reads or commits one
-    frame earlier when it targets the slot that the sweeper is judging.
-    The bench never reaches that meeting; a scratch test reached it 6
-    times in 72 cases and saw the stash level and displace count differ,
-    but the specification does not fix how many cycles a move takes, so no
-    test may pin it.
+    makes the engine read one frame earlier when it targets the slot that
+    the sweeper is judging. The bench test `sweep_meeting` reaches that
+    meeting 59 times in 60 cases and checks every record, the counters and
+    the stash, and passes on the mutant too: no outcome that the
+    specification fixes changes, since it leaves the cycles of a move
+    open. The test has no bench run, since design.json holds the twelve
+    that sign-off allows.
   - 18 (`~test_mode` stuck at 1 in the record queue's enable) shows only
-    with `scan_en` high, where the specification gives no functional
-    outcome and sign-off's gate-level runs could not pass such a run.
+    with `scan_en` high, where the interface now says the state is
+    undefined; `tests/formal/scan_memories.sh` proves that `scan_en` high
+    disables every memory and opens every gate, and fails on the mutant,
+    but sign-off's draw does not run it.
   - The scan-only logic is exercised only by the scan shift simulation.
 - The kit's file `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib` holds the
   250407 release, whose XOR2 and XNOR2 arcs differ from the SS file
   (STA-1111), so FF timing through those cells rests on the newer release.
 - The bench's memory models scramble unread data; the power check uses
   holding models instead (run power-2). Figures that rest on the SRAMs'
-  abstract, typical-only models (macro delays, macro power) are estimates.
+  abstract, typical-only models (macro delays, macro power) are estimates,
+  and sign-off's 62.4 mW of workload power includes 21.0 mW of the assumed
+  3 mW a macro.
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
-- Each stash entry's registers spread over the whole core width, which
-  lengthens the gated branches of the tree; the clock tree misses both its
-  limits. On run full-3's final layout the latest register was the join's
-  `input_forward[36]` (419 ps at SS with derates): one net of the join's
-  gated tree fans out to nine leaf buffers up to 110 um apart, and its wire
-  alone costs 145 ps. The free registers are then held back by up to eight
-  delay buffers at the root to match, which sets the insertion of the
-  whole tree.
+- The clock tree misses both limits on full-4's layout. The new tree stage
+  (run cts-5) brings skew inside its limit on the estimate, but insertion
+  stays a few ps over, set by the latest branch's own delay with no
+  padding above it, and its cloned gates near the root raise the idle
+  power at the tree stage by about one point; neither is measured on a
+  routed layout yet. Clock slew at TT reached 158.9 ps at 29 pins on
+  full-4 (the arbiter's address registers on a 60 um leaf of the free
+  registers' tree); the new stage's estimate reads 83.9 ps at 42 pins.
 - The grid stage's removal of stacks beside macro pin edges depends on
-  where the straps fall against the macros: a die 0.162 um wider left
-  pieces of a macro's M4 supply pins unconnected (PSM-0069), so the
-  floorplan keeps the outline frozen at RTL freeze.
-- Global-route repair at a 20 ps hold margin put in about 4,400 hold
-  buffers in func and shift (run full-4), and global and detailed routing
-  took 54 minutes and 3 h 24 min, against 21 minutes and 2 h 34 min in
-  run full-3.
-- Run full-4's hand-off views come from its first final folder, whose
-  written netlist still joined an inner net to `scan_out[11]`; they have
-  not been written again from the renamed one.
+  where the straps fall against the macros, so the floorplan keeps the
+  outline frozen at RTL freeze.
+- Routing takes most of a pass: global route with repair 54 minutes and
+  detailed route 3 h 24 min in full-4, and the ECO round's route 1 h
+  34 min on full-4's layout even for 31 cells (run eco-4), since each of
+  its first rounds works over the whole die. Run route-2 places the slow
+  late rounds on the grid's via stacks in the densest bins; placement at a
+  lower density and keep-outs on the stack columns are not yet tried.
+- A chip top that reads the views sees port paths up to 21.2 ps more
+  optimistic in hold at FF than flat timing (run views-1), and the views
+  hold no shift-mode model.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
+- Sign-off's faults check cannot yet run the clock tree check's fault: the
+  check fails on full-4's clean layout (pending).
