@@ -128,25 +128,43 @@ if {$edits ne ""} {
   # slew and load, setup at SS and hold at FF, in func and in shift, each
   # with a small margin, so that few cells change and the detailed route
   # stays local. Run eco-3's round of 1,051 cells reworked the whole die.
+  # The round repairs only what misses on the extraction (setup at SS,
+  # hold at FF, slew and load), since any change costs a route over the
+  # whole die (run eco-4: 1 h 34 min for 31 cells); shift hold is repaired
+  # where it misses its margin.
   set utilization_limit 60
-  repair_design -max_utilization $utilization_limit -slew_margin 5 -cap_margin 5
-  report_step "eco: slew and load"
+  set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set hold_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts [format "eco: misses before the round: setup %.1f ps, hold %.1f ps, %d slew and %d load pins" \
+    $setup_worst $hold_worst $slew_misses $cap_misses]
+  if {$slew_misses > 0 || $cap_misses > 0} {
+    repair_design -max_utilization $utilization_limit -slew_margin 5 -cap_margin 5
+    report_step "eco: slew and load"
+  }
   # Buffer removal joins routed nets, and the incremental global route then
   # stopped with GRT-0703 (no segment at a pin), so buffers stay.
-  repair_timing -setup -setup_margin 3 -max_passes $passes -max_utilization $utilization_limit \
-    -skip_buffer_removal
-  report_step "eco: setup repair"
-  repair_timing -hold -hold_margin 3 -max_passes $passes -max_utilization $utilization_limit
-  report_step "eco: hold repair"
+  if {$setup_worst < 0.0} {
+    repair_timing -setup -setup_margin 3 -max_passes $passes -max_utilization $utilization_limit \
+      -skip_buffer_removal
+    report_step "eco: setup repair"
+  }
+  if {$hold_worst < 0.0} {
+    repair_timing -hold -hold_margin 3 -max_passes $passes -max_utilization $utilization_limit
+    report_step "eco: hold repair"
+  }
   if {$mode eq "func"} {
     source $::env(FLOW_DIR)/shift_hold.tcl
     repair_shift_hold eco 3 $utilization_limit
     report_step "eco: shift hold repair"
     # The shift buffers unload their drivers' other branches, which left
     # func hold at -8.4 ps at FF on run eco-3's estimate, so func hold is
-    # repaired once more.
-    repair_timing -hold -hold_margin 3 -max_passes $passes -max_utilization $utilization_limit
-    report_step "eco: hold repair again in func"
+    # repaired once more where it misses.
+    if {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min] < 0.0} {
+      repair_timing -hold -hold_margin 3 -max_passes $passes -max_utilization $utilization_limit
+      report_step "eco: hold repair again in func"
+    }
   }
 }
 report_corner_slacks "eco: estimated"

@@ -17,10 +17,11 @@ report_step "route_detail: start"
 # Signals on M2 to M7; M8 and M9 carry the grid only. The rounds are bounded:
 # in run full-1 the count fell to 25 by round 12 and then hovered between 8
 # and 27 for over an hour without a database. Violations left after round 20
-# go to the ECO stage with the database saved.
+# go to the ECO stage with the database saved. Each round's markers are
+# kept, since the first round's were lost in run full-4 (run route-2).
 detailed_route \
   -output_drc $out_dir/route_detail.drc.rpt -output_maze $out_dir/route_detail.maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+  -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 report_step "route_detail: routed"
 # Saved before the antenna rounds, so that a failure there keeps the route.
 write_db $out_dir/route_detail_routed.odb

@@ -358,3 +358,13 @@ standard cells without macros.
      - 0 (router)
      - --
      - eco-4.rst
+   * - place-4
+     - 4abb197 (RTL), this commit (flow)
+     - global placement alone on full-4's grid database at a target density of 0.45
+     - -68.9 (placement)
+     - -4,301
+     - --
+     - --
+     - --
+     - --
+     - place-4.rst
