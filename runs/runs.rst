@@ -359,7 +359,7 @@ standard cells without macros.
      - --
      - eco-4.rst
    * - place-4
-     - 4abb197 (RTL), this commit (flow)
+     - 4abb197 (RTL), ebb34b4 (flow)
      - global placement alone on full-4's grid database at a target density of 0.45
      - -68.9 (placement)
      - -4,301
