@@ -123,6 +123,28 @@ close to its limit and is judged again on the next full pass's final
 layout. Nothing here is measured on a routed layout yet.
 
 
+Clock slew
+----------
+
+Clock slew at TT on the estimate, worst register clock pin: full-4's own
+tree stage 148.9 ps (40 pins over 60 ps; its final layout read 158.9 ps at
+29 pins), trial q 83.9 ps (42 pins), the worst a 9-sink leaf of the engine's
+``victim_reverse`` gate whose far sink sees 86 ps at SS. Three more trials
+on q:
+
+- t: ``repair_clock_nets -max_wire_length 40`` after the balance: one long
+  wire buffered, 35.0 ps worst clock slew at TT with no pin over 60, but
+  489.5 ps of insertion, 145.4 ps of skew and 2,338 hold buffers; not
+  understood, not kept.
+- u: sink clusters of 20 within 20 um: 374.2 and 59.6 ps, the same 83.9 ps
+  clock slew.
+- v: ``repair_clock_nets -max_wire_length 25`` before the balance: 318
+  long wires buffered; the stage's setup repair then started from
+  -490.8 ps at a cloned join gate's enable and had not ended when the
+  session's trials stopped.
+
+The clock slew stays open (pending row ``fulvetta_fpe:clocks``).
+
 A global route with its repair from trial h's database (4 threads) read
 -332.4 ps of setup at SS before repair (full-4: -425.9 ps) and was stopped
 by hand in its first repair round after 50 minutes, once trial m had

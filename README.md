@@ -52,9 +52,15 @@ so the figures of the target table below are still full-4's:
   limit, all on drivers that full-4's old leakage stage had made RVT.
 - Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
   logic area, placed before the tree (the plan, Spare cells).
-- Route run time (run route-2): the slow late rounds of full-4's detailed
-  route sat on the grid's M2-to-M9 via stacks in the densest bins; the
-  fixes that data suggests are not yet tried on a route.
+- Route run time (runs route-2 and place-4): the slow late rounds of
+  full-4's detailed route sat on the grid's M2-to-M9 via stacks in the
+  densest bins. Placement now targets a density of 0.45, which keeps every
+  10 um bin under 51% at placement (63.5% before); its effect on the route
+  is not measured yet.
+- Run gr-6 took the whole new flow from full-4's grid database to the
+  global route: the tree read 377.4 ps of insertion and 60.9 ps of skew on
+  the estimate, the idle-to-full ratio at the tree stage 17.46%, and the
+  first global route -225.9 ps of setup before repair (full-4: -425.9 ps).
 - Hand-off views (run views-1), integration notes, the analyses of the
   requirements' risks (runs analysis-idle, -update, -latency, -lookup,
   -hash), bench cases for the listed test gaps, proofs for two surviving
@@ -198,7 +204,11 @@ read data holds between reads, as an SRAM does (run power-2).
   power at the tree stage by about one point; neither is measured on a
   routed layout yet. Clock slew at TT reached 158.9 ps at 29 pins on
   full-4 (the arbiter's address registers on a 60 um leaf of the free
-  registers' tree); the new stage's estimate reads 83.9 ps at 42 pins.
+  registers' tree); the new stage's estimate reads 83.9 ps at 42 pins on
+  full-4's placement (run cts-5) and 133.0 ps at 104 pins on the placement
+  at 0.45 (run gr-6), with long leaves below the gates and the free
+  register groups. Macro clock pins are still hung on the tree from
+  estimates, not from extracted latencies.
 - The grid stage's removal of stacks beside macro pin edges depends on
   where the straps fall against the macros, so the floorplan keeps the
   outline frozen at RTL freeze.
