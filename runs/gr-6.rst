@@ -46,11 +46,24 @@ The global route's first repair round, with the stage's own lines::
     route_global: after repair round 1: fast corner, setup WNS 170.9 ps, TNS 0.0 ps, hold WNS 2.4 ps, TNS 0.0 ps
     route_global: round 1, setup WNS -65.7 ps, 69 slew misses
 
-Full-4's first round ended at -240.5 ps with 2,215 func and 743 shift hold
-buffers and 32 slew misses; here 275 and 607, the tighter tree needing far
-fewer. The round took about 45 minutes on a machine shared with other
-runs. The later rounds had not ended when the session's runs stopped, so
-this run has no final global-route figure and no database.
+The later rounds::
 
-What it decided: the next full pass starts from this flow; the clock slew
-at TT and the idle ratio are the figures to watch on its final layout.
+    route_global: round 2, setup WNS -16.8 ps, 69 slew misses
+    route_global: round 3, setup WNS -25.5 ps, 69 slew misses
+    route_global: slow corner, setup WNS -25.5 ps, TNS -1755.8 ps, hold WNS 36.4 ps, TNS 0.0 ps
+    route_global: fast corner, setup WNS 168.6 ps, TNS 0.0 ps, hold WNS 19.6 ps, TNS 0.0 ps
+    route_global: done in 4070 s
+
+Full-4's rounds ended at -240.5, -37.6 and +15.2 ps with 2,215 func and 743
+shift hold buffers in the first and 32 slew misses, then none; here the
+first round needed 275 and 607, the later ones 51, 1 and 4, the tighter
+tree needing far fewer. Setup ended 25.5 ps short, and the same 69 slew
+misses stayed through all three rounds, which repair_design did not take;
+they were not read in this session. The stage took 68 minutes (full-4:
+54) on a machine shared with other runs, and ended with 65,758 instances
+and an SLVT share of 11.1%.
+
+What it decided: the next full pass starts from this flow once the 69 slew
+misses and the last 25.5 ps of setup are read and mended at the global
+route; the clock slew at TT and the idle ratio are the figures to watch on
+its final layout.

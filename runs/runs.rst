@@ -370,10 +370,10 @@ standard cells without macros.
      - place-4.rst
    * - gr-6
      - 4abb197 (RTL), ebb34b4 (flow)
-     - make route_global from full-4's grid database with every change since full-4; stopped in the global route's second repair round
-     - -65.7 (global route, round 1)
-     - -875 (round 1)
-     - +2.4 (FF, round 1)
+     - make route_global from full-4's grid database with every change since full-4
+     - -25.5 (global route)
+     - -1,756 (global route)
+     - +19.6 (FF, global route)
      - 0 (first route)
      - not run
      - --

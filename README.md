@@ -57,10 +57,12 @@ so the figures of the target table below are still full-4's:
   densest bins. Placement now targets a density of 0.45, which keeps every
   10 um bin under 51% at placement (63.5% before); its effect on the route
   is not measured yet.
-- Run gr-6 took the whole new flow from full-4's grid database to the
-  global route: the tree read 377.4 ps of insertion and 60.9 ps of skew on
-  the estimate, the idle-to-full ratio at the tree stage 17.46%, and the
-  first global route -225.9 ps of setup before repair (full-4: -425.9 ps).
+- Run gr-6 took the whole new flow from full-4's grid database through
+  the global route: the tree read 377.4 ps of insertion and 60.9 ps of
+  skew on the estimate, the idle-to-full ratio at the tree stage 17.46%,
+  no overflow, and after three repair rounds -25.5 ps of setup at SS and
+  +19.6 ps of hold at FF with 69 slew misses left (full-4: +15.2 ps, none),
+  with 938 hold buffers at the global route against full-4's 3,236.
 - Hand-off views (run views-1), integration notes, the analyses of the
   requirements' risks (runs analysis-idle, -update, -latency, -lookup,
   -hash), bench cases for the listed test gaps, proofs for two surviving
