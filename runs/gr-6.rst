@@ -58,12 +58,20 @@ Full-4's rounds ended at -240.5, -37.6 and +15.2 ps with 2,215 func and 743
 shift hold buffers in the first and 32 slew misses, then none; here the
 first round needed 275 and 607, the later ones 51, 1 and 4, the tighter
 tree needing far fewer. Setup ended 25.5 ps short, and the same 69 slew
-misses stayed through all three rounds, which repair_design did not take;
-they were not read in this session. The stage took 68 minutes (full-4:
+misses stayed through all three rounds, which repair_design did not take:
+read afterwards on the stage's database with the global route's
+estimate, 51 are test-enable pins of cloned gates (up to 390.2 ps against
+320; the scan enable now reaches 164 gates), 12 are leaf-buffer inputs of
+one lookup part's clock subtree (up to 425.5 ps) and 6 are clock pins of
+the arbiter's free registers in the macro channels (up to 502.5 ps at
+``write_enable[5]``). Repair leaves clock nets alone, and the scan enable
+is held by case analysis in func. The stage took 68 minutes (full-4:
 54) on a machine shared with other runs, and ended with 65,758 instances
 and an SLVT share of 11.1%.
 
-What it decided: the next full pass starts from this flow once the 69 slew
-misses and the last 25.5 ps of setup are read and mended at the global
+What it decided: the next full pass starts from this flow once the scan
+enable's fanout to the cloned gates is buffered, the long clock nets (the
+lookup part's subtree, the free registers in the macro channels) are
+mended at the tree, and the last 25.5 ps of setup are read at the global
 route; the clock slew at TT and the idle ratio are the figures to watch on
 its final layout.

@@ -61,7 +61,8 @@ so the figures of the target table below are still full-4's:
   the global route: the tree read 377.4 ps of insertion and 60.9 ps of
   skew on the estimate, the idle-to-full ratio at the tree stage 17.46%,
   no overflow, and after three repair rounds -25.5 ps of setup at SS and
-  +19.6 ps of hold at FF with 69 slew misses left (full-4: +15.2 ps, none),
+  +19.6 ps of hold at FF with 69 slew misses left (full-4: +15.2 ps, none;
+  51 are test-enable pins of the cloned gates, 18 on long clock nets),
   with 938 hold buffers at the global route against full-4's 3,236.
 - Hand-off views (run views-1), integration notes, the analyses of the
   requirements' risks (runs analysis-idle, -update, -latency, -lookup,
