@@ -13,6 +13,10 @@
 set split_limit_x [expr {[info exists ::env(GATE_SPAN_X)] ? $::env(GATE_SPAN_X) : 100.0}]
 set split_limit_y [expr {[info exists ::env(GATE_SPAN_Y)] ? $::env(GATE_SPAN_Y) : 60.0}]
 set split_minimum 16
+# A free group costs one buffer, so groups are cut down to fewer sinks: with
+# the gates' minimum, one group of run cts-6 kept seven registers 110 um
+# apart, 100.7 ps of clock slew at TT on the estimate.
+set split_group_minimum [expr {[info exists ::env(GROUP_MINIMUM)] ? $::env(GROUP_MINIMUM) : 1}]
 # Each gate or group buffer lies this share of the way from its part's
 # anchor towards the core's centre, where the tree's root stands.
 set split_pull [expr {[info exists ::env(GATE_PULL)] ? $::env(GATE_PULL) : 0.75}]
@@ -24,9 +28,65 @@ proc split_centre {iterm} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $split_dbu}]]
 }
 
-# Parts of a sink list, each within the limits or too small to cut
-proc split_parts {sinks} {
+# A cut through a macro that stands between sinks beside it: a branch with
+# sinks on both sides would cross or go round the macro (run gr-6: a lookup
+# part's subtree across two macros of the row read 425 ps of slew at its
+# leaf buffers on the global route). Returns the two sides, or nothing.
+proc split_at_macro {sinks} {
+  global split_macro_boxes
+  foreach box $split_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set before 0
+    set after 0
+    set under 0
+    set over 0
+    foreach sink $sinks {
+      lassign [lindex $sink 1] x y
+      if {$y > $y0 && $y < $y1} {
+        if {$x < $x0} { incr before }
+        if {$x > $x1} { incr after }
+      }
+      if {$x > $x0 && $x < $x1} {
+        if {$y < $y0} { incr under }
+        if {$y > $y1} { incr over }
+      }
+    }
+    if {$before && $after} {
+      set axis 0
+      set cut [expr {($x0 + $x1) / 2.0}]
+    } elseif {$under && $over} {
+      set axis 1
+      set cut [expr {($y0 + $y1) / 2.0}]
+    } else {
+      continue
+    }
+    set low {}
+    set high {}
+    foreach sink $sinks {
+      if {[lindex $sink 1 $axis] < $cut} {
+        lappend low $sink
+      } else {
+        lappend high $sink
+      }
+    }
+    return [list $low $high]
+  }
+  return {}
+}
+
+# Parts of a sink list, each on one side of every macro and within the
+# limits or too small to cut
+proc split_parts {sinks {minimum {}}} {
   global split_limit_x split_limit_y split_minimum
+  if {$minimum eq ""} {
+    set minimum $split_minimum
+  }
+  if {![info exists ::env(GATE_MACRO_CUT)] || $::env(GATE_MACRO_CUT)} {
+    set sides [split_at_macro $sinks]
+    if {$sides ne ""} {
+      return [concat [split_parts [lindex $sides 0] $minimum] [split_parts [lindex $sides 1] $minimum]]
+    }
+  }
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -40,14 +100,14 @@ proc split_parts {sinks} {
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
   set over_x [expr {$width / $split_limit_x}]
   set over_y [expr {$height / $split_limit_y}]
-  if {($over_x <= 1.0 && $over_y <= 1.0) || [llength $sinks] < 2 * $split_minimum} {
+  if {($over_x <= 1.0 && $over_y <= 1.0) || [llength $sinks] < 2 * $minimum} {
     return [list $sinks]
   }
   set axis [expr {$over_x >= $over_y ? 0 : 1}]
   set sorted [lsort -real -index [list 1 $axis] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_parts [lrange $sorted 0 [expr {$half - 1}]]] \
-    [split_parts [lrange $sorted $half end]]]
+  return [concat [split_parts [lrange $sorted 0 [expr {$half - 1}]] $minimum] \
+    [split_parts [lrange $sorted $half end] $minimum]]
 }
 
 # The sink nearest a part's centre, where its gate or buffer goes: the
@@ -86,6 +146,15 @@ proc split_anchor {part} {
 
 set split_block [ord::get_db_block]
 set split_dbu [$split_block getDbUnitsPerMicron]
+set split_macro_boxes {}
+foreach inst [$split_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend split_macro_boxes [list [expr {[$box xMin] / double($split_dbu)}] \
+      [expr {[$box yMin] / double($split_dbu)}] [expr {[$box xMax] / double($split_dbu)}] \
+      [expr {[$box yMax] / double($split_dbu)}]]
+  }
+}
 set split_gates 0
 set split_clones 0
 set split_gate_list {}
@@ -201,7 +270,7 @@ foreach iterm [$split_clock_net getITerms] {
 }
 set split_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
-foreach part [split_parts $free_sinks] {
+foreach part [split_parts $free_sinks $split_group_minimum] {
   lassign [split_anchor $part] anchor_x anchor_y
   set buffer [odb::dbInst_create $split_block $split_buffer_master clock_group_buffer_$index]
   set group_net [odb::dbNet_create $split_block clock_group_$index]

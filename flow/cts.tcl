@@ -51,6 +51,73 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -repair_clock_nets -dont_use_dummy_load
 report_step "cts: tree"
 
+# LONG LEAVES
+# A leaf net of the builder that spans more than leaf_span um gives its far
+# registers a slow clock edge: 61.4 ps at TT on the estimate over 94 um of
+# half perimeter in trial hoist2 of run cts-6, where the clocks item allows
+# 60. Such a leaf is cut at the median along its longer side, and the far
+# half gets a copy of the leaf buffer at its centre, fed from the same net,
+# so that every register keeps the same number of levels.
+set leaf_span [expr {[info exists ::env(LEAF_SPAN)] ? $::env(LEAF_SPAN) : 80.0}]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_cuts 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$leaf || [llength $sinks] < 4} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) / double($dbu) <= $leaf_span} {
+    continue
+  }
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  lassign [$inst getLocation] x y
+  # The buffer keeps the half nearer to it.
+  set first [lindex $near 0]
+  set last [lindex $far end]
+  if {abs([lindex $last $axis] - ($axis == 1 ? $x : $y)) < abs([lindex $first $axis] - ($axis == 1 ? $x : $y))} {
+    lassign [list $far $near] near far
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_far"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set total_x 0
+  set total_y 0
+  foreach sink $far {
+    lassign $sink iterm sink_x sink_y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr total_x $sink_x
+    incr total_y $sink_y
+  }
+  $copy setLocation [expr {$total_x / [llength $far]}] [expr {$total_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr leaf_cuts
+}
+puts "cts: $leaf_cuts leaves over $leaf_span um cut in two"
+
 # BUFFERS ON MACROS
 # The builder puts a subtree's first buffer at the centre of its sinks, which
 # can lie on a macro when the sinks sit in the channels on either side
@@ -280,6 +347,10 @@ write_db $out_dir/cts_tree.odb
 # global route.
 set utilization_limit 60
 report_corner_slacks "cts: before repair"
+# The cloned gates' test-enable pins hang on the scan enable's buffered
+# nets from the repair stage, which were sized for one gate each.
+repair_design_scan func -slew_margin 10 -cap_margin 10 -max_utilization $utilization_limit
+report_step "cts: electrical repair"
 repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 10 \
   -max_buffer_percent 5 -max_utilization $utilization_limit \
   -skip_buffer_removal

@@ -140,7 +140,7 @@ if {$edits ne ""} {
   puts [format "eco: misses before the round: setup %.1f ps, hold %.1f ps, %d slew and %d load pins" \
     $setup_worst $hold_worst $slew_misses $cap_misses]
   if {$slew_misses > 0 || $cap_misses > 0} {
-    repair_design -max_utilization $utilization_limit -slew_margin 5 -cap_margin 5
+    repair_design_scan $mode -max_utilization $utilization_limit -slew_margin 5 -cap_margin 5
     report_step "eco: slew and load"
   }
   # Buffer removal joins routed nets, and the incremental global route then

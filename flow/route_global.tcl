@@ -49,7 +49,7 @@ set utilization_limit 62
 set hold_margin 20
 proc repair_round {} {
   global utilization_limit hold_margin
-  repair_design -max_utilization $utilization_limit -slew_margin 20 -cap_margin 20
+  repair_design_scan func -max_utilization $utilization_limit -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 40 -max_passes 20 -max_buffer_percent 5 \
     -max_utilization $utilization_limit -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_utilization $utilization_limit
