@@ -170,7 +170,7 @@ CHECK_CLOCK_TREE = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_clo
 cts: $(OUT)/cts.hash
 # The insertion and skew check runs on the final layout with the other own
 # checks, and on this stage's database by 'make check-clock-tree'.
-$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/port_buffers.tcl $(SDC) $(COMMON)
+$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/scan_repair.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/port_buffers.tcl $(SDC) $(COMMON)
 	$(STAGE) cts $@ $(OUT)/place_detail.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl && $(call CHECK_CELLS,$(OUT)/cts.odb,$(OUT)/cts.cells.rpt) && $(call CHECK_VT,$(OUT)/cts.odb,$(OUT)/cts.vt.rpt)'
 
 .PHONY: check-clock-tree
@@ -186,7 +186,7 @@ check-cases-cts: $(OUT)/cts.hash
 # ROUTING
 .PHONY: route_global route_detail route
 route_global: $(OUT)/route_global.hash
-$(OUT)/route_global.hash: $(OUT)/cts.hash flow/route_global.tcl flow/shift_hold.tcl $(SDC) $(COMMON)
+$(OUT)/route_global.hash: $(OUT)/cts.hash flow/route_global.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON)
 	$(STAGE) route_global $@ $(OUT)/cts.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/route_global.log flow/route_global.tcl && $(call CHECK_CELLS,$(OUT)/route_global.odb,$(OUT)/route_global.cells.rpt) && $(call CHECK_VT,$(OUT)/route_global.odb,$(OUT)/route_global.vt.rpt)'
 
 route: route_detail

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan_repair.tcl
 
 # DATABASE AND CORNERS
 # Repair must see hold at FF as well as setup at SS, so both corners are

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan_repair.tcl
 
 # INPUTS
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$out_dir/final/$design.odb"}]

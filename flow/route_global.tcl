@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan_repair.tcl
 
 # DATABASE AND CORNERS
 read_db $out_dir/cts.odb
