@@ -378,3 +378,33 @@ standard cells without macros.
      - not run
      - --
      - gr-6.rst
+   * - full-5
+     - 4abb197 (RTL), ebb34b4 (flow)
+     - gr-6 continued into the detailed route; stopped in its third round
+     - --
+     - --
+     - --
+     - --
+     - 7,871 (router, 60% into round 2)
+     - --
+     - full-5.rst
+   * - cts-6
+     - 4abb197 (RTL), 37c59a0 (flow)
+     - clock tree stage alone on gr-6's placement, 14 trials of macro cuts, groups, hoisting and balance, read before the stage's repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cts-6.rst
+   * - gr-7
+     - 4abb197 (RTL), 70e767e (flow)
+     - make route_global from gr-6's placed database with run cts-6's tree and the scan-enable repair
+     - +7.9 (global route)
+     - 0
+     - +14.9 (FF, global route)
+     - 0
+     - not run
+     - --
+     - gr-7.rst

@@ -28,42 +28,47 @@ The own checks pass except the clock tree (443.9 ps of insertion and
 14.13%.
 
 Since full-4 the flow has changed at each open item, each change tried on
-full-4's own databases, stage by stage; no full pass has run with them yet,
+full-4's or run gr-6's databases, stage by stage; no full pass has run with
+them yet,
 so the figures of the target table below are still full-4's:
 
-- Clock tree (run cts-5, design review P-12): clock gates whose registers
-  span more than 100 x 60 um are cloned by location as ICGx4 near the root,
-  the free registers are cut into groups behind buffers, an LVT buffer
-  drives the clock port's wire, and after the tree the delay buffers are
-  made smaller and the branches balanced on the timer. On full-4's
-  placement: 377.1 ps of insertion and 57.8 ps of skew on the estimate,
-  against 483.7 and 217.4 ps for full-4's own tree stage; full-4's
-  extraction read 0.94 of the estimate, so about 355 and 54 ps are
-  expected, insertion still a few ps over its limit. The idle-to-full
-  ratio at the tree stage rose from 16.19% to 17.18%, which would put the
-  final ratio near its limit. The cloned netlist passes sign-off's equiv,
-  rtl and structure checks.
-- Timing and slew (runs leakage-3 and eco-4, P-13): the leakage stage
-  undoes swaps that break the slew limit and makes drivers of slow pins
-  faster by flavour, and an ECO round now runs in every pass after it.
-  On full-4's final layout that round changed 31 cells, routed clean in
+- Clock tree (runs cts-5, cts-6 and gr-7, design review P-12): clock
+  gates whose registers span more than 100 x 60 um, or stand on both sides
+  of a macro, are cloned by location as ICGx4 near the root; the free
+  registers are cut into groups behind buffers by the same rules; an LVT
+  buffer drives the clock port's wire; leaves over 80 um are split in two;
+  and after the tree the branches are balanced on the timer (delay buffers
+  above late branches taken out, late branches hung one level higher,
+  early branches slowed by RVT buffers below their gate, then padded). On
+  gr-6's placement (run gr-7): 356.6 ps of insertion and 57.3 ps of skew on
+  the estimate, which full-4's extraction would read as about 336 and
+  54 ps; no register clock pin over 50 ps at TT on the estimate; an
+  idle-to-full ratio of 16.40% at the tree stage, which full-4's fall to
+  its final layout would bring to about 14.3%. The tree stage's netlist
+  passes sign-off's equiv, rtl and structure checks.
+- Timing and slew (runs leakage-3, eco-4 and gr-7, P-13): the leakage
+  stage undoes swaps that break the slew limit and makes drivers of slow
+  pins faster by flavour, and an ECO round now runs in every pass after
+  it. On full-4's final layout that round changed 31 cells, routed clean in
   1 h 34 min, and sign-off's slack check then passed in both modes at every
   corner (+4.0 ps setup, +5.5 ps hold); 17 pins at SS stayed over the slew
   limit, all on drivers that full-4's old leakage stage had made RVT.
+  Electrical repair now runs with the scan enable free, so that the cloned
+  gates' test-enable pins are buffered. Run gr-7's global route met setup
+  (+7.9 ps at SS) and hold (+14.9 ps at FF) on its estimate after one
+  repair round with no slew miss, in 36 minutes.
 - Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
   logic area, placed before the tree (the plan, Spare cells).
-- Route run time (runs route-2 and place-4): the slow late rounds of
-  full-4's detailed route sat on the grid's M2-to-M9 via stacks in the
-  densest bins. Placement now targets a density of 0.45, which keeps every
-  10 um bin under 51% at placement (63.5% before); its effect on the route
-  is not measured yet.
-- Run gr-6 took the whole new flow from full-4's grid database through
-  the global route: the tree read 377.4 ps of insertion and 60.9 ps of
-  skew on the estimate, the idle-to-full ratio at the tree stage 17.46%,
-  no overflow, and after three repair rounds -25.5 ps of setup at SS and
-  +19.6 ps of hold at FF with 69 slew misses left (full-4: +15.2 ps, none;
-  51 are test-enable pins of the cloned gates, 18 on long clock nets),
-  with 938 hold buffers at the global route against full-4's 3,236.
+- Route run time (runs route-2, place-4 and full-5): the slow late rounds
+  of full-4's detailed route sat on the grid's M2-to-M9 via stacks in the
+  densest bins, and placement now targets a density of 0.45. With that
+  placement and gr-6's tree, the detailed route (run full-5, stopped in its
+  third round) took about twice full-4's work a round for as many
+  violations, and a quarter of its markers lay in 3% of the core at the
+  centre, where the tree stage pulls the clock gates; the design then had
+  344 clock nets with the builder's double-spacing rule against full-4's
+  114. Runs dr0-gr7 and gr-7b compare the first round of the detailed
+  route with and without that rule.
 - Hand-off views (run views-1), integration notes, the analyses of the
   requirements' risks (runs analysis-idle, -update, -latency, -lookup,
   -hash), bench cases for the listed test gaps, proofs for two surviving
@@ -83,7 +88,7 @@ another run is named; every run has a row in `runs/runs.rst`.
 | SLVT share | at most 32% of instances | 4.8% on the final layout (11.4% before the leakage stage) | full-4 |
 | Banned cells | none in any netlist | none after every stage and in the final netlist | full-4 |
 | Idle to full power | at most 15% | 14.13% on the final layout with extracted parasitics (idle 2.082 mW, load 14.728 mW, from the check's window reports); 13.71% with an idle window that opens on a stash entry that cannot return (bench test `idle_stash`, same layout) | full-4; power check on full-4 |
-| Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); the new tree stage on full-4's placement: 57.8 and 377.1 ps on the estimate | full-4; cts-5 |
+| Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); the new tree stage on gr-6's placement: 57.3 and 356.6 ps on the estimate, not yet on a routed layout | full-4; gr-7 |
 | Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-4 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-4 |
 | IR drop | 3% per rail | 1.84% (11.6 mV), sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-4 |
@@ -201,26 +206,23 @@ read data holds between reads, as an SRAM does (run power-2).
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
 - The clock tree misses both limits on full-4's layout. The new tree stage
-  (run cts-5) brings skew inside its limit on the estimate, but insertion
-  stays a few ps over, set by the latest branch's own delay with no
-  padding above it, and its cloned gates near the root raise the idle
-  power at the tree stage by about one point; neither is measured on a
-  routed layout yet. Clock slew at TT reached 158.9 ps at 29 pins on
-  full-4 (the arbiter's address registers on a 60 um leaf of the free
-  registers' tree); the new stage's estimate reads 83.9 ps at 42 pins on
-  full-4's placement (run cts-5) and 133.0 ps at 104 pins on the placement
-  at 0.45 (run gr-6), with long leaves below the gates and the free
-  register groups. Macro clock pins are still hung on the tree from
-  estimates, not from extracted latencies.
+  (runs cts-6 and gr-7) meets them on the estimate with about 14 ps of
+  insertion to spare once scaled by full-4's extraction, and no register
+  clock pin over 50 ps at TT; none of it is measured on a routed layout
+  yet. The balance's rounds interact (each hoist loads the level above),
+  so its result depends on the placement; trials that padded every early
+  branch or built an own trunk diverged (run cts-6). Macro clock pins are
+  still hung on the tree from estimates, not from extracted latencies.
 - The grid stage's removal of stacks beside macro pin edges depends on
   where the straps fall against the macros, so the floorplan keeps the
   outline frozen at RTL freeze.
 - Routing takes most of a pass: global route with repair 54 minutes and
   detailed route 3 h 24 min in full-4, and the ECO round's route 1 h
   34 min on full-4's layout even for 31 cells (run eco-4), since each of
-  its first rounds works over the whole die. Run route-2 places the slow
-  late rounds on the grid's via stacks in the densest bins; placement at a
-  lower density and keep-outs on the stack columns are not yet tried.
+  its first rounds works over the whole die. With the new tree the
+  detailed route worked about twice as hard a round (run full-5), its
+  markers crowded at the core's centre under the pulled clock gates; a
+  full pass with it does not fit one working session.
 - A chip top that reads the views sees port paths up to 21.2 ps more
   optimistic in hold at FF than flat timing (run views-1), and the views
   hold no shift-mode model.
