@@ -46,10 +46,16 @@ report_step "cts: clock gates split"
 # because they are RVT.
 set other_flavours [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_R */INV*_ASAP7_75t_SL}]
 set_dont_use $other_flavours
+# The builder gives each clock root's nets a double-spacing rule, and with
+# a root for every cloned gate that came to 330 nets, most of them starting
+# at the core's centre. The first round of the detailed route then took
+# 5 h 8 min of CPU for 34,026 violations on run gr-7's global route; on
+# run gr-7b's, built without the rule, 1 h 2 min for 23,514 (run route-3).
+# The tree's nets therefore get no non-default rule.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 report_step "cts: tree"
 
 # LONG LEAVES

@@ -52,4 +52,4 @@ random cycles rather than a proof, as sign-off notes.
 What it decided: the tree stage and the global route now meet their
 targets on the estimates with one repair round, so the next full pass
 starts from this flow; the detailed route's work at the crowded centre
-(run full-5) is the open question, which runs dr0-gr7 and gr-7b address.
+(run full-5) is the open question, which run route-3 takes up.

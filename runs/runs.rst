@@ -408,3 +408,23 @@ standard cells without macros.
      - not run
      - --
      - gr-7.rst
+   * - gr-7b
+     - 4abb197 (RTL), 70e767e (flow) with the tree built without the spacing rule
+     - make route_global as gr-7, the builder's command with -apply_ndr none
+     - +16.0 (global route)
+     - 0
+     - +20.0 (FF, global route)
+     - 0
+     - not run
+     - --
+     - route-3.rst
+   * - route-3
+     - 4abb197 (RTL), 70e767e (flow)
+     - first two detailed-route rounds on gr-7's and gr-7b's global routes
+     - --
+     - --
+     - --
+     - --
+     - 5,014 (router, round 1, gr-7b)
+     - --
+     - route-3.rst

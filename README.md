@@ -67,8 +67,11 @@ so the figures of the target table below are still full-4's:
   violations, and a quarter of its markers lay in 3% of the core at the
   centre, where the tree stage pulls the clock gates; the design then had
   344 clock nets with the builder's double-spacing rule against full-4's
-  114. Runs dr0-gr7 and gr-7b compare the first round of the detailed
-  route with and without that rule.
+  114. Without that rule the router's first two rounds on the new tree
+  took 2 h of CPU in 16 minutes, for 5,014 violations after the second,
+  against 9 h 31 min of CPU for full-5's second round alone and 7 h 24 min
+  for full-4's first two (run route-3); the tree stage now builds without
+  it. The whole detailed route without the rule is not measured yet.
 - Hand-off views (run views-1), integration notes, the analyses of the
   requirements' risks (runs analysis-idle, -update, -latency, -lookup,
   -hash), bench cases for the listed test gaps, proofs for two surviving
@@ -219,10 +222,12 @@ read data holds between reads, as an SRAM does (run power-2).
 - Routing takes most of a pass: global route with repair 54 minutes and
   detailed route 3 h 24 min in full-4, and the ECO round's route 1 h
   34 min on full-4's layout even for 31 cells (run eco-4), since each of
-  its first rounds works over the whole die. With the new tree the
-  detailed route worked about twice as hard a round (run full-5), its
-  markers crowded at the core's centre under the pulled clock gates; a
-  full pass with it does not fit one working session.
+  its first rounds works over the whole die. With the new tree and the
+  builder's spacing rule the detailed route worked about twice as hard a
+  round (run full-5); without the rule its first two rounds took a
+  quarter of full-4's work (run route-3), but no whole route, ECO round or
+  sign-off has run with it, so whether a full pass fits one working
+  session is still open.
 - A chip top that reads the views sees port paths up to 21.2 ps more
   optimistic in hold at FF than flat timing (run views-1), and the views
   hold no shift-mode model.
