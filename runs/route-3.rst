@@ -34,4 +34,11 @@ gr-7's, M6 0.4.
 What it decided: the spacing rule on the tree's 330 nets made the router's
 work about five times larger, and the tree stage now builds without it.
 The rule's effect on the clock nets' extracted delay and slew is not yet
-measured. Run gr-7b's full detailed route was started after these rounds.
+measured.
+
+gr-7b's whole detailed route, ``flow/route_detail.tcl`` run directly in its
+clone with 8 threads: eight rounds (23,514, 5,014, 4,258, 248, 18, 11, 11
+and 0 violations), 27 min 36 s and 3 h 0 min of CPU in all, peak memory
+19.1 GB, no antenna violation, 0 routing violations left (full-4: 17
+rounds, 3 h 24 min). Its database was not taken further: the leakage
+stage, the ECO round, the final stage and sign-off have not run on it.

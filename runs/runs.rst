@@ -420,11 +420,11 @@ standard cells without macros.
      - route-3.rst
    * - route-3
      - 4abb197 (RTL), 70e767e (flow)
-     - first two detailed-route rounds on gr-7's and gr-7b's global routes
+     - first two detailed-route rounds on gr-7's and gr-7b's global routes, then gr-7b's whole detailed route
      - --
      - --
      - --
      - --
-     - 5,014 (router, round 1, gr-7b)
+     - 0 (router, gr-7b, 8 rounds, 27 min 36 s)
      - --
      - route-3.rst

@@ -71,7 +71,9 @@ so the figures of the target table below are still full-4's:
   took 2 h of CPU in 16 minutes, for 5,014 violations after the second,
   against 9 h 31 min of CPU for full-5's second round alone and 7 h 24 min
   for full-4's first two (run route-3); the tree stage now builds without
-  it. The whole detailed route without the rule is not measured yet.
+  it. The whole detailed route without the rule then ended clean in eight
+  rounds and 27 min 36 s (full-4: 3 h 24 min); the stages after it have
+  not run on that layout.
 - Hand-off views (run views-1), integration notes, the analyses of the
   requirements' risks (runs analysis-idle, -update, -latency, -lookup,
   -hash), bench cases for the listed test gaps, proofs for two surviving
@@ -224,10 +226,9 @@ read data holds between reads, as an SRAM does (run power-2).
   34 min on full-4's layout even for 31 cells (run eco-4), since each of
   its first rounds works over the whole die. With the new tree and the
   builder's spacing rule the detailed route worked about twice as hard a
-  round (run full-5); without the rule its first two rounds took a
-  quarter of full-4's work (run route-3), but no whole route, ECO round or
-  sign-off has run with it, so whether a full pass fits one working
-  session is still open.
+  round (run full-5); without the rule the whole route ended clean in
+  27 min 36 s (run route-3), but no ECO round or sign-off has run after
+  it, so whether a full pass fits one working session is not yet shown.
 - A chip top that reads the views sees port paths up to 21.2 ps more
   optimistic in hold at FF than flat timing (run views-1), and the views
   hold no shift-mode model.
