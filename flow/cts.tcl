@@ -125,6 +125,89 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaf_cuts leaves over $leaf_span um cut in two"
 
+# GATE DRIVERS
+# A gate stands near the root and its output wire runs to its subtree's
+# first buffer. An ICGx4 driving such a wire gave the latest branches of run
+# gr-7b their slowest levels at SS on the extraction: 80 to 86 ps of slew at
+# the gate's output, and 77 to 89 ps in the buffer after it. A gate whose
+# output net spans more than gate_drive_span um of half perimeter gets an
+# LVT BUFx16f beside it to drive the wire.
+set gate_drive_span [expr {[info exists ::env(GATE_DRIVE_SPAN)] ? $::env(GATE_DRIVE_SPAN) : 30.0}]
+set gate_drivers 0
+if {$gate_drive_span > 0} {
+  set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) <= $gate_drive_span} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set driver [odb::dbInst_create $block $driver_master "clkbuf_gate_driver_$gate_drivers"]
+    set driver_net [odb::dbNet_create $block "clk_gate_driver_$gate_drivers"]
+    $driver_net setSigType CLOCK
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $driver_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    lassign [$inst getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr gate_drivers
+  }
+}
+puts "cts: $gate_drivers gates over $gate_drive_span um given a driver"
+
+# TRUNK IN SLVT
+# Every register waits for the levels above the gates and groups: the port
+# buffer, the builder's root tree and its delay buffers, 146 to 213 ps of
+# the 350 allowed in trial drive30 of run cts-7. Those levels are a few
+# dozen cells, so SLVT there costs little leakage, while the gated
+# subtrees, which leak in the idle window, stay LVT. Delay buffers keep
+# their flavour, since the balance below sizes and removes them.
+set trunk_slvt [expr {[info exists ::env(TRUNK_SLVT)] ? $::env(TRUNK_SLVT) : 1}]
+set trunk_swaps 0
+if {$trunk_slvt} {
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || [regexp {^(clock_group_buffer_|macro_clock_buffer_)} [$inst getName]]} {
+        continue
+      }
+      if {![string match delaybuf_* [$inst getName]] && [string match *_ASAP7_75t_L $master]} {
+        set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$twin] 0]
+        incr trunk_swaps
+      }
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "cts: $trunk_swaps trunk buffers made SLVT"
+
 # BUFFERS ON MACROS
 # The builder puts a subtree's first buffer at the centre of its sinks, which
 # can lie on a macro when the sinks sit in the channels on either side
