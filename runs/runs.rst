@@ -428,3 +428,23 @@ standard cells without macros.
      - 0 (router, gr-7b, 8 rounds, 27 min 36 s)
      - --
      - route-3.rst
+   * - finish-1
+     - 4abb197 (RTL), 70e767e (flow) with the tree built without the spacing rule
+     - leakage, ECO and final stages on route-3's layout, then the clock tree and power checks; no sign-off
+     - +12.1 (extracted, before the ECO round)
+     - 0
+     - +4.6 (FF, extracted, before the ECO round)
+     - --
+     - 0 (router)
+     - --
+     - finish-1.rst
+   * - cts-7
+     - 4abb197 (RTL), d318f75 (flow)
+     - clock tree stage alone on gr-6's placement, 4 trials of gate placement, gate drivers and an SLVT trunk, read before the stage's repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cts-7.rst
