@@ -10,6 +10,7 @@ set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 5}]
 set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $::env(CONSTRAINTS_DIR)/shift.sdc \
   $::env(FLOW_DIR)/shift_hold.tcl $::env(FLOW_DIR)/leakage_recovery.tcl $::env(FLOW_DIR)/port_buffers.tcl \
+  $::env(FLOW_DIR)/macro_clock_trim.tcl \
   $lib_dir/dont_use.txt]
 if {$edits ne ""} {
   lappend inputs $edits
@@ -134,6 +135,7 @@ if {$edits ne ""} {
   # whole die (run eco-4: 1 h 34 min for 31 cells); shift hold is repaired
   # where it misses its margin.
   set utilization_limit 60
+  source $::env(FLOW_DIR)/macro_clock_trim.tcl
   set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set hold_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
   set slew_misses [sta::max_slew_violation_count]
@@ -146,8 +148,11 @@ if {$edits ne ""} {
   }
   # Buffer removal joins routed nets, and the incremental global route then
   # stopped with GRT-0703 (no segment at a pin), so buffers stay.
+  # The margin covers the Steiner estimates of the nets that the repair
+  # changes: run full-7's round reached +4.3 ps at SS on them with a margin
+  # of 3 ps, and the final extraction read -3.2 ps.
   if {$setup_worst < 0.0} {
-    repair_timing -setup -setup_margin 3 -max_passes $passes -max_utilization $utilization_limit \
+    repair_timing -setup -setup_margin 10 -max_passes $passes -max_utilization $utilization_limit \
       -skip_buffer_removal
     report_step "eco: setup repair"
   }
