@@ -34,9 +34,15 @@ eco: $(OUT)/eco.hash
 $(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.tcl flow/macro_clock_trim.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON) $(ECO_EDITS)
 	$(STAGE) eco $@ $(OUT)/leakage.odb $(OUT)/leakage/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(OUT)/leakage.odb ECO_SPEF=$(OUT)/leakage/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
 
+# Setup by flavour on the ECO round's extraction, with no new route.
+.PHONY: swap
+swap: $(OUT)/swap.hash
+$(OUT)/swap.hash: $(OUT)/eco.hash flow/setup_swap.tcl $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) swap $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c 'SWAP_STEP=choose $(OPENROAD) -log $(OUT)/swap_choose.log flow/setup_swap.tcl && SWAP_STEP=apply $(OPENROAD) -log $(OUT)/swap_apply.log flow/setup_swap.tcl && $(call CHECK_CELLS,$(OUT)/swap.odb,$(OUT)/swap.cells.rpt) && $(call CHECK_VT,$(OUT)/swap.odb,$(OUT)/swap.vt.rpt)'
+
 final: $(OUT)/final.hash
-$(OUT)/final.hash: $(OUT)/eco.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
-	$(STAGE) final $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/eco.odb,$(FINAL))'
+$(OUT)/final.hash: $(OUT)/swap.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
+	$(STAGE) final $@ $(OUT)/swap.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/swap.odb,$(FINAL))'
 
 gds: $(OUT)/gds.hash
 $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
