@@ -448,3 +448,13 @@ standard cells without macros.
      - --
      - --
      - cts-7.rst
+   * - full-6
+     - 4abb197 (RTL), 8d77758 (flow)
+     - make signoff from a clean checkout: every stage, sign-off in full and the own checks
+     - +6.8 (SS, sign-off)
+     - 0
+     - +2.3 (FF, shift, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,552
+     - full-6.rst
