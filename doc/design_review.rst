@@ -262,7 +262,8 @@ from the Murphi models.
      - Estimates carry 13% more capacitance on M2 to M7, and global-route
        repair works to a 20 ps hold margin.
      - run full-4 (global route +15.2 ps setup and +20.0 ps hold at FF,
-       extracted -1.7 and -0.8 ps)
+       extracted -1.7 and -0.8 ps); run full-7 (sign-off: +11.1 ps setup
+       at SS after the setup swap stage, +3.0 ps hold at FF)
    * - P-11
      - With one register fewer the floorplan's solved core came out 0.162 um
        wider, the macros moved against the grid's straps, and the grid's
@@ -284,12 +285,16 @@ from the Murphi models.
        60 um is cloned by location (ICGx4, the same enable and test enable),
        and the free registers are cut the same way behind buffers; gates
        stand near the root; after the tree the delay buffers are made
-       smaller, the free tree's buffers BUFx8 where slew allows, and the
-       branches are balanced on the timer.
+       smaller, and the branches are balanced on the timer (late branches
+       hung higher, early ones slowed by RVT buffers below their gate).
+       Parts are also cut at macros, each gate whose output wire spans
+       over 30 um drives it through an LVT BUFx16f, the levels above the
+       gates are SLVT, the tree carries no non-default rule, and the ECO
+       round trims the macros' clock buffers by flavour on the extraction.
      - run cts-5 (on full-4's placement, estimates: 377.1 ps and 57.8 ps
-       against 483.7 and 217.4 ps for full-4's own tree stage, and an
-       idle-to-full ratio at the tree stage of 17.18% against 16.19%); not
-       yet on a routed layout
+       against 483.7 and 217.4 ps); runs cts-6 and cts-7 (trials); run
+       full-7 (final layout with its SPEF: 347.5 ps and 69.7 ps, clock
+       slew 42.6 ps at TT)
    * - P-13
      - The leakage stage's RVT swaps doubled the pins over the Liberty slew
        limit on the extraction (28 before, 60 after, run full-4), and six
@@ -299,7 +304,8 @@ from the Murphi models.
        pins still over it take a faster flavour, and the closing ECO round
        resizes the rest.
      - run leakage-3 (39 pins after the swaps, 35 left for the ECO round);
-       run eco-4
+       run eco-4; run full-7 (sign-off's electrical check passes at every
+       corner in both modes)
    * - P-14
      - A released block has no spare cells, so a metal-only change has
        nothing to rewire.

@@ -8,9 +8,8 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures come from run full-4's final layout (folder ``final_fixed``)
-and its sign-off unless another run is named. The block is not signed off
-(see Known limits). Three scripts give the figures again for any final
+The figures come from run full-7's final layout and its sign-off unless
+another run is named. Three scripts give the figures again for any final
 folder:
 
 * ``flow/report_pins.tcl`` gives every port's edge, layer and place, by
@@ -34,18 +33,18 @@ Outline and pins
 
 The die is 282.420 x 176.580 um (aspect 1.599), with the macro row along
 the north edge and the record queue in the south-east corner. The pins
-below are run full-4's. Positions are pin centres along their edge, measured from the die's south-west
+below are run full-7's. Positions are pin centres along their edge, measured from the die's south-west
 corner. Within a bus the bits are not in bit order, since the pins were
 placed next to their logic; ``report_pins.tcl`` lists every port.
 
 ====== ==================== ===== ====== =============================== ===============
 Edge   Ports                Bits  Layer  Position (um)                   Pitch (um)
 ====== ==================== ===== ====== =============================== ===============
-west   ``desc_data``        192   M4     25.932 to 103.980 (the 170 read 0.096 and up
+west   ``desc_data``        192   M4     25.836 to 111.948 (the 170 read 0.096 and up
                                          bits), 173.484 to 175.500 (the
                                          22 unread bits 169, 171 to 191)
-west   ``desc_valid``       1     M4     29.964
-west   ``desc_ready``       1     M4     30.156
+west   ``desc_valid``       1     M4     24.012
+west   ``desc_ready``       1     M4     24.108
 east   ``rec_data``         256   M4     50.988 to 75.660                0.096 to 0.192
 east   ``rec_valid``        1     M4     72.876
 east   ``rec_ready``        1     M4     75.468
@@ -59,8 +58,8 @@ north  ``ring_id``          6     M5     12.972 to 15.660                0.096 t
 south  ``clk``              1     M5     138.252
 south  ``rst_n``            1     M5     144.204
 south  ``scan_en``          1     M5     24.204
-south  ``scan_in``          12    M5     13.644 to 242.988               6.960 to 33.696
-south  ``scan_out``         12    M5     42.636 to 245.004               2.832 to 36.480
+south  ``scan_in``          12    M5     12.876 to 242.988               11.136 to 38.016
+south  ``scan_out``         12    M5     36.300 to 245.004               2.016 to 44.448
 ====== ==================== ===== ====== =============================== ===============
 
 The LEF abstract obstructs M1 to M9 over the whole outline, so the chip
@@ -72,13 +71,14 @@ Clocks and resets
 ================ ============ ======================================================
 Clock            Period       Notes
 ================ ============ ======================================================
-``clk``          1.0 ns       south edge, one tree with 46 clock gates
+``clk``          1.0 ns       south edge, one tree with 152 clock gates (the
+                              RTL's 46, cloned by place)
 ``ring_clk``     10 ns        north edge, asynchronous to ``clk`` in func
 ================ ============ ======================================================
 
 The chip balances its own clock to the block's latency. Arrivals of the
 rising edge at the block's register clock pins, from the clock port with
-the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-4's
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-7's
 extraction (``report_analyses.tcl``, one corner a session, with the one
 SPEF that serves both corners):
 
@@ -93,37 +93,37 @@ SPEF that serves both corners):
      - Midpoint: mean (min to max)
    * - ``clk``
      - SS
-     - 12,635
-     - 314.9 (275.1 to 386.5)
-     - 367.5 (320.2 to 443.9)
-     - 341.2 (297.6 to 415.2)
+     - 12,705
+     - 270.5 (238.4 to 293.6)
+     - 317.6 (277.8 to 347.2)
+     - 294.0 (258.1 to 320.4)
    * - ``clk``
      - FF
-     - 12,635
-     - 194.9 (165.9 to 254.9)
-     - 226.5 (192.8 to 298.3)
-     - 210.7 (179.3 to 276.6)
+     - 12,705
+     - 179.3 (157.1 to 207.0)
+     - 208.9 (182.3 to 238.4)
+     - 194.1 (169.7 to 222.7)
    * - ``ring_clk``
      - SS
-     - 509
-     - 130.9 (123.5 to 152.3)
-     - 154.2 (145.1 to 178.0)
-     - 142.5 (134.3 to 165.2)
+     - 515
+     - 157.8 (146.6 to 181.3)
+     - 184.4 (169.9 to 209.0)
+     - 171.1 (158.3 to 195.1)
    * - ``ring_clk``
      - FF
-     - 509
-     - 84.5 (77.4 to 102.5)
-     - 99.7 (90.5 to 119.7)
-     - 92.1 (83.9 to 111.1)
+     - 515
+     - 102.1 (91.1 to 121.3)
+     - 119.4 (105.5 to 140.1)
+     - 110.7 (98.3 to 130.7)
 
 All values are in ps. The midpoint means are the mean arrivals from which
 the port budgets count, and sign-off gives the same four figures. The seven
 macros' clock pins are not in the table: at SS their late arrivals lie
-between 243.8 and 367.9 ps, since the macros hang on the tree ahead of the
-registers. The Liberty views carry the same tree as clock-tree arcs
-(shortest to longest, rise and fall, without the driving cell): ``clk``
-192.7 to 422.7 ps at SS and 128.1 to 293.5 ps at FF, ``ring_clk`` 104.7
-to 154.1 ps and 73.0 to 113.4 ps.
+between 287.3 and 347.5 ps, inside the registers' window, where the ECO
+round trims their clock buffers. The Liberty views carry the same tree as
+clock-tree arcs (shortest to longest, rise and fall, without the driving
+cell): ``clk`` 243.0 to 348.6 ps at SS and 161.5 to 249.1 ps at FF,
+``ring_clk`` 127.8 to 185.7 ps and 87.0 to 133.6 ps.
 
 Both resets are asserted asynchronously and may be released anywhere. Each
 passes a two-flop synchronizer on its own clock, so the chip needs none of
@@ -167,7 +167,7 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-4's final folder ``final_fixed``, run views-1).
+``make views`` from run full-7's final folder).
 The views are timing models of the block in func with its clock tree
 inside, so the constraints count from the edge at the clock port. Their
 output arcs are indexed by the load outside the block, and the table gives
@@ -177,36 +177,37 @@ them at the SDC's loads. Worst values over each bus, in ps
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
-``desc_data``           -43.2         195.2         -72.8         149.2
-``desc_valid``          56.5          168.2         -7.4          131.1
-``rec_ready``           88.2          128.9         95.0          111.2
-``ring_in_data``        642.3         -29.3         299.2         -5.0
-``ring_in_valid``       726.3         -45.7         318.5         -19.1
-``ring_id``             613.9         -81.4         290.3         -16.6
-``scan_in``             -71.2         191.3         -89.8         146.9
+``desc_data``           -29.0         179.5         -67.8         141.7
+``desc_valid``          193.5         144.2         75.1          128.5
+``rec_ready``           113.0         100.7         70.9          103.6
+``ring_in_data``        677.4         24.7          319.4         27.5
+``ring_in_valid``       634.3         -6.5          283.2         2.0
+``ring_id``             608.5         -95.0         272.7         -31.7
+``scan_in``             -57.3         156.8         -89.8         133.7
 ======================= ============= ============= ============= =============
 
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          491.1 to 495.0         286.1 to 286.2
-``rec_valid``           515.2 to 518.0         290.4 to 292.0
-``rec_data``            442.9 to 563.9         256.5 to 311.9
-``ring_out_valid``      295.3 to 297.9         176.7 to 177.4
-``ring_out_data``       276.6 to 304.0         169.6 to 179.6
-``scan_out``            397.2 to 457.4         239.1 to 270.0
+``desc_ready``          481.0 to 483.4         287.0 to 287.3
+``rec_valid``           494.2 to 498.7         293.0 to 294.2
+``rec_data``            436.7 to 593.6         266.6 to 325.7
+``ring_out_valid``      302.7 to 305.4         185.5 to 185.6
+``ring_out_data``       305.4 to 346.1         187.8 to 202.5
+``scan_out``            372.4 to 427.1         230.1 to 261.7
 ======================= ====================== ======================
 
-At a top of one slice that reads these views (run views-1), the port paths
-read up to 19.3 ps more setup slack at SS and up to 21.2 ps more hold slack
-at FF than flat timing of the block on its SPEF: the models carry no
-derates, and each output has one table, taken from the late paths, for
-setup and hold alike. A chip top should time the slice's port paths flat
+At a top of one slice that reads these views (``tests/top/run.sh`` on run
+full-7's views and final folder), the port paths read up to 20.8 ps more
+setup slack at SS and up to 17.1 ps more hold slack at FF than flat timing
+of the block on its SPEF (run views-1 on full-4's: 19.3 and 21.2 ps):
+the models carry no derates, and each output has one table, taken from the
+late paths, for setup and hold alike. A chip top should time the slice's port paths flat
 or keep that margin at them.
 
-The descriptor inputs must hold for up to 195.2 ps after the clock edge at
+The descriptor inputs must hold for up to 179.5 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
-tree. ``scan_out[0]`` is timed against ``ring_clk`` (422.7 to 437.7 ps at
+tree. ``scan_out[0]`` is timed against ``ring_clk`` (369.5 to 382.3 ps at
 SS).
 
 Register ring
@@ -238,7 +239,7 @@ use until they are written again or the core is reset.
 Scan
 ----
 
-The chains of run full-4:
+The chains of run full-7:
 
 ============= =========================================================================
 Item          Value
@@ -250,23 +251,22 @@ inversion     every flop inverts (the scan flops have only QN) and no inverter l
 lockup latch  ``scan_lockup`` (``DLLx1_ASAP7_75t_R``) in chain 0, between its 586 core
               flops and its 509 ``ring_clk`` flops
 chain 0 tail  the 509 ``ring_clk`` flops end the chain; its last flop is
-              ``u_ring_node.counter_copy[160]``, so ``scan_out[0]`` launches on ``ring_clk``
+              ``u_ring_node.timeout[1]``, so ``scan_out[0]`` launches on ``ring_clk``
 ``scan_en``   low and static in func; high while shifting, which opens every clock
               gate and disables the seven memories
 shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
 ============= =========================================================================
 
 The chains were traced from the final database (``report_analyses.tcl``,
-``scan.rpt``), and the scan shift simulation on the first final folder
-(the same layout) passed through every chain with these lengths and
-inversions (run full-4). The
+``scan.rpt``), and the scan shift simulation on the final folder passed
+through every chain with these lengths and inversions (run full-7). The
 order of the flops and the last flop of chain 0 change with each layout,
 since the chains are stitched by place and reordered by clock arrival.
 
 Power
 -----
 
-The block has one supply pair. Its pins are the M9 straps (run full-4):
+The block has one supply pair. Its pins are the M9 straps (run full-7):
 
 ====== ====== ========= ============ ================================ ============
 Net    Straps Width     Pitch        Centres (x, um)                  Span (y, um)
@@ -282,22 +282,24 @@ macros' M4 supply pins. The chip feeds the block from above M9 onto these
 straps.
 
 Sign-off's static IR check feeds each net over these M9 pins and reads a
-worst drop in run full-4 of 1.84% (11.6 mV of 0.63 V) against the specification's 3%
-(18.9 mV). The check takes the workload's power at SS from the final
+worst drop in run full-7 of 1.69% (10.6 mV of 0.63 V) on VDD and 1.00%
+(6.3 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
 netlist and adds 3 mW to each of the seven macros, as the sign-off
 configuration's power section sets. Since the drops of the block and of
-the chip's grid add, the chip's grid to these pins has 1.16% (7.3 mV) left
+the chip's grid add, the chip's grid to these pins has 1.31% (8.3 mV) left
 within the 3%.
 
-Sign-off's power on the workload at SS is 62.4 mW per block in run full-4, 1.51 mW of
-it leakage (macros included): 20.4 mW of standard cells (3.98 mW clock,
-5.97 mW sequential, 10.47 mW combinational) and 42.0 mW of macros, of
-which 21.0 mW comes from the macros' typical models and 21.0 mW is the
-added 3 mW each.
+Sign-off's power on the workload at SS is 62.8 mW per block in run
+full-7, 1.47 mW of it leakage (macros included): 21.0 mW of standard cells
+and 41.8 mW of macros, of which 20.8 mW comes from the macros' typical
+models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
+instances; run full-4's split of the standard cells was 3.98 mW clock,
+5.97 mW sequential and 10.47 mW combinational).
 That run uses the bench's memory models, whose read data changes in every
 cycle without a read. The idle-to-full check, with models that hold their
-read data as an SRAM does, gives 14.73 mW of standard cells under load and
-2.08 mW idle (14.13%, run analysis-idle).
+read data as an SRAM does, gives 15.78 mW of standard cells under load and
+2.41 mW idle (15.27%, over the specification's 15%, run full-7; 14.13% on
+full-4's layout, run analysis-idle).
 
 Memories and their models
 -------------------------
@@ -345,17 +347,17 @@ committed under ``views/`` and compared with each new build by sign-off.
 Known limits
 ------------
 
-* Setup misses by 1.7 ps at SS at one endpoint (the lookup cycle, run
-  analysis-lookup) and hold by 0.8 ps at FF at one endpoint in func and
-  shift (run full-4). No ECO round has run on that layout.
-* The clock tree misses its limits: 443.9 ps of insertion and 200.1 ps of
-  skew for ``clk`` at SS, macros included (run full-4). The latencies above
-  spread over 117.6 ps between the registers at SS (midpoints).
-* Clock slew reaches 158.9 ps at TT against 60 ps at 29 clock pins, and 60
-  pins exceed the 320 ps slew limit at SS (run full-4).
-* The update loop meets with 17.8 ps and the stash CAM with 20.2 ps at SS
-  (runs analysis-update and analysis-lookup), so little margin is left for
-  a new layout.
+* Timing meets with little margin (run full-7's sign-off): setup by
+  11.1 ps at SS, on the lookup cycle from a key-way macro (12.4 ps for the
+  key macros into cycle 5, ``report_analyses.tcl``), hold by 3.0 ps at FF
+  in shift and 6.9 ps in func; the update loop meets with 26.9 ps and the
+  stash CAM with 21.2 ps at SS.
+* The clock tree meets its limits by little: 347.5 ps of insertion
+  (limit 350) and 69.7 ps of skew (limit 80) for ``clk`` at SS, macros
+  included (run full-7). The latencies above spread over 62.3 ps between
+  the registers at SS (midpoints).
+* The idle-to-full power ratio is 15.27% against the specification's 15%
+  (run full-7); the block is not signed off on it.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).

@@ -414,8 +414,9 @@ descriptor input              400 ps outside, then an input flop
 ============================= ==========================================================
 
 Power at SS: full-load cell power is estimated near 30 mW, so idle must stay
-under about 4.5 mW. Flops are RVT, clock cells LVT, and SLVT is kept to
-critical logic. The IR-drop limit is 3% of 0.63 V (18.9 mV) per rail, with each
+under about 4.5 mW. Flops are RVT and clock cells LVT, except the 26
+buffers above the clock gates, which every register waits for and which are
+SLVT (run cts-7); SLVT is otherwise kept to critical logic. The IR-drop limit is 3% of 0.63 V (18.9 mV) per rail, with each
 macro taken at 3 mW.
 
 Checks of our own

@@ -71,6 +71,8 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
 	@grep -q "FLW-0304" $(CASES)/views_driver.log || { echo "views failed for another reason, see $(CASES)/views_driver.log"; exit 1; }
 	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
 	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
+	@! HIST_INPUT=$(FINAL)/$(TOP).odb HIST_SPEF=$(CASES)/no_such.spef $(OPENROAD) flow/clock_histogram.tcl > $(CASES)/histogram_missing.log 2>&1 || { echo "clock_histogram passed a missing SPEF"; exit 1; }
+	@grep -q "clock_histogram: FAIL" $(CASES)/histogram_missing.log || { echo "clock_histogram failed for another reason, see $(CASES)/histogram_missing.log"; exit 1; }
 	@echo "check-cases-handoff: every check failed on its bad input"
 
 # The committed views come from the closing run's final folder: after a pass

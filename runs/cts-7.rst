@@ -67,3 +67,10 @@ finish-1).
 
 The stage now runs as slvt_d30 (commit d318f75); run full-7 takes it
 through sign-off.
+
+On run full-7's final layout the tree read 361.7 ps of insertion and
+89.9 ps of skew before the ECO round trimmed the macros' clock buffers,
+and 347.5 and 69.7 ps after (the registers alone 277.8 to 347.2 ps). The
+idle-to-full ratio there was 15.27% against full-6's 14.83%; the SLVT
+levels draw about 59 uW more internal power at TT than full-6's LVT ones,
+in the idle window too.

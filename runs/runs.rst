@@ -458,3 +458,13 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,552
      - full-6.rst
+   * - full-7
+     - 4abb197 (RTL), d318f75 to 99a8746 (flow), sign-off at 8717d2c
+     - make signoff: clock tree and every later stage, sign-off in full and the own checks
+     - +11.1 (SS, sign-off)
+     - 0
+     - +3.0 (FF, shift, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,546
+     - full-7.rst

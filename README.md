@@ -8,100 +8,94 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-4](runs/full-4.png)
+![Routed design, run full-7](runs/full-7.png)
 
-Final layout (run full-4): the six lookup memories in the north row, grouped
+Final layout (run full-7): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. Run full-4 is the latest complete pass: `make signoff
-THREADS=8 RECORD=1` from a clean checkout of commit edb5e36 (brought
-forward to e4fb415 before the stages that read the later files; its record
-lists each step) built every stage to the final layout and GDS, and
-`signoff run` ran in full in both modes on its final folder with
-`--record`. The verdict is SIGNOFF OPEN: 24 checks passed, and slack,
-clocks and electrical failed, each on the pending list with its figure.
-The own checks pass except the clock tree (443.9 ps of insertion and
-200.1 ps of skew on the final SPEF); the idle-to-full ratio passes at
-14.13%.
+Not signed off. Run full-7's sign-off reads `SIGNOFF FAIL`: 28 checks
+passed, among them slack, clocks, electrical, drc, lvs, routing, ir and the
+committed views (`rebuilt`), and only `faults` failed, on one item: the
+idle-to-full power check, whose fault it plants, fails on the clean layout
+too (15.27% against the specification's 15%; run full-6 read 14.83%). That
+item and the ratio are now pending rows, so the same run would read
+`SIGNOFF OPEN`; sign-off has not been run again with them. The own checks
+pass on the same layout except that ratio: the clock tree (347.5 ps of
+insertion, 69.7 ps of skew), banned cells, SLVT share (3.9%), floorplan
+and chains, the scan shift simulation and the four-state reset pass.
 
-Since full-4 the flow has changed at each open item, each change tried on
-full-4's or run gr-6's databases, stage by stage; no full pass has run with
-them yet,
-so the figures of the target table below are still full-4's:
+Run full-7 is the latest pass. `make signoff THREADS=8 RECORD=1` ran at
+commit 8717d2c on a checkout whose stages were built from commit d318f75
+on (the clock tree and everything after it; the stages before it came from
+run full-6's clean pass with unchanged inputs), brought forward to 4d6dd3f
+and 99a8746 before the stages that read the changed files; its record
+lists each step. `signoff run` ran in full in both modes on its final
+folder with `--record`, and the own checks on the same layout.
 
-- Clock tree (runs cts-5, cts-6 and gr-7, design review P-12): clock
-  gates whose registers span more than 100 x 60 um, or stand on both sides
-  of a macro, are cloned by location as ICGx4 near the root; the free
-  registers are cut into groups behind buffers by the same rules; an LVT
-  buffer drives the clock port's wire; leaves over 80 um are split in two;
-  and after the tree the branches are balanced on the timer (delay buffers
-  above late branches taken out, late branches hung one level higher,
-  early branches slowed by RVT buffers below their gate, then padded). On
-  gr-6's placement (run gr-7): 356.6 ps of insertion and 57.3 ps of skew on
-  the estimate, which full-4's extraction would read as about 336 and
-  54 ps; no register clock pin over 50 ps at TT on the estimate; an
-  idle-to-full ratio of 16.40% at the tree stage, which full-4's fall to
-  its final layout would bring to about 14.3%. The tree stage's netlist
-  passes sign-off's equiv, rtl and structure checks.
-- Timing and slew (runs leakage-3, eco-4 and gr-7, P-13): the leakage
-  stage undoes swaps that break the slew limit and makes drivers of slow
-  pins faster by flavour, and an ECO round now runs in every pass after
-  it. On full-4's final layout that round changed 31 cells, routed clean in
-  1 h 34 min, and sign-off's slack check then passed in both modes at every
-  corner (+4.0 ps setup, +5.5 ps hold); 17 pins at SS stayed over the slew
-  limit, all on drivers that full-4's old leakage stage had made RVT.
-  Electrical repair now runs with the scan enable free, so that the cloned
-  gates' test-enable pins are buffered. Run gr-7's global route met setup
-  (+7.9 ps at SS) and hold (+14.9 ps at FF) on its estimate after one
-  repair round with no slew miss, in 36 minutes.
+What changed since run full-4, stage by stage:
+
+- Clock tree (runs cts-6, cts-7, finish-1, full-6 and full-7, design
+  review P-12): clock gates whose registers span more than 100 x 60 um, or
+  stand on both sides of a macro, are cloned by location near the root;
+  the free registers are cut into groups behind buffers by the same rules;
+  every gate whose output wire spans over 30 um drives it through an LVT
+  BUFx16f beside it; the levels above the gates are SLVT; leaves over
+  80 um are split in two; the branches are balanced on the timer; the
+  tree's nets carry no non-default rule; and the ECO round trims the
+  macros' clock buffers by flavour on the extraction into the registers'
+  window. On full-7's final layout: 347.5 ps of insertion and 69.7 ps of
+  skew (limits 350 and 80; full-4: 443.9 and 200.1), 42.6 ps of clock slew
+  at TT (limit 60; full-4: 158.9).
+- Timing and slew (runs leakage-3, eco-4, full-6 and full-7, P-13): the
+  leakage stage undoes swaps that break the slew limit, the ECO round
+  repairs what the extraction still shows, and a setup swap stage makes the
+  data cells of the last paths SLVT on the extraction, with no new route.
+  Sign-off's slack, electrical and clocks checks pass in both modes at
+  every corner: setup +11.1 ps at SS, hold +3.0 ps at FF in shift and
+  +6.9 ps in func, no slew or load miss, port skew 36.0 ps (limit 50).
+- Route run time (runs route-2, route-3, full-5, full-6 and full-7): the
+  builder's double-spacing rule on 330 clock-root nets made each detailed
+  route round twice as slow at the core's centre; without it the detailed
+  route ends clean in 8 rounds and 26 to 31 minutes (full-4: 17 rounds,
+  3 h 24 min), and a full pass from an empty build folder to sign-off took
+  2 h 45 min (run full-6).
 - Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
   logic area, placed before the tree (the plan, Spare cells).
-- Route run time (runs route-2, place-4 and full-5): the slow late rounds
-  of full-4's detailed route sat on the grid's M2-to-M9 via stacks in the
-  densest bins, and placement now targets a density of 0.45. With that
-  placement and gr-6's tree, the detailed route (run full-5, stopped in its
-  third round) took about twice full-4's work a round for as many
-  violations, and a quarter of its markers lay in 3% of the core at the
-  centre, where the tree stage pulls the clock gates; the design then had
-  344 clock nets with the builder's double-spacing rule against full-4's
-  114. Without that rule the router's first two rounds on the new tree
-  took 2 h of CPU in 16 minutes, for 5,014 violations after the second,
-  against 9 h 31 min of CPU for full-5's second round alone and 7 h 24 min
-  for full-4's first two (run route-3); the tree stage now builds without
-  it. The whole detailed route without the rule then ended clean in eight
-  rounds and 27 min 36 s (full-4: 3 h 24 min); the stages after it have
-  not run on that layout.
-- Hand-off views (run views-1), integration notes, the analyses of the
-  requirements' risks (runs analysis-idle, -update, -latency, -lookup,
-  -hash), bench cases for the listed test gaps, proofs for two surviving
-  mutants (`make formal`) and faults for every own check are in place.
+- Hand-off views (built from full-7's final layout and under sign-off's
+  `rebuilt` check; the one-slice top check ran on them), integration notes
+  (figures of full-7), the analyses of the requirements' risks (runs
+  analysis-idle, -update, -latency, -lookup, -hash, on full-4's layout; not
+  run again on full-7's), bench cases for the listed test gaps, proofs for
+  two surviving mutants (`make formal`) and faults for every own check are
+  in place.
 
-Figures come from run full-4 (flow of commits edb5e36 to e4fb415) unless
-another run is named; every run has a row in `runs/runs.rst`.
+Figures come from run full-7 (commit 8717d2c, stages from d318f75 to
+99a8746) unless another run is named; every run has a row in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted: setup -1.7 ps at SS (1 endpoint), hold -0.8 ps at FF in func and shift (1 endpoint), a miss; after the ECO round on the same layout sign-off's slack check passes (+4.0 and +5.5 ps) | full-4; eco-4 |
-| Ring clock | 100 MHz, asynchronous | met (+4,700 ps and more) | full-1 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +11.1 ps at SS, hold +3.0 ps at FF (shift) and +6.9 ps (func) | full-7 |
+| Ring clock | 100 MHz, asynchronous | met (+4,593 ps and more) | full-7 |
 | Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-4 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-4 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-4 |
-| SLVT share | at most 32% of instances | 4.8% on the final layout (11.4% before the leakage stage) | full-4 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-4 |
-| Idle to full power | at most 15% | 14.13% on the final layout with extracted parasitics (idle 2.082 mW, load 14.728 mW, from the check's window reports); 13.71% with an idle window that opens on a stash entry that cannot return (bench test `idle_stash`, same layout) | full-4; power check on full-4 |
-| Clock tree | skew 80 ps, insertion 350 ps | 200.1 ps skew, 443.9 ps insertion of clk on the final layout with its SPEF, a miss (ring_clk 32.9 and 178.0 ps); the new tree stage on gr-6's placement: 57.3 and 356.6 ps on the estimate, not yet on a routed layout | full-4; gr-7 |
-| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-4 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing check passes, 0 judged DRC markers in the windows the deck ran on | full-4 |
-| IR drop | 3% per rail | 1.84% (11.6 mV), sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-4 |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-4 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-4 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-4 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-4 |
-| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,096 instances in the final netlist | full-4 |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-7 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-7 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-7 |
+| SLVT share | at most 32% of instances | 3.9% of instances on the final layout | full-7 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-7 |
+| Idle to full power | at most 15% | 15.27% on the final layout with extracted parasitics (idle 2.410 mW, load 15.780 mW), a miss by 0.27 points (run full-6: 14.83%); the SLVT levels above the gates draw about 59 uW more in both windows | full-7; full-6 |
+| Clock tree | skew 80 ps, insertion 350 ps | 69.7 ps skew, 347.5 ps insertion of clk on the final layout with its SPEF (ring_clk 39.1 and 209.0 ps); clock slew at TT 42.6 ps (limit 60) | full-7 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-7 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing and drc checks pass | full-7 |
+| IR drop | 3% per rail | 1.69% on VDD (10.6 mV) and 1.00% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-7 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-7 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-7 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-7 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-7 |
+| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,759 instances in the final netlist | full-7 |
 
 Open items, each with its figure and cause, are in `signoff/pending`. The
 locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
@@ -145,11 +139,12 @@ floorplan and scan), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, final files, GDS, hand-off views, checks and the picture |
+| `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, setup swaps, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
 | `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record |
 | `make leakage` | flavour swaps on the extracted routed database for leakage and slew, with no new route |
-| `make eco` | the closing ECO round on the leakage stage's database: slew, setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
+| `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
+| `make eco` | the closing ECO round on the leakage stage's database: macro clock trim, slew, setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation; `make own-check-cells` and the like run one |
 | `make views` | Liberty at SS and at FF (one session each), LEF abstract, top SDC per corner, netlists, SPEF, GDS and the check of the written views |
 | `make views-copy` | copies the built abstract, Liberty views and top SDC over the committed ones in `views/`, after a pass that changes the layout |
@@ -210,29 +205,38 @@ read data holds between reads, as an SRAM does (run power-2).
   3 mW a macro.
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
-- The clock tree misses both limits on full-4's layout. The new tree stage
-  (runs cts-6 and gr-7) meets them on the estimate with about 14 ps of
-  insertion to spare once scaled by full-4's extraction, and no register
-  clock pin over 50 ps at TT; none of it is measured on a routed layout
-  yet. The balance's rounds interact (each hoist loads the level above),
-  so its result depends on the placement; trials that padded every early
-  branch or built an own trunk diverged (run cts-6). Macro clock pins are
-  still hung on the tree from estimates, not from extracted latencies.
+- The clock tree meets its insertion limit by 2.5 ps on full-7's layout
+  (347.5 ps against 350, counted from the clock port with the 5% late
+  derate). The tree's wires read about 3% over the tree stage's estimate
+  without the spacing rule (runs finish-1 and full-7), and the balance's
+  rounds interact (each hoist loads the level above), so its result depends
+  on the placement; on full-6's layout the same tree code without gate
+  drivers read 415.5 ps, where one gate's long output wire was routed
+  slow. The macros' clock buffers are hung from estimates at the tree stage
+  and trimmed only by flavour in the ECO round (three levels at most), so a
+  macro whose clock is too late for an SLVT path stays late.
+- The latest pass was not one `make signoff` from a clean checkout of one
+  commit: the stages before the clock tree came from run full-6's clean
+  pass (inputs unchanged), and the checkout was brought forward twice
+  before the ECO and swap stages (run full-7). Run full-6, one clean pass
+  of the earlier flow, met every sign-off item but the clock tree.
+- The setup swap stage guards hold at FF in func only (over 3 ps); shift
+  hold after it is measured by sign-off alone (+3.0 ps at FF on full-7).
 - The grid stage's removal of stacks beside macro pin edges depends on
   where the straps fall against the macros, so the floorplan keeps the
   outline frozen at RTL freeze.
-- Routing takes most of a pass: global route with repair 54 minutes and
-  detailed route 3 h 24 min in full-4, and the ECO round's route 1 h
-  34 min on full-4's layout even for 31 cells (run eco-4), since each of
-  its first rounds works over the whole die. With the new tree and the
-  builder's spacing rule the detailed route worked about twice as hard a
-  round (run full-5); without the rule the whole route ended clean in
-  27 min 36 s (run route-3), but no ECO round or sign-off has run after
-  it, so whether a full pass fits one working session is not yet shown.
-- A chip top that reads the views sees port paths up to 21.2 ps more
-  optimistic in hold at FF than flat timing (run views-1), and the views
+- The ECO round's route took 635 s for 27 cells in run full-7, and its setup repair's estimates of the nets it changes read 7
+  to 18 ps better than the extraction after the route; the setup swap
+  stage mends the rest by flavour.
+- A chip top that reads the views sees port paths up to 20.8 ps more
+  optimistic in setup at SS and 17.1 ps in hold at FF than flat timing
+  (`tests/top/run.sh` on full-7's views), and the views
   hold no shift-mode model.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
-- Sign-off's faults check cannot yet run the clock tree check's fault: the
-  check fails on full-4's clean layout (pending).
+- The idle-to-full ratio misses its limit by 0.27 points on full-7's
+  layout (pending): the SLVT levels above the gates, which every register
+  waits for, raised the trunk's internal power by about 59 uW at TT, drawn
+  in the idle window too, and the rest of the rise is not yet placed. The
+  faults check therefore cannot run the power check's fault on this layout
+  (pending); every other own check's fault fails as it should.
