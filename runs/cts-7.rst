@@ -71,6 +71,6 @@ through sign-off.
 On run full-7's final layout the tree read 361.7 ps of insertion and
 89.9 ps of skew before the ECO round trimmed the macros' clock buffers,
 and 347.5 and 69.7 ps after (the registers alone 277.8 to 347.2 ps). The
-idle-to-full ratio there was 15.27% against full-6's 14.83%; the SLVT
-levels draw about 59 uW more internal power at TT than full-6's LVT ones,
-in the idle window too.
+idle-to-full ratio there was 15.27% against full-6's 14.83%; in the idle
+window the SLVT levels draw 110.9 uW more than full-6's LVT ones, about
+the whole rise (run full-7).

@@ -120,15 +120,28 @@ shift simulation and the four-state reset. The idle-to-full check failed::
    POWER RATIO FAIL: standard-cell idle 2.410 mW, load 15.780 mW, ratio 15.27% (limit 15%)
 
 Run full-6 read 14.83% (idle 2.306 mW, load 15.553 mW) on the same
-placement. With the clock toggling in every cycle, ``report_power`` at TT
-on the two final layouts gives the levels above the gates 321.6 uW of
-internal power in SLVT here against 262.3 uW in LVT there, drawn in the
-idle window as under load; the rest of the 104 uW rise in idle was not
-placed in this run.
+placement. The power check's idle window, kept (``--keep``) for both final
+layouts and read per instance with their SPEF, places the 104 uW rise in
+idle (uW):
+
+==================== ======= ======= =======
+Cells                full-6  full-7  Change
+==================== ======= ======= =======
+levels above gates   441.9   552.8   +110.9
+gated subtrees       211.2   243.8   +32.6
+gate drivers         0.0     13.3    +13.3
+free groups' trees   439.1   450.8   +11.8
+logic                699.2   630.6   -68.6
+others               515.1   519.3   +4.2
+==================== ======= ======= =======
+
+The SLVT levels above the gates, which toggle in both windows, take the
+whole rise; the gated subtrees keep more LVT buffers, since the balance
+needed fewer RVT ones (459 against 857).
 
 What it decided: the clock tree, slack, electrical and clock slew now meet
 their limits on one layout, and the committed views are this layout's; the
 idle-to-full ratio is the one target left open (pending rows
 ``idle_power`` and the faults check's ``idle_window_busy``). The SLVT
-levels above the gates are its first suspect: they bought about 20 ps of
-insertion, of which 2.5 ps remain as margin.
+levels above the gates cause it: they bought about 20 ps of insertion, of
+which 2.5 ps remain as margin, for 110.9 uW in the idle window.

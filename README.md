@@ -86,7 +86,7 @@ Figures come from run full-7 (commit 8717d2c, stages from d318f75 to
 | Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-7 |
 | SLVT share | at most 32% of instances | 3.9% of instances on the final layout | full-7 |
 | Banned cells | none in any netlist | none after every stage and in the final netlist | full-7 |
-| Idle to full power | at most 15% | 15.27% on the final layout with extracted parasitics (idle 2.410 mW, load 15.780 mW), a miss by 0.27 points (run full-6: 14.83%); the SLVT levels above the gates draw about 59 uW more in both windows | full-7; full-6 |
+| Idle to full power | at most 15% | 15.27% on the final layout with extracted parasitics (idle 2.410 mW, load 15.780 mW), a miss by 0.27 points (run full-6: 14.83%); the SLVT levels above the gates draw 110.9 uW more in the idle window | full-7; full-6 |
 | Clock tree | skew 80 ps, insertion 350 ps | 69.7 ps skew, 347.5 ps insertion of clk on the final layout with its SPEF (ring_clk 39.1 and 209.0 ps); clock slew at TT 42.6 ps (limit 60) | full-7 |
 | Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-7 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing and drc checks pass | full-7 |
@@ -235,8 +235,8 @@ read data holds between reads, as an SRAM does (run power-2).
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
 - The idle-to-full ratio misses its limit by 0.27 points on full-7's
-  layout (pending): the SLVT levels above the gates, which every register
-  waits for, raised the trunk's internal power by about 59 uW at TT, drawn
-  in the idle window too, and the rest of the rise is not yet placed. The
+  layout (pending): per instance, the SLVT levels above the gates, which
+  every register waits for, draw 110.9 uW more in the idle window than
+  full-6's LVT ones, about the whole rise. The
   faults check therefore cannot run the power check's fault on this layout
   (pending); every other own check's fault fails as it should.
