@@ -110,6 +110,13 @@ output (some left out)::
   fault cannot be judged. The ``lock`` check is not applicable in this
   clone, which has no locked folder beside it.
 
+With the two pending rows for the idle-to-full ratio added (commit
+b5a2409), ``signoff run signoff/fulvetta_fpe.toml -j 8 --record`` ran
+again on the same final folder::
+
+   OPEN  faults       7 of 8 items passed, 596 s
+   SIGNOFF OPEN fulvetta_fpe (not signed off): 28 passed; open: faults; not applicable: lock, frozen, antenna, levels, record
+
 Own checks
 ----------
 

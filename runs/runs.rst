@@ -459,7 +459,7 @@ standard cells without macros.
      - 10,552
      - full-6.rst
    * - full-7
-     - 4abb197 (RTL), d318f75 to 99a8746 (flow), sign-off at 8717d2c
+     - 4abb197 (RTL), d318f75 to 99a8746 (flow), sign-off at 8717d2c and b5a2409
      - make signoff: clock tree and every later stage, sign-off in full and the own checks
      - +11.1 (SS, sign-off)
      - 0

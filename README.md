@@ -16,13 +16,14 @@ corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. Run full-7's sign-off reads `SIGNOFF FAIL`: 28 checks
+Not signed off. Run full-7's sign-off reads `SIGNOFF OPEN`: 28 checks
 passed, among them slack, clocks, electrical, drc, lvs, routing, ir and the
-committed views (`rebuilt`), and only `faults` failed, on one item: the
+committed views (`rebuilt`), and `faults` is open on one item: the
 idle-to-full power check, whose fault it plants, fails on the clean layout
-too (15.27% against the specification's 15%; run full-6 read 14.83%). That
-item and the ratio are now pending rows, so the same run would read
-`SIGNOFF OPEN`; sign-off has not been run again with them. The own checks
+too (15.27% against the specification's 15%; run full-6 read 14.83%). Its
+first sign-off run, at 8717d2c, read `SIGNOFF FAIL` for that item; the
+item and the ratio then became pending rows, and `signoff run --record`
+on the same final folder at b5a2409 read `SIGNOFF OPEN`. The own checks
 pass on the same layout except that ratio: the clock tree (347.5 ps of
 insertion, 69.7 ps of skew), banned cells, SLVT share (3.9%), floorplan
 and chains, the scan shift simulation and the four-state reset pass.
