@@ -25,6 +25,9 @@ set rules $platform/rcx_patterns.rules
 # critical paths.
 set margin_ps [expr {[info exists ::env(LEAKAGE_MARGIN)] ? $::env(LEAKAGE_MARGIN) : 20}]
 set lvt_margin_ps [expr {[info exists ::env(LEAKAGE_LVT_MARGIN)] ? $::env(LEAKAGE_LVT_MARGIN) : 10}]
+# Candidates are swapped in this many interleaved batches (see BATCHES in
+# flow/leakage_recovery.tcl).
+set batches [expr {[info exists ::env(LEAKAGE_BATCHES)] ? $::env(LEAKAGE_BATCHES) : 8}]
 # Hold through a driver made faster for slew must keep this much at FF.
 set slew_hold_margin_ps 5
 file mkdir $leakage_dir
@@ -61,9 +64,9 @@ if {$step eq "choose"} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   source $::env(FLOW_DIR)/leakage_recovery.tcl
-  set kept [recover_leakage leakage $margin_ps]
+  set kept [recover_leakage leakage $margin_ps {L SL} R $batches]
   # SLVT cells left without room for RVT may still take LVT.
-  incr kept [recover_leakage leakage $lvt_margin_ps {SL} L]
+  incr kept [recover_leakage leakage $lvt_margin_ps {SL} L $batches]
   report_corner_slacks "leakage: extracted, after the swaps"
   # A driver swapped back for slew counts twice but changes once.
   incr kept [repair_slew_by_flavour leakage $slew_hold_margin_ps]
