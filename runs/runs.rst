@@ -468,3 +468,13 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,546
      - full-7.rst
+   * - leakage-4
+     - 4abb197 (RTL), 467c774 and 370a719 (flow)
+     - leakage stage's first session on full-7's routed database in one, four and eight batches; then leakage, ECO, setup swap and final stages and the own checks; no sign-off
+     - +10.1 (extracted, after the setup swap)
+     - 0
+     - +6.9 (FF, extracted, after the setup swap)
+     - 2 (ECO round's incremental global route)
+     - 0 (router)
+     - --
+     - leakage-4.rst
