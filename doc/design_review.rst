@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it
-and worked concrete cases through it. Each row below is a fault that was
-shown with a failing case, the fix that went into the plan, and the test or
-run that covers it. Rows R2 come from a second reading of the plan, rows M
-from the Murphi models.
+Concrete cases were worked through the plan before design work. Each row
+below is a fault that was shown with a failing case, the fix that went
+into the plan, and the test or run that covers it. Rows R2 come from a
+second reading of the plan, rows M from the Murphi models, and rows P
+from the runs of the flow.
 
 .. list-table::
    :header-rows: 1

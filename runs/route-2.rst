@@ -1,8 +1,8 @@
 route-2: where run full-4's routing time went
 =============================================
 
-We read run full-4's detailed-route log and marker reports, its global-route
-log and databases, and ran one global route by hand on its clock-tree
+Run full-4's detailed-route log and marker reports, its global-route
+log and databases were read, and one global route ran on its clock-tree
 database. No detailed route was run. The marker reports were binned with
 ``flow/report_drc_bins.py``. The per-bin layout figures it joins (cells, row
 area, pins, hold buffers, power via stacks, guides) were read from

@@ -1,8 +1,8 @@
 sizing-1: stash depth against the cell target
 =============================================
 
-The stash is the only parameter that moves size, so we synthesized the whole
-design with the project's synthesis at six depths and counted logic cells
+The stash is the only parameter that moves size, so the whole design was
+synthesized with the project's synthesis at six depths, counting logic cells
 without buffers, ties and macros, the count that the size check uses.
 
 ============ =========== =========== ==========
@@ -20,7 +20,7 @@ Stash depth  Logic cells Buffers and Area with
 A stash entry costs about 1,400 cells (640 flops, the key compare and its
 share of the read select). ABC's mapping scatters the counts by a few hundred
 cells, so the steps are not even. Depth 11 comes nearest 48,000 (437 under),
-against 739 over at depth 12, and we set ``STASH_DEPTH`` to 11. Throughput
+against 739 over at depth 12, so ``STASH_DEPTH`` is 11. Throughput
 does not depend on it; only the occupancy at which a new flow falls back to
 eviction does.
 

@@ -139,7 +139,7 @@ on its data, where the top puts none: about 15 of the 17.7 ps at
 serves hold as well. At FF the early path reaches ``rec_data[0]`` in
 245.71 ps, where the table gives 256.52 ps with the top's early derate.
 
-We keep the load change. The rest is a limit of the timing model. A top
+The load change stays. The rest is a limit of the timing model. A top
 that reads these views sees the slice's ports up to 21.2 ps more
 optimistic in hold at FF and up to 19.3 ps in setup at SS than flat timing
 does, so the chip must time the slice's port paths flat, or keep that
