@@ -231,13 +231,15 @@ from the runs of the flow.
      - serious
      - A leakage stage after detailed routing swaps logic cells with room
        on their setup paths to their RVT twins (20 ps), then SLVT cells to
-       LVT (10 ps), timed on the extraction; a swap keeps footprint and
-       pins, so no new route follows. The ECO stage does the same ahead of
-       its setup repair.
+       LVT (10 ps), timed on the extraction, in eight interleaved batches
+       so that the cells of one path are not undone together; a swap keeps
+       footprint and pins, so no new route follows.
      - run leakage-1 (14.50% on full-2's layout); run eco-3 (route not
        finished); run leakage-2 (14.41% on full-3's routed layout); run
        full-4 (14.13% on its final layout, 7,848 swaps, setup -2.7 to
-       -1.7 ps)
+       -1.7 ps); run leakage-4 (batches: 269.1 against 186.6 uW of leakage
+       saved at SS on full-7's routed layout, 14.37% against 15.27%); run
+       full-8
    * - P-9
      - Synthesis recoded the insert engine's and sweeper's state machines,
        and sign-off's RTL match paired 9,143 registers with nothing while
@@ -317,3 +319,16 @@ from the runs of the flow.
        spare-2 (constraint checks clean in both modes); run cts-5 from
        trial spare-2 on
 
+   * - P-15
+     - With the 26 levels above the gates in SLVT (P-12), the idle window's
+       clock drew 110.9 uW more than with LVT ones, and the idle-to-full
+       ratio read 15.27% against 15% on run full-7's final layout (14.83%
+       in run full-6).
+     - serious
+     - The levels stay SLVT, since the tree meets its insertion limit by
+       2.5 ps with them. The leakage stage's batches (P-8) take more
+       leakage off both windows, and the ratio falls, since idle power is
+       the smaller of the two; the ECO round's incremental global route may end with a small
+       overflow, which its detailed route mends.
+     - run leakage-4 (14.37% on full-7's routed layout, every own check
+       passing); run full-8
