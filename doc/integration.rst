@@ -8,7 +8,7 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures come from run full-7's final layout and its sign-off unless
+The figures come from run full-8's final layout and its sign-off unless
 another run is named. Three scripts give the figures again for any final
 folder:
 
@@ -33,7 +33,7 @@ Outline and pins
 
 The die is 282.420 x 176.580 um (aspect 1.599), with the macro row along
 the north edge and the record queue in the south-east corner. The pins
-below are run full-7's. Positions are pin centres along their edge, measured from the die's south-west
+below are run full-8's. Positions are pin centres along their edge, measured from the die's south-west
 corner. Within a bus the bits are not in bit order, since the pins were
 placed next to their logic; ``report_pins.tcl`` lists every port.
 
@@ -78,7 +78,7 @@ Clock            Period       Notes
 
 The chip balances its own clock to the block's latency. Arrivals of the
 rising edge at the block's register clock pins, from the clock port with
-the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-7's
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-8's
 extraction (``report_analyses.tcl``, one corner a session, with the one
 SPEF that serves both corners):
 
@@ -95,35 +95,35 @@ SPEF that serves both corners):
      - SS
      - 12,705
      - 270.5 (238.4 to 293.6)
-     - 317.6 (277.8 to 347.2)
-     - 294.0 (258.1 to 320.4)
+     - 317.6 (277.8 to 347.3)
+     - 294.1 (258.1 to 320.4)
    * - ``clk``
      - FF
      - 12,705
-     - 179.3 (157.1 to 207.0)
+     - 179.3 (157.1 to 206.9)
      - 208.9 (182.3 to 238.4)
-     - 194.1 (169.7 to 222.7)
+     - 194.1 (169.7 to 222.6)
    * - ``ring_clk``
      - SS
      - 515
-     - 157.8 (146.6 to 181.3)
-     - 184.4 (169.9 to 209.0)
-     - 171.1 (158.3 to 195.1)
+     - 157.8 (146.6 to 181.4)
+     - 184.5 (169.9 to 209.1)
+     - 171.1 (158.3 to 195.2)
    * - ``ring_clk``
      - FF
      - 515
-     - 102.1 (91.1 to 121.3)
-     - 119.4 (105.5 to 140.1)
-     - 110.7 (98.3 to 130.7)
+     - 102.1 (91.1 to 121.4)
+     - 119.4 (105.5 to 140.2)
+     - 110.8 (98.3 to 130.8)
 
 All values are in ps. The midpoint means are the mean arrivals from which
 the port budgets count, and sign-off gives the same four figures. The seven
 macros' clock pins are not in the table: at SS their late arrivals lie
-between 287.3 and 347.5 ps, inside the registers' window, where the ECO
+between 287.4 and 347.4 ps, inside the registers' window, where the ECO
 round trims their clock buffers. The Liberty views carry the same tree as
 clock-tree arcs (shortest to longest, rise and fall, without the driving
-cell): ``clk`` 243.0 to 348.6 ps at SS and 161.5 to 249.1 ps at FF,
-``ring_clk`` 127.8 to 185.7 ps and 87.0 to 133.6 ps.
+cell): ``clk`` 243.0 to 348.5 ps at SS and 161.6 to 249.0 ps at FF,
+``ring_clk`` 127.8 to 185.8 ps and 87.0 to 133.7 ps.
 
 Both resets are asserted asynchronously and may be released anywhere. Each
 passes a two-flop synchronizer on its own clock, so the chip needs none of
@@ -167,7 +167,7 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-7's final folder).
+``make views`` from run full-8's final folder).
 The views are timing models of the block in func with its clock tree
 inside, so the constraints count from the edge at the clock port. Their
 output arcs are indexed by the load outside the block, and the table gives
@@ -179,10 +179,10 @@ Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
 ``desc_data``           -29.0         179.5         -67.8         141.7
 ``desc_valid``          193.5         144.2         75.1          128.5
-``rec_ready``           113.0         100.7         70.9          103.6
-``ring_in_data``        677.4         24.7          319.4         27.5
-``ring_in_valid``       634.3         -6.5          283.2         2.0
-``ring_id``             608.5         -95.0         272.7         -31.7
+``rec_ready``           120.1         99.2          72.0          96.5
+``ring_in_data``        677.3         24.7          319.3         27.5
+``ring_in_valid``       634.2         -6.5          283.1         2.0
+``ring_id``             608.3         -95.0         272.6         -31.7
 ``scan_in``             -57.3         156.8         -89.8         133.7
 ======================= ============= ============= ============= =============
 
@@ -190,20 +190,22 @@ Port                    SS setup      SS hold       FF setup      FF hold
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
 ``desc_ready``          481.0 to 483.4         287.0 to 287.3
-``rec_valid``           494.2 to 498.7         293.0 to 294.2
-``rec_data``            436.7 to 593.6         266.6 to 325.7
-``ring_out_valid``      302.7 to 305.4         185.5 to 185.6
-``ring_out_data``       305.4 to 346.1         187.8 to 202.5
+``rec_valid``           494.3 to 498.7         293.1 to 294.2
+``rec_data``            436.7 to 593.7         266.6 to 325.7
+``ring_out_valid``      302.8 to 305.5         185.5 to 185.7
+``ring_out_data``       305.5 to 346.3         187.9 to 202.6
 ``scan_out``            372.4 to 427.1         230.1 to 261.7
 ======================= ====================== ======================
 
 At a top of one slice that reads these views (``tests/top/run.sh`` on run
-full-7's views and final folder), the port paths read up to 20.8 ps more
+full-8's views and final folder), the port paths read up to 20.8 ps more
 setup slack at SS and up to 17.1 ps more hold slack at FF than flat timing
 of the block on its SPEF (run views-1 on full-4's: 19.3 and 21.2 ps):
 the models carry no derates, and each output has one table, taken from the
-late paths, for setup and hold alike. A chip top should time the slice's port paths flat
-or keep that margin at them.
+late paths, for setup and hold alike. The worst input setup path is the
+exception: it reads 3.2 ps less slack through the views than flat (9.7
+against 12.9 ps). A chip top should time the slice's port paths flat or
+keep that margin at them.
 
 The descriptor inputs must hold for up to 179.5 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
@@ -239,7 +241,7 @@ use until they are written again or the core is reset.
 Scan
 ----
 
-The chains of run full-7:
+The chains of run full-8:
 
 ============= =========================================================================
 Item          Value
@@ -259,14 +261,14 @@ shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
 
 The chains were traced from the final database (``report_analyses.tcl``,
 ``scan.rpt``), and the scan shift simulation on the final folder passed
-through every chain with these lengths and inversions (run full-7). The
+through every chain with these lengths and inversions (run full-8). The
 order of the flops and the last flop of chain 0 change with each layout,
 since the chains are stitched by place and reordered by clock arrival.
 
 Power
 -----
 
-The block has one supply pair. Its pins are the M9 straps (run full-7):
+The block has one supply pair. Its pins are the M9 straps (run full-8):
 
 ====== ====== ========= ============ ================================ ============
 Net    Straps Width     Pitch        Centres (x, um)                  Span (y, um)
@@ -282,24 +284,24 @@ macros' M4 supply pins. The chip feeds the block from above M9 onto these
 straps.
 
 Sign-off's static IR check feeds each net over these M9 pins and reads a
-worst drop in run full-7 of 1.69% (10.6 mV of 0.63 V) on VDD and 1.00%
+worst drop in run full-8 of 1.69% (10.6 mV of 0.63 V) on VDD and 1.00%
 (6.3 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
 netlist and adds 3 mW to each of the seven macros, as the sign-off
 configuration's power section sets. Since the drops of the block and of
 the chip's grid add, the chip's grid to these pins has 1.31% (8.3 mV) left
 within the 3%.
 
-Sign-off's power on the workload at SS is 62.8 mW per block in run
-full-7, 1.47 mW of it leakage (macros included): 21.0 mW of standard cells
+Sign-off's power on the workload at SS is 62.3 mW per block in run
+full-8, 1.33 mW of it leakage (macros included): 20.6 mW of standard cells
 and 41.8 mW of macros, of which 20.8 mW comes from the macros' typical
 models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
 instances; run full-4's split of the standard cells was 3.98 mW clock,
 5.97 mW sequential and 10.47 mW combinational).
 That run uses the bench's memory models, whose read data changes in every
 cycle without a read. The idle-to-full check, with models that hold their
-read data as an SRAM does, gives 15.78 mW of standard cells under load and
-2.41 mW idle (15.27%, over the specification's 15%, run full-7; 14.13% on
-full-4's layout, run analysis-idle).
+read data as an SRAM does, gives 15.51 mW of standard cells under load and
+2.23 mW idle (14.37%, within the specification's 15%, run full-8; run
+analysis-idle splits it by group).
 
 Memories and their models
 -------------------------
@@ -324,7 +326,7 @@ models that drive zeros                     the scan shift simulation, in which 
 
 What rests on the typical-only view is an estimate: every path that
 starts or ends at a macro at SS and FF (among them the lookup cycle and
-its -1.7 ps, run analysis-lookup), the macros' setup and hold, their
+its 12.7 ps, run analysis-lookup), the macros' setup and hold, their
 power (21.0 mW of sign-off's figure), and the hand-off views' arcs through
 the macros.
 
@@ -347,17 +349,17 @@ committed under ``views/`` and compared with each new build by sign-off.
 Known limits
 ------------
 
-* Timing meets with little margin (run full-7's sign-off): setup by
-  11.1 ps at SS, on the lookup cycle from a key-way macro (12.4 ps for the
+* Timing meets with little margin (run full-8's sign-off): setup by
+  10.1 ps at SS, from a key-way macro to an address flop (12.7 ps for the
   key macros into cycle 5, ``report_analyses.tcl``), hold by 3.0 ps at FF
-  in shift and 6.9 ps in func; the update loop meets with 26.9 ps and the
-  stash CAM with 21.2 ps at SS.
-* The clock tree meets its limits by little: 347.5 ps of insertion
-  (limit 350) and 69.7 ps of skew (limit 80) for ``clk`` at SS, macros
-  included (run full-7). The latencies above spread over 62.3 ps between
+  in shift and 6.9 ps in func; the update loop meets with 10.1 ps and the
+  stash CAM with 12.1 ps at SS.
+* The clock tree meets its limits by little: 347.4 ps of insertion
+  (limit 350) and 69.6 ps of skew (limit 80) for ``clk`` at SS, macros
+  included (run full-8). The latencies above spread over 62.3 ps between
   the registers at SS (midpoints).
-* The idle-to-full power ratio is 15.27% against the specification's 15%
-  (run full-7); the block is not signed off on it.
+* The idle-to-full power ratio is 14.37% against the specification's 15%
+  (run full-8), with 0.63 points of margin.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).

@@ -3,39 +3,42 @@ analysis-hash: the hash index's fanout to six macros, and the cost of no xp cell
 
 The hash index fans out to six macros, and without xp cells every light
 load costs an x1 cell in area and power. This record traces the index on
-run full-4's final layout and compares one synthesis that may use xp cells
-against run full-4's.
+run full-8's final layout and compares one synthesis that may use xp cells
+against the project's synthesis of run full-4 (52,966 standard cells,
+the same count as in run full-8).
 
 Index fanout at SS
 ------------------
 
-``flow/report_analyses.tcl`` ran at SS on the final folder
-``final_fixed`` with its SPEF, in func, with the flow and constraints of
-commit 85c8f7b (the command of run analysis-update, in the same session).
-Each of the 16 index bits is walked from its parity tree's output through
-every combinational cell to the registers it reaches, and each macro's
-address pins are traced back through buffers to their flops.
+``flow/report_analyses.tcl`` ran at SS on run full-8's final folder with
+its SPEF, in func, with the flow and constraints of commit 370a719 (the
+command of run analysis-update, in the same session). Each of the 16
+index bits is walked from its parity tree's output through every
+combinational cell to the registers it reaches, and each macro's address
+pins are traced back through buffers to their flops.
 
-Each index net has two loads and no buffer of its own. Behind it, one or
-two buffers or inverters and three or four cells of the address choice (three or four
-levels) lead to three registers: the tracker's copy (``index0_3`` or
+Each index net has two loads and no buffer of its own. Behind it, one to
+four buffers or inverters and three or four cells of the address choice
+lead to three registers: the tracker's copy (``index0_3`` or
 ``index1_3``) and two address flops.
 
-=============================== ========== ====== ======= ====================
-Bits                            Buffers    Logic  Levels  Worst setup slack
+=============================== ========== ====== ======= ==================== ==================
+Bits                            Buffers    Logic  Levels  Worst setup slack    full-4 (before)
                                 and
                                 inverters
-=============================== ========== ====== ======= ====================
-``hash_index0[0..7]``           1 or 2     3      3 or 4  +98.0 to +162.6 ps
-``hash_index1[0..7]``           2          4      4       +109.4 to +160.8 ps
-=============================== ========== ====== ======= ====================
+=============================== ========== ====== ======= ==================== ==================
+``hash_index0[0..7]``           1 or 2     3      3 or 4  +23.6 to +85.9 ps    +98.0 to +162.6 ps
+``hash_index1[0..7]``           3 or 4     4      5       +34.8 to +58.7 ps    +109.4 to +160.8 ps
+=============================== ========== ====== ======= ==================== ==================
 
-The 26 buffers and inverters of the 16 cones are 11 ``BUFx6f_ASAP7_75t_L``, 6
-``BUFx24_ASAP7_75t_L``, 1 ``BUFx2_ASAP7_75t_R`` and 8 ``INVx1`` (2 L, 1
-R, 5 SL). The worst path runs from ``key2[21]`` through a ``BUFx3``, eight
-``XNOR2x2`` levels of the parity tree, the address choice (``OA21``,
-``OA222``) and one ``BUFx6f`` into ``u_arbiter.address[42]``, with
-98.0 ps to spare.
+The 38 buffers and inverters of the 16 cones are 11 ``BUFx6f`` LVT, 11
+``BUFx6f`` RVT, 3 ``BUFx2`` RVT, 1 ``BUFx2`` SLVT, 1 ``BUFx3`` RVT, 1
+``BUFx10`` RVT, 2 ``BUFx24`` (LVT and RVT) and 8 ``INVx1`` (1 LVT, 2 RVT,
+5 SLVT). The worst path runs from ``key2[23]`` through a ``BUFx3``, eight
+``XNOR2x2`` levels of the parity tree, all RVT, an ``OA21``, one
+``BUFx6f`` and another ``OA21`` into ``u_arbiter.address[26]``, with
+23.6 ps to spare; its capture clock arrives 49.5 ps before the launch
+clock (18.3 ps of reconvergence pessimism back).
 
 The address flops and the macros:
 
@@ -43,24 +46,25 @@ The address flops and the macros:
 Macro                            Buffers  Flop to pin  Flops at x (um) Slack
                                  (8 pins) (um)
 ================================ ======== ============ =============== ==========
-``u_flow_table.u_fwd_way0``      16       15.2-23.7    63.5-71.8       +557.7 ps
-``u_flow_table.u_fwd_way1``      16       5.1-57.3     57.6-131.0      +439.2 ps
-``u_flow_table.u_key_way0``      16       64.1-75.7    57.2-68.2       +535.0 ps
-``u_flow_table.u_key_way1``      25       85.5-100.3   59.4-72.8       +396.3 ps
-``u_flow_table.u_rev_way0``      25       137.4-145.8  63.5-71.8       +340.6 ps
-``u_flow_table.u_rev_way1``      22       101.4-180.5  57.6-131.0      +343.8 ps
+``u_flow_table.u_fwd_way0``      39       81.4-88.9    131.8-135.1     +573.6 ps
+``u_flow_table.u_fwd_way1``      32       5.1-16.0     63.6-72.9       +614.9 ps
+``u_flow_table.u_key_way0``      24       4.4-9.1      131.3-133.8     +665.7 ps
+``u_flow_table.u_key_way1``      13       18.1-22.0    134.4-137.1     +632.2 ps
+``u_flow_table.u_rev_way0``      43       71.8-79.4    131.8-135.1     +535.5 ps
+``u_flow_table.u_rev_way1``      39       159.3-170.3  63.6-72.9       +461.2 ps
 ================================ ======== ============ =============== ==========
 
 Distances are Manhattan, from the flop to the macro pin. The final netlist
 holds 32 address flops where the RTL writes 48: each way's forward and
 reverse record memories always take the same address, so synthesis merged
 their two banks into one (``address[8..15]`` and ``address[32..39]`` are
-gone), and the flops of each way's records drive both memories, 5 to 181
-um away. The placer put all 32 flops between x = 57 and 131 um, near the
-hash logic (x = 77 to 88 um), not beside each macro as the plan's
-budget (Budgets, index to six macros) and the arbiter's comment intend.
-Timing does not suffer: the index reaches its flops with 98.0 ps to spare
-and the flops reach the macros with 340.6 ps or more.
+gone), and the flops of each way's records drive both memories, 5 to 170
+um away. The placer put each way's flops in one group (way 0 at x = 131
+to 137 um, way 1 at x = 63 to 73 um), beside one of its memories and not
+beside each macro as the plan's budget (Budgets, index to six macros) and
+the arbiter's comment intend. Timing does not suffer: the index reaches
+its flops with 23.6 ps to spare and the flops reach the macros with
+461.2 ps or more.
 
 Cost of no xp cells
 -------------------
@@ -76,7 +80,8 @@ filter, and the netlist served this comparison only::
       yosys -q -l <folder>/synth.log -c flow/synth.tcl
     End of script. Logfile hash: 4785f33bf3, time: 90.70s
 
-Against run full-4's synthesis (its ``stat.rpt``), standard cells only:
+Against run full-4's synthesis (its ``stat.rpt``; full-8's counts the same cells),
+standard cells only:
 
 =================================== ============ ============ ===========
 Item                                full-4       xp allowed   Change
@@ -107,7 +112,9 @@ What it decided
 ---------------
 
 The index needs no more buffering than repair gave it, and no change
-follows. The plan's budget and the arbiter's comment describe address
+follows. Its paths have lost room since full-4 (98.0 to 23.6 ps), with
+the parity tree now RVT throughout, and keep more than the ECO round's
+margin. The plan's budget and the arbiter's comment describe address
 flops beside each macro, which the built layout does not have. The margins
 above show that it does not need them. The approved list costs 942.2 um2
 of synthesized area (13.7% more than with xp cells), which the outline of
@@ -115,4 +122,5 @@ the plan already carries.
 
 Not checked: the xp netlist's timing and power (it was not placed), the
 hold at FF of the index paths, and the merged banks' effect on the
-sign-off checks that read register names (they passed in run full-4).
+sign-off checks that read register names (they passed in runs full-4 and
+full-8).

@@ -4,8 +4,8 @@ analysis-latency: latency from acceptance to record write
 The specification holds the latency from descriptor acceptance to the
 record write at nine cycles or less without contention, which bounds the
 tracker's depth. This record gives the count from the pipeline of the plan
-(Pipeline and slot plan) and the RTL that implements it (commit 4abb197).
-No simulation was run for it.
+(Pipeline and slot plan) and the RTL that implements it (commit 4abb197),
+and the testbench's measure of it.
 
 Cycles count from the cycle after the accepting edge, as in the plan:
 
@@ -37,23 +37,41 @@ on each B slot, and the sweeper and the insert engine wait.
 Bench figure
 ------------
 
-.. list-table::
-   :header-rows: 1
+The testbench's record timing check counts, for each close record, the
+cycle of its closing descriptor in which the flow table hands it to
+join, from the descriptor's accepting edge, and fails a run whose record
+comes later than cycle 9. It times close records only, whose write
+cycle is that hand-off, and only while ``rec_ready`` has been high for
+256 cycles, so that no queue holds them. Each bench run that timed a
+record printed one line; from sign-off's bench in run full-8 (commit
+f6183a6)::
 
-   * - Measured
-     - Value
-     - Source
-   * - latest hand-off to join of a closing descriptor, in the
-       descriptor's cycles
-     - **to be filled in**
-     - the testbench's record timing check, which prints ``record timing:
-       N close records timed, latest hand-off in cycle N of the closing
-       descriptor (limit 9)``, with its failing case
-       ``tests/faults/latency_bound.patch`` (four more register stages
-       before the flow table, so the hand-off falls in cycle 10)
+    record timing: 56 close records timed, latest hand-off in cycle 6 of the closing descriptor (limit 9)
 
-The check times close records only, whose write cycle is the hand-off to
-join, and it is not in the testbench of commit 85c8f7b.
+======================================== ============== ===============
+Bench run                                Close records  Latest hand-off
+                                         timed          (cycle)
+======================================== ============== ===============
+agree                                    56             6
+corners                                  118            6
+pipeline                                 1,494          6
+resets (two runs)                        25 and 21      6
+ring                                     42             6
+seeds                                    168            6
+sweeper (two runs)                       79 and 76      6
+workload                                 191            6
+backpressure (two runs)                  0              --
+======================================== ============== ===============
 
-Not run: no bench run, no gate-level run. The count above comes from
-reading the plan and the RTL.
+The two backpressure runs hold ``rec_ready`` low in bursts, so none of
+their records is timed. The bench's latest hand-off is cycle 6, as the
+count above gives, against the limit of 9.
+
+The check's failing case, ``tests/faults/latency_bound.patch``, puts four
+more register stages before the flow table. Sign-off's faults check
+applies it and runs the bench, which then fails, for example::
+
+    MISMATCH cycle 1773: close record 06158a6139c07d00040aa0a002 handed to join in cycle 10 of its closing descriptor, limit 9
+
+Not run: no gate-level run of the check. That the queue is empty while
+``rec_ready`` has been high for 256 cycles is an argument, not a proof.

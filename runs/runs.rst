@@ -259,8 +259,8 @@ standard cells without macros.
      - --
      - views-1.rst
    * - analysis-idle
-     - 4abb197 (RTL), c269416 (flow)
-     - idle window of full-4's final layout: power check and clock gates
+     - 4abb197 (RTL), 370a719 (flow)
+     - idle window of full-8's final layout: power check and clock gates (full-4's figures beside them)
      - --
      - --
      - --
@@ -269,9 +269,9 @@ standard cells without macros.
      - --
      - analysis-idle.rst
    * - analysis-update
-     - 4abb197 (RTL), c269416 (flow)
-     - update loop on full-4's final SPEF at SS
-     - +17.8 (the loop)
+     - 4abb197 (RTL), 370a719 (flow)
+     - update loop on full-8's final SPEF at SS (full-4's figures beside them)
+     - +10.1 (the loop)
      - --
      - --
      - --
@@ -279,8 +279,8 @@ standard cells without macros.
      - --
      - analysis-update.rst
    * - analysis-latency
-     - 4abb197 (RTL), c269416 (flow)
-     - record latency from the plan and the bench
+     - 4abb197 (RTL), f6183a6 (bench)
+     - record latency from the plan and from sign-off's bench in run full-8
      - --
      - --
      - --
@@ -289,9 +289,9 @@ standard cells without macros.
      - --
      - analysis-latency.rst
    * - analysis-lookup
-     - 4abb197 (RTL), c269416 (flow)
-     - lookup cycle and stash CAM on full-4's final SPEF at SS
-     - -1.7 (lookup), +20.2 (CAM)
+     - 4abb197 (RTL), 370a719 (flow)
+     - lookup cycle and stash CAM on full-8's final SPEF at SS (full-4's figures beside them)
+     - +12.7 (lookup), +12.1 (CAM)
      - --
      - --
      - --
@@ -299,9 +299,9 @@ standard cells without macros.
      - --
      - analysis-lookup.rst
    * - analysis-hash
-     - 4abb197 (RTL), c269416 (flow)
-     - hash index fanout to the six macros; one unrestricted synthesis for its area
-     - +98.0 (index), +340.6 (to the macros)
+     - 4abb197 (RTL), 370a719 (flow); c269416 (synthesis)
+     - hash index fanout to the six macros on full-8's layout; one unrestricted synthesis for its area
+     - +23.6 (index), +461.2 (to the macros)
      - --
      - --
      - --
@@ -478,3 +478,13 @@ standard cells without macros.
      - 0 (router)
      - --
      - leakage-4.rst
+   * - full-8
+     - 4abb197 (RTL), 370a719 (flow), sign-off at f6183a6
+     - make signoff from a clean checkout: every stage, then sign-off in full and the own checks
+     - +10.1 (SS, sign-off)
+     - 0
+     - +3.0 (FF, shift, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,546
+     - full-8.rst

@@ -11,11 +11,11 @@ fulvetta_fpe,die_area_um2,49869.7
 fulvetta_fpe,die_aspect,1.59939
 fulvetta_fpe,excepted_endpoints,758
 fulvetta_fpe,exceptions,10
-fulvetta_fpe,hold_slack_ns,0.002999
+fulvetta_fpe,hold_slack_ns,0.003017
 fulvetta_fpe,max_delays_ns,1
 fulvetta_fpe,period_ns,1
-fulvetta_fpe,power_mw,62.7581
-fulvetta_fpe,setup_slack_ns,0.011065
+fulvetta_fpe,power_mw,62.3453
+fulvetta_fpe,setup_slack_ns,0.010063
 fulvetta_fpe,synth_cells,52966
 fulvetta_fpe,timed_endpoints,56593
-fulvetta_fpe,wire_length_um,946797
+fulvetta_fpe,wire_length_um,946796
