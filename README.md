@@ -8,33 +8,39 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-7](runs/full-7.png)
+![Routed design, run full-8](runs/full-8.png)
 
-Final layout (run full-7): the six lookup memories in the north row, grouped
+Final layout (run full-8): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Not signed off. Run full-7's sign-off reads `SIGNOFF OPEN`: 28 checks
-passed, among them slack, clocks, electrical, drc, lvs, routing, ir and the
-committed views (`rebuilt`), and `faults` is open on one item: the
-idle-to-full power check, whose fault it plants, fails on the clean layout
-too (15.27% against the specification's 15%; run full-6 read 14.83%). Its
-first sign-off run, at 8717d2c, read `SIGNOFF FAIL` for that item; the
-item and the ratio then became pending rows, and `signoff run --record`
-on the same final folder at b5a2409 read `SIGNOFF OPEN`. The own checks
-pass on the same layout except that ratio: the clock tree (347.5 ps of
-insertion, 69.7 ps of skew), banned cells, SLVT share (3.9%), floorplan
-and chains, the scan shift simulation and the four-state reset pass.
+Signed off. Run full-8's sign-off reads `SIGNOFF PASS`: 29 checks
+passed in both modes at every corner, among them slack, clocks,
+electrical, drc, lvs, routing, ir, power, faults (every own check's fault
+fails as it should) and the committed views (`rebuilt`); lock, frozen,
+antenna, levels and record had nothing to judge. The own checks pass on
+the same final layout: the clock tree (347.4 ps of insertion, 69.6 ps of
+skew), the idle-to-full power ratio (14.37%), banned cells, SLVT share
+(1.7%), floorplan and chains, the scan shift simulation and the
+four-state reset. `signoff run signoff/fulvetta_fpe.toml --release`, on a
+clean checkout of f6183a6 with run full-8's build folder, reads `SIGNOFF
+PASS` with 30 checks (the record among them).
 
-Run full-7 is the latest pass. `make signoff THREADS=8 RECORD=1` ran at
-commit 8717d2c on a checkout whose stages were built from commit d318f75
-on (the clock tree and everything after it; the stages before it came from
-run full-6's clean pass with unchanged inputs), brought forward to 4d6dd3f
-and 99a8746 before the stages that read the changed files; its record
-lists each step. `signoff run` ran in full in both modes on its final
-folder with `--record`, and the own checks on the same layout.
+This is release 1.0 (`VERSION`); the release note (Fulvetta-FPE 1.0
+release note, in `doc/`) lists what is released and its known limits.
+
+Run full-8 is the closing pass. `make signoff THREADS=8 RECORD=1` ran in a
+fresh clone of commit 370a719 with an empty build folder and built every
+stage, from the approved list to the views, in 2 h 0 min; make was stopped
+there, before its sign-off step. The clone was then brought to commit
+f6183a6, which commits this layout's views, removes the pending rows of
+the idle-to-full ratio and changes no flow, constraint or RTL file, and
+`make signoff THREADS=8 RECORD=1` ran again: every stage was up to
+date, `signoff run` ran in full in both modes on the final folder with
+`--record`, and the own checks ran on the same layout. Its record
+(`runs/full-8.rst`) lists each step.
 
 What changed since run full-4, stage by stage:
 
@@ -47,60 +53,66 @@ What changed since run full-4, stage by stage:
   80 um are split in two; the branches are balanced on the timer; the
   tree's nets carry no non-default rule; and the ECO round trims the
   macros' clock buffers by flavour on the extraction into the registers'
-  window. On full-7's final layout: 347.5 ps of insertion and 69.7 ps of
+  window. On full-8's final layout: 347.4 ps of insertion and 69.6 ps of
   skew (limits 350 and 80; full-4: 443.9 and 200.1), 42.6 ps of clock slew
   at TT (limit 60; full-4: 158.9).
-- Timing and slew (runs leakage-3, eco-4, full-6 and full-7, P-13): the
-  leakage stage undoes swaps that break the slew limit, the ECO round
-  repairs what the extraction still shows, and a setup swap stage makes the
-  data cells of the last paths SLVT on the extraction, with no new route.
-  Sign-off's slack, electrical and clocks checks pass in both modes at
-  every corner: setup +11.1 ps at SS, hold +3.0 ps at FF in shift and
-  +6.9 ps in func, no slew or load miss, port skew 36.0 ps (limit 50).
-- Route run time (runs route-2, route-3, full-5, full-6 and full-7): the
-  builder's double-spacing rule on 330 clock-root nets made each detailed
-  route round twice as slow at the core's centre; without it the detailed
-  route ends clean in 8 rounds and 26 to 31 minutes (full-4: 17 rounds,
-  3 h 24 min), and a full pass from an empty build folder to sign-off took
-  2 h 45 min (run full-6).
+- Timing and slew (runs leakage-3, eco-4, full-6, full-7 and full-8,
+  P-13): the leakage stage undoes swaps that break the slew limit, the ECO
+  round repairs what the extraction still shows, and a setup swap stage
+  makes the data cells of the last paths SLVT on the extraction, with no
+  new route. Sign-off's slack, electrical and clocks checks pass in both
+  modes at every corner: setup +10.1 ps at SS, hold +3.0 ps at FF in
+  shift and +6.9 ps in func, no slew or load miss, port skew 36.0 ps
+  (limit 50).
+- Idle power (runs full-7, leakage-4 and full-8, P-8 and P-15): the
+  leakage stage swaps in eight interleaved batches, so that the cells of
+  one path are not undone together; on full-8's final layout the
+  idle-to-full ratio reads 14.37% (full-7: 15.27%), with leakage 0.481 mW
+  of the 2.228 mW idle figure.
+- Route run time (runs route-2, route-3, full-5, full-6, full-7 and
+  full-8): the builder's double-spacing rule on 330 clock-root nets made
+  each detailed route round twice as slow at the core's centre; without
+  it the detailed route ends clean in 8 rounds and 26 to 35 minutes
+  (full-4: 17 rounds, 3 h 24 min). The ECO round's incremental global
+  route may end with a small overflow, which its detailed route mends.
 - Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
   logic area, placed before the tree (the plan, Spare cells).
-- Hand-off views (built from full-7's final layout and under sign-off's
+- Hand-off views (built from full-8's final layout and under sign-off's
   `rebuilt` check; the one-slice top check ran on them), integration notes
-  (figures of full-7), the analyses of the requirements' risks (runs
-  analysis-idle, -update, -latency, -lookup, -hash, on full-4's layout; not
-  run again on full-7's), bench cases for the listed test gaps, proofs for
-  two surviving mutants (`make formal`) and faults for every own check are
-  in place.
+  (figures of full-8), the analyses of the specification's risks (runs
+  analysis-idle, -update, -latency, -lookup and -hash, on full-8's
+  layout), bench cases for the listed test gaps, proofs for two surviving
+  mutants (`make formal`) and faults for every own check are in place.
 
-Figures come from run full-7 (commit 8717d2c, stages from d318f75 to
-99a8746) unless another run is named; every run has a row in
+Figures come from run full-8 (built at commit 370a719, signed off at
+f6183a6) unless another run is named; every run has a row in
 `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +11.1 ps at SS, hold +3.0 ps at FF (shift) and +6.9 ps (func) | full-7 |
-| Ring clock | 100 MHz, asynchronous | met (+4,593 ps and more) | full-7 |
-| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | bench workload run |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-7 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-7 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-7 |
-| SLVT share | at most 32% of instances | 3.9% of instances on the final layout | full-7 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-7 |
-| Idle to full power | at most 15% | 15.27% on the final layout with extracted parasitics (idle 2.410 mW, load 15.780 mW), a miss by 0.27 points (run full-6: 14.83%); the SLVT levels above the gates draw 110.9 uW more in the idle window | full-7; full-6 |
-| Clock tree | skew 80 ps, insertion 350 ps | 69.7 ps skew, 347.5 ps insertion of clk on the final layout with its SPEF (ring_clk 39.1 and 209.0 ps); clock slew at TT 42.6 ps (limit 60) | full-7 |
-| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54% at global route | full-7 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no global-route overflow, 0 detailed-route violations; sign-off's routing and drc checks pass | full-7 |
-| IR drop | 3% per rail | 1.69% on VDD (10.6 mV) and 1.00% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-7 |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-7 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-7 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-7 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-7 |
-| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,759 instances in the final netlist | full-7 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +10.1 ps at SS, hold +3.0 ps at FF (shift) and +6.9 ps (func) | full-8 |
+| Ring clock | 100 MHz, asynchronous | met: sign-off's slack check times every path of both clocks in both modes | full-8 |
+| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-8 (sign-off's bench) |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-8 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-8 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-8 |
+| SLVT share | at most 32% of instances | 1.7% of instances on the final layout | full-8 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-8 |
+| Idle to full power | at most 15% | 14.37% on the final layout with extracted parasitics at SS (idle 2.228 mW, load 15.509 mW) | full-8 |
+| Clock tree | skew 80 ps, insertion 350 ps | 69.6 ps skew, 347.4 ps insertion of clk on the final layout with its SPEF (ring_clk 39.2 and 209.1 ps); clock slew at TT 42.6 ps (limit 60) | full-8 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54.7% on the final layout | full-8 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route (an overflow of two in the ECO round's incremental route of 29 nets, mended by its detailed route), 0 detailed-route violations; sign-off's routing and drc checks pass | full-8 |
+| IR drop | 3% per rail | 1.69% on VDD (10.6 mV) and 1.00% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-8 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-8 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-8 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-8 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-8 |
+| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,759 instances in the final netlist | full-8 |
 
-Open items, each with its figure and cause, are in `signoff/pending`. The
-locked planned size of 96,000 cells is twice the 48,000 of the scope, so the
-size check's bound is looser than the requirements; our own count is above.
+Open items are in `signoff/pending`; one row is left. The locked planned
+size of 96,000 cells is twice the 48,000 of the specification's scope, so
+the size check's bound is looser than the specification; the project's
+own count is above.
 
 ## Layout of the repository
 
@@ -136,6 +148,12 @@ simulation, the flow through global placement with its own checks (banned
 cells, SLVT share, constraints that match nothing, unconstrained endpoints,
 floorplan and scan), and `signoff run --early` on the placed database.
 
+Sign-off in full, with the whole flow and the own checks, is `make signoff
+THREADS=8 RECORD=1`; on 15 cores run full-8 took 2 h 0 min from an empty
+build folder to the views, 55 min of sign-off and 19 min of own checks.
+The release bars are `signoff run signoff/fulvetta_fpe.toml --release` on
+the built folder.
+
 ## Targets of the Makefile
 
 | Target | What it does |
@@ -143,7 +161,7 @@ floorplan and scan), and `signoff run --early` on the placed database.
 | `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, setup swaps, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
 | `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record |
-| `make leakage` | flavour swaps on the extracted routed database for leakage and slew, with no new route |
+| `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches) and slew, with no new route |
 | `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
 | `make eco` | the closing ECO round on the leakage stage's database: macro clock trim, slew, setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation; `make own-check-cells` and the like run one |
@@ -151,7 +169,7 @@ floorplan and scan), and `signoff run --early` on the placed database.
 | `make views-copy` | copies the built abstract, Liberty views and top SDC over the committed ones in `views/`, after a pass that changes the layout |
 | `make bench` | every bench run, the model agreement and the reset check |
 | `make formal` | proofs that mutants 95 and 108 change no port and that `scan_en` disables the memories and opens every clock gate (outside CI, about 16 minutes) |
-| `make check-cases`, `make gatesim-cases`, `make check-cases-cts`, `make check-cases-handoff` | each check of our own failing on its bad input |
+| `make check-cases`, `make gatesim-cases`, `make check-cases-cts`, `make check-cases-handoff` | each of the project's own checks failing on its bad input |
 | `make model` | the two Murphi models, outside CI |
 
 The SDC sets no limit on clock-path slew, so no clock slew script is needed.
@@ -206,8 +224,8 @@ read data holds between reads, as an SRAM does (run power-2).
   3 mW a macro.
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
-- The clock tree meets its insertion limit by 2.5 ps on full-7's layout
-  (347.5 ps against 350, counted from the clock port with the 5% late
+- The clock tree meets its insertion limit by 2.6 ps on full-8's layout
+  (347.4 ps against 350, counted from the clock port with the 5% late
   derate). The tree's wires read about 3% over the tree stage's estimate
   without the spacing rule (runs finish-1 and full-7), and the balance's
   rounds interact (each hoist loads the level above), so its result depends
@@ -216,28 +234,37 @@ read data holds between reads, as an SRAM does (run power-2).
   slow. The macros' clock buffers are hung from estimates at the tree stage
   and trimmed only by flavour in the ECO round (three levels at most), so a
   macro whose clock is too late for an SLVT path stays late.
-- The latest pass was not one `make signoff` from a clean checkout of one
-  commit: the stages before the clock tree came from run full-6's clean
-  pass (inputs unchanged), and the checkout was brought forward twice
-  before the ECO and swap stages (run full-7). Run full-6, one clean pass
-  of the earlier flow, met every sign-off item but the clock tree.
+- The closing pass is one `make signoff` from a clean checkout of 370a719
+  up to the views, then a second `make signoff` in the same clone at
+  f6183a6, which adds the views of that layout and removes two pending
+  rows; sign-off's `rebuilt` check needs the committed views to be the
+  layout's own, so they can only be committed after the layout is built.
+  A clean `make signoff` of f6183a6 itself has not run; since it differs
+  from 370a719 in the views, the pending list and documents only, it is
+  expected to give the same layout, which has not been shown.
+- Sign-off ran in a clone with no locked folder beside it, so its `lock`
+  check had nothing to compare; `signoff lock` in the project passes.
 - The setup swap stage guards hold at FF in func only (over 3 ps); shift
-  hold after it is measured by sign-off alone (+3.0 ps at FF on full-7).
+  hold after it is measured by sign-off alone (+3.0 ps at FF on full-8).
 - The grid stage's removal of stacks beside macro pin edges depends on
   where the straps fall against the macros, so the floorplan keeps the
   outline frozen at RTL freeze.
-- The ECO round's route took 635 s for 27 cells in run full-7, and its setup repair's estimates of the nets it changes read 7
-  to 18 ps better than the extraction after the route; the setup swap
-  stage mends the rest by flavour.
+- The ECO round's route took 671 s for 27 cells in run full-8, and its
+  setup repair's estimates of the nets it changes read up to 18 ps better
+  than the extraction after the route (+10.1 ps against -8.2 ps); the
+  setup swap stage mends the rest by flavour. Its incremental global route
+  ends with an overflow of two on full-8's layout, which the detailed
+  route mends; a larger overflow would show only as detailed-route
+  violations, which stop the stage.
 - A chip top that reads the views sees port paths up to 20.8 ps more
   optimistic in setup at SS and 17.1 ps in hold at FF than flat timing
-  (`tests/top/run.sh` on full-7's views), and the views
-  hold no shift-mode model.
+  (`tests/top/run.sh` on full-8's views; the worst input setup path reads
+  3.2 ps more pessimistic), and the views hold no shift-mode model.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
-- The idle-to-full ratio misses its limit by 0.27 points on full-7's
-  layout (pending): per instance, the SLVT levels above the gates, which
-  every register waits for, draw 110.9 uW more in the idle window than
-  full-6's LVT ones, about the whole rise. The
-  faults check therefore cannot run the power check's fault on this layout
-  (pending); every other own check's fault fails as it should.
+- The idle-to-full ratio holds with 0.63 points to spare (14.37% on
+  full-8's layout) through the leakage stage's recovery: the SLVT levels
+  above the gates draw 110.9 uW more in the idle window than LVT ones
+  (run full-7), and the batches took 165.8 uW of combinational leakage
+  off both windows (run leakage-4), twice what the Liberty sum of the
+  swaps gives; that difference was not analysed.
