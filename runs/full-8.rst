@@ -75,7 +75,6 @@ Sign-off
 ``SIGNOFF PASS``: 29 checks passed. Lines of the command's output (some
 left out)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      5 of 5 items passed, 0 s
    PASS  bench        16 of 16 items passed, 65 s
    PASS  electrical   13 of 13 items passed, 754 s
