@@ -222,7 +222,8 @@ own-checks: $(OUT)/$(FINAL_NAME).hash
 	  "CHECK_SPEF=$(OUT)/$(FINAL_NAME)/$(TOP).spef $(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.clock.rpt)" \
 	  "flow/gatesim/scan_shift.sh $(FINAL_ODB) $(OUT)/scan_chains.rpt" \
 	  "flow/gatesim/power_ratio.sh --hold-read $(FINAL_ODB) $(OUT)/$(FINAL_NAME)/$(TOP).spef" \
-	  "bash tests/reset_x/run.sh"; do \
+	  "bash tests/reset_x/run.sh" \
+	  "sh tests/top/run.sh"; do \
 	  if sh -c "$$check" > build/own_check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; tail -5 build/own_check.log; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own checks: $$failed failed"; test $$failed -eq 0

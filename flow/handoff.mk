@@ -48,14 +48,17 @@ gds: $(OUT)/gds.hash
 $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
 	$(STAGE) gds $@ $(FINAL)/$(TOP).def flow/gds.py -- sh -c '$(call GDS_RUN,$(FINAL))'
 
-# One corner a session, slow first: the slow session also writes the
-# abstract and the copies, and the last session checks the written views.
-# The folder is cleared first, so that it holds only what these sessions
-# write; the abstract, both Liberty files and both top constraints are the
-# committed views.
+# The abstract and the copies from the database first; then each mode and
+# corner in a session of its own, its Liberty written from the netlist and
+# SPEF and then moved by the drive at the slice's pins; the last session
+# checks the written views. The folder is cleared first, so that it holds
+# only what these sessions write; the abstract, the four Liberty files and
+# the four top constraints are the committed views.
+VIEWS_RUN = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_$(1)_$(2).log flow/views.tcl \
+  && VIEWS_STEP=drive VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_$(1)_$(2)_drive.log flow/views.tcl
 views: $(OUT)/views.hash
-$(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl constraints/func.sdc $(RCX_RULES) $(COMMON)
-	$(STAGE) views $@ $(foreach name,odb v pwr.v spef gds func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $(OUT)/final.hash $(OUT)/gds.hash,$^) -- sh -c 'rm -rf $(VIEWS) && VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl && VIEWS_CORNER=FF VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl && VIEWS_STEP=check VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_check.log flow/views.tcl'
+$(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl flow/slice_top.v constraints/func.sdc constraints/shift.sdc $(RCX_RULES) $(COMMON)
+	$(STAGE) views $@ $(foreach name,odb v pwr.v spef gds func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $(OUT)/final.hash $(OUT)/gds.hash,$^) -- sh -c 'rm -rf $(VIEWS) && VIEWS_STEP=abstract VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_abstract.log flow/views.tcl && $(call VIEWS_RUN,func,SS) && $(call VIEWS_RUN,func,FF) && $(call VIEWS_RUN,shift,SS) && $(call VIEWS_RUN,shift,FF) && VIEWS_STEP=check VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_check.log flow/views.tcl'
 
 # Each check of these stages must fail once on its bad input.
 CASES := $(OUT)/cases
@@ -78,7 +81,7 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
 # The committed views come from the closing run's final folder: after a pass
 # that changes the layout, this copies the built ones over them, and
 # sign-off's rebuilt check compares the two on every run.
-COMMITTED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_SS.sdc $(TOP)_FF.sdc
+COMMITTED_VIEWS := $(TOP).lef $(foreach view,$(TOP) $(TOP)_shift,$(foreach corner,SS FF,$(view)_$(corner).lib $(view)_$(corner).sdc))
 .PHONY: views-copy
 views-copy: $(OUT)/views.hash
 	@mkdir -p views

@@ -2,7 +2,7 @@
 # Each runs one own check on the final folder as it stands, with no stage in
 # front of it, so that a planted copy is judged as it was built and a missing
 # file fails the check. FINAL_NAME=eco_final takes the ECO stage's folder.
-.PHONY: own-check-cells own-check-vt own-check-floorplan own-check-clock-tree own-check-scan own-check-power own-check-reset
+.PHONY: own-check-cells own-check-vt own-check-floorplan own-check-clock-tree own-check-scan own-check-power own-check-reset own-check-top
 
 own-check-cells:
 	$(call CHECK_CELLS,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.cells.rpt)
@@ -27,3 +27,7 @@ own-check-power:
 own-check-reset:
 	@mkdir -p $(TMPDIR)
 	bash tests/reset_x/run.sh
+
+# The one-slice top on the built views against flat timing of the block
+own-check-top:
+	sh tests/top/run.sh

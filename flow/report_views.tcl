@@ -13,7 +13,7 @@ foreach path [list $liberty $sdc] {
 set loads {}
 set stream [open $sdc r]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*set_load\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]*)\}?\]} $line -> load patterns]} {
+  if {[regexp {^\s*set_load\s+(?:-pin_load\s+)?([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]*)\}?\]} $line -> load patterns]} {
     foreach pattern $patterns {
       lappend loads $pattern $load
     }
@@ -66,6 +66,11 @@ set arcs {}
 set table ""
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set pin_load 0.0
+    set edges 0
+    continue
+  }
+  if {[regexp {^\s*capacitance\s*:\s*([0-9.]+);} $line -> pin_load]} {
     continue
   }
   if {[regexp {^\s*timing\(\)} $line]} {
@@ -77,6 +82,10 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   if {[regexp {timing_type\s*:\s*(\S+);} $line -> type]} {
+    # An output's arc has its late table first and its early one second.
+    if {$type eq "rising_edge"} {
+      set type [expr {[incr edges] == 1 ? "rising_edge_late" : "rising_edge_early"}]
+    }
     continue
   }
   if {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
@@ -94,7 +103,9 @@ foreach line [split [read $stream] "\n"] {
   if {$table ne "" && [regexp {values\((.*)\)} $line -> text]} {
     set values [numbers $text]
     if {[string match cell_* $table]} {
-      set value [lookup $indexes $values [load_of $pin]]
+      # A timer reads the table at the SDC's load plus the pin's own
+      # capacitance.
+      set value [lookup $indexes $values [expr {[load_of $pin] + $pin_load}]]
     } else {
       set value [lindex $values 0]
     }

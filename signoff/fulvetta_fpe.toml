@@ -163,7 +163,8 @@ to_ns = "load_end_ns"
 
 # HAND-OFF VIEWS
 # make views writes them from the final folder; the abstract, the Liberty
-# view and the top constraints of each corner are committed under views/.
+# view and the top constraints of each mode and corner are committed under
+# views/.
 
 [[rebuilt]]
 committed = "views/fulvetta_fpe.lef"
@@ -184,6 +185,22 @@ built = "build/flow/views/fulvetta_fpe_SS.sdc"
 [[rebuilt]]
 committed = "views/fulvetta_fpe_FF.sdc"
 built = "build/flow/views/fulvetta_fpe_FF.sdc"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_shift_SS.lib"
+built = "build/flow/views/fulvetta_fpe_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_shift_FF.lib"
+built = "build/flow/views/fulvetta_fpe_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_shift_SS.sdc"
+built = "build/flow/views/fulvetta_fpe_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_shift_FF.sdc"
+built = "build/flow/views/fulvetta_fpe_shift_FF.sdc"
 
 # FAULTS OF THE OWN CHECKS
 # Each own check runs alone through its own-check-* target on the final
@@ -229,6 +246,13 @@ patch = "tests/faults/idle_window_busy.patch"
 command = "make own-check-power FINAL_NAME=$final"
 says = "POWER RATIO FAIL: standard-cell idle"
 needs = ["build/flow/$final/fulvetta_fpe.odb", "build/flow/$final/fulvetta_fpe.spef", "build/lib/*"]
+
+[[fault]]
+name = "views_1_0"
+build = "sh tests/faults/views_1_0.sh"
+command = "make own-check-top"
+says = "more slack than flat"
+needs = ["build/flow/views/*", "build/lib/*"]
 
 [[fault]]
 patch = "tests/faults/slot_phase_reset.patch"

@@ -2,19 +2,21 @@ source $::env(FLOW_DIR)/common.tcl
 
 # INPUTS
 # The slice is read into the top from its abstract and Liberty view, or on
-# its own from its final netlist and SPEF, one corner a session. The top joins
-# every port of the slice to a port of its own name, so one constraints file
-# serves both.
+# its own from its final netlist and SPEF, one mode and corner a session.
+# The top joins every port of the slice to a port of its own name, so one
+# constraints file serves both.
 set view $::env(TOP_VIEW)
 set corner $::env(TOP_CORNER)
+set mode $::env(TOP_MODE)
 set views_dir $::env(VIEWS_DIR)
 set top_dir [file dirname [info script]]
-if {$view ni {abstract flat} || $corner ni {SS FF}} {
-  error "top_timing: TOP_VIEW is $view and TOP_CORNER $corner, not abstract or flat and SS or FF"
+if {$view ni {abstract flat} || $corner ni {SS FF} || $mode ni {func shift}} {
+  error "top_timing: TOP_VIEW is $view, TOP_CORNER $corner and TOP_MODE $mode, not abstract or flat, SS or FF, func or shift"
 }
-set inputs [list $top_dir/top.sdc $views_dir/${design}_$corner.sdc]
+set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set inputs [list $top_dir/top.sdc $views_dir/$name.sdc $views_dir/$design.$mode.sdc]
 if {$view eq "abstract"} {
-  lappend inputs $top_dir/fulvetta_fpe_top.v $views_dir/$design.lef $views_dir/${design}_$corner.lib
+  lappend inputs $::env(FLOW_DIR)/slice_top.v $views_dir/$design.lef $views_dir/$name.lib
 } else {
   lappend inputs $views_dir/$design.v $views_dir/${design}_all_corners.spef
 }
@@ -31,8 +33,8 @@ read_timing_views $corner
 if {$view eq "abstract"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $views_dir/$design.lef
-  read_liberty $views_dir/${design}_$corner.lib
-  read_verilog $top_dir/fulvetta_fpe_top.v
+  read_liberty $views_dir/$name.lib
+  read_verilog $::env(FLOW_DIR)/slice_top.v
   link_design fulvetta_fpe_top
 } else {
   read_physical_views
@@ -41,29 +43,46 @@ if {$view eq "abstract"} {
   read_spef $views_dir/${design}_all_corners.spef
   report_parasitic_annotation
 }
+set ::top_view $view
+set ::top_sdc $views_dir/$name.sdc
+set ::block_sdc $views_dir/$design.$mode.sdc
 read_sdc $top_dir/top.sdc
 
 # PORT PATHS
-# One input to a register of the slice and one register of the slice to an
-# output, then the worst core-clock input and output.
-set inputs [get_ports {desc_valid desc_data* rec_ready}]
-set outputs [get_ports {desc_ready rec_valid rec_data*}]
-set paths [list \
-  input desc_data\[0\] [list -from [get_ports {desc_data[0]}]] \
-  output rec_data\[0\] [list -to [get_ports {rec_data[0]}]] \
-  input worst [list -from $inputs] \
-  output worst [list -to $outputs]]
-foreach {kind name options} $paths {
+# The worst setup and hold slack of the paths from each input and to each
+# output, or none where the mode times no such path.
+set ports {}
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {$port_name ni {clk ring_clk}} {
+    lappend ports $port_name [get_property $port direction]
+  }
+}
+set lines 0
+foreach {port direction} $ports {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach side {max min} check {setup hold} {
-    set found [find_timing_paths {*}$options -path_delay $side]
-    if {[llength $found] == 0} {
-      error "top_timing: no $check path for the $kind $name"
+    set worst ""
+    foreach end [find_timing_paths $option [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
     }
-    set path [lindex $found 0]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts [format "top: %s %s %s %s %s slack %.2f ps from %s to %s" $view $corner $kind $name $check \
-      [get_property $path slack] $start $end]
+    if {$worst ne ""} {
+      set worst [format %.2f $worst]
+    } else {
+      set worst none
+    }
+    puts "top: $view $mode $corner $port $check $worst"
+    incr lines
+  }
+}
+puts "top: $view $mode $corner $lines port paths"
+
+# The worst of each kind in full, for the record
+foreach {kind options} [list input [list -from [all_inputs]] output [list -to [all_outputs]]] {
+  foreach side {max min} {
     report_checks {*}$options -path_delay $side -format full_clock_expanded -fields {slew capacitance} -digits 2
   }
 }
