@@ -209,7 +209,7 @@ FINAL_ODB := $(OUT)/$(FINAL_NAME)/$(TOP).odb
 
 .PHONY: signoff own-checks
 signoff: gds views
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) | tee build/signoff_full.log; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release) | tee build/signoff_full.log; \
 	  $(MAKE) own-checks
 	@tail -1 build/signoff_full.log
 

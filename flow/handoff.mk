@@ -62,7 +62,7 @@ $(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl flow/slice_t
 
 # Each check of these stages must fail once on its bad input.
 CASES := $(OUT)/cases
-check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
+check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash $(OUT)/views.hash
 	@mkdir -p $(CASES)/constraints
 	@! FINAL_UNROUTED= FINAL_INPUT=$(OUT)/place_detail.odb FINAL_DIR=$(CASES)/final $(OPENROAD) -log $(CASES)/final_unrouted.log flow/final.tcl > /dev/null 2>&1 || { echo "final passed an unrouted database"; exit 1; }
 	@grep -q "FLW-0102" $(CASES)/final_unrouted.log || { echo "final failed for another reason, see $(CASES)/final_unrouted.log"; exit 1; }
@@ -72,6 +72,9 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash
 	@grep -v "get_ports {clk ring_clk}" constraints/func.sdc > $(CASES)/constraints/func.sdc
 	@! CONSTRAINTS_DIR=$(CASES)/constraints VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(CASES)/views $(OPENROAD) -log $(CASES)/views_driver.log flow/views.tcl > /dev/null 2>&1 || { echo "views passed func.sdc without the clock drivers"; exit 1; }
 	@grep -q "FLW-0304" $(CASES)/views_driver.log || { echo "views failed for another reason, see $(CASES)/views_driver.log"; exit 1; }
+	@rm -rf $(CASES)/views_1_0 && mkdir -p $(CASES)/views_1_0 && for name in $(VIEWS)/*; do ln -s "$$(realpath $$name)" $(CASES)/views_1_0/; done && rm $(CASES)/views_1_0/$(TOP)_SS.lib && cp tests/faults/views_1_0/$(TOP)_SS.lib $(CASES)/views_1_0/
+	@! VIEWS_STEP=check VIEWS_DIR=$(CASES)/views_1_0 $(OPENROAD) -log $(CASES)/views_1_0.log flow/views.tcl > /dev/null 2>&1 || { echo "views check passed the 1.0 SS Liberty"; exit 1; }
+	@grep -q "$(TOP)_SS.lib was not moved by the drive step" $(CASES)/views_1_0.log || { echo "views check failed for another reason, see $(CASES)/views_1_0.log"; exit 1; }
 	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
 	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
 	@! HIST_INPUT=$(FINAL)/$(TOP).odb HIST_SPEF=$(CASES)/no_such.spef $(OPENROAD) flow/clock_histogram.tcl > $(CASES)/histogram_missing.log 2>&1 || { echo "clock_histogram passed a missing SPEF"; exit 1; }

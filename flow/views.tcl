@@ -981,9 +981,10 @@ foreach mode $modes {
       fail "$view.lib has the supply pins [lsort $supply_pins], not VDD and VSS"
     }
     set unordered 0
+    set unpaired 0
     dict for {key pair} $tables {
       if {[llength $pair] != 2} {
-        fail "$view.lib has [llength $pair] $key tables, not a late and an early one"
+        incr unpaired
         continue
       }
       lassign $pair late early
@@ -992,6 +993,9 @@ foreach mode $modes {
           incr unordered
         }
       }
+    }
+    if {$unpaired > 0} {
+      fail "$view.lib has $unpaired output tables without their late and early pair"
     }
     if {$unordered > 0} {
       fail "$view.lib has $unordered points of an early output table at or above the late one"
