@@ -57,7 +57,7 @@ $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
 VIEWS_RUN = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_$(1)_$(2).log flow/views.tcl \
   && VIEWS_STEP=drive VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_$(1)_$(2)_drive.log flow/views.tcl
 views: $(OUT)/views.hash
-$(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl flow/slice_top.v constraints/func.sdc constraints/shift.sdc $(RCX_RULES) $(COMMON)
+$(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl flow/shift_timing.tcl flow/slice_top.v constraints/func.sdc constraints/shift.sdc $(RCX_RULES) $(COMMON)
 	$(STAGE) views $@ $(foreach name,odb v pwr.v spef gds func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $(OUT)/final.hash $(OUT)/gds.hash,$^) -- sh -c 'rm -rf $(VIEWS) && VIEWS_STEP=abstract VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_abstract.log flow/views.tcl && $(call VIEWS_RUN,func,SS) && $(call VIEWS_RUN,func,FF) && $(call VIEWS_RUN,shift,SS) && $(call VIEWS_RUN,shift,FF) && VIEWS_STEP=check VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_check.log flow/views.tcl'
 
 # Each check of these stages must fail once on its bad input.

@@ -586,6 +586,10 @@ if {$step eq "write"} {
   read_spef $final_dir/$design.spef
   set ::clock_tree_built 1
   read_sdc $views_sdc
+  if {$mode eq "shift"} {
+    source $::env(FLOW_DIR)/shift_timing.tcl
+    shift_case_without_gates 1
+  }
 
   # TIMING MODEL
   # The writer gives the pins, their capacitance, the output arcs' tables

@@ -47,6 +47,12 @@ set ::top_view $view
 set ::top_sdc $views_dir/$name.sdc
 set ::block_sdc $views_dir/$design.$mode.sdc
 read_sdc $top_dir/top.sdc
+# Flat, the clock gates must pass the clock in shift as the views' sessions
+# let them (flow/shift_timing.tcl).
+if {$view eq "flat" && $mode eq "shift"} {
+  source $::env(FLOW_DIR)/shift_timing.tcl
+  shift_case_without_gates 1
+}
 
 # PORT PATHS
 # The worst setup and hold slack of the paths from each input and to each
