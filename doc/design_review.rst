@@ -332,3 +332,22 @@ from the runs of the flow.
        overflow, which its detailed route mends.
      - run leakage-4 (14.37% on full-7's routed layout, every own check
        passing); run full-8
+
+   * - P-16
+     - The hand-off views carried none of the block's derates and gave each
+       output one table, from the late paths, for setup and hold alike. At
+       a top of one slice, 1,943 port paths read more slack than flat
+       timing, up to 58.9 ps at the data ports and 278.9 ps at the reset
+       inputs, whose arcs took off a clock latency that the block's reset
+       bound ignores (run views-2; run full-8's check of eight paths had
+       read up to 20.8 ps). There was no shift view.
+     - serious
+     - Each arc is moved to the block's own timing in the views session
+       (late paths for setup and the first output table, early paths for
+       hold and a second, conditional one), the top's drive at the pin is
+       taken out, and shift views are written with the clock gates
+       passing the clock. The one-slice top compares every port path with
+       flat timing in both modes at SS and FF as an own check, with the 1.0
+       views as its fault.
+     - run views-2 (3,958 port paths, 0.99 to 1.68 ps more pessimistic
+       than flat; the 1.0 views fail on 1,960)

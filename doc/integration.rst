@@ -122,8 +122,9 @@ macros' clock pins are not in the table: at SS their late arrivals lie
 between 287.4 and 347.4 ps, inside the registers' window, where the ECO
 round trims their clock buffers. The Liberty views carry the same tree as
 clock-tree arcs (shortest to longest, rise and fall, without the driving
-cell): ``clk`` 243.0 to 348.5 ps at SS and 161.6 to 249.0 ps at FF,
-``ring_clk`` 127.8 to 185.8 ps and 87.0 to 133.7 ps.
+cell, the shortest with the early derate and the longest with the late
+one): ``clk`` 230.9 to 365.9 ps at SS and 153.5 to 261.5 ps at FF,
+``ring_clk`` 121.4 to 195.1 ps and 82.6 to 140.4 ps.
 
 Both resets are asserted asynchronously and may be released anywhere. Each
 passes a two-flop synchronizer on its own clock, so the chip needs none of
@@ -167,50 +168,80 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-8's final folder).
-The views are timing models of the block in func with its clock tree
-inside, so the constraints count from the edge at the clock port. Their
-output arcs are indexed by the load outside the block, and the table gives
-them at the SDC's loads. Worst values over each bus, in ps
-(``report_views.tcl``):
+``make views`` from run full-8's final layout). The views are timing models
+of the block with its clock tree inside, so the constraints count from the
+edge at the clock port. They carry the block's derates (5% on cells and
+nets, 10% on the macros' arcs): a chip top must leave the slice's instance
+out of its own derates (``set_timing_derate -early -cell_delay 1.0`` and
+``-late`` on the instance). Setup constraints and the first table of each
+output come from the late paths, hold constraints and the second table
+from the early ones. Worst values over each bus in func, in ps
+(``report_views.tcl`` at the SDC's loads):
 
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
-``desc_data``           -29.0         179.5         -67.8         141.7
-``desc_valid``          193.5         144.2         75.1          128.5
-``rec_ready``           120.1         99.2          72.0          96.5
-``ring_in_data``        677.3         24.7          319.3         27.5
-``ring_in_valid``       634.2         -6.5          283.1         2.0
-``ring_id``             608.3         -95.0         272.6         -31.7
-``scan_in``             -57.3         156.8         -89.8         133.7
+``desc_data``           -26.1         210.3         -66.6         159.8
+``desc_valid``          203.4         176.3         82.7          147.3
+``rec_ready``           120.4         147.3         80.5          126.4
+``ring_in_data``        683.0         61.1          325.9         48.4
+``ring_in_valid``       648.4         31.8          294.7         24.0
+``ring_id``             608.1         -51.5         276.8         -6.8
+``scan_in``             -35.2         181.3         -76.3         148.6
+``rst_n``               66.2          --            33.0          --
+``ring_rst_n``          74.2          --            36.6          --
 ======================= ============= ============= ============= =============
+
+Clock to output in func, the early table's least to the late table's
+greatest value over each bus:
 
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          481.0 to 483.4         287.0 to 287.3
-``rec_valid``           494.3 to 498.7         293.1 to 294.2
-``rec_data``            436.7 to 593.7         266.6 to 325.7
-``ring_out_valid``      302.8 to 305.5         185.5 to 185.7
-``ring_out_data``       305.5 to 346.3         187.9 to 202.6
-``scan_out``            372.4 to 427.1         230.1 to 261.7
+``desc_ready``          452.3 to 533.1         269.2 to 313.6
+``rec_valid``           481.4 to 580.3         289.7 to 340.3
+``rec_data``            396.2 to 627.7         245.7 to 344.9
+``ring_out_valid``      286.5 to 336.9         173.9 to 202.8
+``ring_out_data``       292.9 to 395.9         177.7 to 231.8
+``scan_out``            349.8 to 473.4         213.6 to 289.9
 ======================= ====================== ======================
 
-At a top of one slice that reads these views (``tests/top/run.sh`` on run
-full-8's views and final folder), the port paths read up to 20.8 ps more
-setup slack at SS and up to 17.1 ps more hold slack at FF than flat timing
-of the block on its SPEF (run views-1 on full-4's: 19.3 and 21.2 ps):
-the models carry no derates, and each output has one table, taken from the
-late paths, for setup and hold alike. The worst input setup path is the
-exception: it reads 3.2 ps less slack through the views than flat (9.7
-against 12.9 ps). A chip top should time the slice's port paths flat or
-keep that margin at them.
+The reset inputs have setup arcs only: they are bounded at 1000 ps from
+the port without the clock latency, and the arcs count that way too.
+``scan_out[0]`` is timed against ``ring_clk`` (201.8 to 267.1 ps at SS in
+func, counted from its register's clock pin, as the block's crossing bound
+counts it). The shift views (``fulvetta_fpe_shift_SS.lib`` and
+``_FF.lib``, with their top SDC) time every port at 10 ns on both clocks
+with ``scan_en`` high. Their arcs equal the func ones within 0.1 ps but for
+``scan_out[0]``, which counts from the clock port there (343.3 to 408.6 ps
+at SS), and the hold of ``rec_ready`` at FF (113.0 ps against 126.4 ps).
 
-The descriptor inputs must hold for up to 179.5 ps after the clock edge at
+The descriptor inputs must hold for up to 210.3 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
-tree. ``scan_out[0]`` is timed against ``ring_clk`` (369.5 to 382.3 ps at
-SS).
+tree, late by 5%.
+
+At a top of one slice that reads these views (``tests/top/run.sh``, which
+``make own-checks`` runs), every port path of both modes reads between 0.99
+and 1.68 ps less slack than flat timing of the block on its SPEF, setup and
+hold at SS and FF (run views-2; 3,958 port paths). By port group:
+
+=============================================== ====================
+Ports                                           View less than flat
+=============================================== ====================
+inputs, every group, both modes and corners     0.99 to 1.01 ps
+``rec_data``                                    1.00 to 1.68 ps
+``rec_valid``, ``desc_ready``                   1.05 to 1.24 ps
+``ring_out_data``, ``ring_out_valid``           1.01 to 1.41 ps
+``scan_out``                                    1.00 to 1.23 ps
+=============================================== ====================
+
+Each arc keeps 1.0 ps on its safe side, and the output tables read up to
+0.68 ps more between their loads. The constraints count the SDC's driving
+cells into the port's wire inside the block and take out their drive into
+the view's lumped pin capacitance: a chip top with other drivers gets its
+own drive at the pin, and the part of the port's wire that the driver sees
+differently is not in the view (up to 12.2 ps of wire at ``rec_ready``
+for the SDC's ``BUFx4``, run views-2).
 
 Register ring
 -------------
@@ -333,18 +364,38 @@ the macros.
 Views
 -----
 
-``make views`` writes the hand-off views from the final folder, one corner
-a session: Liberty at SS and at FF from the func SDC without the clock
-ports' driving cells and without port loads, with VDD and VSS as supply
-pins; the LEF abstract with every pin on its edge and the M8 and M9 supply
-straps; constraints for the top at each corner (clocks and port budgets
-counted from the clock port); the GDS with the macros as the kit ships
-them (empty cells); the netlist with and without supplies; one SPEF,
-``fulvetta_fpe_all_corners.spef``, since the kit's extraction rules hold
-one process corner and sign-off's SS, TT and FF files are the same
-extraction; and the func and shift SDC. A last session checks the written
-files. The abstract, both Liberty views and both top SDC files are
-committed under ``views/`` and compared with each new build by sign-off.
+``make views`` writes the hand-off views from the final folder. One session
+from the database writes the LEF abstract, with every pin on its edge and
+the M8 and M9 supply straps, and the copies: the GDS with the macros as the
+kit ships them (empty cells), the netlist with and without supplies, one
+SPEF, ``fulvetta_fpe_all_corners.spef`` (the kit's extraction rules hold one
+process corner, and sign-off's SS, TT and FF files are the same
+extraction), and the func and shift SDC. Then each mode and corner in a
+session of its own:
+
+* The session reads the final netlist and SPEF with the mode's SDC, the
+  clock ports' driving cells and the port loads left out, and writes the
+  timing model; in shift the clock gates pass the clock (``scan_en`` is
+  held on every pin it reaches through buffers but the gates' SE pins,
+  since OpenSTA passes no clock through an ICG with SE at 1).
+* The loads are then set and each arc moved to the block's own timing:
+  setup from each input's worst late path and the capture clock's early
+  latency, hold from its early path and the late latency, the first output
+  table from the late arrival and a second one, on the same arc, from the
+  early arrival. Both output groups carry a condition that always holds
+  (``scan_en | !scan_en``, ``!scan_en | scan_en``), so that a timer keeps
+  both and takes the first for max paths and the second for min paths.
+  Arcs that the mode does not time are left out.
+* A drive session reads the Liberty view at a top of one slice with the
+  top SDC and takes out each input's drive into the pin capacitance.
+
+Each session writes the Liberty view and the top SDC of its mode and
+corner: ``fulvetta_fpe_SS``, ``fulvetta_fpe_FF``, ``fulvetta_fpe_shift_SS``
+and ``fulvetta_fpe_shift_FF``, with VDD and VSS as supply pins. The top SDC
+gives clocks, mode, drivers and loads, and budgets counted from the clock
+port, and no derates. A last session checks the written files. The
+abstract, the four Liberty views and the four top SDC files are committed
+under ``views/`` and compared with each new build by sign-off.
 
 Known limits
 ------------
@@ -367,3 +418,18 @@ Known limits
   estimates.
 * The CRC seeds cannot change which keys collide, since the hash is affine
   in the key.
+* The views' output arcs rely on a timer keeping two timing groups with
+  conditions that always hold and taking the late one for max paths and the
+  early one for min paths. OpenSTA does (run views-2); a timer that reads
+  conditional groups otherwise must be checked with the one-slice top
+  before the chip closes on the views.
+* The views were checked at the SDC's driving cells and loads only. At
+  other loads the output tables rest on the writer's slope, 5% steeper
+  above the SDC's load; with other drivers the part of the port's wire that
+  the driver sees differently is not in the constraints.
+* The views give the block's port timing, not its inner paths. Shift
+  hold inside the block meets for the SDC's ``BUFx4`` clock drivers
+  (+3.0 ps at FF, sign-off); with an ideal edge at the clock ports, the
+  views' shift sessions read -2.85 ps at FF. A chip that drives ``clk`` or
+  ``ring_clk`` with a sharper edge than a ``BUFx4`` should time shift hold
+  flat.

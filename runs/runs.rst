@@ -488,3 +488,13 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,546
      - full-8.rst
+   * - views-2
+     - 4abb197 (RTL), 43f2c72 (flow)
+     - hand-off views of full-8's final folder moved to the block's own timing, shift views; the one-slice top on every port path of both modes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - views-2.rst
