@@ -158,14 +158,32 @@ if {$reordered != 12} {
   error "scan_reorder: $reordered chains found"
 }
 
-# Buffers that served only a shift hop drive nothing now.
+# Buffers that served only a shift hop drive nothing now, and a buffer
+# whose load was such a buffer drives nothing once that one is gone: they
+# are removed until none is left, by name, so that the result does not
+# depend on the order they are judged in. Judged once in the order of the
+# database's object handles, which changes from run to run, they left one
+# buffer of the ten in run full-8's tree (wire13503, unloaded) and none in
+# run full-9's.
+set judged [lsort -unique [lmap buffer $scan_buffers {$buffer getName}]]
 set removed 0
-foreach buffer [lsort -unique $scan_buffers] {
-  set output [[$buffer findITerm Y] getNet]
-  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr removed
+set left $judged
+while {1} {
+  set kept {}
+  foreach name $left {
+    set buffer [$block findInst $name]
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    } else {
+      lappend kept $name
+    }
   }
+  if {[llength $kept] == [llength $left]} {
+    break
+  }
+  set left $kept
 }
-puts "scan_reorder: [llength [lsort -unique $scan_buffers]] buffers on shift hops, $removed left unloaded and removed"
+puts "scan_reorder: [llength $judged] buffers on shift hops, $removed left unloaded and removed"

@@ -28,8 +28,15 @@ four-state reset. `signoff run signoff/fulvetta_fpe.toml --release`, on a
 clean checkout of f6183a6 with run full-8's build folder, reads `SIGNOFF
 PASS` with 30 checks (the record among them).
 
-This is release 1.0 (`VERSION`); the release note (Fulvetta-FPE 1.0
-release note, in `doc/`) lists what is released and its known limits.
+This is release 1.0; the release note (Fulvetta-FPE 1.0 release note, in
+`doc/`) lists what is released and its known limits. The tree holds the
+candidate 1.0.1 (`VERSION` 1.0.1-rc1), which is not released: its hand-off
+views replace 1.0's with views built from the block's own timing, in both
+modes, which a top of one slice reads between 0.99 and 1.68 ps more
+pessimistic than flat timing on every port path (run views-2; the 1.0
+views read up to 58.9 ps more slack at the data ports and 278.9 ps at the
+reset inputs). Its release run, run full-9, did not repeat full-8's layout
+(Known weaknesses); the release note's last section says what is open.
 
 Run full-8 is the closing pass. `make signoff THREADS=8 RECORD=1` ran in a
 fresh clone of commit 370a719 with an empty build folder and built every
@@ -77,8 +84,12 @@ What changed since run full-4, stage by stage:
   route may end with a small overflow, which its detailed route mends.
 - Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
   logic area, placed before the tree (the plan, Spare cells).
-- Hand-off views (built from full-8's final layout and under sign-off's
-  `rebuilt` check; the one-slice top check ran on them), integration notes
+- Hand-off views (run views-2, design review P-16): every Liberty arc
+  from the block's own timing with its derates, late paths for setup and
+  the first output table, early paths for hold and a second, conditional
+  output table, the top's drive at the pin taken out; shift views beside
+  the func ones; all under sign-off's `rebuilt` check, and the one-slice
+  top as an own check with the 1.0 views as its fault. Integration notes
   (figures of full-8), the analyses of the specification's risks (runs
   analysis-idle, -update, -latency, -lookup and -hash, on full-8's
   layout), bench cases for the listed test gaps, proofs for two surviving
@@ -149,10 +160,10 @@ cells, SLVT share, constraints that match nothing, unconstrained endpoints,
 floorplan and scan), and `signoff run --early` on the placed database.
 
 Sign-off in full, with the whole flow and the own checks, is `make signoff
-THREADS=8 RECORD=1`; on 15 cores run full-8 took 2 h 0 min from an empty
-build folder to the views, 55 min of sign-off and 19 min of own checks.
-The release bars are `signoff run signoff/fulvetta_fpe.toml --release` on
-the built folder.
+THREADS=8 RECORD=1`, and `RELEASE=1` applies the release bars in the same
+run (`signoff run signoff/fulvetta_fpe.toml --release`); on 15 cores run
+full-8 took 2 h 0 min from an empty build folder to the views, 55 min of
+sign-off and 19 min of own checks.
 
 ## Targets of the Makefile
 
@@ -160,12 +171,12 @@ the built folder.
 |---|---|
 | `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, setup swaps, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
-| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record |
+| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record, `RELEASE=1` applies the release bars |
 | `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches) and slew, with no new route |
 | `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
 | `make eco` | the closing ECO round on the leakage stage's database: macro clock trim, slew, setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
-| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation; `make own-check-cells` and the like run one |
-| `make views` | Liberty at SS and at FF (one session each), LEF abstract, top SDC per corner, netlists, SPEF, GDS and the check of the written views |
+| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation, the one-slice top of the views against flat timing; `make own-check-cells`, `make own-check-top` and the like run one |
+| `make views` | LEF abstract, netlists, SPEF and GDS; Liberty and top SDC of `func` and `shift` at SS and at FF (one session each, then a session that takes out the top's drive at the pins); the check of the written views |
 | `make views-copy` | copies the built abstract, Liberty views and top SDC over the committed ones in `views/`, after a pass that changes the layout |
 | `make bench` | every bench run, the model agreement and the reset check |
 | `make formal` | proofs that mutants 95 and 108 change no port and that `scan_en` disables the memories and opens every clock gate (outside CI, about 16 minutes) |
@@ -234,16 +245,18 @@ read data holds between reads, as an SRAM does (run power-2).
   slow. The macros' clock buffers are hung from estimates at the tree stage
   and trimmed only by flavour in the ECO round (three levels at most), so a
   macro whose clock is too late for an SLVT path stays late.
-- The closing pass is one `make signoff` from a clean checkout of 370a719
-  up to the views, then a second `make signoff` in the same clone at
-  f6183a6, which adds the views of that layout and removes two pending
-  rows; sign-off's `rebuilt` check needs the committed views to be the
-  layout's own, so they can only be committed after the layout is built.
-  A clean `make signoff` of f6183a6 itself has not run; since it differs
-  from 370a719 in the views, the pending list and documents only, it is
-  expected to give the same layout, which has not been shown.
-- Sign-off ran in a clone with no locked folder beside it, so its `lock`
-  check had nothing to compare; `signoff lock` in the project passes.
+- Release 1.0's closing pass was two makes at two commits (run full-8).
+  The one clean make of the candidate 1.0.1 (run full-9, commit 43f2c72)
+  did not repeat full-8's layout: the clock-tree stage's scan reorder
+  judged the unloaded shift-hop buffers once, in the order of the
+  database's object handles, which changes from run to run, and removed
+  10 where full-8's had removed 9 (leaving `wire13503` unloaded); every
+  later stage differed (global route +20.3 ps setup against +5.1 ps). The
+  stage now removes them until none is left, by name: its database then
+  holds full-9's instances, places and connections, in another order of
+  the database's objects (run cts-8). No clean make of that flow has run,
+  so the layout that it gives, and views for it, are not shown; full-8's
+  views stay committed, and its build passes sign-off's `rebuilt` check.
 - The setup swap stage guards hold at FF in func only (over 3 ps); shift
   hold after it is measured by sign-off alone (+3.0 ps at FF on full-8).
 - The grid stage's removal of stacks beside macro pin edges depends on
@@ -256,10 +269,28 @@ read data holds between reads, as an SRAM does (run power-2).
   ends with an overflow of two on full-8's layout, which the detailed
   route mends; a larger overflow would show only as detailed-route
   violations, which stop the stage.
-- A chip top that reads the views sees port paths up to 20.8 ps more
-  optimistic in setup at SS and 17.1 ps in hold at FF than flat timing
-  (`tests/top/run.sh` on full-8's views; the worst input setup path reads
-  3.2 ps more pessimistic), and the views hold no shift-mode model.
+- The views' output arcs hold their late and early tables in two timing
+  groups whose conditions always hold (`scan_en | !scan_en` and
+  `!scan_en | scan_en`), since OpenSTA keeps only one group of an arc
+  without a condition; a timer that reads conditional groups otherwise
+  must be checked with the one-slice top. The views were checked at the
+  SDC's driving cells and loads only; with other drivers the part of an
+  input's wire that the driver sees differently (up to 12.2 ps at
+  `rec_ready`) is not in them (run views-2).
+- In shift, OpenSTA passes no clock through a clock gate whose SE is held
+  at 1, so the views' sessions and the one-slice top's flat sessions hold
+  `scan_en` on every pin that it reaches through buffers but the gates' SE
+  pins (`flow/shift_timing.tcl`), as the flow's shift hold repair holds
+  the scan flops' enables alone (`flow/shift_hold.tcl`). With the shift
+  SDC read as it stands, 11 of the 12 `scan_in` ports had no timed path
+  (run views-2).
+- With an ideal edge at the clock ports, the views' shift sessions read
+  -2.85 ps of hold inside the block at FF, where sign-off, with the SDC's
+  `BUFx4` clock drivers, reads +3.0 ps.
+- A port load set after a timing update reaches a net with wire in the
+  SPEF only once the SPEF is read again (`rec_valid` kept 14.0 fF of its
+  24.0 fF, run views-2). The flow's stages read the loads with the mode's
+  SDC before any update; the views session reads the SPEF again.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
 - The idle-to-full ratio holds with 0.63 points to spare (14.37% on
