@@ -498,3 +498,23 @@ standard cells without macros.
      - --
      - --
      - views-2.rst
+   * - full-9
+     - 4abb197 (RTL), 43f2c72 (flow)
+     - make signoff RELEASE=1 from a clean checkout, stopped in the leakage stage: the clock tree did not repeat full-8's
+     - +20.3 (SS, global route)
+     - 0
+     - +19.2 (FF, global route)
+     - 0
+     - 0 (detailed route)
+     - --
+     - full-9.rst
+   * - cts-8
+     - 4abb197 (RTL), a029b77 (flow)
+     - clock tree from full-8's placed database, the scan reorder's removal of unloaded buffers by name
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cts-8.rst
