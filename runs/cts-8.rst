@@ -29,6 +29,7 @@ The last database holds the instances, masters, places, orientations and
 connections of run full-9's tree, line for line, but not in the same order
 of the database's objects (the two dumps, sorted, have one checksum;
 unsorted, two), since the buffers were destroyed in another order. The
-stage keeps the last removal. Whether the later stages give full-9's
-layout from that order, and whether the flow repeats from there, was not
-run.
+stage keeps the last removal. Run full-10's clock-tree stage, from a clean
+checkout of a029b77 and its own placement, wrote the same database as the
+last trial here, byte for byte (MD5 ``f479bdae...``), with other jobs on
+the machine in both.
