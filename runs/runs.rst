@@ -518,3 +518,13 @@ standard cells without macros.
      - --
      - --
      - cts-8.rst
+   * - full-10
+     - 4abb197 (RTL), a029b77 (flow)
+     - make views from a clean checkout, stopped in the final stage: after the ECO round and setup swaps the extraction misses setup and hold
+     - -6.6 (SS, extraction after the setup swap stage)
+     - -48.2
+     - -0.8 (FF, func)
+     - 0
+     - 0 (detailed route)
+     - --
+     - full-10.rst

@@ -35,8 +35,9 @@ views replace 1.0's with views built from the block's own timing, in both
 modes, which a top of one slice reads between 0.99 and 1.68 ps more
 pessimistic than flat timing on every port path (run views-2; the 1.0
 views read up to 58.9 ps more slack at the data ports and 278.9 ps at the
-reset inputs). Its release run, run full-9, did not repeat full-8's layout
-(Known weaknesses); the release note's last section says what is open.
+reset inputs). Its release run, run full-9, did not repeat full-8's layout,
+and the layout of the flow as fixed misses timing (run full-10; Known
+weaknesses); the release note's last section says what is open.
 
 Run full-8 is the closing pass. `make signoff THREADS=8 RECORD=1` ran in a
 fresh clone of commit 370a719 with an empty build folder and built every
@@ -252,11 +253,15 @@ read data holds between reads, as an SRAM does (run power-2).
   database's object handles, which changes from run to run, and removed
   10 where full-8's had removed 9 (leaving `wire13503` unloaded); every
   later stage differed (global route +20.3 ps setup against +5.1 ps). The
-  stage now removes them until none is left, by name: its database then
-  holds full-9's instances, places and connections, in another order of
-  the database's objects (run cts-8). No clean make of that flow has run,
-  so the layout that it gives, and views for it, are not shown; full-8's
-  views stay committed, and its build passes sign-off's `rebuilt` check.
+  stage now removes them until none is left, by name, and its database
+  repeats byte for byte from a clean checkout (runs cts-8 and full-10).
+  The layout that this flow gives is not closed: in run full-10 the
+  extraction after the ECO round read -6.6 ps of setup at SS and -0.8 ps
+  of hold at FF, where the round's estimates read +10.6 and +4.1 ps, and
+  the setup swap stage made no swap, since it stops on any hold miss.
+  Full-8's views stay committed, and full-8's build passes sign-off's
+  `rebuilt` check with them; 1.0.1 needs a closed layout of the fixed flow
+  and its views before its release run.
 - The setup swap stage guards hold at FF in func only (over 3 ps); shift
   hold after it is measured by sign-off alone (+3.0 ps at FF on full-8).
 - The grid stage's removal of stacks beside macro pin edges depends on
