@@ -10,7 +10,6 @@ set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 5}]
 set inputs [list $input $spef $::env(CONSTRAINTS_DIR)/$mode.sdc $::env(CONSTRAINTS_DIR)/shift.sdc \
   $::env(FLOW_DIR)/shift_hold.tcl $::env(FLOW_DIR)/leakage_recovery.tcl $::env(FLOW_DIR)/port_buffers.tcl \
-  $::env(FLOW_DIR)/macro_clock_trim.tcl \
   $lib_dir/dont_use.txt]
 if {$edits ne ""} {
   lappend inputs $edits
@@ -134,8 +133,10 @@ if {$edits ne ""} {
   # hold at FF, slew and load), since any change costs a route over the
   # whole die (run eco-4: 1 h 34 min for 31 cells); shift hold is repaired
   # where it misses its margin.
+  # The macro clock trim and setup by flavour come before, in the leakage
+  # stage, since this round's incremental route would route the nets of
+  # every swapped cell again.
   set utilization_limit 60
-  source $::env(FLOW_DIR)/macro_clock_trim.tcl
   set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set hold_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
   set slew_misses [sta::max_slew_violation_count]

@@ -28,12 +28,16 @@ set lvt_margin_ps [expr {[info exists ::env(LEAKAGE_LVT_MARGIN)] ? $::env(LEAKAG
 # Candidates are swapped in this many interleaved batches (see BATCHES in
 # flow/leakage_recovery.tcl).
 set batches [expr {[info exists ::env(LEAKAGE_BATCHES)] ? $::env(LEAKAGE_BATCHES) : 8}]
-# Hold through a driver made faster for slew must keep this much at FF.
+# Hold through a driver made faster for slew, or a cell made faster for
+# setup, must keep this much at FF.
 set slew_hold_margin_ps 5
+# Setup at SS that the swaps for setup leave to the ECO round, which
+# repairs with the same margin.
+set setup_margin_ps 10
 file mkdir $leakage_dir
 
 if {$step eq "choose"} {
-  foreach path [list $input $rules $lib_dir/dont_use.txt] {
+  foreach path [list $input $rules $lib_dir/dont_use.txt $::env(FLOW_DIR)/macro_clock_trim.tcl $::env(FLOW_DIR)/setup_by_flavour.tcl] {
     if {![file isfile $path]} {
       utl::error FLW 501 "leakage: missing input $path"
     }
@@ -71,6 +75,26 @@ if {$step eq "choose"} {
   # A driver swapped back for slew counts twice but changes once.
   incr kept [repair_slew_by_flavour leakage $slew_hold_margin_ps]
   report_corner_slacks "leakage: extracted, after the slew swaps"
+
+  # MACRO CLOCK TRIM AND SETUP BY FLAVOUR
+  # Both change flavours only, and are made here rather than in the ECO
+  # round: once the round's incremental global route has started, it routes
+  # again every net of a cell whose master changes, a change of flavour
+  # too. In run full-10 the round trimmed a key-way macro's clock buffer
+  # and swapped 46 cells for setup, and 77 of the nets of the 47 cells
+  # came out of the detailed route with other wires. Among them was the
+  # clock net into the trimmed buffer (21.2 fF extracted before the round,
+  # 23.6 after), whose macro then took its clock 11.3 ps later than the
+  # round had counted: the paths that it launches missed setup by 6.6 ps,
+  # and its address inputs hold by 0.8 ps, where the round had estimated
+  # +10.6 and +4.1 ps. Here the list is applied to the routed database with
+  # no route, so the trimmed clock reaches the ECO round as extracted, and
+  # setup is brought to the round's margin with the exact wires.
+  source $::env(FLOW_DIR)/macro_clock_trim.tcl
+  incr kept $trim_swaps
+  source $::env(FLOW_DIR)/setup_by_flavour.tcl
+  incr kept [setup_by_flavour leakage $setup_margin_ps $slew_hold_margin_ps]
+  report_corner_slacks "leakage: extracted, after the trim and setup swaps"
 
   # The list holds each swapped instance with its old and new cell.
   set stream [open $swaps w]

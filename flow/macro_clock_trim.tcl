@@ -1,5 +1,5 @@
 # MACRO CLOCK TRIM
-# Sourced by the ECO round, on the extraction, before its repairs. The
+# Sourced by the leakage stage, on the extraction, after its swaps. The
 # tree stage hangs each macro's clock buffer on the net whose estimated
 # arrival fits, but on run full-7's extraction the two forward-way macros'
 # clock came 14.5 ps after the latest register (361.7 against 347.2 ps at

@@ -54,62 +54,8 @@ if {$step eq "choose"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  # Each round takes the worst paths under the margin at SS and makes every
-  # RVT or LVT cell on their data part SLVT; clock-tree cells and macros
-  # keep their flavour. A round that leaves hold at FF under the hold
-  # margin is undone, and the swaps stop.
-  set hold_margin_ps 3.0
-  set swapped 0
-  for {set round 1} {$round <= 10} {incr round} {
-    set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-    if {$worst >= $margin_ps} {
-      break
-    }
-    set names [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-          continue
-        }
-        set name [get_full_name $cell]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        set clock_cell 0
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set clock_cell 1
-          }
-        }
-        set master [[$inst getMaster] getName]
-        if {$clock_cell || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
-          continue
-        }
-        dict set names $name $master
-      }
-    }
-    if {[dict size $names] == 0} {
-      break
-    }
-    dict for {name master} $names {
-      regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem
-      replace_cell [get_cells $name] [lindex [get_lib_cells */${stem}SL] 0]
-    }
-    set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-    set after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-    if {$hold < $hold_margin_ps} {
-      dict for {name master} $names {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-      }
-      puts [format "setup_swap: round %d undone, hold %.1f ps at FF" $round $hold]
-      break
-    }
-    incr swapped [dict size $names]
-    puts [format "setup_swap: round %d, %d cells made SLVT, setup %.1f ps at SS, hold %.1f ps at FF" $round [dict size $names] $after $hold]
-  }
+  source $::env(FLOW_DIR)/setup_by_flavour.tcl
+  setup_by_flavour setup_swap $margin_ps 3.0
   report_corner_slacks "setup_swap: extracted, after the swaps"
 
   # Each swap must keep the cell's size; the list holds each swapped
