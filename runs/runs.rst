@@ -528,3 +528,13 @@ standard cells without macros.
      - 0 (detailed route)
      - --
      - full-10.rst
+   * - eco-5
+     - 4abb197 (RTL), e502580 (flow)
+     - leakage, ECO round, setup swap, final files and views on full-10's routed database, the trim and setup by flavour in the leakage stage
+     - +10.6 (SS, extraction after the ECO round)
+     - 0
+     - +4.2 (FF, func)
+     - 0
+     - 0 (ECO route)
+     - --
+     - eco-5.rst

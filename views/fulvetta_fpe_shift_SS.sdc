@@ -20,18 +20,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rec_ready}]
 
 # PORT BUDGETS
-# clk counts from u_flow_table.u_arbiter.address[26]$_DFFE_PP_/CLK, early 272.15 ps, late 312.94 ps
-# ring_clk counts from u_ring_node.counter_copy[157]$_SDFFE_PN0P_/CLK, early 132.54 ps, late 155.91 ps
-set_input_delay 272.15 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 2312.94 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 132.54 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
-set_input_delay 2155.91 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+# clk counts from u_flow_table.u_sweeper.state[2]$_SDFFE_PP0P_/CLK, early 257.23 ps, late 299.17 ps
+# ring_clk counts from u_ring_node.counter_copy[275]$_SDFFE_PN0P_/CLK, early 129.66 ps, late 153.04 ps
+set_input_delay 257.23 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 2299.17 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 129.66 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+set_input_delay 2153.04 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
-set_output_delay -272.15 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay 1687.06 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay -132.54 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay 1844.09 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -257.23 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay 1700.83 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay -129.66 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay 1846.96 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
 
 # EXCEPTIONS
 set_max_delay -ignore_clock_latency -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}]] 1000.0000
