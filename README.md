@@ -29,15 +29,19 @@ clean checkout of f6183a6 with run full-8's build folder, reads `SIGNOFF
 PASS` with 30 checks (the record among them).
 
 This is release 1.0; the release note (Fulvetta-FPE 1.0 release note, in
-`doc/`) lists what is released and its known limits. The tree holds the
-candidate 1.0.1 (`VERSION` 1.0.1-rc1), which is not released: its hand-off
+`doc/`) lists what is released and its known limits. The tree holds
+1.0.1 (`VERSION` 1.0.1), released only once its release run, a clean
+`make signoff` of this commit, reads `SIGNOFF PASS` with every own check
+passing: its hand-off
 views replace 1.0's with views built from the block's own timing, in both
 modes, which a top of one slice reads between 0.99 and 1.68 ps more
 pessimistic than flat timing on every port path (run views-2; the 1.0
 views read up to 58.9 ps more slack at the data ports and 278.9 ps at the
 reset inputs). Its release run, run full-9, did not repeat full-8's layout,
-and the layout of the flow as fixed misses timing (run full-10; Known
-weaknesses); the release note's last section says what is open.
+and the layout of the flow as fixed missed timing (run full-10), until
+the ECO round's changes of flavour moved to the leakage stage (run eco-5:
++10.6 ps setup at SS, +4.2 ps hold at FF, whose views are committed); the
+release note's last section says what is open.
 
 Run full-8 is the closing pass. `make signoff THREADS=8 RECORD=1` ran in a
 fresh clone of commit 370a719 with an empty build folder and built every
