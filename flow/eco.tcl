@@ -113,6 +113,88 @@ foreach net_name {VDD VSS} {
 }
 puts "eco: $remnants lone M8-to-M9 grid vias removed beside macro pin edges"
 
+# SLEW ON THE EXTRACTION
+# repair_design judges each net on its own Steiner estimate of the wire. In
+# run eco-5 it left net11098 as it was, 52.8 fF of extracted wire from a
+# BUFx5 to three loads 80 um west of it, at 324.0 ps against the limit of
+# 320 ps at SS, and sign-off's electrical check read 322.2 ps there after
+# the round. After repair_design, every load pin still over the limit less
+# the margin on the session's parasitics (the SPEF for the nets that the
+# repair left alone) is found, and each such net gets one buffer halfway
+# between its driver and the centre of those loads, which then drives them.
+#
+# Pins over the limit less a margin, as a dictionary from each net's name
+# to its load pins. The limit of 320 ps is the Liberty's, and the SDC sets
+# none; the tighter design limit is set for the report alone and lifted
+# again (OpenSTA takes the smaller of the two).
+proc eco_slew_nets {margin_pct} {
+  set limit_ps [expr {320.0 * (1.0 - $margin_pct / 100.0)}]
+  set_max_transition $limit_ps [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 1}
+  set expected [sta::max_slew_violation_count]
+  set_max_transition 10000 [current_design]
+  set nets [dict create]
+  set parsed 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      continue
+    }
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend nets [get_full_name $net] $pin
+  }
+  if {$parsed != $expected} {
+    utl::error FLW 407 "eco: $parsed pins read from the slew report, where the timer counts $expected"
+  }
+  return $nets
+}
+
+# One buffer for the listed loads of each net, halfway between the net's
+# driver and the loads' centre, so that each half of the wire is short.
+# Returns the number of buffers.
+proc eco_slew_buffers {nets cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {name pins} $nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      puts "eco: $name has no cell driver or meets a port, left to sign-off"
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    set x [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]
+    insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location [list $x $y] -buffer_name eco_slew_buffer_$added -net_name eco_slew_net_$added
+    puts [format "eco: %s: a %s at (%.1f, %.1f) um drives %d loads" $name $cell $x $y $count]
+    incr added
+  }
+  return $added
+}
+
 # EDITS OR REPAIR
 # The SPEF stays on untouched nets, and nets that the edits or the repair
 # change are estimated by Steiner tree. Estimates from the incremental global
@@ -146,6 +228,11 @@ if {$edits ne ""} {
   if {$slew_misses > 0 || $cap_misses > 0} {
     repair_design_scan $mode -max_utilization $utilization_limit -slew_margin 5 -cap_margin 5
     report_step "eco: slew and load"
+  }
+  set slew_nets [eco_slew_nets 5]
+  if {[dict size $slew_nets] > 0} {
+    eco_slew_buffers $slew_nets BUFx6f_ASAP7_75t_L
+    report_step "eco: slew buffers"
   }
   # Buffer removal joins routed nets, and the incremental global route then
   # stopped with GRT-0703 (no segment at a pin), so buffers stay.
