@@ -538,3 +538,13 @@ standard cells without macros.
      - 0 (ECO route)
      - --
      - eco-5.rst
+   * - eco-6
+     - 4abb197 (RTL), 3ec29c2 (flow)
+     - ECO round, setup swap, final files and views on eco-5's leakage database, slew buffers on the extraction
+     - +10.5 (SS, extraction after the ECO round)
+     - 0
+     - +4.2 (FF, func)
+     - 0
+     - 0 (ECO route)
+     - --
+     - eco-6.rst
