@@ -207,11 +207,20 @@ SIGNOFF_OUT := build/signoff/full
 FINAL_NAME ?= final
 FINAL_ODB := $(OUT)/$(FINAL_NAME)/$(TOP).odb
 
+# The command refuses --record with --release ("CI and releases compare
+# figures with the record; write it in a run of your own", run full-11), so
+# a release records first, commits the record, and then runs RELEASE=1. The
+# target fails unless the verdict is SIGNOFF PASS and every own check passes.
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD=1 and RELEASE=1 in one run: signoff refuses to record in a release run; run RECORD=1, commit runs/signoff.csv, then RELEASE=1)
+endif
+
 .PHONY: signoff own-checks
 signoff: gds views
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release) | tee build/signoff_full.log; \
-	  $(MAKE) own-checks
-	@tail -1 build/signoff_full.log
+	  $(MAKE) own-checks; own=$$?; \
+	  tail -1 build/signoff_full.log; \
+	  tail -1 build/signoff_full.log | grep -q '^SIGNOFF PASS' && test $$own -eq 0
 
 own-checks: $(OUT)/$(FINAL_NAME).hash
 	@failed=0; \

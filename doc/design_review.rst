@@ -291,8 +291,9 @@ from the runs of the flow.
        hung higher, early ones slowed by RVT buffers below their gate).
        Parts are also cut at macros, each gate whose output wire spans
        over 30 um drives it through an LVT BUFx16f, the levels above the
-       gates are SLVT, the tree carries no non-default rule, and the ECO
-       round trims the macros' clock buffers by flavour on the extraction.
+       gates are SLVT, the tree carries no non-default rule, and the
+       leakage stage trims the macros' clock buffers by flavour on the
+       extraction (the ECO round did until run full-10, P-17).
      - run cts-5 (on full-4's placement, estimates: 377.1 ps and 57.8 ps
        against 483.7 and 217.4 ps); runs cts-6 and cts-7 (trials); run
        full-7 (final layout with its SPEF: 347.5 ps and 69.7 ps, clock
@@ -351,3 +352,23 @@ from the runs of the flow.
        views as its fault.
      - run views-2 (3,958 port paths, 0.99 to 1.68 ps more pessimistic
        than flat; the 1.0 views fail on 1,960)
+
+   * - P-17
+     - The ECO round's estimates read better than the extraction after its
+       route: -6.6 ps of setup at SS and -0.8 ps of hold at FF against
+       +10.6 and +4.1 ps estimated (run full-10). Once its incremental
+       route has started, a change of flavour routes the cell's nets
+       again, among them the clock net into a trimmed macro clock buffer,
+       whose macro took its clock 11.3 ps later than counted. On the
+       next layout its ``repair_design`` left one net over the slew limit
+       on the extraction (322.2 ps against 320 in sign-off), since it
+       judges each net on its own estimate. The setup swap stage stopped
+       on a hold miss that it had not caused.
+     - serious
+     - The macro clock trim and setup by flavour are made in the leakage
+       stage, whose swaps reach the routed database with no route; after
+       ``repair_design`` the round buffers every net whose loads are still
+       within 5% of the slew limit on the extraction; a setup swap round
+       is undone only for a hold miss that it makes worse.
+     - run eco-5 (estimate and extraction within 0.1 ps); run eco-6
+       (sign-off's timing group passes); run full-11 (the release run)

@@ -8,7 +8,7 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures come from run full-8's final layout and its sign-off unless
+The figures come from run full-11's final layout and its sign-off unless
 another run is named. Three scripts give the figures again for any final
 folder:
 
@@ -33,7 +33,7 @@ Outline and pins
 
 The die is 282.420 x 176.580 um (aspect 1.599), with the macro row along
 the north edge and the record queue in the south-east corner. The pins
-below are run full-8's. Positions are pin centres along their edge, measured from the die's south-west
+below are run full-11's. Positions are pin centres along their edge, measured from the die's south-west
 corner. Within a bus the bits are not in bit order, since the pins were
 placed next to their logic; ``report_pins.tcl`` lists every port.
 
@@ -78,7 +78,7 @@ Clock            Period       Notes
 
 The chip balances its own clock to the block's latency. Arrivals of the
 rising edge at the block's register clock pins, from the clock port with
-the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-8's
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-11's
 extraction (``report_analyses.tcl``, one corner a session, with the one
 SPEF that serves both corners):
 
@@ -94,37 +94,37 @@ SPEF that serves both corners):
    * - ``clk``
      - SS
      - 12,705
-     - 270.5 (238.4 to 293.6)
-     - 317.6 (277.8 to 347.3)
-     - 294.1 (258.1 to 320.4)
+     - 263.0 (231.9 to 292.6)
+     - 309.1 (270.2 to 345.7)
+     - 286.0 (251.1 to 319.1)
    * - ``clk``
      - FF
      - 12,705
-     - 179.3 (157.1 to 206.9)
-     - 208.9 (182.3 to 238.4)
-     - 194.1 (169.7 to 222.6)
+     - 172.1 (149.2 to 192.2)
+     - 200.8 (173.6 to 225.3)
+     - 186.4 (161.4 to 208.7)
    * - ``ring_clk``
      - SS
      - 515
-     - 157.8 (146.6 to 181.4)
-     - 184.5 (169.9 to 209.1)
-     - 171.1 (158.3 to 195.2)
+     - 153.4 (141.9 to 175.6)
+     - 179.9 (164.8 to 203.2)
+     - 166.7 (153.4 to 189.4)
    * - ``ring_clk``
      - FF
      - 515
-     - 102.1 (91.1 to 121.4)
-     - 119.4 (105.5 to 140.2)
-     - 110.8 (98.3 to 130.8)
+     - 99.4 (88.1 to 117.5)
+     - 116.4 (102.1 to 136.0)
+     - 107.9 (95.1 to 126.8)
 
 All values are in ps. The midpoint means are the mean arrivals from which
 the port budgets count, and sign-off gives the same four figures. The seven
 macros' clock pins are not in the table: at SS their late arrivals lie
-between 287.4 and 347.4 ps, inside the registers' window, where the ECO
-round trims their clock buffers. The Liberty views carry the same tree as
-clock-tree arcs (shortest to longest, rise and fall, without the driving
-cell, the shortest with the early derate and the longest with the late
-one): ``clk`` 230.9 to 365.9 ps at SS and 153.5 to 261.5 ps at FF,
-``ring_clk`` 121.4 to 195.1 ps and 82.6 to 140.4 ps.
+between 283.4 and 328.6 ps, inside the registers' window, where the
+leakage stage trims their clock buffers. The Liberty views carry the same
+tree as clock-tree arcs (shortest to longest, rise and fall, without the
+driving cell, the shortest with the early derate and the longest with the
+late one): ``clk`` 224.4 to 350.5 ps at SS and 145.6 to 231.9 ps at FF,
+``ring_clk`` 118.0 to 190.3 ps and 80.0 to 136.2 ps.
 
 Both resets are asserted asynchronously and may be released anywhere. Each
 passes a two-flop synchronizer on its own clock, so the chip needs none of
@@ -168,7 +168,7 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-8's final layout). The views are timing models
+``make views`` from run full-11's final layout). The views are timing models
 of the block with its clock tree inside, so the constraints count from the
 edge at the clock port. They carry the block's derates (5% on cells and
 nets, 10% on the macros' arcs): a chip top must leave the slice's instance
@@ -181,15 +181,15 @@ from the early ones. Worst values over each bus in func, in ps
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
-``desc_data``           -26.1         210.3         -66.6         159.8
-``desc_valid``          203.4         176.3         82.7          147.3
-``rec_ready``           120.4         147.3         80.5          126.4
-``ring_in_data``        683.0         61.1          325.9         48.4
-``ring_in_valid``       648.4         31.8          294.7         24.0
-``ring_id``             608.1         -51.5         276.8         -6.8
-``scan_in``             -35.2         181.3         -76.3         148.6
-``rst_n``               66.2          --            33.0          --
-``ring_rst_n``          74.2          --            36.6          --
+``desc_data``           -18.7         210.8         -66.6         158.6
+``desc_valid``          181.6         181.2         76.0          139.8
+``rec_ready``           128.9         128.7         87.3          121.5
+``ring_in_data``        639.8         57.8          297.1         45.6
+``ring_in_valid``       633.9         29.2          289.0         22.2
+``ring_id``             579.3         -66.2         273.2         -13.5
+``scan_in``             -29.4         184.4         -69.2         144.2
+``rst_n``               66.3          --            33.1          --
+``ring_rst_n``          74.5          --            36.8          --
 ======================= ============= ============= ============= =============
 
 Clock to output in func, the early table's least to the late table's
@@ -198,45 +198,46 @@ greatest value over each bus:
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          452.3 to 533.1         269.2 to 313.6
-``rec_valid``           481.4 to 580.3         289.7 to 340.3
-``rec_data``            396.2 to 627.7         245.7 to 344.9
-``ring_out_valid``      286.5 to 336.9         173.9 to 202.8
-``ring_out_data``       292.9 to 395.9         177.7 to 231.8
-``scan_out``            349.8 to 473.4         213.6 to 289.9
+``desc_ready``          431.0 to 508.8         251.1 to 293.0
+``rec_valid``           474.0 to 570.7         282.6 to 332.3
+``rec_data``            389.4 to 620.7         239.2 to 338.1
+``ring_out_valid``      283.3 to 333.6         170.8 to 199.6
+``ring_out_data``       290.4 to 389.2         175.0 to 226.5
+``scan_out``            343.1 to 448.6         207.2 to 272.2
 ======================= ====================== ======================
 
 The reset inputs have setup arcs only: they are bounded at 1000 ps from
 the port without the clock latency, and the arcs count that way too.
-``scan_out[0]`` is timed against ``ring_clk`` (201.8 to 267.1 ps at SS in
+``scan_out[0]`` is timed against ``ring_clk`` (180.5 to 239.1 ps at SS in
 func, counted from its register's clock pin, as the block's crossing bound
 counts it). The shift views (``fulvetta_fpe_shift_SS.lib`` and
 ``_FF.lib``, with their top SDC) time every port at 10 ns on both clocks
 with ``scan_en`` high. Their arcs equal the func ones within 0.1 ps but for
-``scan_out[0]``, which counts from the clock port there (343.3 to 408.6 ps
-at SS), and the hold of ``rec_ready`` at FF (113.0 ps against 126.4 ps).
+``scan_out[0]``, which counts from the clock port there (319.3 to 378.0 ps
+at SS), and the hold of ``rec_ready`` at FF (97.6 ps against 121.5 ps).
 
-The descriptor inputs must hold for up to 210.3 ps after the clock edge at
+The descriptor inputs must hold for up to 210.8 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
 tree, late by 5%.
 
 At a top of one slice that reads these views (``tests/top/run.sh``, which
 ``make own-checks`` runs), every port path of both modes reads between 0.99
-and 1.68 ps less slack than flat timing of the block on its SPEF, setup and
-hold at SS and FF (run views-2; 3,958 port paths). By port group:
+and 1.67 ps less slack than flat timing of the block on its SPEF, setup and
+hold at SS and FF (run full-11; 3,958 port paths; run views-2 read 0.99 to
+1.68 ps on run full-8's layout). By port group:
 
 =============================================== ====================
 Ports                                           View less than flat
 =============================================== ====================
 inputs, every group, both modes and corners     0.99 to 1.01 ps
-``rec_data``                                    1.00 to 1.68 ps
-``rec_valid``, ``desc_ready``                   1.05 to 1.24 ps
-``ring_out_data``, ``ring_out_valid``           1.01 to 1.41 ps
+``rec_data``                                    1.00 to 1.67 ps
+``rec_valid``, ``desc_ready``                   1.00 to 1.24 ps
+``ring_out_data``, ``ring_out_valid``           1.01 to 1.34 ps
 ``scan_out``                                    1.00 to 1.23 ps
 =============================================== ====================
 
 Each arc keeps 1.0 ps on its safe side, and the output tables read up to
-0.68 ps more between their loads. The constraints count the SDC's driving
+0.67 ps more between their loads. The constraints count the SDC's driving
 cells into the port's wire inside the block and take out their drive into
 the view's lumped pin capacitance: a chip top with other drivers gets its
 own drive at the pin, and the part of the port's wire that the driver sees
@@ -272,7 +273,7 @@ use until they are written again or the core is reset.
 Scan
 ----
 
-The chains of run full-8:
+The chains of run full-11:
 
 ============= =========================================================================
 Item          Value
@@ -292,14 +293,14 @@ shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
 
 The chains were traced from the final database (``report_analyses.tcl``,
 ``scan.rpt``), and the scan shift simulation on the final folder passed
-through every chain with these lengths and inversions (run full-8). The
+through every chain with these lengths and inversions (run full-11). The
 order of the flops and the last flop of chain 0 change with each layout,
 since the chains are stitched by place and reordered by clock arrival.
 
 Power
 -----
 
-The block has one supply pair. Its pins are the M9 straps (run full-8):
+The block has one supply pair. Its pins are the M9 straps (run full-11):
 
 ====== ====== ========= ============ ================================ ============
 Net    Straps Width     Pitch        Centres (x, um)                  Span (y, um)
@@ -315,24 +316,24 @@ macros' M4 supply pins. The chip feeds the block from above M9 onto these
 straps.
 
 Sign-off's static IR check feeds each net over these M9 pins and reads a
-worst drop in run full-8 of 1.69% (10.6 mV of 0.63 V) on VDD and 1.00%
-(6.3 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
+worst drop in run full-11 of 1.78% (11.2 mV of 0.63 V) on VDD and 1.02%
+(6.5 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
 netlist and adds 3 mW to each of the seven macros, as the sign-off
 configuration's power section sets. Since the drops of the block and of
-the chip's grid add, the chip's grid to these pins has 1.31% (8.3 mV) left
+the chip's grid add, the chip's grid to these pins has 1.22% (7.7 mV) left
 within the 3%.
 
-Sign-off's power on the workload at SS is 62.3 mW per block in run
-full-8, 1.33 mW of it leakage (macros included): 20.6 mW of standard cells
-and 41.8 mW of macros, of which 20.8 mW comes from the macros' typical
+Sign-off's power on the workload at SS is 62.1 mW per block in run
+full-11, 1.32 mW of it leakage (macros included): 20.4 mW of standard cells
+and 41.7 mW of macros, of which 20.7 mW comes from the macros' typical
 models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
 instances; run full-4's split of the standard cells was 3.98 mW clock,
 5.97 mW sequential and 10.47 mW combinational).
 That run uses the bench's memory models, whose read data changes in every
 cycle without a read. The idle-to-full check, with models that hold their
-read data as an SRAM does, gives 15.51 mW of standard cells under load and
-2.23 mW idle (14.37%, within the specification's 15%, run full-8; run
-analysis-idle splits it by group).
+read data as an SRAM does, gives 15.406 mW of standard cells under load and
+2.198 mW idle (14.27%, within the specification's 15%, run full-11; run
+analysis-idle splits run full-8's figure by group).
 
 Memories and their models
 -------------------------
@@ -400,17 +401,16 @@ under ``views/`` and compared with each new build by sign-off.
 Known limits
 ------------
 
-* Timing meets with little margin (run full-8's sign-off): setup by
-  10.1 ps at SS, from a key-way macro to an address flop (12.7 ps for the
-  key macros into cycle 5, ``report_analyses.tcl``), hold by 3.0 ps at FF
-  in shift and 6.9 ps in func; the update loop meets with 10.1 ps and the
-  stash CAM with 12.1 ps at SS.
-* The clock tree meets its limits by little: 347.4 ps of insertion
-  (limit 350) and 69.6 ps of skew (limit 80) for ``clk`` at SS, macros
-  included (run full-8). The latencies above spread over 62.3 ps between
+* Timing meets with little margin (run full-11's sign-off): setup by
+  +9.9 ps at SS, hold by +3.1 ps at FF in shift and +4.2 ps in func;
+  at SS the key macros into cycle 5 meet by 11.1 ps, the update loop by
+  13.2 ps and the stash CAM by 11.6 ps (``report_analyses.tcl``).
+* The clock tree meets its limits by little: 345.7 ps of insertion
+  (limit 350) and 75.5 ps of skew (limit 80) for ``clk`` at SS, macros
+  included (run full-11). The latencies above spread over 68.0 ps between
   the registers at SS (midpoints).
-* The idle-to-full power ratio is 14.37% against the specification's 15%
-  (run full-8), with 0.63 points of margin.
+* The idle-to-full power ratio is 14.27% against the specification's 15%
+  (run full-11), with 0.73 points of margin.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).
@@ -429,7 +429,7 @@ Known limits
   the driver sees differently is not in the constraints.
 * The views give the block's port timing, not its inner paths. Shift
   hold inside the block meets for the SDC's ``BUFx4`` clock drivers
-  (+3.0 ps at FF, sign-off); with an ideal edge at the clock ports, the
-  views' shift sessions read -2.85 ps at FF. A chip that drives ``clk`` or
+  (+3.1 ps at FF, sign-off, run full-11); with an ideal edge at the clock
+  ports, the views' shift sessions read -3.82 ps at FF. A chip that drives ``clk`` or
   ``ring_clk`` with a sharper edge than a ``BUFx4`` should time shift hold
   flat.

@@ -40,7 +40,7 @@ leakage             on the extraction +6.4 ps setup at SS, +4.1 ps hold at
                     FF after the leakage and slew swaps; the trim made one
                     buffer RVT (u_key_way1's clock 267.8 to 283.5 ps); two
                     rounds made 82 cells SLVT; then +10.6 ps setup, +4.1 ps
-                    hold; 12,154 swaps listed
+                    hold; 12,153 swaps listed
 ECO round           6 slew pins: 9 buffers and 1 resize; shift hold: 25
                     buffers; no setup or func hold repair; estimated +10.6
                     ps setup at SS, +4.1 ps hold at FF; 35 cells new, moved

@@ -36,14 +36,18 @@ ECO round           as eco-5, and then three slew buffers: ``_45894_`` (16
                     548 s, 0 violations
 setup swap          on the extraction +10.5 ps setup at SS, +4.2 ps hold at
                     FF; no swap
-sign-off, timing    parasitics, electrical, slack and corners pass (run
-                    eco-5: electrical failed)
+sign-off, timing    parasitics, electrical, slack, corners, clocks,
+                    constrained, exceptions and sdc pass (run eco-5:
+                    electrical failed)
 clock tree check    PASS: clk 345.7 ps insertion, 75.5 ps skew
 =================== ==========================================================
 
 Its views are committed; the top SDC's reference register for ``clk``
 moved (early 254.85 ps, late 299.66 ps, against 255.92 and 298.64 on
-eco-5's layout). Not run on this layout: the rest of sign-off and the own
-checks other than the clock tree; they run on the release run's layout.
-The timing group's other checks had not ended when these views were
-committed.
+eco-5's layout). The timing group's clocks, constrained, exceptions and
+sdc checks ended after these views were committed, and passed. On this
+layout the one-slice top passed (3,958 port paths, 0.99 to 1.67 ps less
+slack on the views than flat) and the idle-to-full power check read
+14.27%. A full ``signoff run`` at 4 jobs was stopped after 32 of its
+checks had passed, before faults and record, to leave the cores to the
+release run, whose layout repeats this one (run full-11).

@@ -548,3 +548,13 @@ standard cells without macros.
      - 0 (ECO route)
      - --
      - eco-6.rst
+   * - full-11
+     - 4abb197 (RTL), 798b9e4 (flow)
+     - release run of 1.0.1: make signoff RECORD=1 RELEASE=1 from a clean checkout to the views and own checks; signoff run --record in the clone and --release in a clean checkout, both SIGNOFF PASS
+     - +9.9 (SS, sign-off)
+     - 0
+     - +3.1 (FF, shift, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,499.6
+     - full-11.rst

@@ -8,51 +8,56 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-8](runs/full-8.png)
+![Routed design, run full-11](runs/full-11.png)
 
-Final layout (run full-8): the six lookup memories in the north row, grouped
+Final layout (run full-11): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Signed off. Run full-8's sign-off reads `SIGNOFF PASS`: 29 checks
-passed in both modes at every corner, among them slack, clocks,
-electrical, drc, lvs, routing, ir, power, faults (every own check's fault
-fails as it should) and the committed views (`rebuilt`); lock, frozen,
-antenna, levels and record had nothing to judge. The own checks pass on
-the same final layout: the clock tree (347.4 ps of insertion, 69.6 ps of
-skew), the idle-to-full power ratio (14.37%), banned cells, SLVT share
-(1.7%), floorplan and chains, the scan shift simulation and the
-four-state reset. `signoff run signoff/fulvetta_fpe.toml --release`, on a
-clean checkout of f6183a6 with run full-8's build folder, reads `SIGNOFF
-PASS` with 30 checks (the record among them).
+Signed off as release 1.0.1 (`VERSION` 1.0.1; the release note,
+Fulvetta-FPE 1.0.1 release note, in `doc/`). Run full-11 is its release
+run, in a fresh clone of commit 798b9e4 beside the project's checkout
+with an empty build folder:
 
-This is release 1.0; the release note (Fulvetta-FPE 1.0 release note, in
-`doc/`) lists what is released and its known limits. The tree holds
-1.0.1 (`VERSION` 1.0.1), released only once its release run, a clean
-`make signoff` of this commit, reads `SIGNOFF PASS` with every own check
-passing: its hand-off
-views replace 1.0's with views built from the block's own timing, in both
-modes, which a top of one slice reads between 0.99 and 1.68 ps more
-pessimistic than flat timing on every port path (run views-2; the 1.0
-views read up to 58.9 ps more slack at the data ports and 278.9 ps at the
-reset inputs). Its release run, run full-9, did not repeat full-8's layout,
-and the layout of the flow as fixed missed timing (run full-10), until
-the ECO round's changes of flavour moved to the leakage stage (run eco-5:
-+10.6 ps setup at SS, +4.2 ps hold at FF, whose views are committed); the
-release note's last section says what is open.
+- `make signoff THREADS=8 RECORD=1 RELEASE=1` built every stage from the
+  approved list to the views in 1 h 47 min. Its sign-off step stopped at
+  once with `SIGNOFF ERROR` (the command records in no release run; that
+  Makefile still ended with status 0, and now stops on the pair), and the
+  own checks then passed on the final layout: the clock tree (345.7 ps of
+  insertion, 75.5 ps of skew), the idle-to-full power ratio (14.27%),
+  banned cells, SLVT share (1.4%), floorplan and chains, the scan shift
+  simulation, the four-state reset, and the one-slice top, whose 3,958
+  port paths of both modes read 0.99 to 1.67 ps less slack on the views
+  than flat at SS and FF.
+- In the same clone, `signoff run signoff/fulvetta_fpe.toml --record`, as
+  `make signoff RECORD=1` runs it on an up-to-date build, read `SIGNOFF
+  PASS fulvetta_fpe: 30 passed; not applicable: frozen, antenna, levels,
+  record`: slack, clocks, electrical, drc, lvs, routing, ir, power, faults
+  (every own check's fault fails as it should) and the committed views
+  (`rebuilt`, 9 of 9) among them, in both modes at every corner; record
+  wrote 20 figures and compared none. Its record is `runs/signoff.csv`.
+- Side by side with it, `signoff run signoff/fulvetta_fpe.toml --release`
+  on a clean checkout of 798b9e4 beside the project's checkout, with the
+  clone's build folder, read `SIGNOFF PASS fulvetta_fpe: 31 passed; not
+  applicable: frozen, antenna, levels`, lock, rebuilt (9 of 9 views) and
+  record (22 of 22 items) among them. Its record check compared the
+  figures with the record committed at 798b9e4, run full-8's.
 
-Run full-8 is the closing pass. `make signoff THREADS=8 RECORD=1` ran in a
-fresh clone of commit 370a719 with an empty build folder and built every
-stage, from the approved list to the views, in 2 h 0 min; make was stopped
-there, before its sign-off step. The clone was then brought to commit
-f6183a6, which commits this layout's views, removes the pending rows of
-the idle-to-full ratio and changes no flow, constraint or RTL file, and
-`make signoff THREADS=8 RECORD=1` ran again: every stage was up to
-date, `signoff run` ran in full in both modes on the final folder with
-`--record`, and the own checks ran on the same layout. Its record
-(`runs/full-8.rst`) lists each step.
+The layout equals run eco-6's (the netlist and DEF byte for byte).
+Run full-11's record (`runs/full-11.rst`) lists each step.
+
+Release 1.0.1 keeps 1.0's RTL and constraints. Its hand-off views are
+built from the block's own timing in both modes (run views-2: the 1.0
+views read up to 58.9 ps more slack than flat timing at the data ports
+and 278.9 ps at the reset inputs), and its layout comes from a flow with
+three fixes, each from a run that failed: the clock tree's scan reorder
+removes unloaded shift-hop buffers by name (runs full-9 and cts-8), the
+macro clock trim and setup by flavour moved from the ECO round to the
+leakage stage (runs full-10 and eco-5), and the ECO round buffers the nets
+still near the slew limit on the extraction (run eco-6). Release 1.0 was
+run full-8's layout, signed off at commit f6183a6.
 
 What changed since run full-4, stage by stage:
 
@@ -63,24 +68,25 @@ What changed since run full-4, stage by stage:
   every gate whose output wire spans over 30 um drives it through an LVT
   BUFx16f beside it; the levels above the gates are SLVT; leaves over
   80 um are split in two; the branches are balanced on the timer; the
-  tree's nets carry no non-default rule; and the ECO round trims the
+  tree's nets carry no non-default rule; and the leakage stage trims the
   macros' clock buffers by flavour on the extraction into the registers'
-  window. On full-8's final layout: 347.4 ps of insertion and 69.6 ps of
-  skew (limits 350 and 80; full-4: 443.9 and 200.1), 42.6 ps of clock slew
-  at TT (limit 60; full-4: 158.9).
-- Timing and slew (runs leakage-3, eco-4, full-6, full-7 and full-8,
-  P-13): the leakage stage undoes swaps that break the slew limit, the ECO
-  round repairs what the extraction still shows, and a setup swap stage
-  makes the data cells of the last paths SLVT on the extraction, with no
-  new route. Sign-off's slack, electrical and clocks checks pass in both
-  modes at every corner: setup +10.1 ps at SS, hold +3.0 ps at FF in
-  shift and +6.9 ps in func, no slew or load miss, port skew 36.0 ps
-  (limit 50).
-- Idle power (runs full-7, leakage-4 and full-8, P-8 and P-15): the
-  leakage stage swaps in eight interleaved batches, so that the cells of
-  one path are not undone together; on full-8's final layout the
-  idle-to-full ratio reads 14.37% (full-7: 15.27%), with leakage 0.481 mW
-  of the 2.228 mW idle figure.
+  window. On full-11's final layout: 345.7 ps of insertion and 75.5 ps of
+  skew (limits 350 and 80; full-4: 443.9 and 200.1), 44.4 ps of clock
+  slew at TT (limit 60; full-4: 158.9).
+- Timing and slew (runs leakage-3, eco-4, full-6, full-7, full-8, eco-5,
+  eco-6 and full-11, P-13 and P-17): the leakage stage undoes swaps that
+  break the slew limit, trims the macros' clock buffers and brings setup to
+  the ECO round's margin by flavour, all with no new route; the ECO round
+  repairs what the extraction still shows and buffers the nets still near
+  the slew limit; a setup swap stage makes the data cells of the last
+  paths SLVT on the extraction. Sign-off's slack, electrical and clocks
+  checks pass in both modes at every corner: setup +9.9 ps at SS, hold
+  +3.1 ps at FF in shift and +4.2 ps in func, no slew or load miss,
+  port skew 35.0 ps (limit 50).
+- Idle power (runs full-7, leakage-4, full-8 and full-11, P-8 and P-15):
+  the leakage stage swaps in eight interleaved batches, so that the cells
+  of one path are not undone together; on full-11's final layout the
+  idle-to-full ratio reads 14.27% (full-8: 14.37%, full-7: 15.27%).
 - Route run time (runs route-2, route-3, full-5, full-6, full-7 and
   full-8): the builder's double-spacing rule on 330 clock-root nets made
   each detailed route round twice as slow at the core's centre; without
@@ -95,35 +101,34 @@ What changed since run full-4, stage by stage:
   output table, the top's drive at the pin taken out; shift views beside
   the func ones; all under sign-off's `rebuilt` check, and the one-slice
   top as an own check with the 1.0 views as its fault. Integration notes
-  (figures of full-8), the analyses of the specification's risks (runs
+  (figures of full-11), the analyses of the specification's risks (runs
   analysis-idle, -update, -latency, -lookup and -hash, on full-8's
   layout), bench cases for the listed test gaps, proofs for two surviving
   mutants (`make formal`) and faults for every own check are in place.
 
-Figures come from run full-8 (built at commit 370a719, signed off at
-f6183a6) unless another run is named; every run has a row in
-`runs/runs.rst`.
+Figures come from run full-11 (built and signed off at commit 798b9e4)
+unless another run is named; every run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +10.1 ps at SS, hold +3.0 ps at FF (shift) and +6.9 ps (func) | full-8 |
-| Ring clock | 100 MHz, asynchronous | met: sign-off's slack check times every path of both clocks in both modes | full-8 |
-| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-8 (sign-off's bench) |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-8 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-8 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-8 |
-| SLVT share | at most 32% of instances | 1.7% of instances on the final layout | full-8 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-8 |
-| Idle to full power | at most 15% | 14.37% on the final layout with extracted parasitics at SS (idle 2.228 mW, load 15.509 mW) | full-8 |
-| Clock tree | skew 80 ps, insertion 350 ps | 69.6 ps skew, 347.4 ps insertion of clk on the final layout with its SPEF (ring_clk 39.2 and 209.1 ps); clock slew at TT 42.6 ps (limit 60) | full-8 |
-| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54.7% on the final layout | full-8 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route (an overflow of two in the ECO round's incremental route of 29 nets, mended by its detailed route), 0 detailed-route violations; sign-off's routing and drc checks pass | full-8 |
-| IR drop | 3% per rail | 1.69% on VDD (10.6 mV) and 1.00% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-8 |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-8 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-8 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-8 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-8 |
-| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,759 instances in the final netlist | full-8 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +9.9 ps at SS, hold +3.1 ps at FF (shift) and +4.2 ps (func) | full-11 |
+| Ring clock | 100 MHz, asynchronous | met: sign-off's slack check times every path of both clocks in both modes | full-11 |
+| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-11 (sign-off's bench) |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-11 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-11 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-11 |
+| SLVT share | at most 32% of instances | 1.4% of instances on the final layout | full-11 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-11 |
+| Idle to full power | at most 15% | 14.27% on the final layout with extracted parasitics at SS (idle 2.198 mW, load 15.406 mW) | full-11 |
+| Clock tree | skew 80 ps, insertion 350 ps | 75.5 ps skew, 345.7 ps insertion of clk on the final layout with its SPEF (ring_clk 38.3 and 203.2 ps); clock slew at TT 44.4 ps (limit 60) | full-11 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54.6% on the final layout | full-11 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route, 0 detailed-route violations, 0 in the ECO round's route; sign-off's routing and drc checks pass | full-11 |
+| IR drop | 3% per rail | 1.78% on VDD (11.2 mV) and 1.02% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-11 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-11 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-11 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-11 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-11 |
+| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,236 instances in the final netlist | full-11 |
 
 Open items are in `signoff/pending`; one row is left. The locked planned
 size of 96,000 cells is twice the 48,000 of the specification's scope, so
@@ -165,10 +170,15 @@ cells, SLVT share, constraints that match nothing, unconstrained endpoints,
 floorplan and scan), and `signoff run --early` on the placed database.
 
 Sign-off in full, with the whole flow and the own checks, is `make signoff
-THREADS=8 RECORD=1`, and `RELEASE=1` applies the release bars in the same
-run (`signoff run signoff/fulvetta_fpe.toml --release`); on 15 cores run
-full-8 took 2 h 0 min from an empty build folder to the views, 55 min of
-sign-off and 19 min of own checks.
+THREADS=8 RECORD=1`, which writes the record (`runs/signoff.csv`). A
+release then commits the record and runs `make signoff THREADS=8
+RELEASE=1`, which applies the release bars (`signoff run
+signoff/fulvetta_fpe.toml --release`): the command refuses both in one run,
+and the Makefile stops on the pair. The target fails unless the verdict is
+`SIGNOFF PASS` and every own check passes. On 15 cores run
+full-11 took 1 h 47 min from an empty build folder to the views, 59 min
+of sign-off (side by side with the release check) and 18 min of own
+checks.
 
 ## Targets of the Makefile
 
@@ -176,10 +186,10 @@ sign-off and 19 min of own checks.
 |---|---|
 | `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, setup swaps, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
-| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record, `RELEASE=1` applies the release bars |
-| `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches) and slew, with no new route |
+| `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record, `RELEASE=1` applies the release bars (not both in one run) |
+| `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches), slew, the macro clock trim and setup, with no new route |
 | `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
-| `make eco` | the closing ECO round on the leakage stage's database: macro clock trim, slew, setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
+| `make eco` | the closing ECO round on the leakage stage's database: slew (with buffers for the nets still near the limit on the extraction), setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation, the one-slice top of the views against flat timing; `make own-check-cells`, `make own-check-top` and the like run one |
 | `make views` | LEF abstract, netlists, SPEF and GDS; Liberty and top SDC of `func` and `shift` at SS and at FF (one session each, then a session that takes out the top's drive at the pins); the check of the written views |
 | `make views-copy` | copies the built abstract, Liberty views and top SDC over the committed ones in `views/`, after a pass that changes the layout |
@@ -236,48 +246,48 @@ read data holds between reads, as an SRAM does (run power-2).
 - The bench's memory models scramble unread data; the power check uses
   holding models instead (run power-2). Figures that rest on the SRAMs'
   abstract, typical-only models (macro delays, macro power) are estimates,
-  and sign-off's 62.4 mW of workload power includes 21.0 mW of the assumed
+  and sign-off's 62.1 mW of workload power includes 21.0 mW of the assumed
   3 mW a macro.
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
-- The clock tree meets its insertion limit by 2.6 ps on full-8's layout
-  (347.4 ps against 350, counted from the clock port with the 5% late
-  derate). The tree's wires read about 3% over the tree stage's estimate
-  without the spacing rule (runs finish-1 and full-7), and the balance's
-  rounds interact (each hoist loads the level above), so its result depends
-  on the placement; on full-6's layout the same tree code without gate
+- The clock tree meets its insertion limit by 4.3 ps on full-11's layout
+  (345.7 ps against 350, counted from the clock port with the 5% late
+  derate; full-8: 347.4 ps). The tree's wires read about 3% over the tree
+  stage's estimate without the spacing rule (runs finish-1 and full-7),
+  and the balance's rounds interact (each hoist loads the level above), so
+  its result depends on the placement; on full-6's layout the same tree code without gate
   drivers read 415.5 ps, where one gate's long output wire was routed
   slow. The macros' clock buffers are hung from estimates at the tree stage
-  and trimmed only by flavour in the ECO round (three levels at most), so a
-  macro whose clock is too late for an SLVT path stays late.
-- Release 1.0's closing pass was two makes at two commits (run full-8).
-  The one clean make of the candidate 1.0.1 (run full-9, commit 43f2c72)
-  did not repeat full-8's layout: the clock-tree stage's scan reorder
-  judged the unloaded shift-hop buffers once, in the order of the
-  database's object handles, which changes from run to run, and removed
-  10 where full-8's had removed 9 (leaving `wire13503` unloaded); every
-  later stage differed (global route +20.3 ps setup against +5.1 ps). The
-  stage now removes them until none is left, by name, and its database
-  repeats byte for byte from a clean checkout (runs cts-8 and full-10).
-  The layout that this flow gives is not closed: in run full-10 the
-  extraction after the ECO round read -6.6 ps of setup at SS and -0.8 ps
-  of hold at FF, where the round's estimates read +10.6 and +4.1 ps, and
-  the setup swap stage made no swap, since it stops on any hold miss.
-  Full-8's views stay committed, and full-8's build passes sign-off's
-  `rebuilt` check with them; 1.0.1 needs a closed layout of the fixed flow
-  and its views before its release run.
-- The setup swap stage guards hold at FF in func only (over 3 ps); shift
-  hold after it is measured by sign-off alone (+3.0 ps at FF on full-8).
+  and trimmed only by flavour in the leakage stage (three levels at most),
+  so a macro whose clock is too late for an SLVT path stays late.
+- The flow repeats at a pinned thread count only as far as the runs show:
+  run full-11's clock tree equalled run full-10's byte for byte, and its
+  stages' figures equalled those of runs full-10 and eco-6 (its final
+  netlist and DEF equal run eco-6's byte for byte).
+  Two faults of that kind were found late: run full-9's clock tree
+  differed from full-8's, since the scan reorder judged buffers in the
+  order of object handles, and inside the ECO round's incremental route a
+  change of flavour routes the cell's nets again, so the round's
+  estimates read up to 17 ps better than its extraction (run full-10).
+  Both are fixed (runs cts-8 and eco-5); the databases' files still differ
+  in their bytes from the global route on, with equal cells and figures.
+- The setup swap rounds (in the leakage and setup swap stages) guard hold
+  at FF in func only: a round is undone if it leaves hold under its margin
+  and worse than before it. Shift hold after them is measured by sign-off
+  alone (+3.1 ps at FF on full-11).
 - The grid stage's removal of stacks beside macro pin edges depends on
   where the straps fall against the macros, so the floorplan keeps the
   outline frozen at RTL freeze.
-- The ECO round's route took 671 s for 27 cells in run full-8, and its
-  setup repair's estimates of the nets it changes read up to 18 ps better
-  than the extraction after the route (+10.1 ps against -8.2 ps); the
-  setup swap stage mends the rest by flavour. Its incremental global route
-  ends with an overflow of two on full-8's layout, which the detailed
-  route mends; a larger overflow would show only as detailed-route
-  violations, which stop the stage.
+- The ECO round's route took 548 s for 38 cells in run eco-6. Its
+  estimates of the nets that it changes read within 0.1 ps of the
+  extraction after the route there (run eco-5: +10.6 ps against +10.6 ps),
+  once its changes of flavour had moved to the leakage stage; in run
+  full-8 they read up to 18 ps better. Its incremental global route may end
+  with a small overflow, which the detailed route mends; a larger
+  overflow would show only as detailed-route violations, which stop the
+  stage. Its slew buffers are placed halfway between driver and loads,
+  and a net whose far loads lie on both sides of its driver would need
+  more than one.
 - The views' output arcs hold their late and early tables in two timing
   groups whose conditions always hold (`scan_en | !scan_en` and
   `!scan_en | scan_en`), since OpenSTA keeps only one group of an arc
@@ -294,16 +304,17 @@ read data holds between reads, as an SRAM does (run power-2).
   SDC read as it stands, 11 of the 12 `scan_in` ports had no timed path
   (run views-2).
 - With an ideal edge at the clock ports, the views' shift sessions read
-  -2.85 ps of hold inside the block at FF, where sign-off, with the SDC's
-  `BUFx4` clock drivers, reads +3.0 ps.
+  -3.82 ps of hold inside the block at FF (run full-11; full-8:
+  -2.85 ps), where sign-off, with the SDC's `BUFx4` clock drivers, reads
+  +3.1 ps.
 - A port load set after a timing update reaches a net with wire in the
   SPEF only once the SPEF is read again (`rec_valid` kept 14.0 fF of its
   24.0 fF, run views-2). The flow's stages read the loads with the mode's
   SDC before any update; the views session reads the SPEF again.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
-- The idle-to-full ratio holds with 0.63 points to spare (14.37% on
-  full-8's layout) through the leakage stage's recovery: the SLVT levels
+- The idle-to-full ratio holds with 0.73 points to spare (14.27% on
+  full-11's layout) through the leakage stage's recovery: the SLVT levels
   above the gates draw 110.9 uW more in the idle window than LVT ones
   (run full-7), and the batches took 165.8 uW of combinational leakage
   off both windows (run leakage-4), twice what the Liberty sum of the
