@@ -170,7 +170,7 @@ CHECK_CLOCK_TREE = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_clo
 cts: $(OUT)/cts.hash
 # The insertion and skew check runs on the final layout with the other own
 # checks, and on this stage's database by 'make check-clock-tree'.
-$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/scan_repair.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/port_buffers.tcl $(SDC) $(COMMON)
+$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/clock_trunk.tcl flow/clock_edges.tcl flow/scan_repair.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/port_buffers.tcl $(SDC) $(COMMON)
 	$(STAGE) cts $@ $(OUT)/place_detail.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl && $(call CHECK_CELLS,$(OUT)/cts.odb,$(OUT)/cts.cells.rpt) && $(call CHECK_VT,$(OUT)/cts.odb,$(OUT)/cts.vt.rpt)'
 
 .PHONY: check-clock-tree
@@ -186,12 +186,12 @@ check-cases-cts: $(OUT)/cts.hash
 # ROUTING
 .PHONY: route_global route_detail route
 route_global: $(OUT)/route_global.hash
-$(OUT)/route_global.hash: $(OUT)/cts.hash flow/route_global.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON)
+$(OUT)/route_global.hash: $(OUT)/cts.hash flow/route_global.tcl flow/clock_edges.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON)
 	$(STAGE) route_global $@ $(OUT)/cts.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/route_global.log flow/route_global.tcl && $(call CHECK_CELLS,$(OUT)/route_global.odb,$(OUT)/route_global.cells.rpt) && $(call CHECK_VT,$(OUT)/route_global.odb,$(OUT)/route_global.vt.rpt)'
 
 route: route_detail
 route_detail: $(OUT)/route_detail.hash
-$(OUT)/route_detail.hash: $(OUT)/route_global.hash flow/route_detail.tcl $(SDC) $(COMMON)
+$(OUT)/route_detail.hash: $(OUT)/route_global.hash flow/route_detail.tcl flow/clock_edges.tcl $(SDC) $(COMMON)
 	$(STAGE) route_detail $@ $(OUT)/route_global.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/route_detail.log flow/route_detail.tcl && $(call CHECK_CELLS,$(OUT)/route_detail.odb,$(OUT)/route_detail.cells.rpt) && $(call CHECK_VT,$(OUT)/route_detail.odb,$(OUT)/route_detail.vt.rpt)'
 
 include flow/handoff.mk
@@ -229,6 +229,7 @@ own-checks: $(OUT)/$(FINAL_NAME).hash
 	  "$(call CHECK_VT,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.vt.rpt)" \
 	  "CHECK_INPUT=$(FINAL_ODB) CHECK_CHAINS=1 CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl" \
 	  "CHECK_SPEF=$(OUT)/$(FINAL_NAME)/$(TOP).spef $(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.clock.rpt)" \
+	  "sh flow/check_clock_edge.sh $(FINAL_ODB) $(OUT)/$(FINAL_NAME)/$(TOP).spef" \
 	  "flow/gatesim/scan_shift.sh $(FINAL_ODB) $(OUT)/scan_chains.rpt" \
 	  "flow/gatesim/power_ratio.sh --hold-read $(FINAL_ODB) $(OUT)/$(FINAL_NAME)/$(TOP).spef" \
 	  "bash tests/reset_x/run.sh" \

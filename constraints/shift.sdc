@@ -7,6 +7,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+# The two clock ports may arrive up to 40 ps apart either way, and
+# paths between the clocks share no part of the tree.
+set_clock_uncertainty -hold 50 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks ring_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_edges.tcl
 source $::env(FLOW_DIR)/scan_repair.tcl
 
 # DATABASE AND CORNERS
@@ -7,7 +8,7 @@ source $::env(FLOW_DIR)/scan_repair.tcl
 read_db $out_dir/place_detail.odb
 read_corners
 set_parasitics
-read_mode func
+read_mode_range func
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells */DFFHQx4_*]
 estimate_parasitics -placement
@@ -261,7 +262,7 @@ puts "cts: $moved tree buffers moved off macros"
 # PROPAGATED CLOCKS
 # The port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-read_mode func
+read_mode_range func
 estimate_parasitics -placement
 
 # MACRO HOOKUP
@@ -426,6 +427,25 @@ report_step "cts: scan order"
 source $::env(FLOW_DIR)/port_buffers.tcl
 check_placement -verbose
 puts "cts: [buffer_ports_at_logic port_buffer] port buffers"
+
+# TRUNK RULE
+# The trunk of each clock, from the port down to the clock gates and the
+# macros' clock buffers, routes at twice the technology's spacing on the
+# clock layers M4 to M7, which halves its coupling to its neighbours. The
+# width stays at the minimum: the technology's width table allows only
+# 0.024 um and then 0.12 um on M4 and M5 (0.032 and 0.16 um on M6 and M7),
+# five times the track, and the extraction rules hold one width a layer,
+# so that neither the router's estimate nor sign-off would see a wider
+# wire's lower resistance. The leaves and everything below the gates keep
+# the default rule (run route-3: the builder's rule on 330 root nets made
+# the detailed route five times larger).
+source $::env(FLOW_DIR)/clock_trunk.tcl
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *1}
+set trunk_nets [clock_trunk_nets $block {clk ring_clk}]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: clock_trunk rule on [llength $trunk_nets] trunk nets"
 report_clock_latency -clocks clk
 report_worst_slack -min
 write_db $out_dir/cts_tree.odb

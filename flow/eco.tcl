@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_edges.tcl
 source $::env(FLOW_DIR)/scan_repair.tcl
 
 # INPUTS
@@ -33,7 +34,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_mode $mode
+read_mode_range $mode
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Only the approved list is loaded, and its don't-use entries are barred too.

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_edges.tcl
 
 # LEAKAGE AND SLEW BY FLAVOUR ON THE ROUTED DATABASE
 # Run full-3 missed the idle-to-full power ratio (15.96% against 15%), with
@@ -53,7 +54,7 @@ if {$step eq "choose"} {
     read_spef -corner $corner $leakage_dir/$design.spef
   }
   set ::clock_tree_built 1
-  read_mode func
+  read_mode_range func
   set stream [open $lib_dir/dont_use.txt r]
   foreach pattern [split [string trim [read $stream]] "\n"] {
     set_dont_use [get_lib_cells */$pattern]

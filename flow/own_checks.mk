@@ -2,7 +2,7 @@
 # Each runs one own check on the final folder as it stands, with no stage in
 # front of it, so that a planted copy is judged as it was built and a missing
 # file fails the check. FINAL_NAME=eco_final takes the ECO stage's folder.
-.PHONY: own-check-cells own-check-vt own-check-floorplan own-check-clock-tree own-check-scan own-check-power own-check-reset own-check-top
+.PHONY: own-check-cells own-check-vt own-check-floorplan own-check-clock-tree own-check-clock-edge own-check-scan own-check-power own-check-reset own-check-top
 
 own-check-cells:
 	$(call CHECK_CELLS,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.cells.rpt)
@@ -15,6 +15,11 @@ own-check-floorplan:
 
 own-check-clock-tree:
 	CHECK_SPEF=$(OUT)/$(FINAL_NAME)/$(TOP).spef $(call CHECK_CLOCK_TREE,$(FINAL_ODB),$(OUT)/$(FINAL_NAME)_check.clock.rpt)
+
+# Setup and hold with the clock ports driven from a BUFx4 to an ideal edge,
+# and clk's insertion and skew at an ideal edge, which sign-off does not time
+own-check-clock-edge:
+	sh flow/check_clock_edge.sh $(FINAL_ODB) $(OUT)/$(FINAL_NAME)/$(TOP).spef
 
 own-check-scan:
 	@mkdir -p $(TMPDIR)

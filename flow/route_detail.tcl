@@ -1,11 +1,12 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_edges.tcl
 
 # DATABASE
 read_db $out_dir/route_global.odb
 read_corners
 set_parasitics
 set ::clock_tree_built 1
-read_mode func
+read_mode_range func
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
   puts "route_detail: FAIL, the database has no global route"

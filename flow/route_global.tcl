@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_edges.tcl
 source $::env(FLOW_DIR)/scan_repair.tcl
 
 # DATABASE AND CORNERS
@@ -6,7 +7,7 @@ read_db $out_dir/cts.odb
 read_corners
 set_parasitics
 set ::clock_tree_built 1
-read_mode func
+read_mode_range func
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells */DFFHQx4_*]
 report_step "route_global: start"

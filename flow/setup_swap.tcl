@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_edges.tcl
 
 # SETUP BY FLAVOUR ON THE ECO ROUND'S DATABASE
 # The ECO round repairs setup on estimates of the nets that it changes, and
@@ -40,7 +41,7 @@ if {$step eq "choose"} {
     read_spef -corner $corner $swap_dir/$design.spef
   }
   set ::clock_tree_built 1
-  read_mode func
+  read_mode_range func
   set stream [open $lib_dir/dont_use.txt r]
   foreach pattern [split [string trim [read $stream]] "\n"] {
     set_dont_use [get_lib_cells */$pattern]

@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/clock_edges.tcl
 # HOLD IN SHIFT
 # The tester pulses clk and ring_clk together while the chains shift, so
 # paths between the two domains have a hold check in shift that func, where
@@ -16,7 +17,7 @@ proc repair_shift_hold {label margin utilization} {
     unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
-  read_mode shift
+  read_mode_range shift
   # The case value of scan_en also holds the clock gates' test enables at 1,
   # and an ICG held so passes no edge in OpenSTA, which left every register
   # behind a gate untimed: 4 hold misses where sign-off, which times them,
@@ -31,5 +32,5 @@ proc repair_shift_hold {label margin utilization} {
   repair_timing -hold -hold_margin $margin -max_utilization $utilization
   report_corner_slacks "$label: shift after hold repair"
   unset_case_analysis [get_pins $scan_enables]
-  read_mode func
+  read_mode_range func
 }

@@ -235,6 +235,13 @@ says = "FAIL ring_clk skew over the limit"
 needs = ["build/flow/$final/fulvetta_fpe.odb", "build/flow/$final/fulvetta_fpe.spef", "build/lib/*"]
 
 [[fault]]
+name = "clock_edge_hold"
+build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/clock_edge_hold.tcl"
+command = "make own-check-clock-edge FINAL_NAME=$final"
+says = "CLOCK EDGE FAIL"
+needs = ["build/flow/$final/fulvetta_fpe.odb", "build/flow/$final/fulvetta_fpe.spef", "build/lib/*"]
+
+[[fault]]
 name = "scan_enable_low"
 build = "FAULT_ODB=build/flow/$final/fulvetta_fpe.odb openroad -exit -no_init -no_splash tests/faults/scan_enable_low.tcl"
 command = "make own-check-scan FINAL_NAME=$final"
