@@ -49,11 +49,12 @@ $(OUT)/gds.hash: $(OUT)/final.hash flow/gds.py
 	$(STAGE) gds $@ $(FINAL)/$(TOP).def flow/gds.py -- sh -c '$(call GDS_RUN,$(FINAL))'
 
 # The abstract and the copies from the database first; then each mode and
-# corner in a session of its own, its Liberty written from the netlist and
-# SPEF and then moved by the drive at the slice's pins; the last session
-# checks the written views. The folder is cleared first, so that it holds
-# only what these sessions write; the abstract, the four Liberty files and
-# the four top constraints are the committed views.
+# corner in a session of its own, its Liberty pair (max and min library)
+# written from the netlist and SPEF and then moved by the drive at the
+# slice's pins; the last session checks the written views. The folder is
+# cleared first, so that it holds only what these sessions write; the
+# abstract, the four Liberty pairs and the four top constraints are the
+# committed views.
 VIEWS_RUN = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_$(1)_$(2).log flow/views.tcl \
   && VIEWS_STEP=drive VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_$(1)_$(2)_drive.log flow/views.tcl
 views: $(OUT)/views.hash
@@ -72,9 +73,13 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash $(OUT)/views.has
 	@grep -v "get_ports {clk ring_clk}" constraints/func.sdc > $(CASES)/constraints/func.sdc
 	@! CONSTRAINTS_DIR=$(CASES)/constraints VIEWS_CORNER=SS VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(CASES)/views $(OPENROAD) -log $(CASES)/views_driver.log flow/views.tcl > /dev/null 2>&1 || { echo "views passed func.sdc without the clock drivers"; exit 1; }
 	@grep -q "FLW-0304" $(CASES)/views_driver.log || { echo "views failed for another reason, see $(CASES)/views_driver.log"; exit 1; }
-	@rm -rf $(CASES)/views_1_0 && mkdir -p $(CASES)/views_1_0 && for name in $(VIEWS)/*; do ln -s "$$(realpath $$name)" $(CASES)/views_1_0/; done && rm $(CASES)/views_1_0/$(TOP)_SS.lib && cp tests/faults/views_1_0/$(TOP)_SS.lib $(CASES)/views_1_0/
-	@! VIEWS_STEP=check VIEWS_DIR=$(CASES)/views_1_0 $(OPENROAD) -log $(CASES)/views_1_0.log flow/views.tcl > /dev/null 2>&1 || { echo "views check passed the 1.0 SS Liberty"; exit 1; }
-	@grep -q "$(TOP)_SS.lib was not moved by the drive step" $(CASES)/views_1_0.log || { echo "views check failed for another reason, see $(CASES)/views_1_0.log"; exit 1; }
+	@rm -rf $(CASES)/views_1_0 && mkdir -p $(CASES)/views_1_0 && for name in $(VIEWS)/*; do ln -s "$$(realpath $$name)" $(CASES)/views_1_0/; done && rm $(CASES)/views_1_0/$(TOP)_SS_max.lib && cp tests/faults/views_1_0/$(TOP)_SS.lib $(CASES)/views_1_0/$(TOP)_SS_max.lib
+	@! VIEWS_STEP=check VIEWS_DIR=$(CASES)/views_1_0 $(OPENROAD) -log $(CASES)/views_1_0.log flow/views.tcl > /dev/null 2>&1 || { echo "views check passed the 1.0 SS Liberty as the SS max library"; exit 1; }
+	@grep -q "$(TOP)_SS_max.lib was not moved by the drive step" $(CASES)/views_1_0.log || { echo "views check failed for another reason, see $(CASES)/views_1_0.log"; exit 1; }
+	@rm -rf $(CASES)/views_when && mkdir -p $(CASES)/views_when && for name in $(VIEWS)/*; do ln -s "$$(realpath $$name)" $(CASES)/views_when/; done && rm $(CASES)/views_when/$(TOP)_SS_min.lib
+	@awk '!done && /timing_type : rising_edge;/ {sub(/timing_type.*/, "when : \"!scan_en\";", $$0); print; sub(/when.*/, "timing_type : rising_edge;", $$0); done = 1} {print}' $(VIEWS)/$(TOP)_SS_min.lib > $(CASES)/views_when/$(TOP)_SS_min.lib
+	@! VIEWS_STEP=check VIEWS_DIR=$(CASES)/views_when $(OPENROAD) -log $(CASES)/views_when.log flow/views.tcl > /dev/null 2>&1 || { echo "views check passed a conditional timing group"; exit 1; }
+	@grep -q "$(TOP)_SS_min.lib has conditional timing groups (1)" $(CASES)/views_when.log || { echo "views check failed for another reason, see $(CASES)/views_when.log"; exit 1; }
 	@! ECO_INPUT=$(CASES)/no_such.odb $(OPENROAD) -log $(CASES)/eco_missing.log flow/eco.tcl > /dev/null 2>&1 || { echo "eco passed a missing database"; exit 1; }
 	@grep -q "FLW-0401" $(CASES)/eco_missing.log || { echo "eco failed for another reason, see $(CASES)/eco_missing.log"; exit 1; }
 	@! HIST_INPUT=$(FINAL)/$(TOP).odb HIST_SPEF=$(CASES)/no_such.spef $(OPENROAD) flow/clock_histogram.tcl > $(CASES)/histogram_missing.log 2>&1 || { echo "clock_histogram passed a missing SPEF"; exit 1; }
@@ -84,7 +89,7 @@ check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash $(OUT)/views.has
 # The committed views come from the closing run's final folder: after a pass
 # that changes the layout, this copies the built ones over them, and
 # sign-off's rebuilt check compares the two on every run.
-COMMITTED_VIEWS := $(TOP).lef $(foreach view,$(TOP) $(TOP)_shift,$(foreach corner,SS FF,$(view)_$(corner).lib $(view)_$(corner).sdc))
+COMMITTED_VIEWS := $(TOP).lef $(foreach view,$(TOP) $(TOP)_shift,$(foreach corner,SS FF,$(view)_$(corner)_max.lib $(view)_$(corner)_min.lib $(view)_$(corner).sdc))
 .PHONY: views-copy
 views-copy: $(OUT)/views.hash
 	@mkdir -p views

@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh flow/report_views.tcl LIBERTY SDC REPORT
+# Usage: tclsh flow/report_views.tcl MAX_LIBERTY MIN_LIBERTY SDC REPORT
 
-lassign $argv liberty sdc report
-foreach path [list $liberty $sdc] {
+lassign $argv max_liberty min_liberty sdc report
+foreach path [list $max_liberty $min_liberty $sdc] {
   if {![file isfile $path]} {
     puts "report_views: missing $path"
     exit 1
@@ -56,64 +56,71 @@ proc numbers {text} {
 }
 
 # ARCS OF EACH PIN
-# Constraints are scalars, output delays tables over the output load.
-set stream [open $liberty r]
-set pin ""
-set related ""
-set type ""
-set indexes {}
+# Constraints are scalars, output delays tables over the output load. Setup,
+# the late output table and the clock tree come from the max library, hold
+# and the early output table from the min library, as a timer takes them.
 set arcs {}
-set table ""
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set pin_load 0.0
-    set edges 0
-    continue
-  }
-  if {[regexp {^\s*capacitance\s*:\s*([0-9.]+);} $line -> pin_load]} {
-    continue
-  }
-  if {[regexp {^\s*timing\(\)} $line]} {
-    set related --
-    set type --
-    continue
-  }
-  if {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-    continue
-  }
-  if {[regexp {timing_type\s*:\s*(\S+);} $line -> type]} {
-    # An output's arc has its late table first and its early one second.
-    if {$type eq "rising_edge"} {
-      set type [expr {[incr edges] == 1 ? "rising_edge_late" : "rising_edge_early"}]
+foreach side {max min} liberty [list $max_liberty $min_liberty] {
+  set stream [open $liberty r]
+  set pin ""
+  set related ""
+  set type ""
+  set indexes {}
+  set table ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set pin_load 0.0
+      continue
     }
-    continue
-  }
-  if {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
-    set indexes {}
-    continue
-  }
-  if {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
-    set table ""
-    continue
-  }
-  if {$table ne "" && [regexp {index_1\((.*)\)} $line -> text]} {
-    set indexes [numbers $text]
-    continue
-  }
-  if {$table ne "" && [regexp {values\((.*)\)} $line -> text]} {
-    set values [numbers $text]
-    if {[string match cell_* $table]} {
-      # A timer reads the table at the SDC's load plus the pin's own
-      # capacitance.
-      set value [lookup $indexes $values [expr {[load_of $pin] + $pin_load}]]
-    } else {
-      set value [lindex $values 0]
+    if {[regexp {^\s*capacitance\s*:\s*([0-9.]+);} $line -> pin_load]} {
+      continue
     }
-    dict lappend arcs $pin [list $related $type $value]
-    set table ""
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set related --
+      set type --
+      continue
+    }
+    if {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+      continue
+    }
+    if {[regexp {timing_type\s*:\s*(\S+);} $line -> type]} {
+      if {$type eq "rising_edge"} {
+        set type [expr {$side eq "max" ? "rising_edge_late" : "rising_edge_early"}]
+      } elseif {($type eq "hold_rising") != ($side eq "min")} {
+        set type --
+      }
+      continue
+    }
+    if {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
+      set indexes {}
+      if {$type eq "--"} {
+        set table ""
+      }
+      continue
+    }
+    if {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
+      set table ""
+      continue
+    }
+    if {$table ne "" && [regexp {index_1\((.*)\)} $line -> text]} {
+      set indexes [numbers $text]
+      continue
+    }
+    if {$table ne "" && [regexp {values\((.*)\)} $line -> text]} {
+      set values [numbers $text]
+      if {[string match cell_* $table]} {
+        # A timer reads the table at the SDC's load plus the pin's own
+        # capacitance.
+        set value [lookup $indexes $values [expr {[load_of $pin] + $pin_load}]]
+      } else {
+        set value [lindex $values 0]
+      }
+      dict lappend arcs $pin [list $related $type $value]
+      set table ""
+    }
   }
+  close $stream
 }
-close $stream
 
 # BY BUS
 set groups {}
@@ -126,7 +133,7 @@ dict for {pin entries} $arcs {
   }
 }
 
-set lines [list "report_views: $liberty, output delays at the loads of $sdc, ps"]
+set lines [list "report_views: $max_liberty and $min_liberty, output delays at the loads of $sdc, ps"]
 lappend lines [format "%-16s %-9s %-20s %6s %9s %9s" port clock arc values min max]
 foreach key [lsort [dict keys $groups]] {
   lassign $key bus related type

@@ -16,7 +16,8 @@ set modes {func shift}
 # Safe side of each measured arc, in ps (ARCS FROM THE BLOCK'S OWN TIMING)
 set view_margin 1.0
 
-# A view's name: the func views keep the names of release 1.0.
+# A view's name, which its top SDC takes as it is and its Liberty pair with
+# _max and _min
 proc view_name {mode corner} {
   global design
   return [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
@@ -168,9 +169,10 @@ proc table_line {prefix values} {
 }
 
 # The writer's Liberty with each arc moved to the measured timing
-# (ARCS FROM THE BLOCK'S OWN TIMING); the output arcs' tables are read at
-# the port loads of the mode's final SDC.
-proc rewrite_arcs {text measured load_lines} {
+# (ARCS FROM THE BLOCK'S OWN TIMING), for the max or the min library of the
+# pair; the output arcs' tables are read at the port loads of the mode's
+# final SDC.
+proc rewrite_arcs {text measured load_lines side} {
   global view_margin
   set loads {}
   foreach line $load_lines {
@@ -226,10 +228,12 @@ proc rewrite_arcs {text measured load_lines} {
           continue
         }
         dict set used $key 1
-        set kinds [list [list [dict get $measured $key] $view_margin {} {}]]
+        set kind [list [dict get $measured $key] $view_margin {} {}]
       }
       rising_edge {
         # A timer adds the pin's own capacitance to the load on the table.
+        # The max library's table keeps the late arrival, the min library's
+        # the early one.
         set load $pin_load
         foreach {pattern value} $loads {
           if {$pattern eq $pin || (![string match {*\[*} $pattern] && [string match $pattern $pin])} {
@@ -237,83 +241,80 @@ proc rewrite_arcs {text measured load_lines} {
             break
           }
         }
-        set kinds {}
-        foreach side {max min} margin [list $view_margin [expr {-$view_margin}]] slopes {{1.05 1.0} {0.95 1.0}} {
-          set key "$pin|$related|rising_edge_$side"
-          if {![dict exists $measured $key]} {
-            continue
+        set timed {}
+        foreach end {max min} {
+          if {[dict exists $measured "$pin|$related|rising_edge_$end"]} {
+            lappend timed $end
           }
-          dict set used $key 1
-          lappend kinds [list [dict get $measured $key] $margin $slopes $load]
         }
-        if {[llength $kinds] == 0} {
+        if {[llength $timed] == 0} {
           dict incr dropped $type
           continue
         }
-        if {[llength $kinds] != 2} {
+        if {[llength $timed] != 2} {
           utl::error FLW 339 "views: output $pin is timed on one side only"
+        }
+        set key "$pin|$related|rising_edge_$side"
+        dict set used $key 1
+        if {$side eq "max"} {
+          set kind [list [dict get $measured $key] $view_margin {1.05 1.0} $load]
+        } else {
+          set kind [list [dict get $measured $key] [expr {-$view_margin}] {0.95 1.0} $load]
         }
       }
       min_clock_tree_path - max_clock_tree_path {
-        set kinds [list [list [expr {$type eq "min_clock_tree_path" ? 0.95 : 1.05}] 0.0 scale {}]]
+        set kind [list [expr {$type eq "min_clock_tree_path" ? 0.95 : 1.05}] 0.0 scale {}]
       }
       default {
         utl::error FLW 340 "views: pin $pin has a timing group of type $type"
       }
     }
-    foreach kind $kinds condition {{scan_en | !scan_en} {!scan_en | scan_en}} {
-      if {$kind eq ""} {
-        break
-      }
-      lassign $kind values margin slopes load
-      set table ""
-      set indexes {}
-      foreach line $group {
-        if {$type eq "rising_edge" && [regexp {^(\s*)timing_type\s*:} $line -> prefix]} {
-          lappend out "${prefix}when : \"$condition\";"
-        }
-        if {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} {
-          set indexes {}
-        } elseif {[regexp {^(\s*)index_1\((.*)\)} $line -> prefix list]} {
-          set indexes [numbers $list]
-        } elseif {[regexp {^(\s*)values\((.*)\);} $line -> prefix list]} {
-          set written [numbers $list]
-          switch -- $table {
-            rise_constraint - fall_constraint - cell_rise - cell_fall {
-              set rf [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
-              if {$slopes eq "scale"} {
-                set new {}
-                foreach value $written {
-                  lappend new [expr {$values * $value}]
-                }
-              } elseif {$slopes eq ""} {
-                if {[llength $written] != 1} {
-                  utl::error FLW 341 "views: a $type constraint of pin $pin is not a scalar"
-                }
-                set new [list [expr {[dict get $values $rf] + $margin}]]
-              } else {
-                lassign $slopes above below
-                set middle [interpolate $indexes $written $load]
-                set new {}
-                foreach value $written {
-                  set step [expr {$value - $middle}]
-                  lappend new [expr {[dict get $values $rf] + $margin + ($step > 0 ? $above : $below) * $step}]
-                }
+    lassign $kind values margin slopes load
+    set table ""
+    set indexes {}
+    foreach line $group {
+      if {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} {
+        set indexes {}
+      } elseif {[regexp {^(\s*)index_1\((.*)\)} $line -> prefix list]} {
+        set indexes [numbers $list]
+      } elseif {[regexp {^(\s*)values\((.*)\);} $line -> prefix list]} {
+        set written [numbers $list]
+        switch -- $table {
+          rise_constraint - fall_constraint - cell_rise - cell_fall {
+            set rf [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
+            if {$slopes eq "scale"} {
+              set new {}
+              foreach value $written {
+                lappend new [expr {$values * $value}]
               }
-              set line [table_line $prefix $new]
+            } elseif {$slopes eq ""} {
+              if {[llength $written] != 1} {
+                utl::error FLW 341 "views: a $type constraint of pin $pin is not a scalar"
+              }
+              set new [list [expr {[dict get $values $rf] + $margin}]]
+            } else {
+              lassign $slopes above below
+              set middle [interpolate $indexes $written $load]
+              set new {}
+              foreach value $written {
+                set step [expr {$value - $middle}]
+                lappend new [expr {[dict get $values $rf] + $margin + ($step > 0 ? $above : $below) * $step}]
+              }
             }
+            set line [table_line $prefix $new]
           }
         }
-        lappend out $line
       }
+      lappend out $line
     }
   }
+  set other [expr {$side eq "max" ? "min" : "max"}]
   dict for {key values} $measured {
-    if {![dict exists $used $key]} {
+    if {![dict exists $used $key] && ![string match *|rising_edge_$other $key]} {
       utl::error FLW 342 "views: the mode times $key, which the timing model has no arc for"
     }
   }
-  puts "views: [dict size $used] arcs moved to the block's timing, arcs the mode does not time left out: $dropped"
+  puts "views: $side library, [dict size $used] arcs moved to the block's timing, arcs the mode does not time left out: $dropped"
   return [join $out "\n"]
 }
 
@@ -384,20 +385,20 @@ if {$step eq "abstract"} {
 
 if {$step eq "drive"} {
   # DRIVE AT THE SLICE'S PINS
-  # The one-slice top of the Liberty view, with the view's top constraints
+  # The one-slice top of the Liberty pair, with the view's top constraints
   # and the block's derates on the top's own drive, gives the drive of each
   # input's driving cell into the view's pin capacitance, late and early.
   # Setup constraints lose the late drive and hold constraints gain the
-  # early one, since the write step counted the block's own drive.
+  # early one in both libraries, since the write step counted the block's
+  # own drive.
   set corner $::env(VIEWS_CORNER)
   set mode $::env(VIEWS_MODE)
   if {$corner ni $corners || $mode ni $modes} {
     utl::error FLW 350 "views: VIEWS_CORNER is $corner and VIEWS_MODE $mode"
   }
   set view [view_name $mode $corner]
-  set liberty $views_dir/$view.lib
   set block_sdc $views_dir/$design.$mode.sdc
-  foreach path [list $liberty $views_dir/$view.sdc $views_dir/$design.lef $block_sdc $::env(FLOW_DIR)/slice_top.v] {
+  foreach path [list $views_dir/${view}_max.lib $views_dir/${view}_min.lib $views_dir/$view.sdc $views_dir/$design.lef $block_sdc $::env(FLOW_DIR)/slice_top.v] {
     if {![file isfile $path]} {
       utl::error FLW 351 "views: missing input $path"
     }
@@ -405,7 +406,8 @@ if {$step eq "drive"} {
   read_timing_views $corner
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $views_dir/$design.lef
-  read_liberty $liberty
+  read_liberty -max $views_dir/${view}_max.lib
+  read_liberty -min $views_dir/${view}_min.lib
   read_verilog $::env(FLOW_DIR)/slice_top.v
   link_design ${design}_top
   read_sdc $views_dir/$view.sdc
@@ -444,38 +446,41 @@ if {$step eq "drive"} {
       }
     }
   }
-  set stream [open $liberty r]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set first [lindex $lines 0]
-  if {![string match "/\* $marker *" $first] || [string match "*drive*" $first]} {
-    utl::error FLW 355 "views: $liberty does not come from the write step: $first"
-  }
-  set out [list [string map [list " \*/" ", drive at the slice's pins */"] $first]]
-  set pin ""
-  set type ""
-  set moved 0
-  foreach line [lrange $lines 1 end] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set type ""
-    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
-    } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)values\("([-0-9.]+)"\);} $line -> prefix value]} {
-      set side [expr {$type eq "setup_rising" ? "max" : "min"}]
-      if {![dict exists $drives "$pin $side $rf"]} {
-        utl::error FLW 356 "views: no $side $rf drive of $pin at the one-slice top"
-      }
-      set drive [dict get $drives "$pin $side $rf"]
-      set value [expr {$type eq "setup_rising" ? $value - $drive : $value + $drive}]
-      set line [table_line $prefix [list $value]]
-      incr moved
+  foreach side {max min} {
+    set liberty $views_dir/${view}_$side.lib
+    set stream [open $liberty r]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set first [lindex $lines 0]
+    if {![string match "/\* $marker *" $first] || [string match "*drive*" $first]} {
+      utl::error FLW 355 "views: $liberty does not come from the write step: $first"
     }
-    lappend out $line
+    set out [list [string map [list " \*/" ", drive at the slice's pins */"] $first]]
+    set pin ""
+    set type ""
+    set moved 0
+    foreach line [lrange $lines 1 end] {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+      } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+      } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
+      } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)values\("([-0-9.]+)"\);} $line -> prefix value]} {
+        set path_side [expr {$type eq "setup_rising" ? "max" : "min"}]
+        if {![dict exists $drives "$pin $path_side $rf"]} {
+          utl::error FLW 356 "views: no $path_side $rf drive of $pin at the one-slice top"
+        }
+        set drive [dict get $drives "$pin $path_side $rf"]
+        set value [expr {$type eq "setup_rising" ? $value - $drive : $value + $drive}]
+        set line [table_line $prefix [list $value]]
+        incr moved
+      }
+      lappend out $line
+    }
+    set stream [open $liberty w]
+    puts -nonewline $stream [join $out "\n"]
+    close $stream
+    puts "views: $moved constraints of ${view}_$side.lib moved by the drive at the slice's pins"
   }
-  set stream [open $liberty w]
-  puts -nonewline $stream [join $out "\n"]
-  close $stream
-  puts "views: $moved constraints of $view.lib moved by the drive at the slice's pins"
   exit
 }
 
@@ -501,9 +506,8 @@ if {$step eq "write"} {
     }
   }
   file mkdir $views_dir
-  set liberty $views_dir/$view.lib
   set top_sdc $views_dir/$view.sdc
-  file delete -force $liberty $top_sdc
+  file delete -force $views_dir/${view}_max.lib $views_dir/${view}_min.lib $top_sdc
 
   # CONSTRAINTS WITHOUT CLOCK DRIVERS, LOADS APART
   # The timing model counts a clock port's driving cell into every arc, and
@@ -634,16 +638,19 @@ if {$step eq "write"} {
   #   path delay ignores it);
   # - hold: the capture clock's late latency plus the hold time, less the
   #   early data path;
-  # - clock to output: the late arrival at the port for the first table,
-  #   the early one for a second timing group on the same arc, so that a
-  #   top's max paths take the first and its min paths the second. Both
-  #   groups carry a condition that always holds (scan_en | !scan_en and
-  #   !scan_en | scan_en): OpenSTA keeps only the first of two groups
-  #   without one, and leaves out a group without a condition beside one
-  #   with. Both tables keep the writer's slope over the load, 5% steeper
-  #   above the SDC's load plus the pin's own capacitance (the load that a
-  #   timer reads the table at) and left as it is below, so that neither
-  #   table errs on the wrong side.
+  # - clock to output: the late arrival at the port for the max library's
+  #   table, the early one for the min library's. Both tables keep the
+  #   writer's slope over the load, 5% steeper above the SDC's load plus the
+  #   pin's own capacitance (the load that a timer reads the table at) and
+  #   left as it is below, so that neither table errs on the wrong side.
+  # The two libraries of a pair differ only in the output tables. Read with
+  # -max and -min, OpenSTA builds its graph from the library that it links
+  # the cell from (the first one read) and takes only values from the other,
+  # so an arc that the first one lacks is lost with no more than a warning
+  # (STA-1111). It takes setup from the max library, hold from the min
+  # library, each side's output table from its own and both clock tree arcs
+  # from the linked one. Every constraint and clock tree arc is therefore in
+  # both libraries, with the same values.
   # An input's data path counts from the port, with the SDC's driving cell
   # into the port's wire; the drive step then takes out the drive that a
   # top computes into the view's lumped pin capacitance, so that the top's
@@ -658,11 +665,16 @@ if {$step eq "write"} {
   source $loads_sdc
   read_spef $final_dir/$design.spef
   set measured [measure_arcs]
-  set text [rewrite_arcs $text $measured $final_loads]
-  set stream [open $liberty w]
-  puts $stream "/* $marker at $corner in $mode */"
-  puts -nonewline $stream $text
-  close $stream
+  foreach side {max min} {
+    set library [rewrite_arcs $text $measured $final_loads $side]
+    if {[regsub -line "^library \\($view\\) " $library "library (${view}_$side) " library] != 1} {
+      utl::error FLW 323 "views: the $corner timing model is not the library $view"
+    }
+    set stream [open $views_dir/${view}_$side.lib w]
+    puts $stream "/* $marker at $corner in $mode, $side library */"
+    puts -nonewline $stream $library
+    close $stream
+  }
 
   # BUDGET REGISTERS
   # The block's port budgets count from the clock arrival at the register
@@ -825,7 +837,8 @@ proc read_file {path} {
 set committed [list $design.lef]
 foreach mode $modes {
   foreach corner $corners {
-    lappend committed [view_name $mode $corner].lib [view_name $mode $corner].sdc
+    set view [view_name $mode $corner]
+    lappend committed ${view}_max.lib ${view}_min.lib $view.sdc
   }
 }
 foreach name [concat $committed [list $design.v $design.pwr.v $design.gds ${design}_all_corners.spef $design.func.sdc $design.shift.sdc]] {
@@ -938,104 +951,195 @@ foreach {name use} {VDD POWER VSS GROUND} {
   }
 }
 
-# Every Liberty view has the abstract's pins. In each mode, the fast view's
-# clock-to-output and clock tree figures must lie well below the slow
-# view's, since a view written with both corners loaded has the slow ones.
-# The fast corner's cells take about 0.6 of the slow corner's delay, so 0.8
-# leaves room. Each output has two tables on its arc, the late one first,
-# and the second lies below the first at every load.
+# LIBERTY PAIRS
+# Library, cell, pins, supply pins, conditions, and the tables of each arc
+# (PIN|RELATED|TYPE) with the number of timing groups that hold it
+proc read_library {path} {
+  set library ""
+  set cells {}
+  set pins {}
+  set supplies {}
+  set conditions 0
+  set groups {}
+  set tables {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  foreach line [split [read_file $path] "\n"] {
+    if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> library]} {
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      lappend cells $cell
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      dict set pins $pin ""
+    } elseif {[regexp {^\s*pg_pin\("([^"]+)"\)} $line -> name]} {
+      lappend supplies $name
+    } elseif {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+);} $line -> capacitance]} {
+      dict set pins $pin $capacitance
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related $pin
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*when\s*:} $line]} {
+      incr conditions
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+      dict incr groups "$pin|$related|$type"
+      set table ""
+    } elseif {[regexp {^\s*values\((.*)\);} $line -> list] && $table ne ""} {
+      dict lappend tables "$pin|$related|$type" [list $table [regsub -all {[",]} $list " "]]
+    } else {
+      regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table
+    }
+  }
+  return [dict create library $library cells $cells pins $pins supplies [lsort $supplies] conditions $conditions groups $groups tables $tables]
+}
+
+# Every library has the abstract's pins, one timing group an arc and no
+# condition, which another timer may read otherwise than OpenSTA. The two
+# libraries of a pair have one cell of the same pins and arcs, since a
+# timer takes its graph from one of them and only values from the other.
+# Their constraint and clock tree arcs are equal, and the min library's
+# output tables lie below the max library's at every load. In each mode, the
+# fast pair's clock-to-output and clock tree figures must lie well below the
+# slow pair's, since a view written with both corners loaded has the slow
+# ones. The fast corner's cells take about 0.6 of the slow corner's delay,
+# so 0.8 leaves room.
 set signal_pins [lsort [lsearch -all -inline -not -regexp [dict keys $shapes] {^(VDD|VSS)$}]]
 foreach mode $modes {
   foreach corner $corners {
     set view [view_name $mode $corner]
-    set lib_pins {}
-    set supply_pins {}
-    set figures(outputs,$corner) {}
-    set figures(tree,$corner) {}
-    set tables {}
-    set pin ""
-    set type ""
-    set table ""
-    foreach line [split [read_file $views_dir/$view.lib] "\n"] {
-      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        lappend lib_pins $pin
-        set type ""
-      } elseif {[regexp {^\s*pg_pin\("([^"]+)"\)} $line -> name]} {
-        lappend supply_pins $name
-      } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
-        set table ""
-      } elseif {[regexp {^\s*values\((.*)\);} $line -> list] && $table in {cell_rise cell_fall}} {
-        set values [regsub -all {[",]} $list " "]
-        if {$type eq "rising_edge"} {
-          dict lappend tables "$pin $table" $values
-          if {$table eq "cell_rise"} {
-            dict set figures(outputs,$corner) $pin [lindex $values 0]
+    foreach side {max min} {
+      set name ${view}_$side.lib
+      set library [read_library $views_dir/$name]
+      set libraries($side) $library
+      if {[dict get $library library] ne "${view}_$side"} {
+        fail "$name holds the library [dict get $library library], not ${view}_$side"
+      }
+      if {[dict get $library cells] ne [list $design]} {
+        fail "$name holds the cells [dict get $library cells], not $design alone"
+      }
+      set lib_pins [lsort [dict keys [dict get $library pins]]]
+      if {$lib_pins ne $signal_pins} {
+        fail "$name has [llength $lib_pins] pins, the abstract [llength $signal_pins] signal pins"
+      }
+      if {[dict get $library supplies] ne {VDD VSS}} {
+        fail "$name has the supply pins [dict get $library supplies], not VDD and VSS"
+      }
+      if {[dict get $library conditions] > 0} {
+        fail "$name has conditional timing groups ([dict get $library conditions])"
+      }
+      set repeated 0
+      dict for {key count} [dict get $library groups] {
+        if {$count != 1} {
+          incr repeated
+        }
+      }
+      if {$repeated > 0} {
+        fail "$name has $repeated arcs in more than one timing group"
+      }
+      set figures(outputs,$side,$corner) {}
+      set figures(tree,$side,$corner) {}
+      dict for {key entries} [dict get $library tables] {
+        lassign [split $key |] pin related type
+        foreach entry $entries {
+          lassign $entry table values
+          if {$table ne "cell_rise"} {
+            continue
           }
-        } elseif {$type in {min_clock_tree_path max_clock_tree_path} && $table eq "cell_rise"} {
-          dict set figures(tree,$corner) "$pin $type" [lindex $values 0]
-        }
-      } else {
-        regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table
-      }
-    }
-    if {[lsort $lib_pins] ne $signal_pins} {
-      fail "$view.lib has [llength $lib_pins] pins, the abstract [llength $signal_pins] signal pins"
-    }
-    if {[lsort $supply_pins] ne {VDD VSS}} {
-      fail "$view.lib has the supply pins [lsort $supply_pins], not VDD and VSS"
-    }
-    set unordered 0
-    set unpaired 0
-    dict for {key pair} $tables {
-      if {[llength $pair] != 2} {
-        incr unpaired
-        continue
-      }
-      lassign $pair late early
-      foreach high $late low $early {
-        if {$low >= $high} {
-          incr unordered
+          if {$type eq "rising_edge"} {
+            dict set figures(outputs,$side,$corner) "$pin $related" [lindex $values 0]
+          } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+            dict set figures(tree,$side,$corner) "$pin $type" [lindex $values 0]
+          }
         }
       }
     }
-    if {$unpaired > 0} {
-      fail "$view.lib has $unpaired output tables without their late and early pair"
+    set max $libraries(max)
+    set min $libraries(min)
+    if {[dict get $max pins] ne [dict get $min pins]} {
+      fail "the libraries of $view differ in their pins or pin capacitance"
     }
-    if {$unordered > 0} {
-      fail "$view.lib has $unordered points of an early output table at or above the late one"
-    }
-    puts "views: $view.lib, [dict size $tables] output tables in pairs"
-  }
-  set ratio 0.8
-  foreach kind {outputs tree} label {clock-to-output "clock tree"} {
-    set fast_figures $figures($kind,FF)
-    set slow_figures $figures($kind,SS)
-    if {[dict size $fast_figures] == 0 || [lsort [dict keys $fast_figures]] ne [lsort [dict keys $slow_figures]]} {
-      fail "the $mode Liberty views have [dict size $slow_figures] and [dict size $fast_figures] $label figures"
+    set max_arcs [lsort [dict keys [dict get $max groups]]]
+    set min_arcs [lsort [dict keys [dict get $min groups]]]
+    if {$max_arcs ne $min_arcs} {
+      fail "the libraries of $view differ in their arcs: [llength $max_arcs] in the max library, [llength $min_arcs] in the min library"
       continue
     }
-    set slow 0
-    dict for {name fast} $fast_figures {
-      if {$fast > $ratio * [dict get $slow_figures $name]} {
-        incr slow
+    set unequal 0
+    set unordered 0
+    set outputs 0
+    foreach key $max_arcs {
+      set late [dict get $max tables $key]
+      set early [dict get $min tables $key]
+      if {![string match *|rising_edge $key]} {
+        if {$late ne $early} {
+          incr unequal
+        }
+        continue
+      }
+      incr outputs
+      foreach late_entry $late early_entry $early {
+        lassign $late_entry table late_values
+        lassign $early_entry early_table early_values
+        if {$table ne $early_table || [llength $late_values] != [llength $early_values]} {
+          incr unordered
+          continue
+        }
+        if {$table ni {cell_rise cell_fall}} {
+          continue
+        }
+        foreach high $late_values low $early_values {
+          if {$low >= $high} {
+            incr unordered
+          }
+        }
       }
     }
-    if {$slow > 0} {
-      fail "$slow $label figures of the FF $mode Liberty are over $ratio of the SS ones"
+    if {$unequal > 0} {
+      fail "the libraries of $view differ in $unequal constraint or clock tree arcs"
     }
-    set first [lindex [lsort [dict keys $fast_figures]] 0]
-    puts "views: $mode, [dict size $fast_figures] $label figures, $first at FF [dict get $fast_figures $first] ps, at SS [dict get $slow_figures $first] ps"
+    if {$unordered > 0} {
+      fail "the libraries of $view have $unordered points of a min output table at or above the max one"
+    }
+    puts "views: $view pair, [llength $max_arcs] arcs in both libraries, $outputs of them output arcs"
+  }
+  set ratio 0.8
+  foreach side {max min} {
+    foreach kind {outputs tree} label {clock-to-output "clock tree"} {
+      set fast_figures $figures($kind,$side,FF)
+      set slow_figures $figures($kind,$side,SS)
+      if {[dict size $fast_figures] == 0 || [lsort [dict keys $fast_figures]] ne [lsort [dict keys $slow_figures]]} {
+        fail "the $mode $side libraries have [dict size $slow_figures] and [dict size $fast_figures] $label figures"
+        continue
+      }
+      set slow 0
+      dict for {key fast} $fast_figures {
+        if {$fast > $ratio * [dict get $slow_figures $key]} {
+          incr slow
+        }
+      }
+      if {$slow > 0} {
+        fail "$slow $label figures of the FF $mode $side library are over $ratio of the SS ones"
+      }
+      set first [lindex [lsort [dict keys $fast_figures]] 0]
+      puts "views: $mode $side, [dict size $fast_figures] $label figures, $first at FF [dict get $fast_figures $first] ps, at SS [dict get $slow_figures $first] ps"
+    }
   }
 }
 
-# Every Liberty view reads back. The reader compares each cell with the one
-# of the same name read before it, as if they were corners, and reports
-# every arc that the other mode has not (STA-1111): those warnings are
-# suppressed.
+# Every pair reads back with -max and -min. The reader compares each cell
+# with the one of the same name read before it, as with the corners of one
+# library, and reports every arc that the other mode or corner has not
+# (STA-1111): those warnings are suppressed, and the pairs' own arcs are
+# compared above.
 suppress_message STA 1111
 foreach mode $modes {
   foreach corner $corners {
-    read_liberty $views_dir/[view_name $mode $corner].lib
+    set view [view_name $mode $corner]
+    read_liberty -max $views_dir/${view}_max.lib
+    read_liberty -min $views_dir/${view}_min.lib
   }
 }
 

@@ -39,6 +39,9 @@ for mode in func shift; do
       elif ! grep -q "^top: $view $mode $corner [0-9]* port paths$" "$out/$session.log"; then
         echo "top: FAIL session $session wrote no count of its port paths"
         failed=1
+      elif grep -q "STA-1111" "$out/$session.log"; then
+        echo "top: FAIL session $session read a Liberty pair whose libraries differ in their arcs"
+        failed=1
       fi
     done
   done

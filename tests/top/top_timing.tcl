@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 # INPUTS
-# The slice is read into the top from its abstract and Liberty view, or on
+# The slice is read into the top from its abstract and Liberty pair, or on
 # its own from its final netlist and SPEF, one mode and corner a session.
 # The top joins every port of the slice to a port of its own name, so one
 # constraints file serves both.
@@ -16,7 +16,7 @@ if {$view ni {abstract flat} || $corner ni {SS FF} || $mode ni {func shift}} {
 set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 set inputs [list $top_dir/top.sdc $views_dir/$name.sdc $views_dir/$design.$mode.sdc]
 if {$view eq "abstract"} {
-  lappend inputs $::env(FLOW_DIR)/slice_top.v $views_dir/$design.lef $views_dir/$name.lib
+  lappend inputs $::env(FLOW_DIR)/slice_top.v $views_dir/$design.lef $views_dir/${name}_max.lib $views_dir/${name}_min.lib
 } else {
   lappend inputs $views_dir/$design.v $views_dir/${design}_all_corners.spef
 }
@@ -33,7 +33,8 @@ read_timing_views $corner
 if {$view eq "abstract"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $views_dir/$design.lef
-  read_liberty $views_dir/$name.lib
+  read_liberty -max $views_dir/${name}_max.lib
+  read_liberty -min $views_dir/${name}_min.lib
   read_verilog $::env(FLOW_DIR)/slice_top.v
   link_design fulvetta_fpe_top
 } else {
