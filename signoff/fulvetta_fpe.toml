@@ -163,40 +163,56 @@ to_ns = "load_end_ns"
 
 # HAND-OFF VIEWS
 # make views writes them from the final folder; the abstract, the Liberty
-# view and the top constraints of each mode and corner are committed under
-# views/.
+# pair (max and min library) and the top constraints of each mode and
+# corner are committed under views/.
 
 [[rebuilt]]
 committed = "views/fulvetta_fpe.lef"
 built = "build/flow/views/fulvetta_fpe.lef"
 
 [[rebuilt]]
-committed = "views/fulvetta_fpe_SS.lib"
-built = "build/flow/views/fulvetta_fpe_SS.lib"
+committed = "views/fulvetta_fpe_SS_max.lib"
+built = "build/flow/views/fulvetta_fpe_SS_max.lib"
 
 [[rebuilt]]
-committed = "views/fulvetta_fpe_FF.lib"
-built = "build/flow/views/fulvetta_fpe_FF.lib"
+committed = "views/fulvetta_fpe_SS_min.lib"
+built = "build/flow/views/fulvetta_fpe_SS_min.lib"
 
 [[rebuilt]]
 committed = "views/fulvetta_fpe_SS.sdc"
 built = "build/flow/views/fulvetta_fpe_SS.sdc"
 
 [[rebuilt]]
+committed = "views/fulvetta_fpe_FF_max.lib"
+built = "build/flow/views/fulvetta_fpe_FF_max.lib"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_FF_min.lib"
+built = "build/flow/views/fulvetta_fpe_FF_min.lib"
+
+[[rebuilt]]
 committed = "views/fulvetta_fpe_FF.sdc"
 built = "build/flow/views/fulvetta_fpe_FF.sdc"
 
 [[rebuilt]]
-committed = "views/fulvetta_fpe_shift_SS.lib"
-built = "build/flow/views/fulvetta_fpe_shift_SS.lib"
+committed = "views/fulvetta_fpe_shift_SS_max.lib"
+built = "build/flow/views/fulvetta_fpe_shift_SS_max.lib"
 
 [[rebuilt]]
-committed = "views/fulvetta_fpe_shift_FF.lib"
-built = "build/flow/views/fulvetta_fpe_shift_FF.lib"
+committed = "views/fulvetta_fpe_shift_SS_min.lib"
+built = "build/flow/views/fulvetta_fpe_shift_SS_min.lib"
 
 [[rebuilt]]
 committed = "views/fulvetta_fpe_shift_SS.sdc"
 built = "build/flow/views/fulvetta_fpe_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_shift_FF_max.lib"
+built = "build/flow/views/fulvetta_fpe_shift_FF_max.lib"
+
+[[rebuilt]]
+committed = "views/fulvetta_fpe_shift_FF_min.lib"
+built = "build/flow/views/fulvetta_fpe_shift_FF_min.lib"
 
 [[rebuilt]]
 committed = "views/fulvetta_fpe_shift_FF.sdc"
