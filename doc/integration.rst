@@ -21,8 +21,8 @@ folder:
   also the scan chains, the clock gates and the paths of the
   ``analysis-*`` run records.
 * ``flow/report_views.tcl`` gives the port timing of a hand-off Liberty
-  view by bus (``tclsh flow/report_views.tcl <lib> constraints/func.sdc
-  <file>``).
+  pair by bus (``tclsh flow/report_views.tcl <max lib> <min lib>
+  constraints/func.sdc <file>``).
 
 The OpenROAD scripts run from the repository root with the environment of
 the flow (``CONSTRAINTS_DIR``, ``FLOW_DIR``, ``LIB_DIR``, ``OUT_DIR``,
@@ -170,12 +170,16 @@ direction.
 Port timing of the committed hand-off views (``views/``, written by
 ``make views`` from run full-11's final layout). The views are timing models
 of the block with its clock tree inside, so the constraints count from the
-edge at the clock port. They carry the block's derates (5% on cells and
-nets, 10% on the macros' arcs): a chip top must leave the slice's instance
-out of its own derates (``set_timing_derate -early -cell_delay 1.0`` and
-``-late`` on the instance). Setup constraints and the first table of each
-output come from the late paths, hold constraints and the second table
-from the early ones. Worst values over each bus in func, in ps
+edge at the clock port. Each mode and corner is a pair of Liberty files, a
+max library for late paths and a min library for early ones, which a chip
+top reads as a pair (``read_liberty -max`` and ``read_liberty -min`` in
+OpenSTA). They carry the block's derates (5% on cells and nets, 10% on the
+macros' arcs): a chip top must leave the slice's instance out of its own
+derates (``set_timing_derate -early -cell_delay 1.0`` and ``-late`` on the
+instance). Setup constraints come from the late paths and hold constraints
+from the early ones, and both libraries carry both. The output tables of
+the max library come from the late paths, those of the min library from
+the early ones. Worst values over each bus in func, in ps
 (``report_views.tcl`` at the SDC's loads):
 
 ======================= ============= ============= ============= =============
@@ -192,7 +196,7 @@ Port                    SS setup      SS hold       FF setup      FF hold
 ``ring_rst_n``          74.5          --            36.8          --
 ======================= ============= ============= ============= =============
 
-Clock to output in func, the early table's least to the late table's
+Clock to output in func, the min library's least to the max library's
 greatest value over each bus:
 
 ======================= ====================== ======================
@@ -210,21 +214,24 @@ The reset inputs have setup arcs only: they are bounded at 1000 ps from
 the port without the clock latency, and the arcs count that way too.
 ``scan_out[0]`` is timed against ``ring_clk`` (180.5 to 239.1 ps at SS in
 func, counted from its register's clock pin, as the block's crossing bound
-counts it). The shift views (``fulvetta_fpe_shift_SS.lib`` and
-``_FF.lib``, with their top SDC) time every port at 10 ns on both clocks
-with ``scan_en`` high. Their arcs equal the func ones within 0.1 ps but for
-``scan_out[0]``, which counts from the clock port there (319.3 to 378.0 ps
-at SS), and the hold of ``rec_ready`` at FF (97.6 ps against 121.5 ps).
+counts it). The shift views (``fulvetta_fpe_shift_SS_max.lib`` and
+``_min.lib`` and the same at FF, with their top SDC) time every port at
+10 ns on both clocks with ``scan_en`` high. Their arcs equal the func ones
+within 0.1 ps but for ``scan_out[0]``, which counts from the clock port
+there (319.3 to 378.0 ps at SS), and the hold of ``rec_ready`` at FF
+(97.6 ps against 121.5 ps).
 
 The descriptor inputs must hold for up to 210.8 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
 tree, late by 5%.
 
-At a top of one slice that reads these views (``tests/top/run.sh``, which
-``make own-checks`` runs), every port path of both modes reads between 0.99
-and 1.67 ps less slack than flat timing of the block on its SPEF, setup and
-hold at SS and FF (run full-11; 3,958 port paths; run views-2 read 0.99 to
-1.68 ps on run full-8's layout). By port group:
+At a top of one slice that reads each pair with ``-max`` and ``-min``
+(``tests/top/run.sh``, which ``make own-checks`` runs), every port path of
+both modes reads between 0.99 and 1.67 ps less slack than flat timing of
+the block on its SPEF, setup and hold at SS and FF (the views of run
+full-11's layout, rebuilt as pairs; 3,958 port paths, each as with run
+full-11's single-file views; run views-2 read 0.99 to 1.68 ps on run
+full-8's layout). By port group:
 
 =============================================== ====================
 Ports                                           View less than flat
@@ -381,22 +388,42 @@ session of its own:
   since OpenSTA passes no clock through an ICG with SE at 1).
 * The loads are then set and each arc moved to the block's own timing:
   setup from each input's worst late path and the capture clock's early
-  latency, hold from its early path and the late latency, the first output
-  table from the late arrival and a second one, on the same arc, from the
-  early arrival. Both output groups carry a condition that always holds
-  (``scan_en | !scan_en``, ``!scan_en | scan_en``), so that a timer keeps
-  both and takes the first for max paths and the second for min paths.
-  Arcs that the mode does not time are left out.
-* A drive session reads the Liberty view at a top of one slice with the
+  latency, hold from its early path and the late latency, and each
+  output's table from its late arrival in the max library and from its
+  early arrival in the min library. Arcs that the mode does not time are
+  left out.
+* A drive session reads the Liberty pair at a top of one slice with the
   top SDC and takes out each input's drive into the pin capacitance.
 
-Each session writes the Liberty view and the top SDC of its mode and
-corner: ``fulvetta_fpe_SS``, ``fulvetta_fpe_FF``, ``fulvetta_fpe_shift_SS``
-and ``fulvetta_fpe_shift_FF``, with VDD and VSS as supply pins. The top SDC
-gives clocks, mode, drivers and loads, and budgets counted from the clock
-port, and no derates. A last session checks the written files. The
-abstract, the four Liberty views and the four top SDC files are committed
-under ``views/`` and compared with each new build by sign-off.
+The two libraries of a pair hold the same cell, pins and arcs, with no
+condition on any timing group, and differ only in the output tables.
+OpenSTA, given the pair with ``-max`` and ``-min``, builds its timing graph
+from the library that it links the cell from (the first one read) and
+takes from the other only the values of the arcs that the first one has.
+An arc in the other library alone is lost with no more than a warning
+(``STA-1111``). It takes setup constraints from the max library, hold
+constraints from the min library, each path's output table from its own
+side and both clock-tree arcs from the first library. Both libraries
+therefore carry every constraint and clock-tree arc with the same values.
+
+Each session writes the Liberty pair and the top SDC of its mode and
+corner, with VDD and VSS as supply pins:
+
+============ ================================= ================================= =============================
+Mode, corner Max library                       Min library                       Top SDC
+============ ================================= ================================= =============================
+func, SS     ``fulvetta_fpe_SS_max.lib``       ``fulvetta_fpe_SS_min.lib``       ``fulvetta_fpe_SS.sdc``
+func, FF     ``fulvetta_fpe_FF_max.lib``       ``fulvetta_fpe_FF_min.lib``       ``fulvetta_fpe_FF.sdc``
+shift, SS    ``fulvetta_fpe_shift_SS_max.lib`` ``fulvetta_fpe_shift_SS_min.lib`` ``fulvetta_fpe_shift_SS.sdc``
+shift, FF    ``fulvetta_fpe_shift_FF_max.lib`` ``fulvetta_fpe_shift_FF_min.lib`` ``fulvetta_fpe_shift_FF.sdc``
+============ ================================= ================================= =============================
+
+The top SDC gives clocks, mode, drivers and loads, and budgets counted
+from the clock port, and no derates. A last session checks the written
+files, among them that no timing group carries a condition and that the
+libraries of each pair agree as above. The abstract, the four Liberty
+pairs and the four top SDC files are committed under ``views/`` and
+compared with each new build by sign-off.
 
 Known limits
 ------------
@@ -418,11 +445,10 @@ Known limits
   estimates.
 * The CRC seeds cannot change which keys collide, since the hash is affine
   in the key.
-* The views' output arcs rely on a timer keeping two timing groups with
-  conditions that always hold and taking the late one for max paths and the
-  early one for min paths. OpenSTA does (run views-2); a timer that reads
-  conditional groups otherwise must be checked with the one-slice top
-  before the chip closes on the views.
+* Each Liberty pair must be read as a pair. A timer that reads the max
+  library alone gives min paths the late output tables, which reads hold
+  at the chip's registers behind the block's outputs optimistically, by
+  the difference between the two tables (the clock-to-output table above).
 * The views were checked at the SDC's driving cells and loads only. At
   other loads the output tables rest on the writer's slope, 5% steeper
   above the SDC's load; with other drivers the part of the port's wire that

@@ -96,11 +96,14 @@ What changed since run full-4, stage by stage:
 - Spare cells (P-14): 76 groups of ten gates and a flop, about 1% of the
   logic area, placed before the tree (the plan, Spare cells).
 - Hand-off views (run views-2, design review P-16): every Liberty arc
-  from the block's own timing with its derates, late paths for setup and
-  the first output table, early paths for hold and a second, conditional
-  output table, the top's drive at the pin taken out; shift views beside
-  the func ones; all under sign-off's `rebuilt` check, and the one-slice
-  top as an own check with the 1.0 views as its fault. Integration notes
+  from the block's own timing with its derates, late paths for setup,
+  early paths for hold, the top's drive at the pin taken out; shift views
+  beside the func ones; all under sign-off's `rebuilt` check, and the
+  one-slice top as an own check with the 1.0 views as its fault. Since
+  release 1.0.1 each mode and corner is handed off as a Liberty pair, a
+  max library with the late output tables and a min library with the
+  early ones (`fulvetta_fpe_SS_max.lib` and `fulvetta_fpe_SS_min.lib`, and
+  so on), with no conditional timing group. Integration notes
   (figures of full-11), the analyses of the specification's risks (runs
   analysis-idle, -update, -latency, -lookup and -hash, on full-8's
   layout), bench cases for the listed test gaps, proofs for two surviving
@@ -191,8 +194,8 @@ checks.
 | `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
 | `make eco` | the closing ECO round on the leakage stage's database: slew (with buffers for the nets still near the limit on the extraction), setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation, the one-slice top of the views against flat timing; `make own-check-cells`, `make own-check-top` and the like run one |
-| `make views` | LEF abstract, netlists, SPEF and GDS; Liberty and top SDC of `func` and `shift` at SS and at FF (one session each, then a session that takes out the top's drive at the pins); the check of the written views |
-| `make views-copy` | copies the built abstract, Liberty views and top SDC over the committed ones in `views/`, after a pass that changes the layout |
+| `make views` | LEF abstract, netlists, SPEF and GDS; Liberty pair (max and min library) and top SDC of `func` and `shift` at SS and at FF (one session each, then a session that takes out the top's drive at the pins); the check of the written views |
+| `make views-copy` | copies the built abstract, Liberty pairs and top SDC over the committed ones in `views/`, after a pass that changes the layout |
 | `make bench` | every bench run, the model agreement and the reset check |
 | `make formal` | proofs that mutants 95 and 108 change no port and that `scan_en` disables the memories and opens every clock gate (outside CI, about 16 minutes) |
 | `make check-cases`, `make gatesim-cases`, `make check-cases-cts`, `make check-cases-handoff` | each of the project's own checks failing on its bad input |
@@ -288,14 +291,14 @@ read data holds between reads, as an SRAM does (run power-2).
   stage. Its slew buffers are placed halfway between driver and loads,
   and a net whose far loads lie on both sides of its driver would need
   more than one.
-- The views' output arcs hold their late and early tables in two timing
-  groups whose conditions always hold (`scan_en | !scan_en` and
-  `!scan_en | scan_en`), since OpenSTA keeps only one group of an arc
-  without a condition; a timer that reads conditional groups otherwise
-  must be checked with the one-slice top. The views were checked at the
-  SDC's driving cells and loads only; with other drivers the part of an
-  input's wire that the driver sees differently (up to 12.2 ps at
-  `rec_ready`) is not in them (run views-2).
+- Each Liberty pair must be read as a pair (`read_liberty -max` and
+  `-min` in OpenSTA). OpenSTA builds its graph from the library read first
+  and takes only values from the other, so both libraries carry every
+  constraint and clock-tree arc. The max library read alone gives min
+  paths its late output tables. The views were checked at the SDC's
+  driving cells and loads only; with other drivers the part of an input's
+  wire that the driver sees differently (up to 12.2 ps at `rec_ready`) is
+  not in them (run views-2).
 - In shift, OpenSTA passes no clock through a clock gate whose SE is held
   at 1, so the views' sessions and the one-slice top's flat sessions hold
   `scan_en` on every pin that it reaches through buffers but the gates' SE
