@@ -104,6 +104,10 @@ check-cases: $(LIB)/approved.hash $(OUT)/floorplan.hash
 	@! CHECK_SDC=tests/cases/flow_unmatched.sdc CHECK_STAGE=floorplan CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl || { echo "check_constraints passed a constraint that matches nothing"; exit 1; }
 	@! CHECK_SDC=tests/cases/flow_unconstrained.sdc CHECK_STAGE=floorplan CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl || { echo "check_constraints passed unconstrained endpoints"; exit 1; }
 	@! CHECK_INPUT=tests/cases/flow_slvt_heavy.def CHECK_REPORT=/tmp/flow_slvt_heavy.rpt $(OPENROAD) flow/check_vt.tcl || { echo "check_vt passed an SLVT share over the limit"; exit 1; }
+	@! CONSTRAINTS_DIR=tests/cases CASE_MODE=flow_unmatched OUT_DIR=$(TMPDIR) $(OPENROAD) tests/cases/read_mode_range.tcl > /tmp/flow_read_mode_range.log 2>&1 || { echo "read_mode_range passed constraints without the clock ports' driving cell"; exit 1; }
+	@grep -q "drives the clock ports 0 times" /tmp/flow_read_mode_range.log || { echo "read_mode_range failed for another reason, see /tmp/flow_read_mode_range.log"; exit 1; }
+	@! python3 flow/trunk_layers.py tests/cases/flow_floorplan_bad.def tests/cases/flow_trunk_unrouted.tsv > /tmp/flow_trunk_unrouted.log 2>&1 || { echo "trunk_layers passed an unrouted trunk net"; exit 1; }
+	@grep -q "1 unrouted" /tmp/flow_trunk_unrouted.log || { echo "trunk_layers failed for another reason, see /tmp/flow_trunk_unrouted.log"; exit 1; }
 	@echo "check-cases: every check failed on its bad input"
 
 # Every result again from the committed files

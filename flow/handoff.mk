@@ -61,6 +61,15 @@ views: $(OUT)/views.hash
 $(OUT)/views.hash: $(OUT)/final.hash $(OUT)/gds.hash flow/views.tcl flow/shift_timing.tcl flow/slice_top.v constraints/func.sdc constraints/shift.sdc $(RCX_RULES) $(COMMON)
 	$(STAGE) views $@ $(foreach name,odb v pwr.v spef gds func.sdc shift.sdc,$(FINAL)/$(TOP).$(name)) $(filter-out $(OUT)/final.hash $(OUT)/gds.hash,$^) -- sh -c 'rm -rf $(VIEWS) && VIEWS_STEP=abstract VIEWS_INPUT=$(FINAL) VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_abstract.log flow/views.tcl && $(call VIEWS_RUN,func,SS) && $(call VIEWS_RUN,func,FF) && $(call VIEWS_RUN,shift,SS) && $(call VIEWS_RUN,shift,FF) && VIEWS_STEP=check VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(OUT)/views_check.log flow/views.tcl'
 
+# Clock trunk figures of the final layout on its extraction: each trunk
+# net's rule, capacitance, delays and slowest edge at SS and FF, and the
+# trunk's routed length on each layer.
+.PHONY: report-trunk
+report-trunk: $(OUT)/final.hash
+	TRUNK_DB=$(FINAL)/$(TOP).odb TRUNK_SPEF=$(FINAL)/$(TOP).spef TRUNK_CORNER=SS TRUNK_REPORT=$(OUT)/trunk_SS.tsv $(OPENROAD) flow/report_trunk.tcl
+	TRUNK_DB=$(FINAL)/$(TOP).odb TRUNK_SPEF=$(FINAL)/$(TOP).spef TRUNK_CORNER=FF TRUNK_REPORT=$(OUT)/trunk_FF.tsv $(OPENROAD) flow/report_trunk.tcl
+	python3 flow/trunk_layers.py $(FINAL)/$(TOP).def $(OUT)/trunk_SS.tsv
+
 # Each check of these stages must fail once on its bad input.
 CASES := $(OUT)/cases
 check-cases-handoff: $(OUT)/place_detail.hash $(OUT)/final.hash $(OUT)/views.hash
