@@ -558,3 +558,23 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,499.6
      - full-11.rst
+   * - edge-1
+     - 4abb197 (RTL), 798b9e4 (layout), 5610373 (constraints and check)
+     - timing sessions on full-11's final layout with an ideal edge and with the clock edge range; signoff run --only timing with the range and the pin skew allowance; check_clock_edge on full-11
+     - --
+     - --
+     - -3.08 (FF, shift, ideal edge); -5.00 (range, 1.0.1's constraints); -45.00 (range and 40 ps allowance)
+     - --
+     - --
+     - --
+     - edge-1.rst
+   * - full-12
+     - 4abb197 (RTL), 5610373 (flow), 872b3f5 (views)
+     - placement to views on a copy of full-11's build: the clock edge range from the tree on, 40 ps between the clock pins in shift, the trunk rule, Liberty pairs; signoff run --record and the own checks
+     - +8.8 (SS, sign-off)
+     - 0
+     - +4.2 (FF, shift and func, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,534.7
+     - full-12.rst

@@ -9,6 +9,14 @@ create_clock -name ring_clk -period 10000.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 30.0000 ring_clk
 set_clock_uncertainty -hold 10.0000 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
+set_clock_uncertainty -rise_from [get_clocks {clk}] -rise_to [get_clocks {ring_clk}] -hold 50.0000
+set_clock_uncertainty -rise_from [get_clocks {clk}] -fall_to [get_clocks {ring_clk}] -hold 50.0000
+set_clock_uncertainty -fall_from [get_clocks {clk}] -rise_to [get_clocks {ring_clk}] -hold 50.0000
+set_clock_uncertainty -fall_from [get_clocks {clk}] -fall_to [get_clocks {ring_clk}] -hold 50.0000
+set_clock_uncertainty -rise_from [get_clocks {ring_clk}] -rise_to [get_clocks {clk}] -hold 50.0000
+set_clock_uncertainty -rise_from [get_clocks {ring_clk}] -fall_to [get_clocks {clk}] -hold 50.0000
+set_clock_uncertainty -fall_from [get_clocks {ring_clk}] -rise_to [get_clocks {clk}] -hold 50.0000
+set_clock_uncertainty -fall_from [get_clocks {ring_clk}] -fall_to [get_clocks {clk}] -hold 50.0000
 
 # MODE
 set_case_analysis 1 [get_ports {scan_en}]
@@ -20,18 +28,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rec_ready}]
 
 # PORT BUDGETS
-# clk counts from u_flow_table.u_arbiter.address[27]$_DFFE_PP_/CLK, early 168.58 ps, late 194.95 ps
-# ring_clk counts from u_ring_node.counter_copy[275]$_SDFFE_PN0P_/CLK, early 91.43 ps, late 107.57 ps
-set_input_delay 168.58 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 2194.95 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 91.43 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
-set_input_delay 2107.57 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+# clk counts from u_flow_table.u_sweeper.window_low[6]$_DFF_P_/CLK, early 163.94 ps, late 189.86 ps
+# ring_clk counts from u_ring_node.counter_copy[275]$_SDFFE_PN0P_/CLK, early 90.08 ps, late 106.35 ps
+set_input_delay 163.94 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 2189.86 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 90.08 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+set_input_delay 2106.35 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
-set_output_delay -168.58 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay 1805.05 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay -91.43 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay 1892.43 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -163.94 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay 1810.14 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay -90.08 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay 1893.65 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
 
 # EXCEPTIONS
 set_max_delay -ignore_clock_latency -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}]] 1000.0000
