@@ -372,3 +372,46 @@ from the runs of the flow.
        is undone only for a hold miss that it makes worse.
      - run eco-5 (estimate and extraction within 0.1 ps); run eco-6
        (sign-off's timing group passes); run full-11 (the release run)
+
+   * - P-18
+     - Shift hold met only for the constraints' ``BUFx4`` at the clock
+       ports (+3.1 ps at FF); with an ideal edge there it read -3.08 ps on
+       six paths from ``ring_clk`` registers to ``clk`` registers and to
+       ``scan_out[0]`` (run edge-1). Those paths share no clock path, so
+       the edge and the arrival at each port reach the check in full, and
+       nothing allowed for skew between the chip's two clock pins.
+     - serious
+     - Shift allows 40 ps between the two clock pins either way (50 ps of
+       hold uncertainty between the clocks). From the clock tree on, the
+       flow reads each mode with late arrivals from the ``BUFx4`` and
+       early ones from an ideal edge, so that repair closes both ends.
+       Sign-off's constraints check wants a driving cell at both ends of a
+       clocked port, so the ideal end is timed by the own check
+       ``check_clock_edge`` on the final layout, with a fault.
+     - run edge-1 (1.0.1's layout fails the check, -5.00 ps under 1.0.1's
+       constraints); run full-12 (CLOCK EDGE PASS in both modes at SS and
+       FF)
+   * - P-19
+     - The clock tree's nets carried no non-default rule, so the trunk ran
+       at minimum width and spacing, where crosstalk would show first, and
+       its slowest edge at a load read 103.5 ps at SS (run full-11).
+     - minor
+     - The trunk (port to the clock gates and the macros' clock buffers,
+       71 nets) routes at twice the spacing on M4 to M7, at minimum width,
+       since the technology's width table allows only five times it and
+       the extraction rules hold one width a layer.
+     - run full-12 (wire capacitance 431.4 to 320.7 fF, slowest edge 81.1
+       ps; the detailed route took 69 minutes against 26)
+   * - P-20
+     - The views kept each output's late and early tables in two timing
+       groups whose conditions always hold, which OpenSTA keeps apart and
+       another timer may not.
+     - minor
+     - Each mode and corner is written as a max and a min library with no
+       conditional group; both carry every constraint and clock-tree arc,
+       since OpenSTA builds its graph from the library read first. The
+       views check fails on a condition; the one-slice top reads each
+       pair with ``-max`` and ``-min`` and fails on a pair whose arcs
+       differ.
+     - run full-12 (the one-slice top on the pairs; the 1.0 views as its
+       fault)

@@ -8,7 +8,7 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures come from run full-11's final layout and its sign-off unless
+The figures come from run full-12's final layout and its sign-off unless
 another run is named. Three scripts give the figures again for any final
 folder:
 
@@ -33,7 +33,7 @@ Outline and pins
 
 The die is 282.420 x 176.580 um (aspect 1.599), with the macro row along
 the north edge and the record queue in the south-east corner. The pins
-below are run full-11's. Positions are pin centres along their edge, measured from the die's south-west
+below are run full-12's (as full-11's). Positions are pin centres along their edge, measured from the die's south-west
 corner. Within a bus the bits are not in bit order, since the pins were
 placed next to their logic; ``report_pins.tcl`` lists every port.
 
@@ -78,7 +78,7 @@ Clock            Period       Notes
 
 The chip balances its own clock to the block's latency. Arrivals of the
 rising edge at the block's register clock pins, from the clock port with
-the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-11's
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-12's
 extraction (``report_analyses.tcl``, one corner a session, with the one
 SPEF that serves both corners):
 
@@ -94,37 +94,68 @@ SPEF that serves both corners):
    * - ``clk``
      - SS
      - 12,705
-     - 263.0 (231.9 to 292.6)
-     - 309.1 (270.2 to 345.7)
-     - 286.0 (251.1 to 319.1)
+     - 258.1 (226.6 to 286.6)
+     - 304.1 (264.9 to 339.2)
+     - 281.1 (245.8 to 312.9)
    * - ``clk``
      - FF
      - 12,705
-     - 172.1 (149.2 to 192.2)
-     - 200.8 (173.6 to 225.3)
-     - 186.4 (161.4 to 208.7)
+     - 170.1 (149.6 to 194.3)
+     - 199.1 (172.7 to 228.6)
+     - 184.6 (161.1 to 211.5)
    * - ``ring_clk``
      - SS
      - 515
-     - 153.4 (141.9 to 175.6)
-     - 179.9 (164.8 to 203.2)
-     - 166.7 (153.4 to 189.4)
+     - 150.2 (138.7 to 166.4)
+     - 176.4 (161.3 to 196.8)
+     - 163.3 (150.0 to 181.0)
    * - ``ring_clk``
      - FF
      - 515
-     - 99.4 (88.1 to 117.5)
-     - 116.4 (102.1 to 136.0)
-     - 107.9 (95.1 to 126.8)
+     - 97.4 (86.0 to 112.3)
+     - 114.4 (99.8 to 133.7)
+     - 105.9 (92.9 to 123.0)
 
 All values are in ps. The midpoint means are the mean arrivals from which
 the port budgets count, and sign-off gives the same four figures. The seven
 macros' clock pins are not in the table: at SS their late arrivals lie
-between 283.4 and 328.6 ps, inside the registers' window, where the
+between 265.5 and 298.0 ps, inside the registers' window, where the
 leakage stage trims their clock buffers. The Liberty views carry the same
 tree as clock-tree arcs (shortest to longest, rise and fall, without the
 driving cell, the shortest with the early derate and the longest with the
-late one): ``clk`` 224.4 to 350.5 ps at SS and 145.6 to 231.9 ps at FF,
-``ring_clk`` 118.0 to 190.3 ps and 80.0 to 136.2 ps.
+late one): ``clk`` 219.1 to 351.2 ps at SS and 146.0 to 235.9 ps at FF,
+``ring_clk`` 114.9 to 183.7 ps and 77.9 to 133.7 ps.
+
+Clock edges and skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is closed for any edge at each clock port from a ``BUFx4``'s
+to an ideal one, in both modes at SS and FF: sign-off times the SDC's
+``BUFx4``, and the own check ``check_clock_edge`` times late arrivals
+from the ``BUFx4`` with early ones from an ideal edge, flat on the final
+extraction (run full-12):
+
+========== ======= ============= ============= ==============================
+Mode       Corner  Setup (ps)    Hold (ps)     ``clk`` at an ideal edge
+========== ======= ============= ============= ==============================
+``func``   SS      +8.47         +34.58        329.1 ps insertion, 74.3 ps
+                                               skew
+``func``   FF      +184.85       +4.22         223.9 ps, 56.0 ps
+``shift``  SS      +900.54       +34.58        329.1 ps, 74.3 ps
+``shift``  FF      +953.02       +4.22         223.9 ps, 56.0 ps
+========== ======= ============= ============= ==============================
+
+In ``func`` the two clocks are asynchronous and every path between them is
+a handshake crossing with held data, bounded at 1000 ps without a hold
+check, so the skew between the pins does not matter there. In ``shift``
+and in capture both clocks pulse together, and the paths between them
+(the ring bridge's registers that take the ring node's words, the scan
+chain's hop behind its lockup latch, and ``scan_out[0]``) share no part
+of the tree. The block allows its two clock pins to arrive up to 40 ps
+apart either way in ``shift``: its constraints give those paths 50 ps of
+hold uncertainty where paths within one clock have 10 ps, and sign-off
+times them so. A chip must deliver ``clk`` and ``ring_clk`` to the block
+within 40 ps of each other when it tests, and at any skew in func.
 
 Both resets are asserted asynchronously and may be released anywhere. Each
 passes a two-flop synchronizer on its own clock, so the chip needs none of
@@ -168,7 +199,7 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-11's final layout). The views are timing models
+``make views`` from run full-12's final layout). The views are timing models
 of the block with its clock tree inside, so the constraints count from the
 edge at the clock port. Each mode and corner is a pair of Liberty files, a
 max library for late paths and a min library for early ones, which a chip
@@ -185,15 +216,15 @@ the early ones. Worst values over each bus in func, in ps
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
-``desc_data``           -18.7         210.8         -66.6         158.6
-``desc_valid``          181.6         181.2         76.0          139.8
-``rec_ready``           128.9         128.7         87.3          121.5
-``ring_in_data``        639.8         57.8          297.1         45.6
-``ring_in_valid``       633.9         29.2          289.0         22.2
-``ring_id``             579.3         -66.2         273.2         -13.5
-``scan_in``             -29.4         184.4         -69.2         144.2
-``rst_n``               66.3          --            33.1          --
-``ring_rst_n``          74.5          --            36.8          --
+``desc_data``           -2.8          196.8         -52.8         147.8
+``desc_valid``          218.0         143.3         92.2          124.3
+``rec_ready``           129.8         148.9         73.8          133.3
+``ring_in_data``        626.1         55.5          292.0         45.0
+``ring_in_valid``       625.7         27.2          287.5         21.3
+``ring_id``             572.7         -69.6         264.7         -16.8
+``scan_in``             -25.2         164.5         -66.7         136.4
+``rst_n``               66.1          --            33.0          --
+``ring_rst_n``          76.7          --            37.7          --
 ======================= ============= ============= ============= =============
 
 Clock to output in func, the min library's least to the max library's
@@ -202,44 +233,44 @@ greatest value over each bus:
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          431.0 to 508.8         251.1 to 293.0
-``rec_valid``           474.0 to 570.7         282.6 to 332.3
-``rec_data``            389.4 to 620.7         239.2 to 338.1
-``ring_out_valid``      283.3 to 333.6         170.8 to 199.6
-``ring_out_data``       290.4 to 389.2         175.0 to 226.5
-``scan_out``            343.1 to 448.6         207.2 to 272.2
+``desc_ready``          425.6 to 503.8         250.1 to 292.7
+``rec_valid``           473.6 to 572.6         282.4 to 333.0
+``rec_data``            384.6 to 600.2         236.3 to 334.5
+``ring_out_valid``      277.2 to 327.1         164.9 to 193.3
+``ring_out_data``       285.1 to 378.1         170.2 to 217.3
+``scan_out``            338.3 to 442.5         204.7 to 271.9
 ======================= ====================== ======================
 
 The reset inputs have setup arcs only: they are bounded at 1000 ps from
 the port without the clock latency, and the arcs count that way too.
-``scan_out[0]`` is timed against ``ring_clk`` (180.5 to 239.1 ps at SS in
+``scan_out[0]`` is timed against ``ring_clk`` (293.4 to 384.7 ps at SS in
 func, counted from its register's clock pin, as the block's crossing bound
-counts it). The shift views (``fulvetta_fpe_shift_SS_max.lib`` and
-``_min.lib`` and the same at FF, with their top SDC) time every port at
-10 ns on both clocks with ``scan_en`` high. Their arcs equal the func ones
+counts it; 180.5 to 239.1 ps in 1.0.1, before the hold buffers that the
+allowance between the clock pins added). The shift views
+(``fulvetta_fpe_shift_SS_max.lib`` and ``_min.lib`` and the same at FF,
+with their top SDC) time every port at 10 ns on both clocks with ``scan_en`` high. Their arcs equal the func ones
 within 0.1 ps but for ``scan_out[0]``, which counts from the clock port
-there (319.3 to 378.0 ps at SS), and the hold of ``rec_ready`` at FF
-(97.6 ps against 121.5 ps).
+there (428.8 to 520.2 ps at SS), and the hold of ``rec_ready`` (128.5 ps
+against 148.9 ps at SS, 100.1 ps against 133.3 ps at FF).
 
-The descriptor inputs must hold for up to 210.8 ps after the clock edge at
+The descriptor inputs must hold for up to 196.8 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
 tree, late by 5%.
 
 At a top of one slice that reads each pair with ``-max`` and ``-min``
 (``tests/top/run.sh``, which ``make own-checks`` runs), every port path of
 both modes reads between 0.99 and 1.67 ps less slack than flat timing of
-the block on its SPEF, setup and hold at SS and FF (the views of run
-full-11's layout, rebuilt as pairs; 3,958 port paths, each as with run
-full-11's single-file views; run views-2 read 0.99 to 1.68 ps on run
-full-8's layout). By port group:
+the block on its SPEF, setup and hold at SS and FF (run full-12; 3,958
+port paths; run full-11's single-file views read 0.99 to 1.67 ps, and run
+views-2 0.99 to 1.68 ps on run full-8's layout). By port group:
 
 =============================================== ====================
 Ports                                           View less than flat
 =============================================== ====================
 inputs, every group, both modes and corners     0.99 to 1.01 ps
 ``rec_data``                                    1.00 to 1.67 ps
-``rec_valid``, ``desc_ready``                   1.00 to 1.24 ps
-``ring_out_data``, ``ring_out_valid``           1.01 to 1.34 ps
+``rec_valid``, ``desc_ready``                   1.09 to 1.30 ps
+``ring_out_data``, ``ring_out_valid``           1.01 to 1.37 ps
 ``scan_out``                                    1.00 to 1.23 ps
 =============================================== ====================
 
@@ -280,7 +311,7 @@ use until they are written again or the core is reset.
 Scan
 ----
 
-The chains of run full-11:
+The chains of run full-12 (as run full-11's):
 
 ============= =========================================================================
 Item          Value
@@ -300,14 +331,14 @@ shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
 
 The chains were traced from the final database (``report_analyses.tcl``,
 ``scan.rpt``), and the scan shift simulation on the final folder passed
-through every chain with these lengths and inversions (run full-11). The
+through every chain with these lengths and inversions (run full-12). The
 order of the flops and the last flop of chain 0 change with each layout,
 since the chains are stitched by place and reordered by clock arrival.
 
 Power
 -----
 
-The block has one supply pair. Its pins are the M9 straps (run full-11):
+The block has one supply pair. Its pins are the M9 straps (run full-12):
 
 ====== ====== ========= ============ ================================ ============
 Net    Straps Width     Pitch        Centres (x, um)                  Span (y, um)
@@ -323,23 +354,23 @@ macros' M4 supply pins. The chip feeds the block from above M9 onto these
 straps.
 
 Sign-off's static IR check feeds each net over these M9 pins and reads a
-worst drop in run full-11 of 1.78% (11.2 mV of 0.63 V) on VDD and 1.02%
-(6.5 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
+worst drop in run full-12 of 1.75% (11.0 mV of 0.63 V) on VDD and 0.93%
+(5.9 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
 netlist and adds 3 mW to each of the seven macros, as the sign-off
 configuration's power section sets. Since the drops of the block and of
-the chip's grid add, the chip's grid to these pins has 1.22% (7.7 mV) left
+the chip's grid add, the chip's grid to these pins has 1.25% (7.9 mV) left
 within the 3%.
 
 Sign-off's power on the workload at SS is 62.1 mW per block in run
-full-11, 1.32 mW of it leakage (macros included): 20.4 mW of standard cells
+full-12, 1.32 mW of it leakage (macros included): 20.4 mW of standard cells
 and 41.7 mW of macros, of which 20.7 mW comes from the macros' typical
 models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
 instances; run full-4's split of the standard cells was 3.98 mW clock,
 5.97 mW sequential and 10.47 mW combinational).
 That run uses the bench's memory models, whose read data changes in every
 cycle without a read. The idle-to-full check, with models that hold their
-read data as an SRAM does, gives 15.406 mW of standard cells under load and
-2.198 mW idle (14.27%, within the specification's 15%, run full-11; run
+read data as an SRAM does, gives 15.371 mW of standard cells under load and
+2.154 mW idle (14.01%, within the specification's 15%, run full-12; run
 analysis-idle splits run full-8's figure by group).
 
 Memories and their models
@@ -428,16 +459,16 @@ compared with each new build by sign-off.
 Known limits
 ------------
 
-* Timing meets with little margin (run full-11's sign-off): setup by
-  +9.9 ps at SS, hold by +3.1 ps at FF in shift and +4.2 ps in func;
-  at SS the key macros into cycle 5 meet by 11.1 ps, the update loop by
-  13.2 ps and the stash CAM by 11.6 ps (``report_analyses.tcl``).
-* The clock tree meets its limits by little: 345.7 ps of insertion
-  (limit 350) and 75.5 ps of skew (limit 80) for ``clk`` at SS, macros
-  included (run full-11). The latencies above spread over 68.0 ps between
-  the registers at SS (midpoints).
-* The idle-to-full power ratio is 14.27% against the specification's 15%
-  (run full-11), with 0.73 points of margin.
+* Timing meets with little margin (run full-12's sign-off): setup by
+  +8.8 ps at SS, hold by +4.2 ps at FF in both modes; at SS the key
+  macros into cycle 5 meet by 11.4 ps, the update loop by 11.0 ps and the
+  stash CAM by 18.5 ps (``report_analyses.tcl``).
+* The clock tree meets its limits by 10.8 ps of insertion (339.2 ps
+  against 350) and 5.7 ps of skew (74.3 ps against 80) for ``clk`` at SS,
+  macros included (run full-12). The latencies above spread over 67.1 ps
+  between the registers at SS (midpoints).
+* The idle-to-full power ratio is 14.01% against the specification's 15%
+  (run full-12), with 0.99 points of margin.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).
@@ -453,9 +484,12 @@ Known limits
   other loads the output tables rest on the writer's slope, 5% steeper
   above the SDC's load; with other drivers the part of the port's wire that
   the driver sees differently is not in the constraints.
-* The views give the block's port timing, not its inner paths. Shift
-  hold inside the block meets for the SDC's ``BUFx4`` clock drivers
-  (+3.1 ps at FF, sign-off, run full-11); with an ideal edge at the clock
-  ports, the views' shift sessions read -3.82 ps at FF. A chip that drives ``clk`` or
-  ``ring_clk`` with a sharper edge than a ``BUFx4`` should time shift hold
-  flat.
+* The views give the block's port timing, not its inner paths. Inside
+  the block, timing is closed for any edge at the clock ports from a
+  ``BUFx4``'s to an ideal one, and in ``shift`` for up to 40 ps between
+  the two clock pins either way (Clocks and resets). The ideal end is
+  timed by the project's own check ``check_clock_edge``, not by sign-off,
+  whose constraints check wants a driving cell at both ends.
+* In test, ``clk`` and ``ring_clk`` must reach the block within 40 ps of
+  each other; a chip that cannot hold that must time the paths between the
+  two clocks flat with its own skew.

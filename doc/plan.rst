@@ -154,7 +154,13 @@ Clocks and resets
   the whole core. Each of the three parts has its own gate with the same
   enable, so that no gated branch of the tree spans the core.
 * In ``shift`` both clocks run at 100 MHz in phase, the gates are forced on by
-  ``scan_en`` and the memory chip enables are forced off.
+  ``scan_en`` and the memory chip enables are forced off. Paths between the
+  two clocks share no part of the tree, so their hold moves with the edge
+  and the arrival at each clock port. Shift allows the two ports 40 ps apart
+  either way (50 ps of hold uncertainty between the clocks, 10 ps within
+  one), and from the tree on the flow repairs with late arrivals from the
+  constraints' ``BUFx4`` at the clock ports and early ones from an ideal
+  edge, so that the block is closed for any edge between the two.
 * The bit-sliced buses still spread a unit's or an entry's registers over up
   to 222 um, so before the tree is built each gate whose registers span
   more than 100 um across or 60 um up is cloned by location: its registers
@@ -167,6 +173,18 @@ Clocks and resets
   drives the wire to the tree's root. After the tree is built, the
   builder's delay buffers with one load become ``BUFx4``, and the branches
   below the gates are balanced on the timer's arrivals (run cts-5).
+* The trunk of each clock, every net from the port down to the clock gates'
+  clock inputs and the macros' clock buffers, routes with the non-default
+  rule ``clock_trunk``, set in the tree stage: the minimum width and twice
+  the minimum spacing on the clock layers M4 to M7 (0.048 um on M4 and M5,
+  0.064 um on M6 and M7). It covers 71 nets, 63 of ``clk`` and 8 of
+  ``ring_clk``, which on run full-12's layout route 2,444 um: 825 um on
+  M4, 1,331 um on M5, 141 um on M6 and 147 um of pin access on M2 and M3.
+  The leaves and everything below the gates keep the default rule. The technology's width table allows only
+  the minimum width and then five times it (0.12 um on M4 and M5, 0.16 um
+  on M6 and M7), and the extraction rules hold one width a layer, so a
+  wider trunk would take tracks without any figure showing its lower
+  resistance.
 
 Scan
 ----
@@ -425,5 +443,8 @@ Checks of our own
 The approved-list builder and the per-stage banned-instance check, the SLVT
 share, the idle-to-full power ratio, clock insertion and skew, clock-pin slew,
 utilization and aspect, the floorplan and scan check, the scan shift
-simulation, the four-state reset simulation and the Murphi models. Everything
-else is judged by the sign-off command.
+simulation, the four-state reset simulation, the Murphi models, the
+one-slice top on the hand-off views, and the clock edge check, which times
+the final layout with an ideal edge at the clock ports, where sign-off
+drives them from a ``BUFx4``. Everything else is judged by the sign-off
+command.

@@ -8,58 +8,86 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-11](runs/full-11.png)
+![Routed design, run full-12](runs/full-12.png)
 
-Final layout (run full-11): the six lookup memories in the north row, grouped
+Final layout (run full-12): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-Signed off as release 1.0.1 (`VERSION` 1.0.1; the release note,
-Fulvetta-FPE 1.0.1 release note, in `doc/`). Run full-11 is its release
-run, in a fresh clone of commit 798b9e4 beside the project's checkout
-with an empty build folder:
+`VERSION` reads 1.1, the release that this commit builds; it is not
+released yet. Release 1.1 is released only once one clean make of the
+commit that `VERSION` 1.1 names, in a clone beside the project's checkout,
+reads `SIGNOFF PASS` with every own check passing (`make signoff THREADS=8
+RECORD=1`, its record committed, then `make signoff THREADS=8 RELEASE=1`;
+the release note, Fulvetta-FPE 1.1 release note, in `doc/`). That release
+run has not run. Release 1.0.1, signed off by run full-11 at commit
+798b9e4, stays buildable from that commit.
 
-- `make signoff THREADS=8 RECORD=1 RELEASE=1` built every stage from the
-  approved list to the views in 1 h 47 min. Its sign-off step stopped at
-  once with `SIGNOFF ERROR` (the command records in no release run; that
-  Makefile still ended with status 0, and now stops on the pair), and the
-  own checks then passed on the final layout: the clock tree (345.7 ps of
-  insertion, 75.5 ps of skew), the idle-to-full power ratio (14.27%),
-  banned cells, SLVT share (1.4%), floorplan and chains, the scan shift
-  simulation, the four-state reset, and the one-slice top, whose 3,958
-  port paths of both modes read 0.99 to 1.67 ps less slack on the views
-  than flat at SS and FF.
-- In the same clone, `signoff run signoff/fulvetta_fpe.toml --record`, as
-  `make signoff RECORD=1` runs it on an up-to-date build, read `SIGNOFF
-  PASS fulvetta_fpe: 30 passed; not applicable: frozen, antenna, levels,
-  record`: slack, clocks, electrical, drc, lvs, routing, ir, power, faults
-  (every own check's fault fails as it should) and the committed views
-  (`rebuilt`, 9 of 9) among them, in both modes at every corner; record
-  wrote 20 figures and compared none. Its record is `runs/signoff.csv`.
-- Side by side with it, `signoff run signoff/fulvetta_fpe.toml --release`
-  on a clean checkout of 798b9e4 beside the project's checkout, with the
-  clone's build folder, read `SIGNOFF PASS fulvetta_fpe: 31 passed; not
-  applicable: frozen, antenna, levels`, lock, rebuilt (9 of 9 views) and
-  record (22 of 22 items) among them. Its record check compared the
-  figures with the record committed at 798b9e4, run full-8's.
+1.1's layout is run full-12's: the flow of this commit on a copy of run
+full-11's build folder, from placement on (synthesis, floorplan, scan swap
+and grid unchanged; the placement databases came out equal to full-11's).
+On it `signoff run signoff/fulvetta_fpe.toml --record` read `SIGNOFF PASS
+fulvetta_fpe: 30 passed; not applicable: frozen, antenna, levels, record`
+(slack and clocks in both modes at every corner, drc, lvs, ir, faults with
+the new clock edge fault, and `rebuilt` on the 13 committed views among
+them), and every own check passed, the new clock edge check among them. Its
+record is `runs/signoff.csv`, and its views are the committed ones. 1.1
+keeps 1.0.1's RTL; what it changes:
 
-The layout equals run eco-6's (the netlist and DEF byte for byte).
-Run full-11's record (`runs/full-11.rst`) lists each step.
+- Closed for any clock edge and for skew between the clock pins (runs
+  edge-1 and full-12, design review P-18). On 1.0.1's layout shift hold at
+  FF read -3.08 ps with an ideal edge at the clock ports, on six paths
+  from `ring_clk` registers to `clk` registers and `scan_out[0]`: they
+  share no clock path, so the edge and the arrival at each port reach the
+  check in full. Shift now allows the two clock pins 40 ps apart either
+  way (50 ps of hold uncertainty between the clocks, timed by sign-off),
+  and from the clock tree on the flow repairs with late arrivals from the
+  SDC's `BUFx4` and early ones from an ideal edge. Sign-off's constraints
+  check wants a driving cell at both ends of a clocked port, so the ideal
+  end is timed by a new own check, `check_clock_edge` (`make
+  own-check-clock-edge`), flat on the final extraction in both modes at
+  SS and FF, with clk's insertion and skew at an ideal edge; it fails on
+  1.0.1's layout (-5.00 ps) and on its fault.
+- A non-default rule on the clock trunk (run full-12, P-19): the 71 nets
+  from each clock port down to the clock gates and the macros' clock
+  buffers route at twice the spacing on M4 to M7, at minimum width (the
+  technology's width table allows only five times it, and the extraction
+  rules hold one width a layer). The trunk's wire capacitance fell from
+  431.4 to 320.7 fF and its slowest edge at a load from 103.5 to 81.1 ps
+  at SS; clk's insertion from 345.7 to 339.2 ps. The detailed route took
+  69 minutes against 26, 5 h 33 min of CPU against 2 h 58 min, and
+  19.9 GB at its peak against 15.8 GB.
+- Liberty views as max/min pairs (P-20): each mode and corner is a max
+  library for late paths and a min library for early ones, with no
+  conditional timing group. The one-slice top reads each pair with `-max`
+  and `-min`: 3,958 port paths of both modes read 0.99 to 1.67 ps less
+  slack than flat at SS and FF, and the 1.0 views still fail it.
 
-Release 1.0.1 keeps 1.0's RTL and constraints. Its hand-off views are
-built from the block's own timing in both modes (run views-2: the 1.0
-views read up to 58.9 ps more slack than flat timing at the data ports
-and 278.9 ps at the reset inputs), and its layout comes from a flow with
-three fixes, each from a run that failed: the clock tree's scan reorder
-removes unloaded shift-hop buffers by name (runs full-9 and cts-8), the
-macro clock trim and setup by flavour moved from the ECO round to the
-leakage stage (runs full-10 and eco-5), and the ECO round buffers the nets
-still near the slew limit on the extraction (run eco-6). Release 1.0 was
-run full-8's layout, signed off at commit f6183a6.
+Margins of the figures that sit close to their limits, sign-off unless
+another check is named:
 
-What changed since run full-4, stage by stage:
+| Figure | Limit | 1.0.1 (run full-11) | 1.1 (run full-12) |
+|---|---|---|---|
+| Setup at SS | 0 | +9.9 ps | +8.8 ps |
+| Hold at FF, shift | 0 | +3.1 ps, `BUFx4` only, no skew between the pins | +4.2 ps, with 40 ps between the pins; +4.22 ps with any edge (`check_clock_edge`) |
+| Hold at FF, func | 0 | +4.2 ps | +4.2 ps |
+| clk insertion (own check, SS) | 350 ps | 345.7 ps | 339.2 ps |
+| clk skew (own check, SS) | 80 ps | 75.5 ps | 74.3 ps |
+| Idle-to-full power ratio (own check) | 15% | 14.27% | 14.01% |
+
+None of the specification's limits was given up for these changes. The
+trunk rule lowered insertion and skew, and the extra hold buffers for the
+allowance between the clocks (997 at global route against 493) sit on the
+paths between the two clocks, which func bounds at 1000 ps. Setup reads
+1.1 ps less than 1.0.1's: on full-12's route the extraction read 60 ps
+below the global route's estimate (Known weaknesses), and the leakage
+stage's setup rounds, which aim at 10 ps on the extraction, brought it back
+to +10.2 ps before the ECO round; that 1.1 ps was not recovered further.
+
+What changed from run full-4 to release 1.0.1 (run full-11), stage by stage,
+with full-11's figures:
 
 - Clock tree (runs cts-6, cts-7, finish-1, full-6 and full-7, design
   review P-12): clock gates whose registers span more than 100 x 60 um, or
@@ -109,29 +137,30 @@ What changed since run full-4, stage by stage:
   layout), bench cases for the listed test gaps, proofs for two surviving
   mutants (`make formal`) and faults for every own check are in place.
 
-Figures come from run full-11 (built and signed off at commit 798b9e4)
+Figures come from run full-12 (the flow of commit 5610373 and the views
+of commit 872b3f5, signed off with `--record` as the text above says)
 unless another run is named; every run has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +9.9 ps at SS, hold +3.1 ps at FF (shift) and +4.2 ps (func) | full-11 |
-| Ring clock | 100 MHz, asynchronous | met: sign-off's slack check times every path of both clocks in both modes | full-11 |
-| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-11 (sign-off's bench) |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-11 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-11 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-11 |
-| SLVT share | at most 32% of instances | 1.4% of instances on the final layout | full-11 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-11 |
-| Idle to full power | at most 15% | 14.27% on the final layout with extracted parasitics at SS (idle 2.198 mW, load 15.406 mW) | full-11 |
-| Clock tree | skew 80 ps, insertion 350 ps | 75.5 ps skew, 345.7 ps insertion of clk on the final layout with its SPEF (ring_clk 38.3 and 203.2 ps); clock slew at TT 44.4 ps (limit 60) | full-11 |
-| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54.6% on the final layout | full-11 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route, 0 detailed-route violations, 0 in the ECO round's route; sign-off's routing and drc checks pass | full-11 |
-| IR drop | 3% per rail | 1.78% on VDD (11.2 mV) and 1.02% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-11 |
-| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-11 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-11 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-11 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-11 |
-| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,236 instances in the final netlist | full-11 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +8.8 ps at SS, hold +4.2 ps at FF in both modes, shift with 40 ps between the clock pins; the clock edge check passes from a `BUFx4`'s edge to an ideal one | full-12 |
+| Ring clock | 100 MHz, asynchronous | met: sign-off's slack check times every path of both clocks in both modes | full-12 |
+| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-12 (sign-off's bench) |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-12 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-12 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-12 |
+| SLVT share | at most 32% of instances | 1.2% of instances on the final layout | full-12 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-12 |
+| Idle to full power | at most 15% | 14.01% on the final layout with extracted parasitics at SS (idle 2.154 mW, load 15.371 mW) | full-12 |
+| Clock tree | skew 80 ps, insertion 350 ps | 74.3 ps skew, 339.2 ps insertion of clk on the final layout with its SPEF (ring_clk 35.5 and 196.8 ps); at an ideal edge 74.3 and 329.1 ps; clock slew at TT 43.5 ps (limit 60) | full-12 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 54.7% on the final layout | full-12 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route, 0 detailed-route violations, 0 in the ECO round's route; sign-off's routing and drc checks pass | full-12 |
+| IR drop | 3% per rail | 1.75% on VDD (11.0 mV) and 0.93% on VSS, sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-12 |
+| Scan | 12 chains within 10% | 12 chains of 1,095 and 1,096; the shift simulation passes on the final layout | full-12 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-12 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off's coverage check) | full-12 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | full-12 |
+| Size | about 48,000 cells | 48,353 synthesized logic cells at stash depth 11; 63,695 instances in the final netlist | full-12 |
 
 Open items are in `signoff/pending`; one row is left. The locked planned
 size of 96,000 cells is twice the 48,000 of the specification's scope, so
@@ -181,7 +210,9 @@ and the Makefile stops on the pair. The target fails unless the verdict is
 `SIGNOFF PASS` and every own check passes. On 15 cores run
 full-11 took 1 h 47 min from an empty build folder to the views, 59 min
 of sign-off (side by side with the release check) and 18 min of own
-checks.
+checks. With the trunk rule the stages take about 80 minutes more (run
+full-12: 3 h 3 min from placement to the views, 72 minutes of it in the
+detailed route), and sign-off took 71 minutes.
 
 ## Targets of the Makefile
 
@@ -193,8 +224,9 @@ checks.
 | `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches), slew, the macro clock trim and setup, with no new route |
 | `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
 | `make eco` | the closing ECO round on the leakage stage's database: slew (with buffers for the nets still near the limit on the extraction), setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
-| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, scan shift simulation, idle-to-full power ratio, four-state reset simulation, the one-slice top of the views against flat timing; `make own-check-cells`, `make own-check-top` and the like run one |
+| `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, the clock edge check (setup and hold from a `BUFx4`'s edge to an ideal one, clk's insertion and skew at an ideal edge), scan shift simulation, idle-to-full power ratio, four-state reset simulation, the one-slice top of the views against flat timing; `make own-check-cells`, `make own-check-top` and the like run one |
 | `make views` | LEF abstract, netlists, SPEF and GDS; Liberty pair (max and min library) and top SDC of `func` and `shift` at SS and at FF (one session each, then a session that takes out the top's drive at the pins); the check of the written views |
+| `make report-trunk` | the clock trunk's rule, capacitance, delays and slowest edges at SS and FF, and its routed length on each layer, on the final layout |
 | `make views-copy` | copies the built abstract, Liberty pairs and top SDC over the committed ones in `views/`, after a pass that changes the layout |
 | `make bench` | every bench run, the model agreement and the reset check |
 | `make formal` | proofs that mutants 95 and 108 change no port and that `scan_en` disables the memories and opens every clock gate (outside CI, about 16 minutes) |
@@ -253,16 +285,28 @@ read data holds between reads, as an SRAM does (run power-2).
   3 mW a macro.
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
-- The clock tree meets its insertion limit by 4.3 ps on full-11's layout
-  (345.7 ps against 350, counted from the clock port with the 5% late
-  derate; full-8: 347.4 ps). The tree's wires read about 3% over the tree
-  stage's estimate without the spacing rule (runs finish-1 and full-7),
-  and the balance's rounds interact (each hoist loads the level above), so
-  its result depends on the placement; on full-6's layout the same tree code without gate
+- The clock tree meets its insertion limit by 10.8 ps on full-12's layout
+  (339.2 ps against 350, counted from the clock port with the 5% late
+  derate; full-11: 345.7 ps, before the trunk rule). The balance's rounds
+  interact (each hoist loads the level above), so its result depends on
+  the placement; on full-6's layout the same tree code without gate
   drivers read 415.5 ps, where one gate's long output wire was routed
   slow. The macros' clock buffers are hung from estimates at the tree stage
   and trimmed only by flavour in the leakage stage (three levels at most),
   so a macro whose clock is too late for an SLVT path stays late.
+- The trunk rule doubled the detailed route's time (69 minutes against 26
+  in run full-12, one guide-tile round on 19 violations taking 21.7
+  minutes on one thread) and raised its peak memory to 19.9 GB. On
+  full-12's route the leakage stage's extraction read 60 ps of setup less
+  than the global route's estimate (-36.1 ps before the macro clock trim
+  and setup swaps took it to +10.2 ps), against 13 ps in run full-11: the
+  worst path's data wires came out longer after the detailed route. The
+  detours were not traced to the rule or elsewhere.
+- The ideal clock edge is timed by the project's own check, not by
+  sign-off: sign-off's constraints check wants a driving cell at both ends
+  of every clocked port (run edge-1), so the committed constraints keep the
+  `BUFx4`, and `check_clock_edge` reads them with the range. Sign-off does
+  time the 40 ps allowance between the clock pins.
 - The flow repeats at a pinned thread count only as far as the runs show:
   run full-11's clock tree equalled run full-10's byte for byte, and its
   stages' figures equalled those of runs full-10 and eco-6 (its final
@@ -277,7 +321,7 @@ read data holds between reads, as an SRAM does (run power-2).
 - The setup swap rounds (in the leakage and setup swap stages) guard hold
   at FF in func only: a round is undone if it leaves hold under its margin
   and worse than before it. Shift hold after them is measured by sign-off
-  alone (+3.1 ps at FF on full-11).
+  and the clock edge check alone (+4.2 ps at FF on full-12).
 - The grid stage's removal of stacks beside macro pin edges depends on
   where the straps fall against the macros, so the floorplan keeps the
   outline frozen at RTL freeze.
@@ -306,18 +350,14 @@ read data holds between reads, as an SRAM does (run power-2).
   the scan flops' enables alone (`flow/shift_hold.tcl`). With the shift
   SDC read as it stands, 11 of the 12 `scan_in` ports had no timed path
   (run views-2).
-- With an ideal edge at the clock ports, the views' shift sessions read
-  -3.82 ps of hold inside the block at FF (run full-11; full-8:
-  -2.85 ps), where sign-off, with the SDC's `BUFx4` clock drivers, reads
-  +3.1 ps.
 - A port load set after a timing update reaches a net with wire in the
   SPEF only once the SPEF is read again (`rec_valid` kept 14.0 fF of its
   24.0 fF, run views-2). The flow's stages read the loads with the mode's
   SDC before any update; the views session reads the SPEF again.
 - The approved list's `FILLERxp5` matches the banned `xp` pattern; it is a
   physical-only filler and the cell check exempts fillers.
-- The idle-to-full ratio holds with 0.73 points to spare (14.27% on
-  full-11's layout) through the leakage stage's recovery: the SLVT levels
+- The idle-to-full ratio holds with 0.99 points to spare (14.01% on
+  full-12's layout; full-11: 14.27%) through the leakage stage's recovery: the SLVT levels
   above the gates draw 110.9 uW more in the idle window than LVT ones
   (run full-7), and the batches took 165.8 uW of combinational leakage
   off both windows (run leakage-4), twice what the Liberty sum of the
