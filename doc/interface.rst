@@ -393,7 +393,8 @@ Scan
 
 With ``scan_en`` high every clock gate is open and the memories are disabled.
 The 12 chains shift on ``clk`` and ``ring_clk``, which the tester runs at
-100 MHz in phase. The chains and their lengths are given in the integration
+100 MHz in phase, the two arriving at the block's clock pins within 40 ps
+of each other. The chains and their lengths are given in the integration
 notes. In the RTL ``scan_out`` is low.
 
 ``scan_en`` must be low in functional operation. While it is high every
