@@ -134,5 +134,6 @@ The idle-to-full ratio read 14.01% (idle 2.154 mW, load 15.371 mW), SLVT
 3,958 port paths 0.99 to 1.67 ps less slack than flat (TOP CHECK PASS).
 The layout picture is ``runs/full-12.png``.
 
-Not run: a clean make of this flow from an empty build folder, which is
-the release run.
+Not run here: a clean make of this flow from an empty build folder, which
+is the release run; run repeat-1 made commit 3f9a94d clean to the clock
+tree, and every database equalled this run's byte for byte.

@@ -578,3 +578,13 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,534.7
      - full-12.rst
+   * - repeat-1
+     - 4abb197 (RTL), 3f9a94d (flow)
+     - a clean make of the VERSION 1.1 commit to the clock tree; every database equals run full-12's byte for byte
+     - +6.3 (SS, tree stage estimate)
+     - 0
+     - +4.9 (FF, func, estimate)
+     - --
+     - --
+     - --
+     - repeat-1.rst

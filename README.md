@@ -22,8 +22,10 @@ commit that `VERSION` 1.1 names, in a clone beside the project's checkout,
 reads `SIGNOFF PASS` with every own check passing (`make signoff THREADS=8
 RECORD=1`, its record committed, then `make signoff THREADS=8 RELEASE=1`;
 the release note, Fulvetta-FPE 1.1 release note, in `doc/`). That release
-run has not run. Release 1.0.1, signed off by run full-11 at commit
-798b9e4, stays buildable from that commit.
+run has not run; a clean make of commit 3f9a94d to the clock tree (run
+repeat-1) gave every database of run full-12 byte for byte. Release 1.0.1,
+signed off by run full-11 at commit 798b9e4, stays buildable from that
+commit.
 
 1.1's layout is run full-12's: the flow of this commit on a copy of run
 full-11's build folder, from placement on (synthesis, floorplan, scan swap
