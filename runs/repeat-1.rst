@@ -1,5 +1,5 @@
 repeat-1: a clean make of commit 3f9a94d to the clock tree
-=========================================================
+==========================================================
 
 ``make cts THREADS=8`` in a fresh clone of commit 3f9a94d (``VERSION``
 1.1) beside the project's checkout, with an empty build folder, started
