@@ -463,6 +463,13 @@ Known limits
   +8.8 ps at SS, hold by +4.2 ps at FF in both modes; at SS the key
   macros into cycle 5 meet by 11.4 ps, the update loop by 11.0 ps and the
   stash CAM by 18.5 ps (``report_analyses.tcl``).
+* Hold inside the block meets by 4.2 ps at FF on the block's own
+  extraction and tree. A chip that times the block flat, with its own
+  clock tree ahead of the pins, extraction of the wires above the block
+  and its own variation, may read hold inside the block a few picoseconds
+  lower. The one-slice top times the block's port paths, flat and from
+  the views; the block's inner paths under a chip's own tree and
+  extraction were not timed.
 * The clock tree meets its limits by 10.8 ps of insertion (339.2 ps
   against 350) and 5.7 ps of skew (74.3 ps against 80) for ``clk`` at SS,
   macros included (run full-12). The latencies above spread over 67.1 ps

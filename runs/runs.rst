@@ -588,3 +588,13 @@ standard cells without macros.
      - --
      - --
      - repeat-1.rst
+   * - trace-1
+     - 4abb197 (RTL), 3f9a94d (flow)
+     - reads of full-12's and full-11's builds: the worst path's wires on the extraction and the estimate, four replays of the first global route with the trunk rule kept, cleared or added
+     - -36.1 (SS, full-12's extraction before the leakage stage's swaps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - trace-1.rst

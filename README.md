@@ -301,9 +301,22 @@ read data holds between reads, as an SRAM does (run power-2).
   minutes on one thread) and raised its peak memory to 19.9 GB. On
   full-12's route the leakage stage's extraction read 60 ps of setup less
   than the global route's estimate (-36.1 ps before the macro clock trim
-  and setup swaps took it to +10.2 ps), against 13 ps in run full-11: the
-  worst path's data wires came out longer after the detailed route. The
-  detours were not traced to the rule or elsewhere.
+  and setup swaps took it to +10.2 ps), against 13 ps in run full-11. Run
+  trace-1 traced it: two nets of the worst path, each driven by a `BUFx2`,
+  detour by about 50 um in the first global route (about 92 ps of the
+  path's 120 ps loss against full-11), and the estimate undercounts their
+  load by about a fifth, so repair at global route passed the path. The
+  rule took none of their tracks; it changed how the router's congestion
+  rounds came out (with the rule cleared on the same database the two nets
+  route 51 um shorter each). The flow has no guard against such detours on
+  long nets of small buffers before the extraction.
+- The global-route stage's own setup figure after its repairs (+24.1 ps
+  in run full-12's log) reads +33.7 ps, with another worst path, in a
+  fresh session on the same database (run trace-1). The stage reads
+  `func` again after the shift hold repair, and whether that reading keeps
+  some of `shift`'s state was not settled. The ECO round repairs shift
+  hold the same way; sign-off and the clock edge check read each mode in a
+  session of its own.
 - The ideal clock edge is timed by the project's own check, not by
   sign-off: sign-off's constraints check wants a driving cell at both ends
   of every clocked port (run edge-1), so the committed constraints keep the
