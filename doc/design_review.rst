@@ -390,7 +390,7 @@ from the runs of the flow.
        ``check_clock_edge`` on the final layout, with a fault.
      - run edge-1 (1.0.1's layout fails the check, -5.00 ps under 1.0.1's
        constraints); run full-12 (CLOCK EDGE PASS in both modes at SS and
-       FF)
+       FF); run full-13 (the release run, the same figures)
    * - P-19
      - The clock tree's nets carried no non-default rule, so the trunk ran
        at minimum width and spacing, where crosstalk would show first, and
@@ -401,7 +401,8 @@ from the runs of the flow.
        since the technology's width table allows only five times it and
        the extraction rules hold one width a layer.
      - run full-12 (wire capacitance 431.4 to 320.7 fF, slowest edge 81.1
-       ps; the detailed route took 69 minutes against 26)
+       ps; the detailed route took 69 minutes against 26); run full-13
+       (the release run, the same route)
    * - P-20
      - The views kept each output's late and early tables in two timing
        groups whose conditions always hold, which OpenSTA keeps apart and
@@ -414,4 +415,4 @@ from the runs of the flow.
        pair with ``-max`` and ``-min`` and fails on a pair whose arcs
        differ.
      - run full-12 (the one-slice top on the pairs; the 1.0 views as its
-       fault)
+       fault); run full-13 (the release run, the same views)

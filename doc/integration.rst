@@ -9,7 +9,9 @@ place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
 The figures come from run full-12's final layout and its sign-off unless
-another run is named. Three scripts give the figures again for any final
+another run is named. Release 1.1's run full-13, a clean make of the
+release commit, repeated that layout, its extraction and the views byte
+for byte, and its sign-off and own checks gave the same figures. Three scripts give the figures again for any final
 folder:
 
 * ``flow/report_pins.tcl`` gives every port's edge, layer and place, by

@@ -598,3 +598,13 @@ standard cells without macros.
      - --
      - --
      - trace-1.rst
+   * - full-13
+     - 4abb197 (RTL), c6ecbb0 (release 1.1)
+     - the release run: a clean make of c6ecbb0 from an empty build folder to the views, make signoff RECORD=1, and RELEASE=1 in a second clone; every database as full-12's
+     - +8.8 (SS, sign-off)
+     - 0
+     - +4.2 (FF, shift and func, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,534.7
+     - full-13.rst

@@ -8,27 +8,33 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-12](runs/full-12.png)
+![Routed design, run full-13](runs/full-13.png)
 
-Final layout (run full-12): the six lookup memories in the north row, grouped
+Final layout (run full-13, equal to run full-12's): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-`VERSION` reads 1.1, the release that this commit builds; it is not
-released yet. Release 1.1 is released only once one clean make of the
-commit that `VERSION` 1.1 names, in a clone beside the project's checkout,
-reads `SIGNOFF PASS` with every own check passing (`make signoff THREADS=8
-RECORD=1`, its record committed, then `make signoff THREADS=8 RELEASE=1`;
-the release note, Fulvetta-FPE 1.1 release note, in `doc/`). That release
-run has not run; a clean make of commit 3f9a94d to the clock tree (run
-repeat-1) gave every database of run full-12 byte for byte. Release 1.0.1,
-signed off by run full-11 at commit 798b9e4, stays buildable from that
-commit.
+Release 1.1 is signed off: run full-13, a clean make of commit c6ecbb0
+(`VERSION` 1.1) in a fresh clone beside the project's checkout from an
+empty build folder, read `SIGNOFF PASS` with every own check passing.
+`make signoff THREADS=8 RECORD=1` read `SIGNOFF PASS fulvetta_fpe: 30
+passed; not applicable: frozen, antenna, levels, record`, and the record
+that it wrote equals the committed one; `make signoff THREADS=8
+RELEASE=1` in a second fresh clone of c6ecbb0, on a copy of that build,
+read `SIGNOFF PASS fulvetta_fpe: 31 passed; not applicable: frozen,
+antenna, levels`, with lock 2 of 2, rebuilt 13 of 13 and record 22 of 22.
+Every database from synthesis to the final folder equals run full-12's
+byte for byte but the global route's (the same instances, places,
+connections and guides) and the GDS (identical in klayout's layout
+comparison), and the views equal the committed ones (the release note,
+Fulvetta-FPE 1.1 release note, in `doc/`). Release 1.0.1, signed off by
+run full-11 at commit 798b9e4, stays buildable from that commit.
 
-1.1's layout is run full-12's: the flow of this commit on a copy of run
-full-11's build folder, from placement on (synthesis, floorplan, scan swap
+1.1's layout is run full-12's, which the release run repeated: the flow
+of the release commit on a copy of run full-11's build folder, from
+placement on (synthesis, floorplan, scan swap
 and grid unchanged; the placement databases came out equal to full-11's).
 On it `signoff run signoff/fulvetta_fpe.toml --record` read `SIGNOFF PASS
 fulvetta_fpe: 30 passed; not applicable: frozen, antenna, levels, record`
@@ -141,7 +147,10 @@ with full-11's figures:
 
 Figures come from run full-12 (the flow of commit 5610373 and the views
 of commit 872b3f5, signed off with `--record` as the text above says)
-unless another run is named; every run has a row in `runs/runs.rst`.
+unless another run is named. The release run full-13 (commit c6ecbb0)
+gave the same final layout, extraction and views byte for byte and the
+same 20 sign-off figures; its own checks gave the same figures. Every run
+has a row in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -212,9 +221,10 @@ and the Makefile stops on the pair. The target fails unless the verdict is
 `SIGNOFF PASS` and every own check passes. On 15 cores run
 full-11 took 1 h 47 min from an empty build folder to the views, 59 min
 of sign-off (side by side with the release check) and 18 min of own
-checks. With the trunk rule the stages take about 80 minutes more (run
-full-12: 3 h 3 min from placement to the views, 72 minutes of it in the
-detailed route), and sign-off took 71 minutes.
+checks. With the trunk rule the stages take longer: the release run
+full-13 took 3 h 25 min from an empty build folder to the views (79
+minutes of it in the detailed route, with another two-thread job on the
+machine), and 85 minutes of sign-off with the release check beside it.
 
 ## Targets of the Makefile
 
@@ -331,8 +341,12 @@ read data holds between reads, as an SRAM does (run power-2).
   order of object handles, and inside the ECO round's incremental route a
   change of flavour routes the cell's nets again, so the round's
   estimates read up to 17 ps better than its extraction (run full-10).
-  Both are fixed (runs cts-8 and eco-5); the databases' files still differ
-  in their bytes from the global route on, with equal cells and figures.
+  Both are fixed (runs cts-8 and eco-5). The release run full-13, from an
+  empty build folder, repeated run full-12 (made on a copy of full-11's
+  build folder) byte for byte in every database but the global route's,
+  whose file differs with the same instances, places, connections and
+  guides, and the GDS, which klayout's layout comparison finds identical;
+  the global route's file was not traced further.
 - The setup swap rounds (in the leakage and setup swap stages) guard hold
   at FF in func only: a round is undone if it leaves hold under its margin
   and worse than before it. Shift hold after them is measured by sign-off
