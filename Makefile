@@ -151,13 +151,13 @@ include model/murphi/model.mk
 
 # PROOFS
 # Outside CI (mutant 108's proof takes about 15 minutes): the scan enable's
-# hold on the memories and clock gates, and the two surviving mutants of
-# sign-off's draw that no port can show. Each script also has a control run
-# that must fail.
+# hold on the memories and clock gates, mutant 97 of sign-off's draw, which
+# no port can show, and mutant 108 of the draw before the stash return
+# changed. Each script also has a control run that must fail.
 .PHONY: formal
 formal:
 	tests/formal/scan_memories.sh
-	tests/formal/mutant95.sh
+	tests/formal/mutant97.sh
 	tests/formal/mutant108.sh
 
 # BENCH

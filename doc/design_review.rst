@@ -4,8 +4,9 @@ Design review
 Concrete cases were worked through the plan before design work. Each row
 below is a fault that was shown with a failing case, the fix that went
 into the plan, and the test or run that covers it. Rows R2 come from a
-second reading of the plan, rows M from the Murphi models, and rows P
-from the runs of the flow.
+second reading of the plan, rows M from the Murphi models, rows P
+from the runs of the flow, and rows R3 from cases at the ports of
+release 1.1's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +134,28 @@ from the runs of the flow.
      - A flow displaced while the sweeper's invalidation of it is pending is
        both exported and carried.
      - serious
-     - A packet whose compare falls in the invalidation's slot sees the flow
-       gone; one that compared earlier wins the slot and the sweeper retries.
-     - table Murphi model; bench runs ``test=sweeper`` (arrival swept over the visit)
+     - A packet whose compare follows the hand-off reads the location as
+       empty until it is invalidated; a location that a packet in flight may
+       write is skipped (row R3-2).
+     - bench runs ``test=sweeper`` (arrival swept over the visit); the
+       table Murphi model checks the rule before row R3-2
    * - M-3
      - A stash return copies a stale entry when a packet of that flow writes
        the stash slot in the same cycle.
      - serious
-     - The return retries when a packet writes its stash slot.
-     - table Murphi model; bench run ``test=pipeline`` (packets swept over the stash visit)
+     - A packet write to the stash slot of a return also writes the
+       engine's copy (row R3-1).
+     - bench run ``test=pipeline`` (packets swept over the stash visit);
+       the table Murphi model checks the rule before row R3-1
    * - M-4
      - A FIN of a stash flow and a new flow of the same key in the same stash
        slot, with a return pending, moves the new flow.
      - minor
-     - The return is cancelled when its slot is written.
-     - table Murphi model; bench run ``test=pipeline`` (close and new flow swept over the visit)
+     - A close of the returning flow ends the return, and its slot stays
+       valid until the return writes the table, so no new flow takes it
+       (row R3-1).
+     - bench run ``test=pipeline`` (close and new flow swept over the
+       visit); the table Murphi model checks the rule before row R3-1
    * - P-1
      - With the key memories at the two ends of the macro row, the lookup
        select of cycle 4 spans the die: key way 1's compare result crossed
@@ -416,3 +424,49 @@ from the runs of the flow.
        differ.
      - run full-12 (the one-slice top on the pairs; the 1.0 views as its
        fault); run full-13 (the release run, the same views)
+   * - R3-1
+     - With the stash full and an index pair's flows filling both of their
+       locations, a sweeper visit took the visited stash flow into the
+       insert engine and freed its slot before the flow could return. For
+       the next cycles the engine was busy and the slot free, so a new flow
+       whose two locations were full went into that slot, and the
+       returning flow, with both of its locations full and the stash full,
+       was evicted (reason 2) while live. STASH_LEVEL read one low during
+       every such take.
+     - serious
+     - A stash return works on a copy in the engine's carry, and the flow
+       keeps its slot, counted in STASH_LEVEL and in the stash-full
+       decision, until the engine writes it to a free location, which
+       clears the slot in the same B slot. A return does not make the
+       engine busy for a new flow; a displacement takes the engine from
+       it, and the flow stays in the stash. A returning flow is never
+       parked or evicted.
+     - bench run ``test=corners`` (its stash return cases, 32 arrivals around the visit; test ``stash_return`` alone); run full-14
+   * - R3-2
+     - One flow streaming at a third of the link rate held the ageing of
+       every other flow. A visit that found a descriptor in flight at its
+       index aborted the step, which was retried with the index held; a
+       visit invalidated only in the B slot two cycles after its read,
+       which a flow writing the same way every 4 cycles always took; and a
+       flow in every accept slot kept the sweeper from reading its way at
+       all, so the step waited.
+     - serious
+     - A location or stash slot that a descriptor in flight may write is
+       skipped and judged at its next visit. The invalidation goes in the
+       first B slot in which its way is free, and until then the lookup
+       reads the location as empty and the engine keeps away from it. A
+       way written in 16 B slots in a row is skipped, and the step goes on
+       to the other way and the stash slot.
+     - bench run ``test=corners`` (its stream cases, a descriptor every 2 to 16 cycles and a 2-or-4-cycle stream; test ``sweep_stream`` alone); run full-14
+   * - R3-3
+     - A core reset that fell during a counter snapshot reset the
+       snapshot's counter index while the word stayed held. The ring node,
+       which had caught the request, took the word into the copy that the
+       reset index chose, so DESC_COUNT read another counter's value until
+       its next refresh.
+     - serious
+     - The counter index is registered with the word as the request
+       rises, with no reset on either, and the ring node picks the copy
+       from the held index. The crossing's reason in the sign-off
+       configuration says so.
+     - bench run ``test=corners`` (its 40 core resets; test ``snapshot_reset`` alone); run full-14

@@ -39,9 +39,10 @@ Port               Dir Width Clock        Meaning
 Both links use the usual valid/ready rule: a transfer happens on a rising edge
 where valid and ready are both high. The sender keeps valid and data stable
 until the transfer. ``desc_ready`` and ``rec_valid`` come straight from flops,
-and ``rec_data`` is driven from flops. While ``rec_valid`` is low,
-``rec_data`` holds its value from the second cycle after the last transfer
-on, so an idle link does not toggle.
+and ``rec_data`` is driven from flops. While ``rec_valid`` is low and no
+record waits in the block, ``rec_data`` keeps the value that it takes at the
+first rising edge after the last transfer, or at the end of a core reset, so
+an idle link does not toggle.
 
 Descriptor
 ----------
@@ -210,7 +211,8 @@ Records leave on the ``rec_`` link in the order that their flows ended. While
 no record waits in the block and ``rec_ready`` is high, a record is offered on
 ``rec_valid`` exactly three cycles after its flow ended, so the record of a
 flow that a descriptor closes is offered in that descriptor's cycle 9 (at the
-limit, cycle 12).
+limit, cycle 12). A record that waits behind another has no fixed latency and
+keeps its place in the order.
 
 A flow ends no later than cycle 4 of the first descriptor of its key that it
 does not hold, two cycles before that descriptor's own write. That descriptor
@@ -226,10 +228,10 @@ leaves first.
 Back-pressure
 ~~~~~~~~~~~~~
 
-The block holds up to 64 records in its queue and a few more in flops. Before
-the free space could run short of the records that the descriptors and sweeper
-steps already in flight might produce, ``desc_ready`` falls and stays low until
-space returns. No record is ever dropped, and ``rec_ready`` may stay low for
+The block holds up to 64 records in its queue and a few more in flops.
+``desc_ready`` is low in the cycle after any cycle in which 48 or more records
+wait in the queue memory, which keeps its other 16 places for the records
+already in flight. No record is ever dropped, and ``rec_ready`` may stay low for
 any time. The sweeper reserves space before it ends a flow, and waits while it
 cannot.
 
@@ -238,30 +240,45 @@ Table placement
 
 A new flow goes to a free one of its two locations, way 0 first. With both
 full, it goes to way 0's location and the flow there moves to the insert
-engine's carry, if the engine is idle. The engine moves the carried flow to its
-other location, displacing the flow there, up to eight times, and then puts it
-in the stash. With the engine busy, the new flow goes to the stash. With the
-engine busy and the stash full, the new flow takes way 0's location and the
-flow there is evicted (reason 2). An engine that has waited eight frames for a
-write slot parks the carried flow in the stash, or evicts it when the stash is
-full. None of this changes what a record holds: a flow keeps its records
-wherever it lives, and a packet of a flow that is being moved is counted in
-that flow.
+engine's carry, if the engine is idle. A stash return does not make the engine
+busy. The engine moves the carried flow to its other location, displacing the
+flow there, up to eight times. With the engine busy, the new flow goes to the
+stash. With the engine busy and the stash full, the new flow takes way 0's
+location and the flow there is evicted (reason 2).
+
+An engine that has made eight moves, or that cannot write its target way for
+eight frames (16 cycles), parks the carried flow in the stash, or evicts it
+when the stash is full. Descriptors' writes to that way go first. Writes to
+the other way do not hold the engine. None of this changes what a record
+holds: a flow keeps its records wherever it lives, and a packet of a flow that
+is being moved is counted in that flow.
 
 Ageing
 ~~~~~~
 
 The sweeper takes one step every 256 cycles. Step ``k`` visits index
 ``k mod 256`` in both ways and stash slot ``k mod STASH_DEPTH``. A 10-bit epoch
-counts steps. Each packet stores the current epoch in its flow. A visited flow
-is idle when CONTROL.age_enable is set and ``(epoch - stored epoch) mod 1024``
-is greater than TIMEOUT. A visited stash flow that is not idle moves to a
-free one of its table locations, if one is free. It is never placed by
-displacement. A step that finds a visited location with a descriptor in flight,
-or the memories busy, is retried at the next step, and the index does not
-advance, for the table index and the stash slot alike. A flow idle for more
-than ``(TIMEOUT + 1) * 256`` cycles is therefore exported at the next visit
-of its location (at most 65,536 cycles later, plus retries).
+counts steps. The epoch advances as each step starts, before its visits. Each
+packet stores the current epoch in its flow. A visited flow is idle when
+CONTROL.age_enable is set and ``(epoch - stored epoch) mod 1024`` is greater
+than TIMEOUT.
+
+A visited stash flow that is not idle moves to a free one of its table
+locations, way 0 first. It is never placed by displacement, parked or
+evicted. It keeps its stash slot, and its place in STASH_LEVEL, until it is
+written to the table, and it stays in the stash if both locations are full,
+the write waits eight frames or a new flow takes the engine.
+
+A visit skips a location or stash slot that a descriptor in its cycles 3 to 5
+may write, and the location is judged at its next visit. A visit waits while
+descriptors write its way, and skips the way once they have written it every
+second cycle for 32 cycles. A step that cannot hand a flow to join, or a stash
+flow to the insert engine, before the next step starts is retried at the next
+step, and the index does not advance. While ageing stays enabled, a flow idle
+for more than ``(TIMEOUT + 1) * 256`` cycles is exported at the first visit of
+its location that is not skipped, if that visit falls less than 1024 steps
+after its last packet. At a later visit, as after ageing was disabled, the
+wrapped difference decides, and a flow can wait one more round (256 steps).
 
 Register ring
 -------------
@@ -305,9 +322,9 @@ Address   Name           Access Reset        Meaning
 0x14      IDLE_COUNT     RO     0            flows ended by the sweeper
 0x15      EVICT_COUNT    RO     0            flows evicted
 0x16      DISPLACE_COUNT RO     0            flows moved by the insert engine from one table location to another
-0x17      PARK_COUNT     RO     0            carried flows parked in the stash after waiting eight frames
-0x18      RETRY_COUNT    RO     0            sweeper steps retried
-0x19      STASH_LEVEL    RO     0            flows in the stash now
+0x17      PARK_COUNT     RO     0            carried flows parked in the stash after waiting eight frames (16 cycles)
+0x18      RETRY_COUNT    RO     0            sweeper steps retried because join had no space or the insert engine could not take a stash flow
+0x19      STASH_LEVEL    RO     0            flows in the stash
 ========= ============== ====== ============ =======================================================
 
 The nine counters live in the core and are 32 bits wide, and STASH_LEVEL is
@@ -326,7 +343,9 @@ Resets
 ------
 
 Both resets may be asserted at any time and act synchronously inside the
-block. Both clocks run throughout.
+block. Both clocks run while either reset is asserted. ``ring_clk`` may stop
+at other times: the core keeps its traffic, a core reset's fetch waits for it,
+and the counter copies are refreshed again once it runs.
 
 ============== =========================== ===================================================
 Reset          Minimum low time            Effect alone
@@ -340,12 +359,13 @@ Reset          Minimum low time            Effect alone
                                            registers and keeps passing frames.
 ``ring_rst_n`` 4 ``ring_clk`` cycles       The ring registers return to their reset values and
                                            the counter copies to 0 until the next refresh.
-                                           ``ring_out_valid`` is low. A frame in passage is
-                                           lost. The core keeps its copies of CONTROL,
-                                           TIMEOUT and the seeds, and its traffic, so after a
-                                           ring reset alone the ring shows defaults that the
-                                           core does not use until they are written again or
-                                           the core is reset.
+                                           ``ring_out_valid`` goes low within 3 ``ring_clk``
+                                           cycles. A frame in passage is lost. The core
+                                           keeps its copies of CONTROL, TIMEOUT and the
+                                           seeds, and its traffic, so after a ring reset
+                                           alone the ring shows defaults that the core does
+                                           not use until they are written again or the core
+                                           is reset.
 ============== =========================== ===================================================
 
 The descriptor link accepts nothing until ``desc_ready`` rises, which the
@@ -355,12 +375,14 @@ cycle with ``ring_in_valid`` low before it reads a header. Words that arrive
 between those two points are passed on unchanged. A frame that starts in the
 third cycle after release, or later after a gap, is answered.
 
-After a core reset the ring's counter copies keep their old values until the
-first refresh, at most a microsecond after ``desc_ready`` rises. When both
-resets are asserted together and ``rst_n`` rises first, the fetch may complete
-before the ring reset has acted, and the core then keeps the values from
-before the ring reset. A fetch that starts while the ring is in reset waits
-for it and takes the reset values.
+After a core reset each counter copy keeps a value of its own counter from
+before the reset until its first refresh, at most a microsecond after
+``desc_ready`` rises. When both resets are asserted together and ``rst_n``
+rises first, the fetch may complete before the ring reset has acted, and the
+core then keeps the values from before the ring reset. A fetch that starts
+while the ring is in reset waits for it and takes the reset values. The fetch
+takes CONTROL, TIMEOUT, SEED0 and SEED1 in one ``ring_clk`` cycle, so all four
+come from before a ring reset or all from after it.
 
 Where requests meet
 -------------------
@@ -378,9 +400,11 @@ Each case below has one outcome that the testbench can check.
   the engine evicts a flow, a descriptor of its key counts in it or starts a
   newer flow as Record order and latency states.
 * A descriptor behind the one that closes its flow: starts a new flow.
-* A sweeper visit to a location with a descriptor in flight: the step is
-  retried. A descriptor accepted after the sweeper has ended its flow starts a
-  new flow.
+* A sweeper visit to a location that a descriptor in flight may write: the
+  location is skipped (see Ageing). A descriptor accepted after the sweeper has
+  ended its flow starts a new flow.
+* A new flow that displaces while the insert engine returns a stash flow: the
+  displacement goes ahead, and the stash flow stays in the stash.
 * A flow end while the queue is full: the record waits inside the block; see
   Back-pressure.
 * A ring write during traffic: takes effect in the core within a microsecond;
@@ -398,6 +422,6 @@ of each other. The chains and their lengths are given in the integration
 notes. In the RTL ``scan_out`` is low.
 
 ``scan_en`` must be low in functional operation. While it is high every
-memory is disabled, and the flow table, the record queue and the counters
-are undefined; ``rst_n`` must then be pulsed for its minimum time before
-descriptors are offered again.
+memory is disabled and every register of the block is undefined, the ring's
+included. Both resets must then be pulsed for their minimum times, as at
+power-up, before the ring is used or descriptors are offered.

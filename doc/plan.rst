@@ -26,7 +26,7 @@ lookup              two-way key compare, merged with stash, carry and tag matche
 tracker             one tag per write in flight, with key and location
 update              record read-modify-write in one cycle
 stash               ``STASH_DEPTH`` entries in flops with a key CAM
-insert engine       one carried flow, up to eight displacements, then stash
+insert engine       carried or returning flow, up to eight moves, then stash
 sweeper             table clear, epoch, one index and one stash slot per step
 join                merged record arithmetic and input buffer
 export              queue control over the 64x256 memory, output flops, space count
@@ -69,8 +69,10 @@ register.
 
 Each B slot serves, in order: the pipeline's write, then sweeper reads and
 invalidations, then the insert engine. Background work never takes an A slot
-and never holds ``desc_ready`` low. An engine that waits eight frames parks its
-carried flow in the stash, or evicts it through join when the stash is full.
+and never holds ``desc_ready`` low. An engine that waits eight frames parks a
+displaced flow in the stash, or evicts it through join when the stash is full,
+and ends a stash return with the flow left in its stash slot. A sweeper visit
+that finds its way written in 16 frames in a row skips that way.
 
 Memories
 --------
@@ -136,7 +138,11 @@ Clocks and resets
 * Ring to core, CONTROL and TIMEOUT go over a four-phase request and
   acknowledge handshake with held data. At the end of each core reset the core
   fetches CONTROL, TIMEOUT and both seeds over a second one before
-  ``desc_ready`` rises. Core to ring, counter snapshots go over a third.
+  ``desc_ready`` rises. Core to ring, counter snapshots go over a third. The
+  core registers each snapshot's word and counter index together as the
+  request rises, in flops without reset, and the ring picks the copy from that
+  held index, since a core reset can fall after the ring has caught the
+  request.
 * Clock gates sit at the root of each unit, and each stash entry has its
   gates with the stash enable folded in, so no path has two gate levels. Only
   the sweeper, epoch counter, slot phase, reset synchronizers, gate enables
@@ -285,6 +291,10 @@ What the models leave out:
 * reset, table clear, the ring, clock gating and the latency-8 fallback;
 * the displacement and wait limits, which are 2 instead of 8;
 * the queue, output flops and join buffer, which are one counter;
+* the sweeper's deferred invalidation, its skip of a written way and the
+  engine's copy of a returning flow (a model visit whose invalidation loses
+  its B slot drops the step, and the model sweeper moves a stash flow to a
+  free candidate in one write of its own);
 * in the pipeline model, arbitration per macro (it arbitrates per way) and
   the eviction by a new packet, which needs five live flows and is reached in
   the table model only.
@@ -306,21 +316,26 @@ Decisions taken while writing the models:
 * An engine step reads at slot t and writes or swaps at t+2. A lost write
   slot restarts the step with a fresh read and counts as a wait. The engine
   yields any slot in which the pipeline writes the carry.
-* A sweeper step reads at t and invalidates and hands off at t+2. If it loses
-  the t+2 slot it is retried. A packet whose cycle-4 compare falls in the
-  invalidation's slot sees the flow gone and starts a new flow. A packet that
-  compared earlier writes in that slot and wins it, so the invalidation is
-  retried and the packet stays in the live record. A packet is never added to
-  a record that has already been exported.
-* A stash flow returns only while the engine is idle, only into a free
-  candidate, never by displacement. A packet write to that stash slot in the
-  same slot makes the return retry. The engine starts only from a pipeline
-  displacement and each run is bounded, so three flows on one index pair
-  cannot keep it busy.
+* A sweeper visit reads at t and hands an idle flow to join at t+2. It skips
+  a location or stash slot that a packet at cycle 3 or 5 may write, and the
+  step goes on. The location is invalidated at t+2 if its way is free then,
+  or else in the first later B slot in which it is. Until then the lookup
+  reads it as empty and the engine keeps away from it, so a packet whose
+  cycle-4 compare follows the hand-off starts a new flow, and a pipeline
+  write to the location drops the pending invalidation. A packet is never
+  added to a record that has already been exported.
+* A stash flow returns only while the engine carries no displaced flow, only
+  into a free candidate, way 0 first, never by displacement. The engine works
+  on a copy, and the flow keeps its stash slot until the table write, which
+  clears the slot in the same B slot, so the stash-full decision always
+  counts it. A packet write to that stash slot updates the copy too. A
+  pipeline displacement takes the engine from a return, and the flow stays
+  in the stash. Each engine run is bounded, so three flows on one index pair
+  cannot keep the engine busy.
 * ``desc_ready`` for the next accept cycle needs the free record places, less
   any sweeper reservation, to be at least the packets in flight plus two.
 
-Counterexamples found while writing the models, each now a bench case:
+Counterexamples found while writing the models, each a bench case:
 
 * A FIN of the carried flow during a displacement left the engine running on
   an empty carry.
@@ -350,8 +365,11 @@ flow falls back to eviction.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was first frozen at commit 6d078e6, and is frozen again at commit
-4abb197 after one change that sign-off's rtl check called for. The changes
+The RTL was first frozen at commit 6d078e6, frozen again at commit
+4abb197 after one change that sign-off's rtl check called for, and is
+frozen now after the change of rows R3-1 to R3-3
+(the stash return, the sweeper's skips and deferred invalidation, and the
+held snapshot index), whose full pass is run full-14. The changes
 that the first full pass called for, each with its cause, are rows P-2 to
 P-4 of the design review: gate enables from flop-known windows, a gate per
 field of each flow entry, and a stash write bus that is quiet while idle.

@@ -152,12 +152,24 @@ module fpe_flow_table
   logic                   engine_park_window;
   logic                   engine_idle4;
   logic                   engine_can_take;
+  logic                   return_active;
+  logic                   return_done;
+  logic                   return_write;
+  logic                   return_close;
+  logic                   return_hold;
+  logic [4:0]             return_slot;
+  location_t              return_location;
+  logic [STASH_DEPTH-1:0] returned_slot;
 
   // SWEEPER
   logic                   sweep_way;
   logic [7:0]             sweep_index;
   logic                   sweep_read;
   logic                   sweep_invalidate;
+  logic                   sweep_pending_request;
+  logic                   sweep_pending;
+  logic                   sweep_pending_way;
+  logic [7:0]             sweep_pending_index;
   logic                   sweep_own;
   logic [STASH_DEPTH-1:0] sweep_stash_select;
   logic [STASH_DEPTH-1:0] sweep_stash_select_next;
@@ -226,7 +238,14 @@ module fpe_flow_table
     .sweep_index         (sweep_index),
     .read_request        (sweep_read),
     .invalidate_request  (sweep_invalidate),
+    .pending_request     (sweep_pending_request),
+    .pending_valid       (sweep_pending),
+    .pending_way         (sweep_pending_way),
+    .pending_index       (sweep_pending_index),
     .pipe_way_busy       (pipe_way_busy),
+    .pipe_write_valid    (pipe_write5),
+    .pipe_write_way      (location5.kind == LOC_WAY1),
+    .pipe_write_index    (location5.index),
     .way_in_flight       (way_in_flight),
     .engine_target_valid (engine_target_valid),
     .engine_target_way   (engine_target_way),
@@ -316,6 +335,7 @@ module fpe_flow_table
     .hash_index0       (hash_index0),
     .hash_index1       (hash_index1),
     .stash_match       (stash_match),
+    .returned_slot     (returned_slot),
     .carry_hit3        (carry_hit3),
     .park              (park),
     .park_select       (stash_free),
@@ -391,7 +411,7 @@ module fpe_flow_table
   // Selected by the slot phase, it changed every cycle while idle, and its
   // 640 bits reached every stash register's data pin.
   assign stash_write_entry = engine_park_window ? carry : written6;
-  assign stash_clear_select = pipe_stash_close | sweep_stash_clear;
+  assign stash_clear_select = pipe_stash_close | sweep_stash_clear | returned_slot;
 
   fpe_stash #(
     .DEPTH (STASH_DEPTH)
@@ -424,6 +444,26 @@ module fpe_flow_table
   // INSERT ENGINE
   assign engine_can_take = ~carry_valid & ~(stage_valid[5] & (op5 == OP_DISPLACE));
 
+  // STASH RETURN
+  // The returning flow keeps its stash slot until the engine writes it to the
+  // table, and the slot is cleared in the same cycle. The write waits while a
+  // packet of the slot is in cycle 6 of the next B slot, or a displacement
+  // loads the carry then.
+  always_ff @(posedge clk) begin
+    if (sweep_take) begin
+      return_slot <= slot_number(sweep_stash_select);
+    end
+  end
+
+  assign return_location = {LOC_STASH, 3'd0, return_slot};
+  assign return_write = return_active & stage_valid[6] & (op6 == OP_HIT) & (location6 == return_location);
+  assign return_close = return_active & stage_valid[6] & (op6 == OP_CLOSE) & (location6 == return_location);
+  assign return_hold = (stage_valid[5] & (location5 == return_location)) | (stage_valid[5] & (op5 == OP_DISPLACE));
+
+  for (genvar slot = 0; slot < STASH_DEPTH; slot++) begin : g_returned
+    assign returned_slot[slot] = return_done & (return_slot == 5'(slot));
+  end
+
   fpe_insert_engine u_engine (
     .clk               (clk),
     .core_reset        (core_reset),
@@ -440,6 +480,11 @@ module fpe_flow_table
     .take              (sweep_take),
     .take_window       (sweep_stash_window),
     .stash_entry       (stash_entry),
+    .return_write      (return_write),
+    .return_close      (return_close),
+    .return_hold       (return_hold),
+    .return_active     (return_active),
+    .return_done       (return_done),
     .key_word0         (key_read[0]),
     .forward_word0     (forward_read[0]),
     .reverse_word0     (reverse_read[0]),
@@ -450,6 +495,9 @@ module fpe_flow_table
     .sweeper_own_valid (sweep_own),
     .sweeper_own_way   (sweep_way),
     .sweeper_own_index (sweep_index),
+    .sweeper_pending_valid (sweep_pending),
+    .sweeper_pending_way   (sweep_pending_way),
+    .sweeper_pending_index (sweep_pending_index),
     .candidate3        (engine_candidate3),
     .target5           (engine_target5),
     .carry_target5     (carry_target5),
@@ -479,7 +527,7 @@ module fpe_flow_table
   end
 
   // CYCLE 4 LOOKUP
-  assign engine_idle4 = ~carry_valid & ~(stage_valid[6] & (op6 == OP_DISPLACE));
+  assign engine_idle4 = ~(carry_valid & ~return_active) & ~(stage_valid[6] & (op6 == OP_DISPLACE));
   assign stash_full4 = &(stash_valid | created6);
   assign stash_slot4 = slot_number(stash4);
 
@@ -506,6 +554,9 @@ module fpe_flow_table
     .tag_entry     (written6),
     .engine_idle   (engine_idle4),
     .stash_full    (stash_full4),
+    .pending_valid (sweep_pending),
+    .pending_way   (sweep_pending_way),
+    .pending_index (sweep_pending_index),
     .op            (op4),
     .location      (location4),
     .image         (image4),
@@ -573,9 +624,12 @@ module fpe_flow_table
     .write_forward    (((op5 == OP_CREATE) | (op5 == OP_DISPLACE) | (op5 == OP_EVICT)) | ((op5 == OP_HIT) & ~close5 & ~view5.reverse_packet)),
     .write_reverse    ((op5 == OP_HIT) & ~close5 & view5.reverse_packet),
     .sweep_read       (sweep_read),
-    .sweep_invalidate (sweep_invalidate),
     .sweep_way        (sweep_way),
     .sweep_index      (sweep_index),
+    .sweep_invalidate (sweep_invalidate),
+    .pending_invalidate (sweep_pending_request),
+    .pending_way      (sweep_pending_way),
+    .pending_index    (sweep_pending_index),
     .engine_read      (engine_read),
     .engine_write     (engine_write),
     .engine_way       (engine_target_way),

@@ -21,6 +21,11 @@ module fpe_insert_engine
   input  logic         take,
   input  logic         take_window,
   input  flow_entry_t  stash_entry,
+  input  logic         return_write,
+  input  logic         return_close,
+  input  logic         return_hold,
+  output logic         return_active,
+  output logic         return_done,
   // memory read data
   input  logic [127:0] key_word0,
   input  logic [255:0] forward_word0,
@@ -33,6 +38,9 @@ module fpe_insert_engine
   input  logic         sweeper_own_valid,
   input  logic         sweeper_own_way,
   input  logic [7:0]   sweeper_own_index,
+  input  logic         sweeper_pending_valid,
+  input  logic         sweeper_pending_way,
+  input  logic [7:0]   sweeper_pending_index,
   input  logic         candidate3,
   input  logic         target5,
   input  logic         carry_target5,
@@ -114,7 +122,11 @@ module fpe_insert_engine
   assign target_valid = carry_valid & ((state == ENGINE_READ) | (state == ENGINE_CAPTURE) | (state == ENGINE_DATA) | (state == ENGINE_HOLD) | (state == ENGINE_COMMIT));
 
   // CARRY COMPARE
-  assign carry_hit3 = carry_valid & ~evicting & (carry.key == key3);
+  // A returning flow stays valid in its stash slot, and its packets hit
+  // there. The carry holds a copy that follows their writes.
+  assign carry_hit3 = carry_valid & ~evicting & ~returning & (carry.key == key3);
+  assign return_active = carry_valid & returning;
+  assign return_done = commit_now & returning;
 
   // READ DATA OF THE TARGET
   assign read_entry = target_way
@@ -126,7 +138,8 @@ module fpe_insert_engine
   // occupant is in cycle 4 or 6 of the next B slot, so no tag in flight ever
   // needs to follow a commit.
   assign occupied = (state == ENGINE_DATA) ? read_entry.valid : victim.valid;
-  assign conflict = sweeper_own_valid & (sweeper_own_way == target_way) & (sweeper_own_index == target_index);
+  assign conflict = (sweeper_own_valid & (sweeper_own_way == target_way) & (sweeper_own_index == target_index))
+                  | (sweeper_pending_valid & (sweeper_pending_way == target_way) & (sweeper_pending_index == target_index));
   assign stale = target5;
   assign commit_ready = way_free[target_way] & ~conflict & ~candidate3 & ~carry_target5 & ~stale;
   assign give_up = wait_frames == 4'd8;
@@ -143,7 +156,7 @@ module fpe_insert_engine
         end
         ENGINE_DATA,
         ENGINE_HOLD: begin
-          write_request = ~give_up & ~(returning & occupied) & commit_ready;
+          write_request = ~give_up & ~(returning & (occupied | return_hold)) & commit_ready;
         end
         ENGINE_PUT: begin
           park = ~stash_full & ~stash_create5;
@@ -170,7 +183,7 @@ module fpe_insert_engine
   // instead. With no carry held, the carry and control registers load nothing
   // that is read.
   assign control_enable = carry_valid | displace_load | take_window | core_reset | clearing;
-  assign carry_enable = displace_load | carry_write | (commit_now & ~returning & victim.valid) | (take_window & ~carry_valid) | core_reset | clearing;
+  assign carry_enable = displace_load | carry_write | return_write | (commit_now & ~returning & victim.valid) | (take_window & ~carry_valid) | core_reset | clearing;
   assign victim_enable = (a_slot & (state == ENGINE_DATA)) | core_reset | clearing;
 
   fpe_clock_gate u_control_gate (
@@ -275,7 +288,7 @@ module fpe_insert_engine
       moves <= 4'd0;
       wait_frames <= 4'd0;
       target_way <= 1'b0;
-    end else if (carry_close) begin
+    end else if (carry_close | return_close) begin
       state <= ENGINE_IDLE;
       carry_valid <= 1'b0;
       evicting <= 1'b0;
@@ -298,9 +311,12 @@ module fpe_insert_engine
     end else if (a_slot) begin
       case (state)
         ENGINE_READ: begin
-          if (give_up) begin
+          if (give_up & returning) begin
+            state <= ENGINE_IDLE;
+            carry_valid <= 1'b0;
+          end else if (give_up) begin
             state <= ENGINE_PUT;
-            parked_by_wait <= ~returning;
+            parked_by_wait <= 1'b1;
           end else if (read_request) begin
             state <= ENGINE_CAPTURE;
             wait_frames <= wait_frames + 4'd1;
@@ -310,13 +326,18 @@ module fpe_insert_engine
         end
         ENGINE_DATA,
         ENGINE_HOLD: begin
-          if (give_up) begin
+          if (give_up & returning) begin
+            state <= ENGINE_IDLE;
+            carry_valid <= 1'b0;
+          end else if (give_up) begin
             state <= ENGINE_PUT;
-            parked_by_wait <= ~returning;
+            parked_by_wait <= 1'b1;
           end else if (returning & occupied) begin
-            // A returning flow never displaces: it tries way 1, then goes back.
+            // A returning flow never displaces: it tries way 1, and with both
+            // full it stays where it is in the stash.
             if (target_way) begin
-              state <= ENGINE_PUT;
+              state <= ENGINE_IDLE;
+              carry_valid <= 1'b0;
             end else begin
               state <= ENGINE_READ;
             end

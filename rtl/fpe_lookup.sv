@@ -24,6 +24,9 @@ module fpe_lookup
   input  flow_entry_t  tag_entry,
   input  logic         engine_idle,
   input  logic         stash_full,
+  input  logic         pending_valid,
+  input  logic         pending_way,
+  input  logic [7:0]   pending_index,
   output table_op_t    op,
   output location_t    location,
   output flow_entry_t  image,
@@ -32,6 +35,8 @@ module fpe_lookup
 
   flow_entry_t memory_entry0;
   flow_entry_t memory_entry1;
+  logic        memory_valid0;
+  logic        memory_valid1;
   logic        memory_match0;
   logic        memory_match1;
   logic        tag_at0;
@@ -53,8 +58,12 @@ module fpe_lookup
   assign memory_entry0 = entry_from_memory(key_word0, forward_word0, reverse_word0, 1'b0, index0);
   assign memory_entry1 = entry_from_memory(key_word1, forward_word1, reverse_word1, 1'b1, index1);
 
-  assign memory_match0 = memory_entry0.valid & (memory_entry0.key == key);
-  assign memory_match1 = memory_entry1.valid & (memory_entry1.key == key);
+  // A location that the sweeper has handed to join and not yet invalidated
+  // reads as empty.
+  assign memory_valid0 = memory_entry0.valid & ~(pending_valid & ~pending_way & (pending_index == index0));
+  assign memory_valid1 = memory_entry1.valid & ~(pending_valid & pending_way & (pending_index == index1));
+  assign memory_match0 = memory_valid0 & (memory_entry0.key == key);
+  assign memory_match1 = memory_valid1 & (memory_entry1.key == key);
 
   // WRITE OF THE PACKET TWO AHEAD
   // The packet in cycle 6 writes at the end of this cycle, after this
@@ -63,8 +72,8 @@ module fpe_lookup
   assign tag_at1 = tag_valid & (tag_location == {LOC_WAY1, index1});
   assign tag_live = tag_op != OP_CLOSE;
 
-  assign live_valid0 = tag_at0 ? tag_live : memory_entry0.valid;
-  assign live_valid1 = tag_at1 ? tag_live : memory_entry1.valid;
+  assign live_valid0 = tag_at0 ? tag_live : memory_valid0;
+  assign live_valid1 = tag_at1 ? tag_live : memory_valid1;
   assign live_match0 = tag_at0 ? (tag_live & tag_match) : memory_match0;
   assign live_match1 = tag_at1 ? (tag_live & tag_match) : memory_match1;
 

@@ -140,10 +140,11 @@ module fpe_ring_bridge (
 
   // SNAPSHOT SELECT
   // Index order follows the register addresses from DESC_COUNT up.
+  logic [3:0]  snapshot_next;
   logic [31:0] snapshot_value;
 
   always_comb begin
-    case (snapshot_index)
+    case (snapshot_next)
       4'd0: snapshot_value = desc_count;
       4'd1: snapshot_value = record_count;
       4'd2: snapshot_value = flow_count;
@@ -166,7 +167,7 @@ module fpe_ring_bridge (
       fetch_request <= 1'b0;
       config_ready <= 1'b0;
       snapshot_request <= 1'b0;
-      snapshot_index <= 4'd0;
+      snapshot_next <= 4'd0;
       age_enable <= 1'b1;
       timeout <= TIMEOUT_RESET;
     end else begin
@@ -193,14 +194,16 @@ module fpe_ring_bridge (
       end
       if (snapshot_done) begin
         snapshot_request <= 1'b0;
-        snapshot_index <= snapshot_index == LAST_INDEX ? 4'd0 : snapshot_index + 4'd1;
+        snapshot_next <= snapshot_next == LAST_INDEX ? 4'd0 : snapshot_next + 4'd1;
       end
     end
   end
 
   // HELD DATA
-  // Seeds change only with the fetch, and the snapshot word only as its
-  // request rises, so both are stable while the other side samples them.
+  // Seeds change only with the fetch, and the snapshot word and its index
+  // only as the request rises, so all are stable while the other side
+  // samples them. Neither the word nor the index has a reset, because a
+  // core reset can fall after the ring has caught the request.
   always_ff @(posedge gated_clk) begin
     if (fetch_take) begin
       seed0 <= fetch_data[40:9];
@@ -208,6 +211,7 @@ module fpe_ring_bridge (
     end
     if (snapshot_start) begin
       snapshot_data <= snapshot_value;
+      snapshot_index <= snapshot_next;
     end
   end
 

@@ -19,7 +19,14 @@ module fpe_sweeper
   output logic [7:0]       sweep_index,
   output logic             read_request,
   output logic             invalidate_request,
+  output logic             pending_request,
+  output logic             pending_valid,
+  output logic             pending_way,
+  output logic [7:0]       pending_index,
   input  logic [1:0]       pipe_way_busy,
+  input  logic             pipe_write_valid,
+  input  logic             pipe_write_way,
+  input  logic [7:0]       pipe_write_index,
   input  logic             way_in_flight,
   input  logic             engine_target_valid,
   input  logic             engine_target_way,
@@ -57,14 +64,19 @@ module fpe_sweeper
   sweep_state_t state;
   logic [7:0]   timer;
   logic [4:0]   slot;
-  logic         aborted;
+  logic [3:0]   busy_slots;
   logic         tick;
   logic         a_slot;
   key_entry_t   visited;
   logic         visited_idle;
   logic         stash_idle;
   logic         engine_blocks;
-  logic         abort;
+  logic         pending_blocks;
+  logic         way_written;
+  logic         give_up;
+  logic         invalidate_later;
+  logic         pending_sent;
+  logic         pending_overwritten;
   logic         complete;
   logic         next_way;
 
@@ -139,6 +151,9 @@ module fpe_sweeper
   assign visited_idle = idle_since(visited.epoch);
   assign stash_idle = idle_since(stash_entry.state.epoch);
   assign engine_blocks = engine_target_valid & (engine_target_way == sweep_way) & (engine_target_index == sweep_index);
+  assign pending_blocks = pending_valid & (pending_way == sweep_way);
+  assign way_written = pipe_way_busy[sweep_way];
+  assign give_up = way_written & (busy_slots == 4'd15);
 
   // STASH SLOT OF THE STEP
   // The slot of the next A slot is also given one B slot ahead. From a B
@@ -154,35 +169,32 @@ module fpe_sweeper
   end
 
   // ACTIONS
-  // A visited location is handed to join straight from the memory read data
-  // and invalidated in the next B slot, so the step keeps no copy of it.
+  // A visited location is handed to join straight from the memory read data,
+  // so the step keeps no copy of it. A location that a descriptor in flight
+  // may write is skipped and judged at its next visit. A way written in 16 B
+  // slots in a row is skipped too, so one stream cannot hold the whole step.
   always_comb begin
     read_request = 1'b0;
-    invalidate_request = 1'b0;
     handoff_way = 1'b0;
     handoff_stash = 1'b0;
     take = 1'b0;
-    abort = 1'b0;
     complete = 1'b0;
     next_way = 1'b0;
     if (a_slot & ~tick) begin
       case (state)
         SWEEP_PLAN: begin
-          read_request = ~pipe_way_busy[sweep_way] & ~engine_blocks;
+          read_request = ~way_written & ~engine_blocks & ~pending_blocks;
+          next_way = give_up;
         end
         SWEEP_DATA: begin
-          abort = way_in_flight;
           if (~way_in_flight & visited.valid & visited_idle) begin
-            handoff_way = space_ok & ~pipe_way_busy[sweep_way] & ~engine_handoff;
-            invalidate_request = handoff_way;
+            handoff_way = space_ok & ~engine_handoff & ~(pending_valid & way_written);
           end
-          next_way = ~way_in_flight & ~(visited.valid & visited_idle);
+          next_way = way_in_flight | ~(visited.valid & visited_idle);
         end
         SWEEP_STASH: begin
-          if (~stash_entry.valid) begin
+          if (~stash_entry.valid | slot_in_flight) begin
             complete = 1'b1;
-          end else if (slot_in_flight) begin
-            abort = 1'b1;
           end else if (stash_idle) begin
             handoff_stash = space_ok & ~engine_handoff;
             complete = handoff_stash;
@@ -197,7 +209,39 @@ module fpe_sweeper
     end
   end
 
-  assign stash_clear = (handoff_stash | take) ? stash_select : '0;
+  // INVALIDATION
+  // A handed-off location is invalidated in the next B slot if its way is
+  // free then, and otherwise in the first later B slot in which it is. Until
+  // that write the lookup reads the location as empty and the insert engine
+  // keeps away from it. A pipeline write to the location replaces the flow,
+  // and the invalidation is dropped. A pending invalidation is never on the
+  // way of the visit, so both can use the same B slot.
+  assign invalidate_request = handoff_way & ~way_written;
+  assign invalidate_later = handoff_way & way_written;
+  assign pending_overwritten = pipe_write_valid & (pipe_write_way == pending_way) & (pipe_write_index == pending_index);
+  assign pending_request = a_slot & pending_valid & ~pending_sent & ~pipe_way_busy[pending_way];
+
+  always_ff @(posedge clk) begin
+    if (core_reset | clearing) begin
+      pending_valid <= 1'b0;
+      pending_sent <= 1'b0;
+    end else if (invalidate_later) begin
+      pending_valid <= 1'b1;
+      pending_way <= sweep_way;
+      pending_index <= sweep_index;
+    end else if (pending_sent) begin
+      pending_valid <= 1'b0;
+      pending_sent <= 1'b0;
+    end else if (a_slot & pending_valid) begin
+      if (pending_overwritten) begin
+        pending_valid <= 1'b0;
+      end else if (pending_request) begin
+        pending_sent <= 1'b1;
+      end
+    end
+  end
+
+  assign stash_clear = handoff_stash ? stash_select : '0;
 
   // HAND-OFF WINDOWS
   // The A slots in which a hand-off of each kind can happen, known from
@@ -206,23 +250,27 @@ module fpe_sweeper
   assign stash_window = a_slot & (state == SWEEP_STASH);
   assign own_valid = ((state == SWEEP_WAIT) | (state == SWEEP_DATA) | (state == SWEEP_CLEAR));
   assign count_idle = handoff_way | handoff_stash;
-  assign count_retry = tick & (aborted | (state != SWEEP_IDLE));
+  assign count_retry = tick & (state != SWEEP_IDLE);
+
+  // BUSY SLOTS
+  always_ff @(posedge clk) begin
+    if ((state != SWEEP_PLAN) | tick | next_way) begin
+      busy_slots <= 4'd0;
+    end else if (a_slot) begin
+      busy_slots <= way_written ? busy_slots + 4'd1 : 4'd0;
+    end
+  end
 
   // STEP CONTROL
   always_ff @(posedge clk) begin
     if (core_reset | clearing) begin
       state <= SWEEP_IDLE;
-      aborted <= 1'b0;
       sweep_way <= 1'b0;
       sweep_index <= 8'd0;
       slot <= 5'd0;
     end else if (tick) begin
       state <= SWEEP_PLAN;
-      aborted <= 1'b0;
       sweep_way <= 1'b0;
-    end else if (abort) begin
-      state <= SWEEP_IDLE;
-      aborted <= 1'b1;
     end else if (complete) begin
       state <= SWEEP_IDLE;
       sweep_index <= sweep_index + 8'd1;
@@ -232,6 +280,11 @@ module fpe_sweeper
         SWEEP_PLAN: begin
           if (read_request) begin
             state <= SWEEP_WAIT;
+          end else if (next_way) begin
+            if (sweep_way) begin
+              state <= SWEEP_STASH;
+            end
+            sweep_way <= 1'b1;
           end
         end
         SWEEP_WAIT: begin

@@ -20,9 +20,12 @@ module fpe_table_arbiter
   input  logic       write_reverse,
   // sweeper
   input  logic       sweep_read,
-  input  logic       sweep_invalidate,
   input  logic       sweep_way,
   input  logic [7:0] sweep_index,
+  input  logic       sweep_invalidate,
+  input  logic       pending_invalidate,
+  input  logic       pending_way,
+  input  logic [7:0] pending_index,
   // insert engine
   input  logic       engine_read,
   input  logic       engine_write,
@@ -44,6 +47,9 @@ module fpe_table_arbiter
   logic [7:0] address_next [6];
   logic [1:0] key_source_next [2];
   logic [1:0] sweep_use;
+  logic [1:0] sweep_reads;
+  logic [1:0] sweep_clears;
+  logic [1:0] pending_clears;
   logic       a_slot;
 
   // LOCAL SLOT PHASE
@@ -61,7 +67,10 @@ module fpe_table_arbiter
   // The pipeline write of a B slot is known from stage 5 in the A slot before.
   for (genvar way = 0; way < 2; way++) begin : g_busy
     assign pipe_way_busy[way] = write_valid & (write_way == way);
-    assign sweep_use[way] = (sweep_read | sweep_invalidate) & (sweep_way == way);
+    assign sweep_reads[way] = sweep_read & (sweep_way == way);
+    assign pending_clears[way] = pending_invalidate & (pending_way == way);
+    assign sweep_clears[way] = (sweep_invalidate & (sweep_way == way)) | pending_clears[way];
+    assign sweep_use[way] = sweep_reads[way] | sweep_clears[way];
     assign engine_way_free[way] = ~pipe_way_busy[way] & ~sweep_use[way];
   end
 
@@ -106,12 +115,12 @@ module fpe_table_arbiter
           end
         end else if (sweep_use[way]) begin
           enable_next[3*way] = 1'b1;
-          write_next[3*way] = sweep_invalidate;
-          enable_next[3*way+1] = sweep_read;
-          enable_next[3*way+2] = sweep_read;
+          write_next[3*way] = sweep_clears[way];
+          enable_next[3*way+1] = sweep_reads[way];
+          enable_next[3*way+2] = sweep_reads[way];
           key_source_next[way] = SOURCE_ZERO;
           for (int macro = 0; macro < 3; macro++) begin
-            address_next[3*way+macro] = sweep_index;
+            address_next[3*way+macro] = pending_clears[way] ? pending_index : sweep_index;
           end
         end else if ((engine_read | engine_write) & (engine_way == way[0])) begin
           enable_next[3*way+:3] = 3'b111;

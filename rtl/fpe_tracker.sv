@@ -14,6 +14,7 @@ module fpe_tracker
   input  logic [7:0]       hash_index0,
   input  logic [7:0]       hash_index1,
   input  logic [DEPTH-1:0] stash_match,
+  input  logic [DEPTH-1:0] returned_slot,
   // cycle 3
   input  logic             carry_hit3,
   input  logic             park,
@@ -89,14 +90,16 @@ module fpe_tracker
 
   // STASH MATCH OF CYCLE 2
   // The CAM sees the stash before the write of the packet in cycle 6, so an
-  // entry created or closed by that packet is corrected from its tag.
+  // entry created or closed by that packet is corrected from its tag. A slot
+  // whose flow returns to the table in this cycle matches nothing, and the
+  // packet finds the flow in its memory read.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     assign closing_slot[slot] = stage_valid[6] & (op6 == OP_CLOSE) & (location6 == {LOC_STASH, 8'(slot)});
     assign created_slot[slot] = stage_valid[6] & (op6 == OP_STASH) & (location6 == {LOC_STASH, 8'(slot)});
   end
 
   assign created_match = key2 == key6;
-  assign stash_next = (stash_match & ~closing_slot) | (created_match ? created_slot : '0);
+  assign stash_next = (stash_match & ~closing_slot & ~returned_slot) | (created_match ? created_slot : '0);
 
   // STAGE 3 TAGS
   always_ff @(posedge lookup_clk) begin

@@ -132,7 +132,7 @@ reason = "request and acknowledge of the three four-phase handshakes, each into 
 scheme = "qualified"
 from = ["u_ring_bridge.snapshot_data", "u_ring_bridge.snapshot_index"]
 to = ["u_ring_node.counter_copy", "u_ring_node.stash_level_copy"]
-reason = "counter snapshot, held by the core while snapshot_request is high and taken by the ring node on the synchronized request"
+reason = "counter snapshot word and its counter index, loaded together by the core as snapshot_request rises and reset by neither reset, so they hold from that rise until the next snapshot starts after the fetch, across a core reset too, and are taken by the ring node on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

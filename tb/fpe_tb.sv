@@ -1171,6 +1171,7 @@ module fpe_tb;
   `include "fpe_tb_tests.svh"
   `include "fpe_tb_tests_idle.svh"
   `include "fpe_tb_tests_mutants.svh"
+  `include "fpe_tb_tests_windows.svh"
 
   // TEST SELECTION
 
@@ -1188,10 +1189,18 @@ module fpe_tb;
       "sweeper": test_sweeper();
       "ring": test_ring();
       "agree": test_agree();
-      "corners": test_corners();
+      "corners": begin
+        test_corners();
+        test_stash_return();
+        test_sweep_stream();
+        test_snapshot_reset();
+      end
       "seeds": test_seeds();
       "idle_stash": test_idle_stash();
       "sweep_meeting": test_sweep_meeting();
+      "stash_return": test_stash_return();
+      "sweep_stream": test_sweep_stream();
+      "snapshot_reset": test_snapshot_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

@@ -365,18 +365,22 @@ function automatic void release_indexes(logic [7:0] h0, logic [7:0] h1);
   used_way1[h1] = 0;
 endfunction
 
-task automatic wait_stash_empty(input string where);
+task automatic wait_stash_level(input logic [31:0] expected, input string where);
   logic [31:0] level;
   longint start;
   start = cycle;
-  level = 1;
-  while (level != 0 && cycle - start < STASH_DEPTH_MAX * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
+  level = expected + 1;
+  while (level != expected && cycle - start < STASH_DEPTH_MAX * STEP_CYCLES + 2 * CONFIG_DELAY_CYCLES) begin
     wait_cycles(CONFIG_DELAY_CYCLES);
     ring_read(ADDRESS_STASH_LEVEL, level);
   end
-  if (level != 0) begin
-    fail($sformatf("%s: STASH_LEVEL %0d, expected 0", where, level));
+  if (level != expected) begin
+    fail($sformatf("%s: STASH_LEVEL %0d, expected %0d", where, level, expected));
   end
+endtask
+
+task automatic wait_stash_empty(input string where);
+  wait_stash_level(32'd0, where);
 endtask
 
 // CE1: the flows A, B and C share one index pair, so C moves A into the
@@ -506,8 +510,10 @@ task automatic model_case_return_meets_packet();
       fail($sformatf("%s: S holds %0d pending packets, expected %0d", where, board.pending_of(group[5]),
                      STASH_DEPTH_MAX + 3));
     end
-    // S must now be back in the table, in one place.
-    expect_counter(ADDRESS_STASH_LEVEL, 32'd1, where);
+    // S must now be back in the table, in one place. A visit of its slot
+    // with a packet of S in flight skips the slot, so S returns at the first
+    // visit after its last packet, up to one round of the stash later.
+    wait_stash_level(32'd1, where);
     stash_return_close(group, pairs, where);
     $display("%s: done at cycle %0d", where, cycle);
   end
@@ -560,6 +566,7 @@ task automatic model_case_displace_in_sweep();
     flow_key_t flow_b;
     flow_key_t flow_c;
     string where;
+    bit skipped;
     read_counter(ADDRESS_RETRY_COUNT, retries);
     since = cycle - release_cycle - TABLE_CLEAR_CYCLES;
     step = since / STEP_CYCLES;
@@ -581,11 +588,17 @@ task automatic model_case_displace_in_sweep();
     send_packet(flow_c, 0, FLAG_SYN, 0);
     wait_sent(1000);
     wait_cycles(3 * STEP_CYCLES);
-    $display("%s: A exported %0d cycles after C was sent", where, probe_time[key_text(flow_a)] - arrival);
-    if (probe_time[key_text(flow_a)] < 0 || board.pending_of(flow_a) != 0) begin
-      fail($sformatf("%s: A not exported (%0d packets pending)", where, board.pending_of(flow_a)));
+    // A visit that C's descriptor may write skips A's location, and A is
+    // then judged at the next visit of that location, one round later.
+    skipped = probe_time[key_text(flow_a)] < 0 && board.pending_of(flow_a) == 1;
+    if (skipped) begin
+      $display("%s: A's location skipped at the visit", where);
+    end else begin
+      $display("%s: A exported %0d cycles after C was sent", where, probe_time[key_text(flow_a)] - arrival);
+      if (probe_time[key_text(flow_a)] < 0 || board.pending_of(flow_a) != 0) begin
+        fail($sformatf("%s: A not exported (%0d packets pending)", where, board.pending_of(flow_a)));
+      end
     end
-    probe_time.delete(key_text(flow_a));
     if (board.pending_of(flow_c) != 1 || board.pending_of(flow_b) != 1) begin
       fail($sformatf("%s: B holds %0d and C %0d pending packets, expected 1 each", where, board.pending_of(flow_b),
                      board.pending_of(flow_c)));
@@ -594,6 +607,19 @@ task automatic model_case_displace_in_sweep();
     close_flow(flow_c, 1, 0);
     wait_sent(1000);
     wait_cycles(400);
+    if (skipped) begin
+      while (probe_time[key_text(flow_a)] < 0 && cycle < visit + FULL_SWEEP_CYCLES + 2 * STEP_CYCLES) begin
+        @(negedge clk);
+      end
+      $display("%s: A exported %0d cycles into the step that visits its location one round later", where,
+               probe_time[key_text(flow_a)] - visit - FULL_SWEEP_CYCLES);
+      if (probe_time[key_text(flow_a)] < visit + FULL_SWEEP_CYCLES ||
+          probe_time[key_text(flow_a)] >= visit + FULL_SWEEP_CYCLES + STEP_CYCLES) begin
+        fail($sformatf("%s: A's location skipped, then A exported at cycle %0d, expected at the next visit from cycle %0d",
+                       where, probe_time[key_text(flow_a)], visit + FULL_SWEEP_CYCLES));
+      end
+    end
+    probe_time.delete(key_text(flow_a));
     expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("%s, closed", where));
   end
   if (board.pending_total != 0) begin

@@ -89,14 +89,8 @@ task automatic test_idle_stash();
     fail("traffic in the idle window");
   end
 
-  // A visit moves the flow to the engine and back within a few cycles, and
-  // STASH_LEVEL does not count it meanwhile, so a copy taken in that gap is
-  // read again later.
+  // The flow keeps its slot through every visit, so every copy counts it.
   ring_read(ADDRESS_STASH_LEVEL, level);
-  if (level != 1) begin
-    wait_cycles(2 * CONFIG_DELAY_CYCLES);
-    ring_read(ADDRESS_STASH_LEVEL, level);
-  end
   ring_read(ADDRESS_DISPLACE_COUNT, displace_after);
   ring_read(ADDRESS_PARK_COUNT, park_after);
   $display("idle stash: STASH_LEVEL %0d, DISPLACE_COUNT %0d then %0d, PARK_COUNT %0d then %0d over the idle window",

@@ -12,7 +12,7 @@ import sys
 
 SWEEPER_HOLD_REMOVED = ["      sweep_index <= 8'd0;\n", "      sweep_index <= sweep_index + 8'd1;\n"]
 
-# Sign-off draw mutant 95: bit 1 of the sweep_index register's output is
+# Sign-off draw mutant 97: bit 1 of the sweep_index register's output is
 # inverted for every reader, the hold path of the register included.
 SWEEPER_INVERTED_OUTPUT = """  // MUTATED INDEX REGISTER
   logic [7:0] sweep_index_stored;
@@ -23,8 +23,6 @@ SWEEPER_INVERTED_OUTPUT = """  // MUTATED INDEX REGISTER
     if (core_reset | clearing) begin
       sweep_index_stored <= 8'd0;
     end else if (tick) begin
-      sweep_index_stored <= sweep_index;
-    end else if (abort) begin
       sweep_index_stored <= sweep_index;
     end else if (complete) begin
       sweep_index_stored <= sweep_index + 8'd1;
@@ -45,7 +43,7 @@ SWEEPER_INVERTED_VISIT = """  // MUTATED INDEX REGISTER
   always_ff @(posedge clk) begin
     if (core_reset | clearing) begin
       sweep_index_stored <= 8'd0;
-    end else if (!tick && !abort && complete) begin
+    end else if (!tick && complete) begin
       sweep_index_stored <= sweep_index + 8'd1;
     end
   end
@@ -57,9 +55,10 @@ ENGINE_ANCHOR = "        default: begin\n        end\n      endcase\n    end\n  
 
 def engine_moves_bit(bit):
     # Sign-off draw mutant 108 for bit 3: the bit of the next moves value is 0
-    # in every enabled cycle outside a reset and a close of the carried flow.
+    # in every enabled cycle outside a reset and a close of the carried or
+    # returning flow.
     return ("        default: begin\n        end\n      endcase\n    end\n"
-            "    if (!(core_reset | clearing) && !carry_close) begin\n"
+            "    if (!(core_reset | clearing) && !(carry_close | return_close)) begin\n"
             "      moves[%d] <= 1'b0;\n"
             "    end\n  end\n\nendmodule\n" % bit)
 
@@ -74,12 +73,12 @@ def replace_once(text, old, new, where):
 def main():
     name, rtl_dir, out_file = sys.argv[1], sys.argv[2], sys.argv[3]
 
-    if name in ("sweeper_95", "sweeper_visit"):
+    if name in ("sweeper_97", "sweeper_visit"):
         source = rtl_dir + "/fpe_sweeper.sv"
         text = open(source).read()
         for line in SWEEPER_HOLD_REMOVED:
             text = replace_once(text, line, "", source)
-        block = SWEEPER_INVERTED_OUTPUT if name == "sweeper_95" else SWEEPER_INVERTED_VISIT
+        block = SWEEPER_INVERTED_OUTPUT if name == "sweeper_97" else SWEEPER_INVERTED_VISIT
         text = replace_once(text, "  // STEP CONTROL\n", block + "  // STEP CONTROL\n", source)
         text = replace_once(text, "module fpe_sweeper\n", "module fpe_sweeper_mutant\n", source)
     elif name in ("engine_108", "engine_moves2"):

@@ -10,6 +10,9 @@ module sweeper_miter
   input logic         age_enable,
   input logic         space_ok,
   input logic [1:0]   pipe_way_busy,
+  input logic         pipe_write_valid,
+  input logic         pipe_write_way,
+  input logic [7:0]   pipe_write_index,
   input logic         way_in_flight_original,
   input logic         way_in_flight_mutant,
   input logic         engine_target_valid,
@@ -31,6 +34,10 @@ module sweeper_miter
     logic             sweep_way;
     logic             read_request;
     logic             invalidate_request;
+    logic             pending_request;
+    logic             pending_valid;
+    logic             pending_way;
+    logic [7:0]       pending_index;
     logic             own_valid;
     logic [DEPTH-1:0] stash_select;
     logic [DEPTH-1:0] stash_select_next;
@@ -65,7 +72,14 @@ module sweeper_miter
     .sweep_index         (original_index),
     .read_request        (original.read_request),
     .invalidate_request  (original.invalidate_request),
+    .pending_request     (original.pending_request),
+    .pending_valid       (original.pending_valid),
+    .pending_way         (original.pending_way),
+    .pending_index       (original.pending_index),
     .pipe_way_busy       (pipe_way_busy),
+    .pipe_write_valid    (pipe_write_valid),
+    .pipe_write_way      (pipe_write_way),
+    .pipe_write_index    (pipe_write_index),
     .way_in_flight       (way_in_flight_original),
     .engine_target_valid (engine_target_valid),
     .engine_target_way   (engine_target_way),
@@ -105,7 +119,14 @@ module sweeper_miter
     .sweep_index         (mutant_index),
     .read_request        (mutant.read_request),
     .invalidate_request  (mutant.invalidate_request),
+    .pending_request     (mutant.pending_request),
+    .pending_valid       (mutant.pending_valid),
+    .pending_way         (mutant.pending_way),
+    .pending_index       (mutant.pending_index),
     .pipe_way_busy       (pipe_way_busy),
+    .pipe_write_valid    (pipe_write_valid),
+    .pipe_write_way      (pipe_write_way),
+    .pipe_write_index    (pipe_write_index),
     .way_in_flight       (way_in_flight_mutant),
     .engine_target_valid (engine_target_valid),
     .engine_target_way   (engine_target_way),

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Proof that sign-off mutant 95 (bit 1 of the sweeper's sweep_index register
+# Proof that sign-off mutant 97 (bit 1 of the sweeper's sweep_index register
 # inverted at its output, so every reader and the register's own hold path
 # see the inverted bit) changes no output of fpe_flow_table, and so no port.
 #
@@ -25,7 +25,7 @@
 # shows to fall in an A slot outside the clear. By induction over the cycles
 # the two flow tables then hold equal state and drive equal outputs.
 #
-# Usage: tests/formal/mutant95.sh [control]
+# Usage: tests/formal/mutant97.sh [control]
 # With "control" each part is run where it must fail (a sweeper whose visits
 # go to the wrong index, and the two readers in an A slot), and the script
 # passes only if every part fails.
@@ -33,13 +33,13 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 mode=${1:-proof}
-out=${OUT:-build/formal/mutant95}
+out=${OUT:-build/formal/mutant97}
 depth=$(sed -n 's/^ *parameter int STASH_DEPTH = \([0-9]*\).*/\1/p' rtl/fulvetta_fpe.sv)
 if [ "$mode" = control ]; then
   mutant=sweeper_visit
   out=$out.control
 else
-  mutant=sweeper_95
+  mutant=sweeper_97
 fi
 rm -rf "$out"
 mkdir -p "$out"
@@ -139,7 +139,7 @@ if [ "$mode" = control ]; then
   exit 1
 fi
 if [ $sweeper = PASS ] && [ "$arbiter_b$arbiter_clear$engine_b$engine_free" = PASSPASSPASSPASS ]; then
-  echo "PROOF PASS: mutant 95 changes no output of fpe_flow_table"
+  echo "PROOF PASS: mutant 97 changes no output of fpe_flow_table"
   exit 0
 fi
 echo "PROOF FAIL: see $out"
