@@ -354,15 +354,27 @@ set route_needed [expr {$changed > 0 || $destroyed > 0}]
 if {!$route_needed} {
   puts "eco: nothing changed, no route"
 }
-while {$route_needed && [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
+# The router's error carries only its code, so the pins are read from a copy
+# of the router's messages.
+proc route_with_copy {drc_report} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set copy [utl::teeStringEnd]
+  return [list $failed "$message\n$copy"]
+}
+while {$route_needed && [lindex [set outcome [route_with_copy $drc_report]] 0]} {
+  set message [lindex $outcome 1]
   incr attempts
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
   if {[llength $pins] == 0 || $attempts > 5} {
-    utl::error FLW 405 "eco: detailed route stopped: $message"
+    utl::error FLW 405 "eco: detailed route stopped: [lindex [split $message \n] 0]"
   }
   foreach {match pin} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 406 "eco: DRT-1231 names $pin, which is not in the design"
     }
