@@ -1201,6 +1201,8 @@ module fpe_tb;
       "stash_return": test_stash_return();
       "sweep_stream": test_sweep_stream();
       "snapshot_reset": test_snapshot_reset();
+      "stash_hold": test_stash_hold();
+      "sweep_pending": test_sweep_pending();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

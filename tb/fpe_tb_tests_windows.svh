@@ -154,6 +154,7 @@ task automatic test_stash_return();
   level_reads = 300;
   void'($value$plusargs("level_reads=%d", level_reads));
   boot();
+  stash_hold();
   way0_visit_offset(visit);
   allow_evict = 0;
 
@@ -331,6 +332,7 @@ task automatic test_sweep_stream();
   ring_write(ADDRESS_CONTROL, 32'h1);
   ring_write(ADDRESS_TIMEOUT, 32'd0);
   wait_cycles(CONFIG_DELAY_CYCLES);
+  sweep_pending();
   foreach (spacings[position]) begin
     sweep_stream_case(spacings[position]);
   end
@@ -408,4 +410,452 @@ task automatic test_snapshot_reset();
   wait_cycles(CONFIG_DELAY_CYCLES);
   check_counters("snapshot reset", values);
   drain("snapshot reset");
+endtask
+
+// STASH RETURN THAT WAITS BEFORE ITS WRITE
+
+// Flow S is put in an empty stash behind a displacement, with both of its
+// locations full. Once they are free, S must move to its way 0 location at
+// the next visit of its slot. Descriptors of S itself around the visit, or a
+// stream that writes way 0 in every second B slot, make the return wait
+// before its write. A visit that meets a descriptor of S in its cycle 3 or 5
+// skips the slot, and S then returns at the following visit. A later flow M
+// on S's way 0 index and G's way 1 location must then displace S.
+localparam int HOLD_STASH_DEPTH = 11;   // STASH_DEPTH of the block
+localparam int HOLD_LEVEL_DELAY = 1300; // counter copy age and ring read
+
+typedef struct {
+  flow_key_t stashed;
+  flow_key_t neighbour;
+  flow_key_t way1;
+  flow_key_t way0;
+  flow_key_t arriving;
+  logic [7:0] index_f0;
+  logic [7:0] index_g1;
+  logic [7:0] index_s0;
+  logic [7:0] index_s1;
+  logic [7:0] index_e1;
+} hold_flows_t;
+
+longint hold_visit_offset;    // stash visit in its step
+longint hold_visit_step;      // a step that visits the slot of S
+logic [31:0] hold_retries;    // RETRY_COUNT at that step
+
+function automatic longint step_start(longint step);
+  return release_cycle + TABLE_CLEAR_CYCLES + step * STEP_CYCLES;
+endfunction
+
+function automatic longint step_of(longint when);
+  return (when - release_cycle - TABLE_CLEAR_CYCLES) / STEP_CYCLES;
+endfunction
+
+// G and F1 share way 0 index f0, so F1 lies in way 1 at s1, and E0 lies in
+// way 0 at s0. C then displaces G to its free way 1 location, and S, one
+// frame behind C, finds the engine busy and both of its locations full.
+task automatic hold_setup(output hold_flows_t flows, input string where);
+  flows.index_f0 = free_index(0);
+  flows.index_g1 = free_index(1);
+  flows.index_s0 = free_index(0);
+  flows.index_s1 = free_index(1);
+  flows.index_e1 = free_index(1);
+  flows.neighbour = key_at(flows.index_f0, flows.index_g1, 8'd6);
+  flows.way1 = key_at(flows.index_f0, flows.index_s1, 8'd6);
+  flows.way0 = key_at(flows.index_s0, flows.index_e1, 8'd6);
+  flows.arriving = key_at(flows.index_f0, flows.index_s1, 8'd6);
+  flows.stashed = key_at(flows.index_s0, flows.index_s1, 8'd6);
+  place(flows.neighbour);
+  place(flows.way1);
+  place(flows.way0);
+  send_packet(flows.arriving, 0, FLAG_SYN, 0);
+  send_packet(flows.stashed, 0, FLAG_SYN, 0);
+  wait_sent(1000);
+  wait_cycles(200);
+  expect_counter(ADDRESS_STASH_LEVEL, 32'd1, $sformatf("%s, S in the stash", where));
+endtask
+
+// Visit of the slot of S in the first step that starts at least margin cycles ahead
+function automatic longint hold_next_visit(logic [31:0] retries, longint margin);
+  longint step;
+  step = hold_visit_step + longint'(retries - hold_retries);
+  while (step_start(step) + hold_visit_offset < cycle + margin) begin
+    step += HOLD_STASH_DEPTH;
+  end
+  return step_start(step) + hold_visit_offset;
+endfunction
+
+task automatic hold_calibrate();
+  hold_flows_t flows;
+  longint start;
+  longint ended;
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  ring_write(ADDRESS_TIMEOUT, 32'd0);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  hold_setup(flows, "stash hold calibration");
+  probe_time[key_text(flows.stashed)] = -1;
+  start = cycle;
+  while (probe_time[key_text(flows.stashed)] < 0 && cycle - start < (HOLD_STASH_DEPTH + 3) * STEP_CYCLES) begin
+    @(negedge clk);
+  end
+  ended = probe_time[key_text(flows.stashed)] - longint'(JOIN_CYCLES + 1);
+  probe_time.delete(key_text(flows.stashed));
+  read_counter(ADDRESS_RETRY_COUNT, hold_retries);
+  hold_visit_step = step_of(ended);
+  hold_visit_offset = ended - step_start(hold_visit_step);
+  $display("stash hold: idle stash flow ended %0d cycles into step %0d", hold_visit_offset, hold_visit_step);
+  if (ended < 0) begin
+    fail("stash hold: idle stash flow not ended within a round of the stash");
+  end
+  ring_write(ADDRESS_CONTROL, 32'h0);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  close_flow(flows.neighbour, 0, 0);
+  close_flow(flows.way1, 1, 0);
+  close_flow(flows.way0, 0, 1);
+  close_flow(flows.arriving, 1, 0);
+  wait_sent(1000);
+  wait_cycles(200);
+  expect_counter(ADDRESS_STASH_LEVEL, 32'd0, "stash hold calibration, closed");
+endtask
+
+// Kind 0 sends a burst of S from the given cycle after the visit. Kind 1
+// has W write way 0 every 4 cycles around the visit, and kind 2 adds G's
+// descriptors between those of W, so that every lookup in between reads a
+// valid way 0 entry (C at G's way 0 index).
+task automatic stash_hold_case(input int kind, input int first, input flow_key_t streaming,
+                               inout logic [31:0] displaced);
+  hold_flows_t flows;
+  flow_key_t probe;
+  logic [31:0] retries;
+  logic [31:0] level;
+  logic [31:0] displaced_after;
+  longint visit;
+  longint accepted [$];
+  bit skipped;
+  string where;
+  case (kind)
+    0: where = $sformatf("stash hold, 3 descriptors of S from %0d cycles after the visit", first);
+    1: where = $sformatf("stash hold, way 0 written every 4 cycles, phase %0d", first);
+    default: where = $sformatf("stash hold, way 0 and way 1 written in turn, phase %0d", first);
+  endcase
+  hold_setup(flows, where);
+  read_counter(ADDRESS_RETRY_COUNT, retries);
+  visit = hold_next_visit(retries, 400);
+
+  // Both locations of S freed just before the visit, so that no earlier
+  // visit can return it
+  while (cycle < visit - 150) begin
+    @(negedge clk);
+  end
+  close_flow(flows.way0, 0, 0);
+  close_flow(flows.way1, 1, 1);
+  wait_sent(100);
+
+  // Traffic around the visit
+  skipped = 0;
+  if (kind == 0) begin
+    while (cycle < visit + first - 1) begin
+      @(negedge clk);
+    end
+    for (int number = 0; number < 3; number++) begin
+      send_packet(flows.stashed, number % 2, FLAG_ACK, 0);
+    end
+    begin
+      longint seen;
+      longint start;
+      seen = last_accept_cycle;
+      start = cycle;
+      while (accepted.size() < 3 && cycle - start < 100) begin
+        @(negedge clk);
+        if (last_accept_cycle != seen) begin
+          seen = last_accept_cycle;
+          accepted.push_back(seen);
+        end
+      end
+    end
+    wait_sent(100);
+    if (accepted.size() != 3) begin
+      fail($sformatf("%s: %0d of 3 descriptors of S accepted back to back", where, accepted.size()));
+      accepted = '{visit, visit, visit};
+    end
+    foreach (accepted[number]) begin
+      skipped |= visit - accepted[number] == 3 || visit - accepted[number] == 5;
+    end
+    where = $sformatf("%s (accepted %0d to %0d)", where, accepted[0] - visit, accepted[2] - visit);
+  end else begin
+    while (cycle < visit - 30 + first) begin
+      @(negedge clk);
+    end
+    for (int number = 0; number < (kind == 1 ? 14 : 28); number++) begin
+      if (kind == 1) begin
+        send_paced(packet(streaming, number % 2, FLAG_ACK), number == 0 ? 0 : 2);
+      end else begin
+        send_paced(packet(number % 2 ? flows.neighbour : streaming, (number / 2) % 2, FLAG_ACK), 0);
+      end
+    end
+    wait_sent(1000);
+  end
+
+  // One return per visit that is not skipped
+  while (cycle < visit + HOLD_LEVEL_DELAY) begin
+    @(negedge clk);
+  end
+  ring_read(ADDRESS_STASH_LEVEL, level);
+  $display("%s: STASH_LEVEL %0d after the visit, slot %s", where, level, skipped ? "skipped" : "visited");
+  if (level != (skipped ? 32'd1 : 32'd0)) begin
+    fail($sformatf("%s: STASH_LEVEL %0d after the visit, expected %0d", where, level, skipped ? 1 : 0));
+  end
+  if (skipped) begin
+    visit += HOLD_STASH_DEPTH * STEP_CYCLES;
+    while (cycle < visit + HOLD_LEVEL_DELAY) begin
+      @(negedge clk);
+    end
+    ring_read(ADDRESS_STASH_LEVEL, level);
+    if (level != 32'd0) begin
+      fail($sformatf("%s: STASH_LEVEL %0d after the next visit, expected 0", where, level));
+    end
+  end
+
+  // S in way 0: M displaces it to its free way 1 location
+  probe = key_at(flows.index_s0, flows.index_g1, 8'd6);
+  read_counter(ADDRESS_DISPLACE_COUNT, displaced);
+  place(probe);
+  read_counter(ADDRESS_DISPLACE_COUNT, displaced_after);
+  if (displaced_after - displaced != 32'd1) begin
+    fail($sformatf("%s: DISPLACE_COUNT +%0d when M met S's way 0 location, expected +1", where,
+                   displaced_after - displaced));
+  end
+  displaced = displaced_after;
+
+  close_flow(flows.stashed, 1, 0);
+  close_flow(probe, 0, 0);
+  close_flow(flows.neighbour, 0, 1);
+  close_flow(flows.arriving, 1, 0);
+  wait_sent(1000);
+  wait_cycles(200);
+  if (board.pending_of(flows.stashed) + board.pending_of(probe) + board.pending_of(flows.neighbour) +
+      board.pending_of(flows.arriving) != 0) begin
+    fail($sformatf("%s: packets of the closed flows in no record", where));
+  end
+  expect_counter(ADDRESS_STASH_LEVEL, 32'd0, $sformatf("%s, closed", where));
+  release_indexes(flows.index_f0, flows.index_g1);
+  release_indexes(flows.index_s0, flows.index_s1);
+  used_way1[flows.index_e1] = 0;
+endtask
+
+task automatic stash_hold();
+  flow_key_t streaming;
+  logic [31:0] displaced;
+  hold_calibrate();
+  streaming = key_at(free_index(0), free_index(1), 8'd6);
+  place(streaming);
+  for (int first = -9; first <= 5; first += 2) begin
+    stash_hold_case(0, first, streaming, displaced);
+  end
+  for (int phase = 0; phase < 4; phase += 2) begin
+    stash_hold_case(1, phase, streaming, displaced);
+  end
+  for (int phase = 0; phase < 8; phase += 2) begin
+    stash_hold_case(2, phase, streaming, displaced);
+  end
+  close_flow(streaming, 0, 0);
+  wait_sent(1000);
+endtask
+
+task automatic test_stash_hold();
+  counters_t values;
+  watchdog_cycles = cycle + 1_000_000;
+  boot();
+  stash_hold();
+  check_counters("stash hold", values);
+  drain("stash hold");
+endtask
+
+// SWEEPER HAND-OFF AGAINST A NEW FLOW
+
+// Idle flow I lies in way 0 at the index of a known step. Two descriptors of
+// flow W, which lives at another way 0 index, and then the first descriptor
+// of a new flow N on I's way 0 index, arrive back to back around the visit.
+// When W writes way 0 in the two B slots after the hand-off, I's
+// invalidation waits, and N's cycle 4 follows the hand-off, N is created at
+// that location and must live on. Every arrival must leave I's record once,
+// or skip I's location, and N's packets must all be in N's own record.
+localparam int PENDING_FIRST = -10;     // W's first arrival against the hand-off
+localparam int PENDING_LAST = 10;
+
+task automatic sweep_pending_case(input int offset, input longint visit_offset, input flow_key_t streaming);
+  logic [31:0] retries;
+  longint step;
+  longint visit;
+  longint arrival;
+  logic [7:0] target;
+  flow_key_t idle;
+  flow_key_t arriving;
+  string where;
+  read_counter(ADDRESS_RETRY_COUNT, retries);
+  step = step_of(cycle) + 2;
+  target = 8'(step - 1 - longint'(retries));
+  while (used_way0[target]) begin
+    step++;
+    target = 8'(step - 1 - longint'(retries));
+  end
+  used_way0[target] = 1;
+  visit = step_start(step) + visit_offset;
+  idle = key_at(target, free_index(1), 8'd17);
+  arriving = key_at(target, free_index(1), 8'd6);
+  probe_time[key_text(idle)] = -1;
+  send_packet(idle, 0, 8'h00, 0);
+  wait_sent(1000);
+
+  // W, W and N back to back
+  while (cycle < visit + offset - 6) begin
+    @(negedge clk);
+  end
+  send_packet(streaming, 0, FLAG_ACK, 0);
+  send_packet(streaming, 1, FLAG_ACK, 0);
+  send_packet(arriving, 0, FLAG_SYN, 0);
+  wait_sent(100);
+  arrival = last_accept_cycle;
+  where = $sformatf("sweep pending at index %0d, N accepted %0d cycles after the hand-off of a quiet step", target,
+                    arrival - visit);
+
+  // N's later packets count in N
+  wait_cycles(100);
+  send_packet(arriving, 1, FLAG_SYN | FLAG_ACK, 0);
+  send_packet(arriving, 0, FLAG_ACK, 0);
+  close_flow(arriving, 1, 0);
+  wait_sent(1000);
+  wait_cycles(200);
+  if (probe_time[key_text(idle)] >= 0) begin
+    if (probe_time[key_text(idle)] < step_start(step) || probe_time[key_text(idle)] >= step_start(step + 1)) begin
+      fail($sformatf("%s: I exported at cycle %0d, outside the step of its visit", where, probe_time[key_text(idle)]));
+    end
+  end else if (board.pending_of(idle) != 1) begin
+    fail($sformatf("%s: I neither exported nor left in the table", where));
+  end
+  if (probe_time[key_text(idle)] >= 0) begin
+    $display("%s: I exported, N accepted %0d cycles after this hand-off", where,
+             arrival - probe_time[key_text(idle)] + longint'(JOIN_CYCLES + 1));
+  end else begin
+    $display("%s: I skipped", where);
+  end
+  if (board.pending_of(arriving) != 0) begin
+    fail($sformatf("%s: %0d packets of N in no record after its close", where, board.pending_of(arriving)));
+  end
+  probe_time.delete(key_text(idle));
+endtask
+
+// BACK-PRESSURE AT A VISIT
+
+// I1 and I2 are idle at two indexes visited in a row. The queue is filled
+// with close records while rec_ready is low, so the visit of I1 finds join
+// without space in three steps. Each of them is retried with the index held,
+// and once rec_ready rises I1 leaves in the next step and I2 in the one after.
+localparam int HELD_STEPS = 3;
+localparam int HELD_CLOSES = 56;
+
+task automatic sweep_held_case();
+  logic [31:0] retries;
+  logic [31:0] retries_after;
+  longint step;
+  logic [7:0] target;
+  logic [7:0] pairs [8];
+  flow_key_t first;
+  flow_key_t second;
+  string where;
+  where = "sweep held";
+  read_counter(ADDRESS_RETRY_COUNT, retries);
+  step = step_of(cycle) + 4;
+  target = 8'(step - 1 - longint'(retries));
+  while (used_way0[target] || used_way0[8'(target + 1)]) begin
+    step++;
+    target = 8'(step - 1 - longint'(retries));
+  end
+  used_way0[target] = 1;
+  used_way0[8'(target + 1)] = 1;
+  first = key_at(target, free_index(1), 8'd17);
+  second = key_at(8'(target + 1), free_index(1), 8'd17);
+  probe_time[key_text(first)] = -1;
+  probe_time[key_text(second)] = -1;
+  send_packet(first, 0, 8'h00, 0);
+  send_packet(second, 0, 8'h00, 0);
+  for (int position = 0; position < 8; position += 2) begin
+    pairs[position] = free_index(0);
+    pairs[position + 1] = free_index(1);
+  end
+  wait_sent(1000);
+
+  // Queue filled before the visit of I1
+  while (cycle < step_start(step) - 600) begin
+    @(negedge clk);
+  end
+  rec_ready_mode = 1;
+  for (int number = 0; number < HELD_CLOSES; number++) begin
+    flow_key_t filler;
+    filler = key_at(pairs[2 * (number % 4)], pairs[2 * (number % 4) + 1], 8'd6);
+    close_flow(filler, number % 2, number % 3 == 0);
+  end
+  while (cycle < step_start(step + HELD_STEPS) + 100) begin
+    @(negedge clk);
+  end
+  if (probe_time[key_text(first)] >= 0 || probe_time[key_text(second)] >= 0) begin
+    fail($sformatf("%s: idle record left while rec_ready was low", where));
+  end
+  rec_ready_mode = 0;
+  wait_sent(5000);
+  while (cycle < step_start(step + HELD_STEPS + 2) + 100) begin
+    @(negedge clk);
+  end
+  read_counter(ADDRESS_RETRY_COUNT, retries_after);
+  $display("%s: RETRY_COUNT +%0d, I1 left %0d and I2 %0d cycles after rec_ready rose", where, retries_after - retries,
+           probe_time[key_text(first)] - step_start(step + HELD_STEPS) - 100,
+           probe_time[key_text(second)] - step_start(step + HELD_STEPS) - 100);
+  if (retries_after - retries != 32'(HELD_STEPS)) begin
+    fail($sformatf("%s: RETRY_COUNT +%0d with join full for %0d steps", where, retries_after - retries, HELD_STEPS));
+  end
+  if (probe_time[key_text(first)] < step_start(step + HELD_STEPS) ||
+      probe_time[key_text(first)] >= step_start(step + HELD_STEPS + 1)) begin
+    fail($sformatf("%s: I1 left at cycle %0d, expected in the step after rec_ready rose", where,
+                   probe_time[key_text(first)]));
+  end
+  if (probe_time[key_text(second)] < step_start(step + HELD_STEPS + 1) ||
+      probe_time[key_text(second)] >= step_start(step + HELD_STEPS + 2)) begin
+    fail($sformatf("%s: I2 left at cycle %0d, expected one step after I1", where, probe_time[key_text(second)]));
+  end
+  probe_time.delete(key_text(first));
+  probe_time.delete(key_text(second));
+  for (int position = 0; position < 8; position += 2) begin
+    release_indexes(pairs[position], pairs[position + 1]);
+  end
+endtask
+
+task automatic sweep_pending();
+  int offset;
+  flow_key_t streaming;
+  logic [7:0] index0;
+  logic [7:0] index1;
+  longint visit_offset;
+  way0_visit_offset(offset);
+  visit_offset = offset;
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  allow_idle = 1;
+  index0 = free_index(0);
+  index1 = free_index(1);
+  streaming = key_at(index0, index1, 8'd6);
+  place(streaming);
+  for (int delay = PENDING_FIRST; delay <= PENDING_LAST; delay += 2) begin
+    sweep_pending_case(delay, visit_offset, streaming);
+  end
+  close_flow(streaming, 0, 0);
+  wait_sent(1000);
+  release_indexes(index0, index1);
+  sweep_held_case();
+endtask
+
+task automatic test_sweep_pending();
+  counters_t values;
+  watchdog_cycles = cycle + 1_000_000;
+  boot();
+  sweep_pending();
+  check_counters("sweep pending", values);
+  drain("sweep pending");
 endtask
