@@ -470,3 +470,18 @@ release 1.1's RTL.
        from the held index. The crossing's reason in the sign-off
        configuration says so.
      - bench run ``test=corners`` (its 40 core resets; test ``snapshot_reset`` alone); run full-14
+   * - P-21
+     - On run full-14's layout (the RTL of rows R3-1 to R3-3) clk's tree
+       reads 385.4 ps of insertion and 112.0 ps of skew at SS on the
+       extraction, against 350 and 80, and 89.4 ps of skew at FF with an
+       ideal edge; sign-off's clocks check reads 68.0 ps of clock slew at
+       TT (limit 60) and 50.8 ps of port-register skew (limit 50). The tree stage's balance ended at 346.5 ps on its
+       estimate; after the route 151 clock pins arrive after 350 ps, and
+       on the latest a gate driver's 37.4 fF wire to its branch's first
+       buffer gives a 178.7 ps edge there.
+     - serious
+     - None yet: the tree stage needs margin for the route at the balance
+       and a repeater on such wires, and a new pass from the tree on.
+       The layout is not released.
+     - sign-off's clocks check and the own checks ``check_clock_tree``
+       and ``check_clock_edge`` (all fail on run full-14)

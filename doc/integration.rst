@@ -8,11 +8,9 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures come from run full-12's final layout and its sign-off unless
-another run is named. Release 1.1's run full-13, a clean make of the
-release commit, repeated that layout, its extraction and the views byte
-for byte, and its sign-off and own checks gave the same figures. Three scripts give the figures again for any final
-folder:
+The figures of release 1.2 come from run full-14's final layout, its
+extraction, views and sign-off unless another run is named. Three scripts
+give the figures again for any final folder:
 
 * ``flow/report_pins.tcl`` gives every port's edge, layer and place, by
   bus with its range and pitch, and the supply pins
@@ -35,18 +33,19 @@ Outline and pins
 
 The die is 282.420 x 176.580 um (aspect 1.599), with the macro row along
 the north edge and the record queue in the south-east corner. The pins
-below are run full-12's (as full-11's). Positions are pin centres along their edge, measured from the die's south-west
-corner. Within a bus the bits are not in bit order, since the pins were
-placed next to their logic; ``report_pins.tcl`` lists every port.
+below are run full-14's. Positions are pin centres along their edge,
+measured from the die's south-west corner. Within a bus the bits are not
+in bit order, since the pins were placed next to their logic;
+``report_pins.tcl`` lists every port.
 
 ====== ==================== ===== ====== =============================== ===============
 Edge   Ports                Bits  Layer  Position (um)                   Pitch (um)
 ====== ==================== ===== ====== =============================== ===============
-west   ``desc_data``        192   M4     25.836 to 111.948 (the 170 read 0.096 and up
+west   ``desc_data``        192   M4     1.068 to 155.724 (the 170 read  0.096 and up
                                          bits), 173.484 to 175.500 (the
                                          22 unread bits 169, 171 to 191)
-west   ``desc_valid``       1     M4     24.012
-west   ``desc_ready``       1     M4     24.108
+west   ``desc_valid``       1     M4     25.068
+west   ``desc_ready``       1     M4     25.260
 east   ``rec_data``         256   M4     50.988 to 75.660                0.096 to 0.192
 east   ``rec_valid``        1     M4     72.876
 east   ``rec_ready``        1     M4     75.468
@@ -60,8 +59,8 @@ north  ``ring_id``          6     M5     12.972 to 15.660                0.096 t
 south  ``clk``              1     M5     138.252
 south  ``rst_n``            1     M5     144.204
 south  ``scan_en``          1     M5     24.204
-south  ``scan_in``          12    M5     12.876 to 242.988               11.136 to 38.016
-south  ``scan_out``         12    M5     36.300 to 245.004               2.016 to 44.448
+south  ``scan_in``          12    M5     15.036 to 242.988               4.416 to 32.928
+south  ``scan_out``         12    M5     17.484 to 245.004               3.984 to 37.104
 ====== ==================== ===== ====== =============================== ===============
 
 The LEF abstract obstructs M1 to M9 over the whole outline, so the chip
@@ -73,14 +72,14 @@ Clocks and resets
 ================ ============ ======================================================
 Clock            Period       Notes
 ================ ============ ======================================================
-``clk``          1.0 ns       south edge, one tree with 152 clock gates (the
+``clk``          1.0 ns       south edge, one tree with 141 clock gates (the
                               RTL's 46, cloned by place)
 ``ring_clk``     10 ns        north edge, asynchronous to ``clk`` in func
 ================ ============ ======================================================
 
 The chip balances its own clock to the block's latency. Arrivals of the
 rising edge at the block's register clock pins, from the clock port with
-the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-12's
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-14's
 extraction (``report_analyses.tcl``, one corner a session, with the one
 SPEF that serves both corners):
 
@@ -95,57 +94,58 @@ SPEF that serves both corners):
      - Midpoint: mean (min to max)
    * - ``clk``
      - SS
-     - 12,705
-     - 258.1 (226.6 to 286.6)
-     - 304.1 (264.9 to 339.2)
-     - 281.1 (245.8 to 312.9)
+     - 12,729
+     - 267.7 (234.1 to 330.8)
+     - 315.2 (273.4 to 385.4)
+     - 291.5 (253.8 to 358.1)
    * - ``clk``
      - FF
-     - 12,705
-     - 170.1 (149.6 to 194.3)
-     - 199.1 (172.7 to 228.6)
-     - 184.6 (161.1 to 211.5)
+     - 12,729
+     - 175.3 (153.7 to 231.2)
+     - 204.8 (178.2 to 267.6)
+     - 190.0 (166.0 to 249.4)
    * - ``ring_clk``
      - SS
-     - 515
-     - 150.2 (138.7 to 166.4)
-     - 176.4 (161.3 to 196.8)
-     - 163.3 (150.0 to 181.0)
+     - 514
+     - 131.7 (121.6 to 147.6)
+     - 156.0 (142.0 to 171.8)
+     - 143.9 (131.8 to 159.7)
    * - ``ring_clk``
      - FF
-     - 515
-     - 97.4 (86.0 to 112.3)
-     - 114.4 (99.8 to 133.7)
-     - 105.9 (92.9 to 123.0)
+     - 514
+     - 86.4 (76.1 to 99.2)
+     - 102.2 (88.8 to 115.2)
+     - 94.3 (82.4 to 107.2)
 
 All values are in ps. The midpoint means are the mean arrivals from which
-the port budgets count, and sign-off gives the same four figures. The seven
-macros' clock pins are not in the table: at SS their late arrivals lie
-between 265.5 and 298.0 ps, inside the registers' window, where the
-leakage stage trims their clock buffers. The Liberty views carry the same
-tree as clock-tree arcs (shortest to longest, rise and fall, without the
-driving cell, the shortest with the early derate and the longest with the
-late one): ``clk`` 219.1 to 351.2 ps at SS and 146.0 to 235.9 ps at FF,
-``ring_clk`` 114.9 to 183.7 ps and 77.9 to 133.7 ps.
+the port budgets count; sign-off's clocks check reads the same mean for
+``clk`` at SS (291.5 ps), and the other three were not compared. The seven macros' clock pins are not in the table: at SS
+their late arrivals lie between 285.9 and 321.0 ps, inside the registers'
+window, where the leakage stage trims their clock buffers. The Liberty
+views carry the same tree as clock-tree arcs (shortest to longest, rise
+and fall, without the driving cell, the shortest with the early derate and
+the longest with the late one): ``clk`` 226.6 to 403.4 ps at SS and 150.1
+to 281.1 ps at FF, ``ring_clk`` 98.2 to 156.3 ps and 68.0 to 114.4 ps.
 
 Clock edges and skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is closed for any edge at each clock port from a ``BUFx4``'s
-to an ideal one, in both modes at SS and FF: sign-off times the SDC's
+Timing is closed for any edge at each clock port from a ``BUFx4``'s to
+an ideal one, in both modes at SS and FF: sign-off times the SDC's
 ``BUFx4``, and the own check ``check_clock_edge`` times late arrivals
 from the ``BUFx4`` with early ones from an ideal edge, flat on the final
-extraction (run full-12):
+extraction (run full-14). The check fails on clk's tree, whose skew at an
+ideal edge is over the 80 ps limit at both corners (Known limits):
 
-========== ======= ============= ============= ==============================
-Mode       Corner  Setup (ps)    Hold (ps)     ``clk`` at an ideal edge
-========== ======= ============= ============= ==============================
-``func``   SS      +8.47         +34.58        329.1 ps insertion, 74.3 ps
-                                               skew
-``func``   FF      +184.85       +4.22         223.9 ps, 56.0 ps
-``shift``  SS      +900.54       +34.58        329.1 ps, 74.3 ps
-``shift``  FF      +953.02       +4.22         223.9 ps, 56.0 ps
-========== ======= ============= ============= ==============================
+========== ======= ============ ============ ==============================
+Mode       Corner  Setup (ps)   Hold (ps)    ``clk`` at an ideal edge
+========== ======= ============ ============ ==============================
+``func``   SS      +9.85        +35.31       375.4 ps insertion, 112.0 ps
+                                             skew
+``func``   FF      +177.69      +5.32        262.9 ps, 89.4 ps
+``shift``  SS      +868.92      +28.80       375.4 ps, 112.0 ps
+``shift``  FF      +939.52      +3.63        262.9 ps, 89.4 ps
+========== ======= ============ ============ ==============================
 
 In ``func`` the two clocks are asynchronous and every path between them is
 a handshake crossing with held data, bounded at 1000 ps without a hold
@@ -201,7 +201,7 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-12's final layout). The views are timing models
+``make views`` from run full-14's final layout). The views are timing models
 of the block with its clock tree inside, so the constraints count from the
 edge at the clock port. Each mode and corner is a pair of Liberty files, a
 max library for late paths and a min library for early ones, which a chip
@@ -218,15 +218,15 @@ the early ones. Worst values over each bus in func, in ps
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
-``desc_data``           -2.8          196.8         -52.8         147.8
-``desc_valid``          218.0         143.3         92.2          124.3
-``rec_ready``           129.8         148.9         73.8          133.3
-``ring_in_data``        626.1         55.5          292.0         45.0
-``ring_in_valid``       625.7         27.2          287.5         21.3
-``ring_id``             572.7         -69.6         264.7         -16.8
-``scan_in``             -25.2         164.5         -66.7         136.4
-``rst_n``               66.1          --            33.0          --
-``ring_rst_n``          76.7          --            37.7          --
+``desc_data``           22.4          206.4         -47.7         154.2
+``desc_valid``          215.6         143.0         96.5          123.8
+``rec_ready``           117.4         189.0         74.5          144.4
+``ring_in_data``        682.7         37.0          340.7         36.9
+``ring_in_valid``       718.0         11.8          335.9         16.9
+``ring_id``             693.2         -71.8         335.8         -7.0
+``scan_in``             -13.1         153.4         -56.7         133.8
+``rst_n``               53.1          --            27.0          --
+``ring_rst_n``          90.4          --            43.7          --
 ======================= ============= ============= ============= =============
 
 Clock to output in func, the min library's least to the max library's
@@ -235,54 +235,53 @@ greatest value over each bus:
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          425.6 to 503.8         250.1 to 292.7
-``rec_valid``           473.6 to 572.6         282.4 to 333.0
-``rec_data``            384.6 to 600.2         236.3 to 334.5
-``ring_out_valid``      277.2 to 327.1         164.9 to 193.3
-``ring_out_data``       285.1 to 378.1         170.2 to 217.3
-``scan_out``            338.3 to 442.5         204.7 to 271.9
+``desc_ready``          410.5 to 483.5         243.4 to 284.5
+``rec_valid``           556.7 to 666.6         320.7 to 379.8
+``rec_data``            404.9 to 707.5         248.7 to 391.7
+``ring_out_valid``      264.2 to 313.8         157.3 to 184.8
+``ring_out_data``       245.7 to 538.2         140.0 to 275.4
+``scan_out``            352.2 to 467.1         215.9 to 282.7
 ======================= ====================== ======================
 
 The reset inputs have setup arcs only: they are bounded at 1000 ps from
 the port without the clock latency, and the arcs count that way too.
-``scan_out[0]`` is timed against ``ring_clk`` (293.4 to 384.7 ps at SS in
+``scan_out[0]`` is timed against ``ring_clk`` (288.7 to 369.1 ps at SS in
 func, counted from its register's clock pin, as the block's crossing bound
-counts it; 180.5 to 239.1 ps in 1.0.1, before the hold buffers that the
-allowance between the clock pins added). The shift views
-(``fulvetta_fpe_shift_SS_max.lib`` and ``_min.lib`` and the same at FF,
-with their top SDC) time every port at 10 ns on both clocks with ``scan_en`` high. Their arcs equal the func ones
+counts it). The shift views (``fulvetta_fpe_shift_SS_max.lib`` and
+``_min.lib`` and the same at FF, with their top SDC) time every port at
+10 ns on both clocks with ``scan_en`` high. Their arcs equal the func ones
 within 0.1 ps but for ``scan_out[0]``, which counts from the clock port
-there (428.8 to 520.2 ps at SS), and the hold of ``rec_ready`` (128.5 ps
-against 148.9 ps at SS, 100.1 ps against 133.3 ps at FF).
+there (404.3 to 484.7 ps at SS), and the hold of ``rec_ready`` at FF
+(136.3 ps against 144.4 ps).
 
-The descriptor inputs must hold for up to 196.8 ps after the clock edge at
+The descriptor inputs must hold for up to 206.4 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
 tree, late by 5%.
 
 At a top of one slice that reads each pair with ``-max`` and ``-min``
 (``tests/top/run.sh``, which ``make own-checks`` runs), every port path of
-both modes reads between 0.99 and 1.67 ps less slack than flat timing of
-the block on its SPEF, setup and hold at SS and FF (run full-12; 3,958
-port paths; run full-11's single-file views read 0.99 to 1.67 ps, and run
-views-2 0.99 to 1.68 ps on run full-8's layout). By port group:
+both modes reads between 0.99 and 1.49 ps less slack than
+flat timing of the block on its SPEF, setup and hold at SS and FF (run
+full-14, 3,958 port paths). By port group:
 
-=============================================== ====================
+=============================================== ==============================
 Ports                                           View less than flat
-=============================================== ====================
+=============================================== ==============================
 inputs, every group, both modes and corners     0.99 to 1.01 ps
-``rec_data``                                    1.00 to 1.67 ps
-``rec_valid``, ``desc_ready``                   1.09 to 1.30 ps
-``ring_out_data``, ``ring_out_valid``           1.01 to 1.37 ps
-``scan_out``                                    1.00 to 1.23 ps
-=============================================== ====================
+``rec_data``                                    1.00 to 1.44 ps
+``rec_valid``, ``desc_ready``                   1.03 to 1.49 ps
+``ring_out_data``, ``ring_out_valid``           1.00 to 1.25 ps
+``scan_out``                                    1.01 to 1.23 ps
+=============================================== ==============================
 
 Each arc keeps 1.0 ps on its safe side, and the output tables read up to
-0.67 ps more between their loads. The constraints count the SDC's driving
-cells into the port's wire inside the block and take out their drive into
-the view's lumped pin capacitance: a chip top with other drivers gets its
-own drive at the pin, and the part of the port's wire that the driver sees
-differently is not in the view (up to 12.2 ps of wire at ``rec_ready``
-for the SDC's ``BUFx4``, run views-2).
+0.67 ps more between their loads (run full-12; not measured again on
+full-14). The constraints count the
+SDC's driving cells into the port's wire inside the block and take out
+their drive into the view's lumped pin capacitance: a chip top with other
+drivers gets its own drive at the pin, and the part of the port's wire
+that the driver sees differently is not in the view (up to 12.2 ps of
+wire at ``rec_ready`` for the SDC's ``BUFx4``, run views-2).
 
 Register ring
 -------------
@@ -313,19 +312,20 @@ use until they are written again or the core is reset.
 Scan
 ----
 
-The chains of run full-12 (as run full-11's):
+The chains of run full-14:
 
 ============= =========================================================================
 Item          Value
 ============= =========================================================================
-chains        12, ``scan_in[n]`` to ``scan_out[n]``; 1,096 flops in chains 1 to 4 and
-              1,095 in the others (13,144 flops)
+chains        12, ``scan_in[n]`` to ``scan_out[n]``; 1,098 flops in chains 1 and 2 and
+              1,097 in the others (13,166 flops)
 inversion     every flop inverts (the scan flops have only QN) and no inverter lies on
               a chain, so a chain of odd length delivers its input inverted
-lockup latch  ``scan_lockup`` (``DLLx1_ASAP7_75t_R``) in chain 0, between its 586 core
+lockup latch  ``scan_lockup`` (``DLLx2_ASAP7_75t_R``) in chain 0, between its 588 core
               flops and its 509 ``ring_clk`` flops
 chain 0 tail  the 509 ``ring_clk`` flops end the chain; its last flop is
-              ``u_ring_node.timeout[1]``, so ``scan_out[0]`` launches on ``ring_clk``
+              ``u_ring_node.counter_copy[112]``, so ``scan_out[0]`` launches on
+              ``ring_clk``
 ``scan_en``   low and static in func; high while shifting, which opens every clock
               gate and disables the seven memories
 shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
@@ -333,14 +333,14 @@ shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
 
 The chains were traced from the final database (``report_analyses.tcl``,
 ``scan.rpt``), and the scan shift simulation on the final folder passed
-through every chain with these lengths and inversions (run full-12). The
-order of the flops and the last flop of chain 0 change with each layout,
-since the chains are stitched by place and reordered by clock arrival.
+through every chain with these lengths and inversions (run full-14). The order of the flops and the last flop of chain 0 change
+with each layout, since the chains are stitched by place and reordered by
+clock arrival.
 
 Power
 -----
 
-The block has one supply pair. Its pins are the M9 straps (run full-12):
+The block has one supply pair. Its pins are the M9 straps (run full-14):
 
 ====== ====== ========= ============ ================================ ============
 Net    Straps Width     Pitch        Centres (x, um)                  Span (y, um)
@@ -356,24 +356,22 @@ macros' M4 supply pins. The chip feeds the block from above M9 onto these
 straps.
 
 Sign-off's static IR check feeds each net over these M9 pins and reads a
-worst drop in run full-12 of 1.75% (11.0 mV of 0.63 V) on VDD and 0.93%
-(5.9 mV) on VSS, against the specification's 3% (18.9 mV). The check takes the workload's power at SS from the final
-netlist and adds 3 mW to each of the seven macros, as the sign-off
-configuration's power section sets. Since the drops of the block and of
-the chip's grid add, the chip's grid to these pins has 1.25% (7.9 mV) left
-within the 3%.
+worst drop in run full-14 of 1.73% (10.9 mV of 0.63 V) on VDD and 1.01%
+(6.3 mV) on VSS, against the specification's 3% (18.9 mV).
+The check takes the workload's power at SS from the final netlist and adds
+3 mW to each of the seven macros, as the sign-off configuration's power
+section sets. Since the drops of the block and of the chip's grid add, the
+chip's grid to these pins has 1.27% (8.0 mV) left within the 3%.
 
-Sign-off's power on the workload at SS is 62.1 mW per block in run
-full-12, 1.32 mW of it leakage (macros included): 20.4 mW of standard cells
-and 41.7 mW of macros, of which 20.7 mW comes from the macros' typical
+Sign-off's power on the workload at SS is 62.8 mW per block in run
+full-14, 1.30 mW of it leakage (macros included): 20.8 mW of standard cells
+and 42.1 mW of macros, of which 21.1 mW comes from the macros' typical
 models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
-instances; run full-4's split of the standard cells was 3.98 mW clock,
-5.97 mW sequential and 10.47 mW combinational).
-That run uses the bench's memory models, whose read data changes in every
-cycle without a read. The idle-to-full check, with models that hold their
-read data as an SRAM does, gives 15.371 mW of standard cells under load and
-2.154 mW idle (14.01%, within the specification's 15%, run full-12; run
-analysis-idle splits run full-8's figure by group).
+instances). That run uses the bench's memory models, whose read
+data changes in every cycle without a read. The idle-to-full check, with
+models that hold their read data as an SRAM does, gives 15.455 mW of
+standard cells under load and 2.039 mW idle (13.19%, within the
+specification's 15%, run full-14).
 
 Memories and their models
 -------------------------
@@ -398,7 +396,7 @@ models that drive zeros                     the scan shift simulation, in which 
 
 What rests on the typical-only view is an estimate: every path that
 starts or ends at a macro at SS and FF (among them the lookup cycle and
-its 12.7 ps, run analysis-lookup), the macros' setup and hold, their
+its 11.5 ps at SS), the macros' setup and hold, their
 power (21.0 mW of sign-off's figure), and the hand-off views' arcs through
 the macros.
 
@@ -461,23 +459,29 @@ compared with each new build by sign-off.
 Known limits
 ------------
 
-* Timing meets with little margin (run full-12's sign-off): setup by
-  +8.8 ps at SS, hold by +4.2 ps at FF in both modes; at SS the key
-  macros into cycle 5 meet by 11.4 ps, the update loop by 11.0 ps and the
-  stash CAM by 18.5 ps (``report_analyses.tcl``).
-* Hold inside the block meets by 4.2 ps at FF on the block's own
-  extraction and tree. A chip that times the block flat, with its own
+* Timing meets with little margin (run full-14's sign-off): setup by
+  +10.2 ps at SS, hold by +1.7 ps at FF in shift and +5.3 ps in func; at SS
+  the key macros into cycle 5 meet by 11.5 ps, the update loop by 12.5 ps
+  and the stash CAM by 10.2 ps (``report_analyses.tcl``).
+* Hold inside the block meets by 1.7 ps (shift) and 5.3 ps (func) at FF on the block's
+  own extraction and tree. A chip that times the block flat, with its own
   clock tree ahead of the pins, extraction of the wires above the block
   and its own variation, may read hold inside the block a few picoseconds
   lower. The one-slice top times the block's port paths, flat and from
   the views; the block's inner paths under a chip's own tree and
   extraction were not timed.
-* The clock tree meets its limits by 10.8 ps of insertion (339.2 ps
-  against 350) and 5.7 ps of skew (74.3 ps against 80) for ``clk`` at SS,
-  macros included (run full-12). The latencies above spread over 67.1 ps
-  between the registers at SS (midpoints).
-* The idle-to-full power ratio is 14.01% against the specification's 15%
-  (run full-12), with 0.99 points of margin.
+* The clock tree of ``clk`` at SS, macros included, misses both of its
+  limits: 385.4 ps of insertion against 350 and 112.0 ps of skew against
+  80 (the latest and the earliest late arrival, ``report_analyses.tcl``;
+  the own clock tree check fails on them, as does sign-off's clocks
+  check on 68.0 ps of clock slew at TT and 50.8 ps of skew among the
+  port registers). The 151 clock pins past 350 ps are
+  the insert engine's ``carry_reverse`` flops, the join unit's
+  ``input_forward`` and ``input_reverse`` flops, the ingress's
+  ``pkt_data`` flops and three spare flops. The latencies above spread
+  over 104.3 ps between the registers at SS (midpoints).
+* The idle-to-full power ratio is 13.19% against the specification's 15%
+  (run full-14), with 1.81 points of margin.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).

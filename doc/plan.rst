@@ -367,7 +367,7 @@ RTL freeze
 
 The RTL was first frozen at commit 6d078e6, frozen again at commit
 4abb197 after one change that sign-off's rtl check called for, and is
-frozen now after the change of rows R3-1 to R3-3
+frozen now at commit fdcee06 after the change of rows R3-1 to R3-3
 (the stash return, the sweeper's skips and deferred invalidation, and the
 held snapshot index), whose full pass is run full-14. The changes
 that the first full pass called for, each with its cause, are rows P-2 to

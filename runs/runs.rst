@@ -608,3 +608,23 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,534.7
      - full-13.rst
+   * - rtl-2
+     - 36b04b4 (release 1.1 RTL), fdcee06 (changed RTL)
+     - bench only: the new tests on both RTLs, and sign-off's lock, design, bench, mutants and coverage on the changed RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - rtl-2.rst
+   * - full-14
+     - fdcee06 (RTL), aaf49ed (flow)
+     - the changed RTL from an empty build folder to the views, signoff --record and the own checks; clk's tree over its limits (sign-off's clocks check and two own checks fail), not released
+     - +10.2 (SS, sign-off)
+     - 0
+     - +1.7 (FF, shift, sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,847
+     - full-14.rst
