@@ -8,9 +8,11 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures of release 1.2 come from run full-14's final layout, its
-extraction, views and sign-off unless another run is named. Three scripts
-give the figures again for any final folder:
+The figures come from run full-14's final layout, its extraction, views
+and sign-off unless another run is named. That layout, of the RTL that
+release 1.2 is to carry, misses the clock tree limits and is not released
+(Known limits); release 1.1's notes are those of commit c6ecbb0. Three
+scripts give the figures again for any final folder:
 
 * ``flow/report_pins.tcl`` gives every port's edge, layer and place, by
   bus with its range and pitch, and the supply pins
