@@ -126,6 +126,58 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaf_cuts leaves over $leaf_span um cut in two"
 
+# LEAF BUFFERS AT THEIR SINKS
+# The builder can leave a leaf buffer outside its sinks' box: in run full-14
+# clkbuf_2_0_0 of the victim_reverse gate stood 22 um right of its twelve
+# registers, so that its leaf took 3.4 kohm of wire on M2 and M3 and read
+# 68.0 ps of clock slew at TT after routing, where the clocks item allows
+# 60 (the estimate at the tree had 59.2 ps at SS). A leaf buffer more than
+# leaf_slack um outside its sinks' box moves to their centre.
+set leaf_slack 5.0
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]] || [string match ICG* [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  lassign [$inst getLocation] x y
+  set slack [expr {round($leaf_slack * $dbu)}]
+  if {$x >= [lindex $xs 0] - $slack && $x <= [lindex $xs end] + $slack &&
+      $y >= [lindex $ys 0] - $slack && $y <= [lindex $ys end] + $slack} {
+    continue
+  }
+  set total_x 0
+  set total_y 0
+  foreach sx $xs sy $ys {
+    incr total_x $sx
+    incr total_y $sy
+  }
+  $inst setLocation [expr {$total_x / [llength $xs]}] [expr {$total_y / [llength $ys]}]
+  incr leaf_moves
+}
+puts "cts: $leaf_moves leaf buffers moved to their sinks' centre"
+
 # GATE DRIVERS
 # A gate stands near the root and its output wire runs to its subtree's
 # first buffer. An ICGx4 driving such a wire gave the latest branches of run
@@ -174,6 +226,143 @@ if {$gate_drive_span > 0} {
   }
 }
 puts "cts: $gate_drivers gates over $gate_drive_span um given a driver"
+
+# REPEATERS ON LONG CLOCK WIRES
+# A tree buffer with one load far away drives a long unrepeated wire. In run
+# full-14 the gate drivers' wires ran 70 to 142 um, and the routed ones
+# carried up to 1.6 times the resistance and 1.7 times the capacitance that
+# the tree's estimate on M5 gives: after clkbuf_gate_driver_37 (110 um to
+# its load) the extraction read 183 ps of slew at the load against 75 on
+# the estimate, and the branch arrived 46 ps later than estimated, the
+# latest of the tree (385.4 ps against the specification's 350). The global
+# route's estimate read 388.3 ps there. Such a wire is cut into equal parts
+# of at most repeat_span um of Manhattan length, with an LVT BUFx16f at each
+# cut. A cut stands inside the pair's box, and so on a shortest route, off
+# the macros and inside the core; a cut with no such place within a quarter
+# of the length of its share is left out.
+set repeat_span [expr {[info exists ::env(REPEAT_SPAN)] ? $::env(REPEAT_SPAN) : 80.0}]
+set repeat_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set core [$block getCoreArea]
+set repeat_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend repeat_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc repeat_point_free {x y} {
+  global repeat_blocks core dbu
+  set margin [expr {5 * $dbu}]
+  if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
+    return 0
+  }
+  foreach box $repeat_blocks {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+# A free point for the cut at share t of the way from (x0, y0) to (x1, y1),
+# or none. Every point of the pair's box lies on a shortest route, so the
+# points whose distance from the driver is the cut's are tried first, from
+# the straight line outwards, then the same at distances up to a quarter of
+# the length before and after the cut.
+proc repeat_point {x0 y0 x1 y1 t} {
+  global dbu
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set length [expr {$dx + $dy}]
+  set step [expr {2 * $dbu}]
+  set shifts {0}
+  for {set shift $step} {$shift <= 0.25 * $length} {incr shift $step} {
+    lappend shifts $shift [expr {-$shift}]
+  }
+  foreach shift $shifts {
+    set along [expr {$t * $length + $shift}]
+    set low [expr {max(0, $along - $dy)}]
+    set high [expr {min($dx, $along)}]
+    if {$low > $high} {
+      continue
+    }
+    set centre [expr {min($high, max($low, $t * $dx))}]
+    set offsets {0}
+    for {set offset $step} {$offset <= $high - $low} {incr offset $step} {
+      lappend offsets $offset [expr {-$offset}]
+    }
+    foreach offset $offsets {
+      set u [expr {$centre + $offset}]
+      if {$u < $low || $u > $high} {
+        continue
+      }
+      set point [list [expr {round($x0 + $sx * $u)}] [expr {round($y0 + $sy * ($along - $u))}]]
+      if {[repeat_point_free {*}$point]} {
+        return $point
+      }
+    }
+  }
+  return {}
+}
+set repeaters 0
+set repeat_skips 0
+if {$repeat_span > 0} {
+  set long_nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|delaybuf_|clock_group_buffer_)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$length > $repeat_span} {
+      lappend long_nets [list $inst [lindex $loads 0] $length]
+    }
+  }
+  foreach item $long_nets {
+    lassign $item inst load length
+    set parts [expr {int(ceil($length / $repeat_span))}]
+    lassign [$inst getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set points {}
+    for {set part 1} {$part < $parts} {incr part} {
+      set point [repeat_point $x0 $y0 $x1 $y1 [expr {double($part) / $parts}]]
+      if {$point eq ""} {
+        incr repeat_skips
+      } else {
+        lappend points $point
+      }
+    }
+    # Each repeater takes the load from the one before.
+    set net [[$inst findITerm Y] getNet]
+    foreach point $points {
+      set repeater [odb::dbInst_create $block $repeat_master "clock_repeater_$repeaters"]
+      set repeater_net [odb::dbNet_create $block "clock_repeater_$repeaters"]
+      $repeater_net setSigType CLOCK
+      $load disconnect
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeater_net
+      $load connect $repeater_net
+      $repeater setLocation {*}$point
+      $repeater setPlacementStatus PLACED
+      set net $repeater_net
+      incr repeaters
+    }
+  }
+}
+puts "cts: $repeaters repeaters on clock wires over $repeat_span um, $repeat_skips cuts left out on macros"
 
 # TRUNK IN SLVT
 # Every register waits for the levels above the gates and groups: the port

@@ -23,7 +23,7 @@ GDS_RUN = GDS_DEF=$(1)/$(TOP).def GDS_OUTPUT=$(1)/$(TOP).gds GDS_LOG=$(1).gds.lo
 # extraction, then applied to the routed database, with no new route.
 .PHONY: leakage
 leakage: $(OUT)/leakage.hash
-$(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/clock_edges.tcl flow/leakage_recovery.tcl flow/macro_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
+$(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/clock_edges.tcl flow/leakage_recovery.tcl flow/register_clock_trim.tcl flow/macro_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
 	$(STAGE) leakage $@ $(OUT)/route_detail.odb $(filter-out $<,$^) -- sh -c 'LEAKAGE_STEP=choose $(OPENROAD) -log $(OUT)/leakage_choose.log flow/leakage.tcl && LEAKAGE_STEP=apply $(OPENROAD) -log $(OUT)/leakage_apply.log flow/leakage.tcl && $(call CHECK_CELLS,$(OUT)/leakage.odb,$(OUT)/leakage.cells.rpt) && $(call CHECK_VT,$(OUT)/leakage.odb,$(OUT)/leakage.vt.rpt)'
 
 # The closing ECO round on the leakage stage's database and its extraction

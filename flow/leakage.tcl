@@ -38,7 +38,7 @@ set setup_margin_ps 10
 file mkdir $leakage_dir
 
 if {$step eq "choose"} {
-  foreach path [list $input $rules $lib_dir/dont_use.txt $::env(FLOW_DIR)/macro_clock_trim.tcl $::env(FLOW_DIR)/setup_by_flavour.tcl] {
+  foreach path [list $input $rules $lib_dir/dont_use.txt $::env(FLOW_DIR)/register_clock_trim.tcl $::env(FLOW_DIR)/macro_clock_trim.tcl $::env(FLOW_DIR)/setup_by_flavour.tcl] {
     if {![file isfile $path]} {
       utl::error FLW 501 "leakage: missing input $path"
     }
@@ -77,8 +77,8 @@ if {$step eq "choose"} {
   incr kept [repair_slew_by_flavour leakage $slew_hold_margin_ps]
   report_corner_slacks "leakage: extracted, after the slew swaps"
 
-  # MACRO CLOCK TRIM AND SETUP BY FLAVOUR
-  # Both change flavours only, and are made here rather than in the ECO
+  # CLOCK TRIMS AND SETUP BY FLAVOUR
+  # All three change flavours only, and are made here rather than in the ECO
   # round: once the round's incremental global route has started, it routes
   # again every net of a cell whose master changes, a change of flavour
   # too. In run full-10 the round trimmed a key-way macro's clock buffer
@@ -91,6 +91,9 @@ if {$step eq "choose"} {
   # +10.6 and +4.1 ps. Here the list is applied to the routed database with
   # no route, so the trimmed clock reaches the ECO round as extracted, and
   # setup is brought to the round's margin with the exact wires.
+  source $::env(FLOW_DIR)/register_clock_trim.tcl
+  incr kept $register_trim_swaps
+  report_corner_slacks "leakage: extracted, after the register clock trim"
   source $::env(FLOW_DIR)/macro_clock_trim.tcl
   incr kept $trim_swaps
   source $::env(FLOW_DIR)/setup_by_flavour.tcl
