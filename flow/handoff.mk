@@ -37,7 +37,7 @@ $(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.tcl flow/clock_edges.tcl flow/scan
 # Setup by flavour on the ECO round's extraction, with no new route.
 .PHONY: swap
 swap: $(OUT)/swap.hash
-$(OUT)/swap.hash: $(OUT)/eco.hash flow/setup_swap.tcl flow/clock_edges.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
+$(OUT)/swap.hash: $(OUT)/eco.hash flow/setup_swap.tcl flow/clock_edges.tcl flow/net_names.tcl flow/final_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
 	$(STAGE) swap $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c 'SWAP_STEP=choose $(OPENROAD) -log $(OUT)/swap_choose.log flow/setup_swap.tcl && SWAP_STEP=apply $(OPENROAD) -log $(OUT)/swap_apply.log flow/setup_swap.tcl && $(call CHECK_CELLS,$(OUT)/swap.odb,$(OUT)/swap.cells.rpt) && $(call CHECK_VT,$(OUT)/swap.odb,$(OUT)/swap.vt.rpt)'
 
 final: $(OUT)/final.hash

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_edges.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 
 # SETUP BY FLAVOUR ON THE ECO ROUND'S DATABASE
 # The ECO round repairs setup on estimates of the nets that it changes, and
@@ -25,13 +26,14 @@ set margin_ps [expr {[info exists ::env(SWAP_MARGIN)] ? $::env(SWAP_MARGIN) : 3}
 file mkdir $swap_dir
 
 if {$step eq "choose"} {
-  foreach path [list $input $rules $lib_dir/dont_use.txt] {
+  foreach path [list $input $rules $lib_dir/dont_use.txt $::env(FLOW_DIR)/final_clock_trim.tcl] {
     if {![file isfile $path]} {
       utl::error FLW 601 "setup_swap: missing input $path"
     }
   }
   file delete -force $swaps
   read_db $input
+  puts "setup_swap: [name_nets_apart [ord::get_db_block]] nets named apart from instances"
   read_corners
   set_parasitics
   define_process_corner -ext_model_index 0 slow_fast
@@ -55,6 +57,9 @@ if {$step eq "choose"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  # The clock trim comes first, so that the setup swaps see its clock.
+  source $::env(FLOW_DIR)/final_clock_trim.tcl
+  report_corner_slacks "setup_swap: extracted, after the clock trim"
   source $::env(FLOW_DIR)/setup_by_flavour.tcl
   setup_by_flavour setup_swap $margin_ps 3.0
   report_corner_slacks "setup_swap: extracted, after the swaps"
@@ -89,6 +94,7 @@ if {$step eq "choose"} {
   }
   read_db $input
   set block [ord::get_db_block]
+  puts "setup_swap: [name_nets_apart $block] nets named apart from instances"
   set db [ord::get_db]
   set stream [open $swaps r]
   set applied 0
