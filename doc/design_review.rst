@@ -480,8 +480,31 @@ release 1.1's RTL.
        on the latest a gate driver's 37.4 fF wire to its branch's first
        buffer gives a 178.7 ps edge there.
      - serious
-     - None yet: the tree stage needs margin for the route at the balance
-       and a repeater on such wires, and a new pass from the tree on.
-       The layout is not released.
-     - sign-off's clocks check and the own checks ``check_clock_tree``
-       and ``check_clock_edge`` (all fail on run full-14)
+     - The tree stage moves a leaf buffer that lies outside its sinks'
+       box to their centre and cuts every single-load tree wire over
+       80 um into equal parts with a repeater at each cut; the leakage
+       stage, and the setup swap stage with guards for setup, hold in both
+       modes and the clock's earliest register, make the tree cells above
+       registers later than 340 ps, and the drivers of clock pins with
+       more than 60 ps of slew, one flavour faster on their extraction.
+     - run full-15: ``check_clock_tree`` on the final extraction reads
+       339.7 ps of insertion and 66.6 ps of skew, ``check_clock_edge``
+       passes, and sign-off's port-register skew passes; its clock slew
+       at TT still misses at one pin (61.4 ps), since the trims judge slew
+       at SS
+   * - P-22
+     - The tree stage names each clock repeater's output net like the
+       repeater. A SPEF node of such a net reads as a pin of the instance,
+       so OpenSTA dropped those nodes (STA-1652) and timed the 48 nets
+       with broken networks: in run full-15 the leakage stage's clock trim
+       read clk's latest register at 338.7 ps and the ECO round's shift
+       hold repair +4.1 ps at FF, where the same layout with the nets
+       renamed reads 351.9 ps and -1.1 ps.
+     - serious
+     - The setup swap stage renames every net whose name is an instance's
+       before its extraction and before it saves, and trims the tree and
+       raises shift hold by flavour on its own extraction. The leakage
+       stage and the ECO round still read the repeater nets so in a build
+       from empty, since the tree stage keeps the names; naming the nets
+       apart at the tree stage needs a new pass from the tree on.
+     - run full-15's setup swap stage (no STA-1652 in its reads)

@@ -8,11 +8,13 @@ register ring on its north edge. This note gives what the chip top needs to
 place, connect, clock, power and test the block. The behaviour at the ports
 is specified in the interface note (Fulvetta-FPE interface).
 
-The figures come from run full-14's final layout, its extraction, views
-and sign-off unless another run is named. That layout, of the RTL that
-release 1.2 is to carry, misses the clock tree limits and is not released
-(Known limits); release 1.1's notes are those of commit c6ecbb0. Three
-scripts give the figures again for any final folder:
+The figures come from run full-15's final layout, its extraction, views
+and sign-off where run full-15 is named, and from run full-14's, whose
+placement and pins run full-15 kept, where run full-14 is named.
+Run full-15's layout, of the RTL that release 1.2 is to carry, fails
+sign-off on two items and is not released (Known limits); release 1.1's
+notes are those of commit c6ecbb0. Three scripts give the figures again
+for any final folder:
 
 * ``flow/report_pins.tcl`` gives every port's edge, layer and place, by
   bus with its range and pitch, and the supply pins
@@ -81,7 +83,7 @@ Clock            Period       Notes
 
 The chip balances its own clock to the block's latency. Arrivals of the
 rising edge at the block's register clock pins, from the clock port with
-the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-14's
+the SDC's driving cell (``BUFx4``) and its 5% derates, on run full-15's
 extraction (``report_analyses.tcl``, one corner a session, with the one
 SPEF that serves both corners):
 
@@ -97,56 +99,57 @@ SPEF that serves both corners):
    * - ``clk``
      - SS
      - 12,729
-     - 267.7 (234.1 to 330.8)
-     - 315.2 (273.4 to 385.4)
-     - 291.5 (253.8 to 358.1)
+     - 266.2 (233.6 to 290.2)
+     - 313.5 (273.1 to 339.7)
+     - 289.8 (253.3 to 315.0)
    * - ``clk``
      - FF
      - 12,729
-     - 175.3 (153.7 to 231.2)
-     - 204.8 (178.2 to 267.6)
-     - 190.0 (166.0 to 249.4)
+     - 174.2 (155.3 to 199.9)
+     - 203.7 (180.8 to 232.6)
+     - 188.9 (168.0 to 216.3)
    * - ``ring_clk``
      - SS
      - 514
-     - 131.7 (121.6 to 147.6)
-     - 156.0 (142.0 to 171.8)
-     - 143.9 (131.8 to 159.7)
+     - 131.2 (119.1 to 144.4)
+     - 155.4 (139.0 to 170.1)
+     - 143.3 (129.0 to 156.2)
    * - ``ring_clk``
      - FF
      - 514
-     - 86.4 (76.1 to 99.2)
-     - 102.2 (88.8 to 115.2)
-     - 94.3 (82.4 to 107.2)
+     - 86.0 (74.4 to 96.3)
+     - 101.8 (86.9 to 115.1)
+     - 93.9 (80.7 to 105.6)
 
 All values are in ps. The midpoint means are the mean arrivals from which
-the port budgets count; sign-off's clocks check reads the same mean for
-``clk`` at SS (291.5 ps), and the other three were not compared. The seven macros' clock pins are not in the table: at SS
-their late arrivals lie between 285.9 and 321.0 ps, inside the registers'
-window, where the leakage stage trims their clock buffers. The Liberty
-views carry the same tree as clock-tree arcs (shortest to longest, rise
-and fall, without the driving cell, the shortest with the early derate and
-the longest with the late one): ``clk`` 226.6 to 403.4 ps at SS and 150.1
-to 281.1 ps at FF, ``ring_clk`` 98.2 to 156.3 ps and 68.0 to 114.4 ps.
+the port budgets count; the report also prints sign-off's own mean
+arrival, 289.8 ps for ``clk`` at SS, the same as the midpoint mean. The seven macros' clock pins are not in the table:
+at SS their late arrivals lie between 277.1 and 326.8 ps, inside the
+registers' window. The Liberty views carry the same tree as clock-tree
+arcs (shortest to longest, rise and fall, without the driving cell, the
+shortest with the early derate and the longest with the late one):
+``clk`` 226.0 to 353.6 ps at SS and 151.7 to 241.8 ps at FF, ``ring_clk``
+95.7 to 154.0 ps and 66.4 to 114.1 ps (``report_views.tcl`` on the
+committed views of run full-15).
 
 Clock edges and skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing is closed for any edge at each clock port from a ``BUFx4``'s to
-an ideal one, in both modes at SS and FF: sign-off times the SDC's
-``BUFx4``, and the own check ``check_clock_edge`` times late arrivals
-from the ``BUFx4`` with early ones from an ideal edge, flat on the final
-extraction (run full-14). The check fails on clk's tree, whose skew at an
-ideal edge is over the 80 ps limit at both corners (Known limits):
+The own check ``check_clock_edge`` times late arrivals from the SDC's
+``BUFx4`` with early ones from an ideal edge at each clock port, flat on
+the final extraction, in both modes at SS and FF; it passes on run
+full-15's layout. Sign-off times the SDC's ``BUFx4`` alone, and fails
+one port hold in shift at FF (Known limits), which the own check does
+not see (where the two differ was not traced):
 
 ========== ======= ============ ============ ==============================
 Mode       Corner  Setup (ps)   Hold (ps)    ``clk`` at an ideal edge
 ========== ======= ============ ============ ==============================
-``func``   SS      +9.85        +35.31       375.4 ps insertion, 112.0 ps
+``func``   SS      +3.47        +24.49       329.7 ps insertion, 66.6 ps
                                              skew
-``func``   FF      +177.69      +5.32        262.9 ps, 89.4 ps
-``shift``  SS      +868.92      +28.80       375.4 ps, 112.0 ps
-``shift``  FF      +939.52      +3.63        262.9 ps, 89.4 ps
+``func``   FF      +181.73      +2.23        227.9 ps, 51.9 ps
+``shift``  SS      +885.78      +24.49       329.7 ps, 66.6 ps
+``shift``  FF      +946.31      +2.23        227.9 ps, 51.9 ps
 ========== ======= ============ ============ ==============================
 
 In ``func`` the two clocks are asynchronous and every path between them is
@@ -203,7 +206,7 @@ handshakes with held data, bounded inside the block at 1000 ps in each
 direction.
 
 Port timing of the committed hand-off views (``views/``, written by
-``make views`` from run full-14's final layout). The views are timing models
+``make views`` from run full-15's final layout). The views are timing models
 of the block with its clock tree inside, so the constraints count from the
 edge at the clock port. Each mode and corner is a pair of Liberty files, a
 max library for late paths and a min library for early ones, which a chip
@@ -220,15 +223,15 @@ the early ones. Worst values over each bus in func, in ps
 ======================= ============= ============= ============= =============
 Port                    SS setup      SS hold       FF setup      FF hold
 ======================= ============= ============= ============= =============
-``desc_data``           22.4          206.4         -47.7         154.2
-``desc_valid``          215.6         143.0         96.5          123.8
-``rec_ready``           117.4         189.0         74.5          144.4
-``ring_in_data``        682.7         37.0          340.7         36.9
-``ring_in_valid``       718.0         11.8          335.9         16.9
-``ring_id``             693.2         -71.8         335.8         -7.0
-``scan_in``             -13.1         153.4         -56.7         133.8
-``rst_n``               53.1          --            27.0          --
-``ring_rst_n``          90.4          --            43.7          --
+``desc_data``           1.4           192.7         -48.2         151.4
+``desc_valid``          207.0         143.7         88.8          124.3
+``rec_ready``           114.5         165.4         83.1          132.7
+``ring_in_data``        666.1         36.8          324.9         36.7
+``ring_in_valid``       725.7         2.8           344.8         7.9
+``ring_id``             699.0         -74.9         341.1         -9.5
+``scan_in``             -23.4         156.8         -61.1         136.8
+``rst_n``               53.7          --            27.2          --
+``ring_rst_n``          84.3          --            41.4          --
 ======================= ============= ============= ============= =============
 
 Clock to output in func, the min library's least to the max library's
@@ -237,24 +240,24 @@ greatest value over each bus:
 ======================= ====================== ======================
 Port                    SS clock to output     FF clock to output
 ======================= ====================== ======================
-``desc_ready``          410.5 to 483.5         243.4 to 284.5
-``rec_valid``           556.7 to 666.6         320.7 to 379.8
-``rec_data``            404.9 to 707.5         248.7 to 391.7
-``ring_out_valid``      264.2 to 313.8         157.3 to 184.8
-``ring_out_data``       245.7 to 538.2         140.0 to 275.4
-``scan_out``            352.2 to 467.1         215.9 to 282.7
+``desc_ready``          413.1 to 486.9         244.4 to 286.0
+``rec_valid``           570.0 to 681.8         320.1 to 381.2
+``rec_data``            418.5 to 677.0         253.7 to 372.5
+``ring_out_valid``      268.5 to 321.6         158.3 to 186.5
+``ring_out_data``       242.0 to 549.1         138.1 to 295.4
+``scan_out``            362.9 to 477.5         222.1 to 287.0
 ======================= ====================== ======================
 
 The reset inputs have setup arcs only: they are bounded at 1000 ps from
 the port without the clock latency, and the arcs count that way too.
-``scan_out[0]`` is timed against ``ring_clk`` (288.7 to 369.1 ps at SS in
+``scan_out[0]`` is timed against ``ring_clk`` (289.6 to 369.5 ps at SS in
 func, counted from its register's clock pin, as the block's crossing bound
 counts it). The shift views (``fulvetta_fpe_shift_SS_max.lib`` and
 ``_min.lib`` and the same at FF, with their top SDC) time every port at
-10 ns on both clocks with ``scan_en`` high. Their arcs equal the func ones
-within 0.1 ps but for ``scan_out[0]``, which counts from the clock port
-there (404.3 to 484.7 ps at SS), and the hold of ``rec_ready`` at FF
-(136.3 ps against 144.4 ps).
+10 ns on both clocks with ``scan_en`` high. On run full-14's views their
+arcs equalled the func ones within 0.1 ps but for ``scan_out[0]``, which
+counts from the clock port there, and the hold of ``rec_ready`` at FF;
+the shift views of run full-15 were not compared so.
 
 The descriptor inputs must hold for up to 206.4 ps after the clock edge at
 ``clk`` at SS, because the block's registers see that edge through its
@@ -262,18 +265,18 @@ tree, late by 5%.
 
 At a top of one slice that reads each pair with ``-max`` and ``-min``
 (``tests/top/run.sh``, which ``make own-checks`` runs), every port path of
-both modes reads between 0.99 and 1.49 ps less slack than
+both modes reads between 0.99 and 1.30 ps less slack than
 flat timing of the block on its SPEF, setup and hold at SS and FF (run
-full-14, 3,958 port paths). By port group:
+full-15, 3,958 port paths). By port group:
 
 =============================================== ==============================
 Ports                                           View less than flat
 =============================================== ==============================
 inputs, every group, both modes and corners     0.99 to 1.01 ps
-``rec_data``                                    1.00 to 1.44 ps
-``rec_valid``, ``desc_ready``                   1.03 to 1.49 ps
-``ring_out_data``, ``ring_out_valid``           1.00 to 1.25 ps
-``scan_out``                                    1.01 to 1.23 ps
+``rec_data``                                    1.00 to 1.30 ps
+``rec_valid``, ``desc_ready``                   1.00 to 1.27 ps
+``ring_out_data``, ``ring_out_valid``           1.01 to 1.23 ps
+``scan_out``                                    1.01 to 1.24 ps
 =============================================== ==============================
 
 Each arc keeps 1.0 ps on its safe side, and the output tables read up to
@@ -314,7 +317,7 @@ use until they are written again or the core is reset.
 Scan
 ----
 
-The chains of run full-14:
+The chains of run full-15:
 
 ============= =========================================================================
 Item          Value
@@ -335,7 +338,7 @@ shift clocks  ``clk`` and ``ring_clk`` at 100 MHz, in phase, from the tester
 
 The chains were traced from the final database (``report_analyses.tcl``,
 ``scan.rpt``), and the scan shift simulation on the final folder passed
-through every chain with these lengths and inversions (run full-14). The order of the flops and the last flop of chain 0 change
+through every chain with these lengths and inversions (run full-15). The order of the flops and the last flop of chain 0 change
 with each layout, since the chains are stitched by place and reordered by
 clock arrival.
 
@@ -358,22 +361,23 @@ macros' M4 supply pins. The chip feeds the block from above M9 onto these
 straps.
 
 Sign-off's static IR check feeds each net over these M9 pins and reads a
-worst drop in run full-14 of 1.73% (10.9 mV of 0.63 V) on VDD and 1.01%
-(6.3 mV) on VSS, against the specification's 3% (18.9 mV).
+worst drop in run full-15 of 1.63% (10.3 mV of 0.63 V) on VDD and 0.97%
+(6.1 mV) on VSS, against the specification's 3% (18.9 mV).
 The check takes the workload's power at SS from the final netlist and adds
 3 mW to each of the seven macros, as the sign-off configuration's power
 section sets. Since the drops of the block and of the chip's grid add, the
-chip's grid to these pins has 1.27% (8.0 mV) left within the 3%.
+chip's grid to these pins has 1.37% (8.6 mV) left within the 3%.
 
-Sign-off's power on the workload at SS is 62.8 mW per block in run
-full-14, 1.30 mW of it leakage (macros included): 20.8 mW of standard cells
+Sign-off's power on the workload at SS is 63.2 mW per block in run
+full-15, 1.36 mW of it leakage (macros included): 21.0 mW of standard cells
 and 42.1 mW of macros, of which 21.1 mW comes from the macros' typical
 models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
 instances). That run uses the bench's memory models, whose read
 data changes in every cycle without a read. The idle-to-full check, with
-models that hold their read data as an SRAM does, gives 15.455 mW of
-standard cells under load and 2.039 mW idle (13.19%, within the
-specification's 15%, run full-14).
+models that hold their read data as an SRAM does, gave 15.455 mW of
+standard cells under load and 2.039 mW idle on run full-14's layout
+(13.19%, within the specification's 15%); on run full-15's it had not
+finished when this note was written.
 
 Memories and their models
 -------------------------
@@ -461,29 +465,33 @@ compared with each new build by sign-off.
 Known limits
 ------------
 
-* Timing meets with little margin (run full-14's sign-off): setup by
-  +10.2 ps at SS, hold by +1.7 ps at FF in shift and +5.3 ps in func; at SS
-  the key macros into cycle 5 meet by 11.5 ps, the update loop by 12.5 ps
-  and the stash CAM by 10.2 ps (``report_analyses.tcl``).
-* Hold inside the block meets by 1.7 ps (shift) and 5.3 ps (func) at FF on the block's
-  own extraction and tree. A chip that times the block flat, with its own
+* Run full-15 fails sign-off on two items. In ``shift`` at FF the hold
+  of ``scan_out[0]`` from ``u_ring_node.counter_copy[112]`` (a
+  ``ring_clk`` register) misses by 0.69 ps against the top SDC's port
+  budget, which counts from the register at ``clk``'s mean arrival with
+  50 ps of hold uncertainty between the clocks. One clock pin
+  (``u_join.input_valid``) reads 61.4 ps of clock slew at TT against
+  sign-off's 60. Neither is mended in the views of this note.
+* Timing meets with little margin elsewhere (run full-15's sign-off):
+  setup by +3.5 ps at SS, hold by +2.2 ps at FF in func; at SS the key
+  macros into cycle 5 meet by 12.2 ps, the update loop by 10.5 ps and the
+  stash CAM by 5.8 ps (``report_analyses.tcl``).
+* Hold inside the block meets by 2.2 ps at FF in func on the block's own
+  extraction and tree. A chip that times the block flat, with its own
   clock tree ahead of the pins, extraction of the wires above the block
   and its own variation, may read hold inside the block a few picoseconds
   lower. The one-slice top times the block's port paths, flat and from
   the views; the block's inner paths under a chip's own tree and
   extraction were not timed.
-* The clock tree of ``clk`` at SS, macros included, misses both of its
-  limits: 385.4 ps of insertion against 350 and 112.0 ps of skew against
-  80 (the latest and the earliest late arrival, ``report_analyses.tcl``;
-  the own clock tree check fails on them, as does sign-off's clocks
-  check on 68.0 ps of clock slew at TT and 50.8 ps of skew among the
-  port registers). The 151 clock pins past 350 ps are
-  the insert engine's ``carry_reverse`` flops, the join unit's
-  ``input_forward`` and ``input_reverse`` flops, the ingress's
-  ``pkt_data`` flops and three spare flops. The latencies above spread
-  over 104.3 ps between the registers at SS (midpoints).
+* The clock tree of ``clk`` at SS meets its limits on run full-15's
+  extraction by 10.3 ps of insertion (339.7 against 350) and 13.4 ps of
+  skew (66.6 against 80), after flavour trims of the tree on the
+  extraction; the tree as routed read 351.9 ps before the last of them.
+  The latencies above spread over 61.7 ps between the registers at SS
+  (midpoints).
 * The idle-to-full power ratio is 13.19% against the specification's 15%
-  (run full-14), with 1.81 points of margin.
+  (run full-14), with 1.81 points of margin; the check had not finished on
+  run full-15 when this note was written.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).

@@ -628,3 +628,13 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,847
      - full-14.rst
+   * - full-15
+     - fdcee06 (RTL), be698ae and 866651d (flow)
+     - run full-14's placement, then the clock tree stage to the views with repeaters, leaf moves and flavour trims of the tree; signoff --record and the own checks; clk's tree within its limits, sign-off fails shift hold at scan_out[0] and clock slew at TT at one pin, not released
+     - +3.5 (SS, sign-off)
+     - 0
+     - -0.7 (FF, shift, scan_out[0], sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 10,702 (full-14's by the same count: 10,727)
+     - full-15.rst

@@ -20,20 +20,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rec_ready}]
 
 # PORT BUDGETS
-# clk counts from u_flow_table.u_stash.g_entry[6].entry_forward[35]$_DFF_P_/CLK, early 170.85 ps, late 200.91 ps
-# ring_clk counts from u_ring_node.counter_copy[21]$_SDFFE_PN0P_/CLK, early 78.42 ps, late 93.25 ps
-set_input_delay 170.85 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 600.91 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid}]
-set_input_delay 700.91 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_ready scan_in*}]
-set_input_delay 78.42 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
-set_input_delay 4593.25 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+# clk counts from u_flow_table.u_stash.g_entry[8].entry_reverse[96]$_DFF_P_/CLK, early 170.26 ps, late 199.29 ps
+# ring_clk counts from u_ring_node.counter_copy[17]$_SDFFE_PN0P_/CLK, early 77.85 ps, late 92.96 ps
+set_input_delay 170.26 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 599.29 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid}]
+set_input_delay 699.29 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_ready scan_in*}]
+set_input_delay 77.85 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+set_input_delay 4592.96 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
-set_output_delay -170.85 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay 199.09 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready}]
-set_output_delay 299.09 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_data* rec_valid scan_out*}]
-set_output_delay -78.42 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay 4406.75 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -170.26 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay 200.71 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready}]
+set_output_delay 300.71 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_data* rec_valid scan_out*}]
+set_output_delay -77.85 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay 4407.04 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
 
 # EXCEPTIONS
 set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {ring_clk}] 1000.0000

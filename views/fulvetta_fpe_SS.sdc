@@ -20,20 +20,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rec_ready}]
 
 # PORT BUDGETS
-# clk counts from u_flow_table.u_stash.g_entry[10].entry_reverse[35]$_DFF_P_/CLK, early 259.67 ps, late 305.66 ps
-# ring_clk counts from u_ring_node.counter_copy[92]$_SDFFE_PN0P_/CLK, early 108.26 ps, late 129.59 ps
-set_input_delay 259.67 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 705.66 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid}]
-set_input_delay 805.66 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_ready scan_in*}]
-set_input_delay 108.26 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
-set_input_delay 4629.59 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+# clk counts from u_flow_table.u_stash.g_entry[3].entry_head[58]$_DFF_P_/CLK, early 258.19 ps, late 303.83 ps
+# ring_clk counts from u_ring_node.counter_copy[24]$_SDFFE_PN0P_/CLK, early 108.07 ps, late 128.67 ps
+set_input_delay 258.19 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 703.83 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid}]
+set_input_delay 803.83 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_ready scan_in*}]
+set_input_delay 108.07 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+set_input_delay 4628.67 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
-set_output_delay -259.67 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay 94.34 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready}]
-set_output_delay 194.34 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_data* rec_valid scan_out*}]
-set_output_delay -108.26 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay 4370.41 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -258.19 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay 96.17 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready}]
+set_output_delay 196.17 -clock [get_clocks {clk}] -max -add_delay [get_ports {rec_data* rec_valid scan_out*}]
+set_output_delay -108.07 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay 4371.33 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
 
 # EXCEPTIONS
 set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {ring_clk}] 1000.0000

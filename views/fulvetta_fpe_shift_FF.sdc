@@ -28,18 +28,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rec_ready}]
 
 # PORT BUDGETS
-# clk counts from u_flow_table.u_sweeper.epoch[9]$_SDFFE_PP0P_/CLK, early 163.44 ps, late 187.87 ps
-# ring_clk counts from u_ring_node.counter_copy[21]$_SDFFE_PN0P_/CLK, early 78.42 ps, late 93.25 ps
-set_input_delay 163.44 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 2187.87 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 78.42 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
-set_input_delay 2093.25 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+# clk counts from u_flow_table.u_sweeper.epoch[2]$_SDFFE_PP0P_/CLK, early 159.75 ps, late 185.47 ps
+# ring_clk counts from u_ring_node.counter_copy[17]$_SDFFE_PN0P_/CLK, early 77.85 ps, late 92.96 ps
+set_input_delay 159.75 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 2185.47 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 77.85 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+set_input_delay 2092.96 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
-set_output_delay -163.44 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay 1812.13 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay -78.42 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay 1906.75 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -159.75 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay 1814.53 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay -77.85 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay 1907.04 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
 
 # EXCEPTIONS
 set_max_delay -ignore_clock_latency -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}]] 1000.0000

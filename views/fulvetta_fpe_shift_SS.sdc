@@ -28,18 +28,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rec_ready}]
 
 # PORT BUDGETS
-# clk counts from u_flow_table.u_sweeper.clear_index[0]$_SDFFE_PN0P_/CLK, early 242.17 ps, late 284.14 ps
-# ring_clk counts from u_ring_node.counter_copy[92]$_SDFFE_PN0P_/CLK, early 108.26 ps, late 129.59 ps
-set_input_delay 242.17 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 2284.14 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
-set_input_delay 108.26 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
-set_input_delay 2129.59 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+# clk counts from u_flow_table.u_arbiter.write_enable[4]$_SDFF_PP0_/CLK, early 238.79 ps, late 278.02 ps
+# ring_clk counts from u_ring_node.counter_copy[24]$_SDFFE_PN0P_/CLK, early 108.07 ps, late 128.67 ps
+set_input_delay 238.79 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 2278.02 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_data* desc_valid rec_ready scan_in*}]
+set_input_delay 108.07 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
+set_input_delay 2128.67 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_id* ring_in_data* ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
-set_output_delay -242.17 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay 1715.86 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
-set_output_delay -108.26 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay 1870.41 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -238.79 -clock [get_clocks {clk}] -min -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay 1721.98 -clock [get_clocks {clk}] -max -add_delay [get_ports {desc_ready rec_data* rec_valid scan_out*}]
+set_output_delay -108.07 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay 1871.33 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {ring_out_data* ring_out_valid}]
 
 # EXCEPTIONS
 set_max_delay -ignore_clock_latency -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}]] 1000.0000

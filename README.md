@@ -8,9 +8,9 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-14](runs/full-14.png)
+![Routed design, run full-15](runs/full-15.png)
 
-Final layout (run full-14): the six lookup memories in the north row, grouped
+Final layout (run full-15): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
@@ -32,61 +32,67 @@ interface note gives the rules):
 - A core reset during a counter snapshot cannot put one counter's value
   in another's copy: the counter index is held with the word.
 
-Its layout is run full-14, `make gds views THREADS=8` from an empty build
-folder on the RTL of commit fdcee06 and the flow of commit aaf49ed (the
-ECO round reads the pin of a DRT-1231 stop from the router's messages).
-It is not signed off: the clock tree of `clk` misses its limits, and
-`signoff run signoff/fulvetta_fpe.toml --record` had run
-every check but faults and record by the time of this commit, with clocks
-failing. Every other check that had finished passed, among them slack
-in both modes at every corner, drc, lvs and the committed views
-(`rebuilt`, 13 of 13). Its views are the committed ones; the record
-(`runs/signoff.csv`) still holds run full-12's figures, since this run had
-not written its own. The misses:
+Its layout is run full-15: run full-14's databases up to placement
+(`make gds views THREADS=8` from an empty build folder on the RTL of
+commit fdcee06), then the clock tree stage on with the flow of commit
+be698ae (tree and leakage stages) and commit 866651d (setup swap stage).
+Run full-14's own tree had missed its limits (385.4 ps of insertion and
+112.0 ps of skew of `clk` at SS against 350 and 80, design review P-21).
+The tree stage now puts a repeater on every single-load clock wire over
+80 um and moves leaf buffers into their sinks' box, and the leakage and
+setup swap stages make the tree cells above late registers one flavour
+faster on their extraction. On run full-15's final extraction the own
+check `check_clock_tree` reads 339.7 ps of insertion and 66.6 ps of skew,
+and `check_clock_edge` passes in both modes at SS and FF. The committed
+views (`views/`) are run full-15's.
 
-- Sign-off's clocks check: clock slew at TT 68.0 ps (limit 60) at 10 of
-  13,244 clock pins, the worst at `u_flow_table.u_engine.victim_reverse[161]`,
-  in both modes; the skew among the registers of clk's ports 50.8 ps
-  (limit 50) at SS, one of 724 over (`u_ingress.pkt_data[150]`).
-- The own check `check_clock_tree` at SS on the final extraction:
-  insertion 385.4 ps (limit 350) and skew 112.0 ps (limit 80). 151 of
-  12,736 clock pins arrive after 350 ps, in the branches of
-  `u_join.input_reverse` (54), `u_flow_table.u_engine.carry_reverse` (49),
-  `u_join.input_forward` (23), `u_ingress.pkt_data` (22) and three spare
-  flops. On the latest pin the gate driver of `u_carry_reverse_gate`'s
-  third part drives 37.4 fF of wire to the branch's first buffer, which
-  sees a 178.7 ps edge.
-- The own check `check_clock_edge`, both modes: with an ideal edge, clk's
-  tree reads 375.4 ps of insertion and 112.0 ps of skew at SS and 89.4 ps
-  of skew at FF; its setup and hold pass in both modes at both corners
-  (hold +3.63 ps in shift at FF, +5.32 ps in func).
+It is not signed off. `signoff run signoff/fulvetta_fpe.toml --record`
+on run full-15 failed two checks by small margins:
 
-The tree stage's balance ended at 346.5 ps of latest insertion on its
-estimate, so the route's longer clock wires took the tree over the limit
-(design review P-21); the tree needs a new pass from the clock tree stage
-on. This layout is therefore not released. `VERSION` stays 1.1, and
-release 1.1 (run full-13, commit c6ecbb0) stays the signed-off release,
-with the three faults in its RTL. The other own checks passed: banned
-cells, SLVT share, floorplan and chains, the scan shift simulation, the
-idle-to-full power ratio (13.19%), the four-state reset and the one-slice
-top.
+- slack: hold of the output `scan_out[0]` in shift at FF, -0.69 ps, from
+  `u_ring_node.counter_copy[112]` (ring_clk) against the top SDC's port
+  budget, whose reference register is clocked 174.5 ps after the port at
+  FF. The flow's own shift timing at the setup swap stage read +2.0 ps
+  there; where the two differ was not traced, and no stage times port
+  hold on the final SDC.
+- clocks: clock slew at TT, 61.4 ps (limit 60) at one of 13,244 clock
+  pins (`u_join.input_valid`), in both modes. The clock trims judge slew
+  at SS against 60 ps, and that pin read less there.
+
+The port-register skew that run full-14 missed now passes. Every other
+check that had finished by the time of this commit passed, among them
+drc, lvs, routing, ir, power, gatesim, mutants and the committed views
+(`rebuilt`, 13 of 13); the faults and record checks had not ended, so
+the record (`runs/signoff.csv`) still holds run full-12's figures (the
+record of run full-15, `runs/full-15.rst`, lists each check). Of the own
+checks, all that had finished passed; the idle-to-full power ratio had
+not. The layout is therefore not released: `VERSION`
+stays 1.1, and release 1.1 (run full-13, commit c6ecbb0) stays the
+signed-off release, with the three faults in its RTL. A flaw of the flow
+found on the way (design review P-22): the tree stage names each clock
+repeater's net like the repeater, so OpenSTA drops that net's SPEF nodes
+(STA-1652); the leakage stage and the ECO round of run full-15 timed the
+48 repeater nets so, and the setup swap stage renames them before it
+extracts.
 
 Margins of the figures that sit close to their limits, sign-off unless
 another check is named:
 
-| Figure | Limit | 1.1 (run full-12) | 1.2 (run full-14) |
-|---|---|---|---|
-| Setup at SS | 0 | +8.8 ps | +10.2 ps |
-| Hold at FF, shift | 0 | +4.2 ps | +1.7 ps |
-| Hold at FF, func | 0 | +4.2 ps | +5.3 ps |
-| Hold at FF, any clock edge (`check_clock_edge`) | 0 | +4.22 ps | +3.63 ps (the check fails on clk's skew) |
-| clk insertion (own check, SS) | 350 ps | 339.2 ps | 385.4 ps, over the limit |
-| clk skew (own check, SS) | 80 ps | 74.3 ps | 112.0 ps, over the limit |
-| Idle-to-full power ratio (own check) | 15% | 14.01% | 13.19% |
+| Figure | Limit | 1.1 (run full-12) | run full-14 | run full-15 |
+|---|---|---|---|---|
+| Setup at SS | 0 | +8.8 ps | +10.2 ps | +3.5 ps |
+| Hold at FF, shift | 0 | +4.2 ps | +1.7 ps | -0.7 ps at `scan_out[0]`, a miss |
+| Hold at FF, func | 0 | +4.2 ps | +5.3 ps | +2.2 ps |
+| Hold at FF, any clock edge (`check_clock_edge`) | 0 | +4.22 ps | +3.63 ps (the check fails on clk's skew) | +2.23 ps |
+| clk insertion (own check, SS) | 350 ps | 339.2 ps | 385.4 ps, over the limit | 339.7 ps |
+| clk skew (own check, SS) | 80 ps | 74.3 ps | 112.0 ps, over the limit | 66.6 ps |
+| Clock slew at TT (sign-off) | 60 ps | met | 68.0 ps, over the limit | 61.4 ps at one pin, over the limit |
+| Idle-to-full power ratio (own check) | 15% | 14.01% | 13.19% | not finished when this was written |
 
-Figures come from run full-14 (the RTL of commit fdcee06, the flow of
-commit aaf49ed, with sign-off and the own checks as above) unless another
-run is named. Every run has a row in `runs/runs.rst`, and the release note
+Figures in the table below come from run full-14 (the RTL of commit
+fdcee06, the flow of commit aaf49ed, with its sign-off and own checks)
+where its run column says so, and from run full-15 (the flow of commits
+be698ae and 866651d) where it says full-15. Every run has a row in `runs/runs.rst`, and the release note
 (Fulvetta-FPE 1.2 release note, in `doc/`) gives what each release
 changed. The flow's ECO round is a scripted stage with no edits of its
 own for one layout, so no ECO or metal-change script of an earlier layout
@@ -94,29 +100,32 @@ lies outside the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +10.2 ps at SS, hold +5.3 ps at FF in func and +1.7 ps in shift, shift with 40 ps between the clock pins; the clock edge check passes from a `BUFx4`'s edge to an ideal one | full-14 |
-| Ring clock | 100 MHz, asynchronous | met: sign-off's slack check times every path of both clocks in both modes | full-14 |
-| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-14 (sign-off's bench) |
-| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-14 |
-| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-14 |
-| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-14 |
-| SLVT share | at most 32% of instances | 0.9% of instances on the final layout | full-14 |
-| Banned cells | none in any netlist | none after every stage and in the final netlist | full-14 |
+| Core clock | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | extracted, sign-off: setup +3.5 ps at SS, hold +2.2 ps at FF in func; in shift hold misses by 0.7 ps at FF at `scan_out[0]` (sign-off FAIL), with 40 ps between the clock pins; the clock edge check passes from a `BUFx4`'s edge to an ideal one | full-15 |
+| Ring clock | 100 MHz, asynchronous | sign-off's slack check times every path of both clocks in both modes; the one miss is the shift hold of `scan_out[0]` from a ring_clk register | full-15 |
+| Descriptor rate | 500 M descriptors/s | 500 (bench, one descriptor every two cycles) | full-15 (sign-off's bench) |
+| Descriptor input delay | 400 ps | in the SDC, timed by sign-off on the final layout | full-15 |
+| Record output delay | 500 ps | in the SDC, timed by sign-off on the final layout | full-15 |
+| Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-15 |
+| SLVT share | at most 32% of instances | 1.3% of 64,730 instances on the final layout | full-15 |
+| Banned cells | none in any netlist | none after every stage and in the final netlist | full-15 |
 | Idle to full power | at most 15% | 13.19% on the final layout with extracted parasitics at SS (idle 2.039 mW, load 15.455 mW) | full-14 |
-| Clock tree | skew 80 ps, insertion 350 ps | over both limits: 112.0 ps skew, 385.4 ps insertion of clk on the final layout with its SPEF (own check FAIL; ring_clk 29.8 and 171.8 ps); at an ideal edge 112.0 and 375.4 ps at SS; clock slew at TT 68.0 ps at 10 of 13,244 pins (limit 60, sign-off FAIL) | full-14 |
-| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 55.1% on the final layout | full-14 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route, 0 detailed-route violations, 0 in the ECO round's route; sign-off's routing and drc checks pass | full-14 |
-| IR drop | 3% per rail | 1.73% on VDD (10.9 mV) and 1.01% on VSS (6.3 mV), sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-14 |
-| Scan | 12 chains within 10% | 12 chains of 1,097 and 1,098; the shift simulation passes on the final layout | full-14 |
-| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-14 |
-| Coverage | 90% of lines and branches | 100% of lines (819), 99.7% of branches (370 of 371) (sign-off's coverage check) | full-14 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 (96.7%, one more proved equivalent), 19 of 20 (95%) | full-14 |
-| Size | about 48,000 cells, at most 1.5 times the planned 48,000 synthesized | 53,356 synthesized cells by sign-off's count (48,743 without buffers and ties) at stash depth 11; 65,347 instances in the final netlist | full-14 |
+| Clock tree | skew 80 ps, insertion 350 ps | 66.6 ps skew, 339.7 ps insertion of clk on the final layout with its SPEF (own check; ring_clk 31.2 and 170.1 ps); at an ideal edge 66.6 and 329.7 ps at SS, 51.9 ps skew at FF; clock slew at TT 61.4 ps at 1 of 13,244 pins (limit 60, sign-off FAIL) | full-15 |
+| Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 55.0% on the final layout | full-15 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route, 0 detailed-route violations, 0 in the ECO round's route; sign-off's routing and drc checks pass | full-15 |
+| IR drop | 3% per rail | 1.63% on VDD (10.3 mV) and 0.97% on VSS (6.1 mV), sign-off's ir check (static, supplies over the M9 pin shapes of each net) | full-15 |
+| Scan | 12 chains within 10% | 12 chains of 1,097 and 1,098; the shift simulation passes on the final layout | full-15 |
+| Pin edges | descriptors west, records east, ring north | as planned, held by the floorplan check on the final layout | full-15 |
+| Coverage | 90% of lines and branches | 100% of lines (819), 99.7% of branches (370 of 371) (sign-off's coverage check) | full-14; full-15's sign-off passes it on the same RTL and bench |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 (96.7%, one more proved equivalent), 19 of 20 (95%) | full-14; full-15's sign-off passes it with the same survivors, 18 and 97 |
+| Size | about 48,000 cells, at most 1.5 times the planned 48,000 synthesized | 53,356 synthesized cells by sign-off's count (48,743 without buffers and ties) at stash depth 11 (run full-14's synthesis, which run full-15 kept; its size check passes); 64,730 cell instances in run full-15's final layout | full-14, full-15 |
 
-Open: the clock tree of run full-14 (Status), and with it sign-off's
-clocks check. The pending list (`signoff/pending`) is empty: the locked
-limits give the specification's planned size of 48,000 cells, so
-sign-off's size check bounds the synthesized netlist at 72,000.
+Open: sign-off of run full-15, which misses the shift hold of
+`scan_out[0]` at FF by 0.7 ps and the clock slew limit at TT at one pin
+by 1.4 ps (Status); a release run of the commit that closes them; and the
+repeater nets' names at the tree stage (design review P-22). The pending
+list (`signoff/pending`) is empty: the locked limits give the
+specification's planned size of 48,000 cells, so sign-off's size check
+bounds the synthesized netlist at 72,000.
 
 ## Layout of the repository
 
@@ -160,8 +169,9 @@ signoff/fulvetta_fpe.toml --release`): the command refuses both in one run,
 and the Makefile stops on the pair. The target fails unless the verdict is
 `SIGNOFF PASS` and every own check passes. On 15 cores the stages of
 run full-14 took 2 h 53 min from an empty build folder to the views (42
-minutes of it in the detailed route, with the trunk rule), and its
-sign-off had run 1 h 50 min with its faults check still building a gate-level simulation when this record was written.
+minutes of it in the detailed route, with the trunk rule); run full-15's
+stages from the clock tree on took about 3 h (53 minutes in the detailed
+route).
 
 ## Targets of the Makefile
 
@@ -203,7 +213,7 @@ read data holds between reads, as an SRAM does (run power-2).
   the record ports on closing descriptors only, where `rec_ready` has been
   high for 256 cycles; that the queue is then empty is an argument, not a
   proof.
-- Surviving mutants of sign-off's draw (run full-14):
+- Surviving mutants of sign-off's draw (runs full-14 and full-15):
   - 97 (`sweep_index[1]` inverted, the change of mutant 95 of the earlier
     draw) is proved to change no output of the flow table (`make formal`,
     in three machine-checked parts whose joining over time is argued in
@@ -239,17 +249,26 @@ read data holds between reads, as an SRAM does (run power-2).
   3 mW a macro.
 - M8 straps stand only over the macros, since M8 over the rails stops the
   grid generator (PDN-0179).
-- The clock tree misses its insertion and skew limits on full-14's layout
-  (Status), though it met them on full-12's (339.2 ps, 74.3 ps). The tree
-  stage balances on placement estimates up to the limit (346.5 ps on
-  full-14's), with no margin for the route, and a gate driver that drives
-  a long wire to its branch's first buffer is not repeated, so a slow
-  route of such a wire takes its branch over the limit. The balance's
-  rounds interact (each hoist loads the level above), so its result
-  depends on the placement. The macros' clock buffers are hung from
-  estimates at the tree stage and trimmed only by flavour in the leakage
-  stage (three levels at most), so a macro whose clock is too late for an
-  SLVT path stays late.
+- The clock tree meets its limits on run full-15's layout only after the
+  flavour trims on the extraction (351.9 ps of insertion before the setup
+  swap stage's trim, 339.7 after). The tree stage still balances on
+  placement estimates, which read long clock wires early; the repeaters
+  shorten those wires, but the estimate at the tree (342.1 ps) and the
+  global route's (374.1 ps) still lay on either side of the extraction's
+  351.9 ps at the setup swap stage (after the leakage stage's 11 swaps). The balance's rounds interact (each hoist loads the
+  level above), so its result depends on the placement. The macros'
+  clock buffers are hung from estimates at the tree stage and trimmed only
+  by flavour in the leakage stage (three levels at most), so a macro whose
+  clock is too late for an SLVT path stays late.
+- The clock trims judge clock slew at SS against 60 ps, and sign-off's
+  limit holds at TT, where one pin of run full-15 read 61.4 ps.
+- No stage repairs port hold against the final SDC, whose port budgets
+  take the register at the mean clock arrival of the final tree as their
+  reference; in run full-15 sign-off read -0.7 ps of shift hold at
+  `scan_out[0]` at FF, where the setup swap stage's own shift timing read
+  +2.0 ps.
+- The leakage stage and the ECO round of run full-15 timed the 48 clock
+  repeater nets with SPEF nodes dropped (design review P-22).
 - The trunk rule made the detailed route slower (69 minutes against 26
   in run full-12, one guide-tile round on 19 violations taking 21.7
   minutes on one thread, and 42 minutes in run full-14) and raised its
