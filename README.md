@@ -180,8 +180,8 @@ route).
 | `make all` | approved list, synthesis, floorplan, scan, grid, placement with spare cells, clock tree, routing, leakage, ECO round, setup swaps, final files, GDS, hand-off views, checks and the picture |
 | `make rebuild` | everything above from an empty build folder |
 | `make signoff` | `make all`, then `signoff run` in full and the project's own checks on the final layout (outside CI; hours); `RECORD=1` writes the record, `RELEASE=1` applies the release bars (not both in one run) |
-| `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches), slew, the macro clock trim and setup, with no new route |
-| `make swap` | setup by flavour on the extracted ECO database: data cells of the last paths made SLVT, with no new route |
+| `make leakage` | flavour swaps on the extracted routed database for leakage (in eight batches), slew, the register and macro clock trims and setup, with no new route |
+| `make swap` | on the extracted ECO database, with no new route: nets named apart from instances, a clock trim by flavour within guards for setup, hold in both modes and the earliest register, then setup by flavour (data cells of the last paths made SLVT) |
 | `make eco` | the closing ECO round on the leakage stage's database: slew (with buffers for the nets still near the limit on the extraction), setup and hold, and an incremental route where cells changed; `ECO_EDITS` (a Tcl file) replaces the repair |
 | `make own-checks` | banned cells, SLVT share, floorplan and chains, clock insertion and skew, the clock edge check (setup and hold from a `BUFx4`'s edge to an ideal one, clk's insertion and skew at an ideal edge), scan shift simulation, idle-to-full power ratio, four-state reset simulation, the one-slice top of the views against flat timing; `make own-check-cells`, `make own-check-top` and the like run one |
 | `make views` | LEF abstract, netlists, SPEF and GDS; Liberty pair (max and min library) and top SDC of `func` and `shift` at SS and at FF (one session each, then a session that takes out the top's drive at the pins); the check of the written views |
