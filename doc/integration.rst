@@ -140,7 +140,8 @@ The own check ``check_clock_edge`` times late arrivals from the SDC's
 the final extraction, in both modes at SS and FF; it passes on run
 full-15's layout. Sign-off times the SDC's ``BUFx4`` alone, and fails
 one port hold in shift at FF (Known limits), which the own check does
-not see (where the two differ was not traced):
+not see, since sign-off's port budget at FF counts from a register
+clocked 12.5 ps later than the flow's:
 
 ========== ======= ============ ============ ==============================
 Mode       Corner  Setup (ps)   Hold (ps)    ``clk`` at an ideal edge

@@ -116,8 +116,11 @@ The shift hold path runs from the last flop of chain 0 through eight
 ``BUFx2`` to ``scan_out[0]``, 223.8 ps at FF; the required time counts from
 the top SDC's reference register at ``clk``'s mean arrival,
 ``u_flow_table.u_engine.carry_forward[10]`` at 174.5 ps, plus 50 ps of
-hold uncertainty between the clocks. The setup swap stage's own shift
-timing read +2.0 ps there; where the two differ was not traced. The slew pin hangs on the far copy of a cut leaf of the
+hold uncertainty between the clocks. The flow's final shift SDC takes
+``u_flow_table.u_arbiter.write_enable[4]`` (162.0 ps at FF) as that port's
+reference instead, and with it OpenSTA reads the same path at +11.8 ps
+on the final extraction (a probe after the run); the setup swap stage's
+own session read +2.0 ps with the reference it chose. The slew pin hangs on the far copy of a cut leaf of the
 join unit's third gate part; the trims read less than 60 ps there at SS.
 
 Every other check that had finished passed: lock, rebuilt (13 of 13

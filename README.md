@@ -52,9 +52,11 @@ on run full-15 failed two checks by small margins:
 - slack: hold of the output `scan_out[0]` in shift at FF, -0.69 ps, from
   `u_ring_node.counter_copy[112]` (ring_clk) against the top SDC's port
   budget, whose reference register is clocked 174.5 ps after the port at
-  FF. The flow's own shift timing at the setup swap stage read +2.0 ps
-  there; where the two differ was not traced, and no stage times port
-  hold on the final SDC.
+  FF. Sign-off's constraints at FF take `u_flow_table.u_engine.carry_forward[10]`
+  (174.5 ps) as that port's reference register; the flow's final SDC
+  takes `u_flow_table.u_arbiter.write_enable[4]` (162.0 ps), and with it
+  the same path reads +11.8 ps, so the flow reads port hold at FF about
+  12 ps more kindly than sign-off does.
 - clocks: clock slew at TT, 61.4 ps (limit 60) at one of 13,244 clock
   pins (`u_join.input_valid`), in both modes. The clock trims judge slew
   at SS against 60 ps, and that pin read less there.
@@ -262,11 +264,12 @@ read data holds between reads, as an SRAM does (run power-2).
   clock is too late for an SLVT path stays late.
 - The clock trims judge clock slew at SS against 60 ps, and sign-off's
   limit holds at TT, where one pin of run full-15 read 61.4 ps.
-- No stage repairs port hold against the final SDC, whose port budgets
-  take the register at the mean clock arrival of the final tree as their
-  reference; in run full-15 sign-off read -0.7 ps of shift hold at
-  `scan_out[0]` at FF, where the setup swap stage's own shift timing read
-  +2.0 ps.
+- The flow's port budgets at FF count from another reference register
+  than sign-off's: in run full-15 the final SDC's reference of
+  `scan_out[0]` arrives at 162.0 ps at FF and sign-off's at 174.5 ps, so
+  sign-off read -0.7 ps of shift hold there where the flow read +11.8 ps
+  (+2.0 ps at the setup swap stage, whose session chose its own
+  reference). No stage repairs port hold with sign-off's reference.
 - The leakage stage and the ECO round of run full-15 timed the 48 clock
   repeater nets with SPEF nodes dropped (design review P-22).
 - The trunk rule made the detailed route slower (69 minutes against 26
