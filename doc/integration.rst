@@ -376,9 +376,8 @@ models and 21.0 mW is the added 3 mW each (sums over sign-off's table of
 instances). That run uses the bench's memory models, whose read
 data changes in every cycle without a read. The idle-to-full check, with
 models that hold their read data as an SRAM does, gave 15.455 mW of
-standard cells under load and 2.039 mW idle on run full-14's layout
-(13.19%, within the specification's 15%); on run full-15's it had not
-finished when this note was written.
+standard cells under load and 2.157 mW idle on run full-15's layout
+(13.79%, within the specification's 15%; run full-14: 13.19%).
 
 Memories and their models
 -------------------------
@@ -490,9 +489,8 @@ Known limits
   extraction; the tree as routed read 351.9 ps before the last of them.
   The latencies above spread over 61.7 ps between the registers at SS
   (midpoints).
-* The idle-to-full power ratio is 13.19% against the specification's 15%
-  (run full-14), with 1.81 points of margin; the check had not finished on
-  run full-15 when this note was written.
+* The idle-to-full power ratio is 13.79% against the specification's 15%
+  (run full-15), with 1.21 points of margin.
 * FF timing through ``XOR2`` and ``XNOR2`` cells rests on the kit's newer
   Liberty release, which the FF file holds (the README, Known
   weaknesses).

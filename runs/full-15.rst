@@ -149,7 +149,11 @@ Own checks
 
 ``make own-checks`` on the final folder, beside sign-off; the one-slice
 top and the four-state reset also by their own targets while the loop
-waited on the power ratio's gate-level build.
+waited on the power ratio's gate-level build. The make's own output went
+to ``build/own_check.log``, the file that the loop writes each check's
+output to, so the first start lost its lines and was stopped and started
+again into another file; the power ratio's printed line was still lost
+to the next check.
 
 =================================== ===========================================
 Check                               Result
@@ -162,7 +166,10 @@ clock edge                          pass in both modes at SS and FF: clk 329.7
                                     ps and 66.6 ps at an ideal edge at SS, 51.9
                                     ps skew at FF; hold +2.23 ps at FF
 scan shift simulation               pass
-idle-to-full power ratio            not finished when this record was written
+idle-to-full power ratio            pass, 13.79% (idle 2.157 mW, load 15.638
+                                    mW; full-14: 13.19%), by the check's
+                                    formula from its window reports, since
+                                    its printed line was overwritten (below)
 four-state reset                    pass
 one-slice top                       pass, 3,958 port paths, views 0.99 to 1.30
                                     ps below flat

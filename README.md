@@ -66,9 +66,8 @@ check that had finished by the time of this commit passed, among them
 drc, lvs, routing, ir, power, gatesim, mutants and the committed views
 (`rebuilt`, 13 of 13); the faults and record checks had not ended, so
 the record (`runs/signoff.csv`) still holds run full-12's figures (the
-record of run full-15, `runs/full-15.rst`, lists each check). Of the own
-checks, all that had finished passed; the idle-to-full power ratio had
-not. The layout is therefore not released: `VERSION`
+record of run full-15, `runs/full-15.rst`, lists each check). Every own
+check passed, the idle-to-full power ratio at 13.79%. The layout is therefore not released: `VERSION`
 stays 1.1, and release 1.1 (run full-13, commit c6ecbb0) stays the
 signed-off release, with the three faults in its RTL. A flaw of the flow
 found on the way (design review P-22): the tree stage names each clock
@@ -89,7 +88,7 @@ another check is named:
 | clk insertion (own check, SS) | 350 ps | 339.2 ps | 385.4 ps, over the limit | 339.7 ps |
 | clk skew (own check, SS) | 80 ps | 74.3 ps | 112.0 ps, over the limit | 66.6 ps |
 | Clock slew at TT (sign-off) | 60 ps | met | 68.0 ps, over the limit | 61.4 ps at one pin, over the limit |
-| Idle-to-full power ratio (own check) | 15% | 14.01% | 13.19% | not finished when this was written |
+| Idle-to-full power ratio (own check) | 15% | 14.01% | 13.19% | 13.79% |
 
 Figures in the table below come from run full-14 (the RTL of commit
 fdcee06, the flow of commit aaf49ed, with its sign-off and own checks)
@@ -110,7 +109,7 @@ lies outside the flow.
 | Ring port delays | 45% of the ring period | in the SDC, timed by sign-off on the final layout | full-15 |
 | SLVT share | at most 32% of instances | 1.3% of 64,730 instances on the final layout | full-15 |
 | Banned cells | none in any netlist | none after every stage and in the final netlist | full-15 |
-| Idle to full power | at most 15% | 13.19% on the final layout with extracted parasitics at SS (idle 2.039 mW, load 15.455 mW) | full-14 |
+| Idle to full power | at most 15% | 13.79% on the final layout with extracted parasitics at SS (idle 2.157 mW, load 15.638 mW) | full-15 |
 | Clock tree | skew 80 ps, insertion 350 ps | 66.6 ps skew, 339.7 ps insertion of clk on the final layout with its SPEF (own check; ring_clk 31.2 and 170.1 ps); at an ideal edge 66.6 and 329.7 ps at SS, 51.9 ps skew at FF; clock slew at TT 61.4 ps at 1 of 13,244 pins (limit 60, sign-off FAIL) | full-15 |
 | Floorplan | aspect 1.6:1 at 54% utilization | die 282.420 x 176.580 um, aspect 1.599 (frozen outline); 55.0% on the final layout | full-15 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no overflow in the global route, 0 detailed-route violations, 0 in the ECO round's route; sign-off's routing and drc checks pass | full-15 |
