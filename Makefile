@@ -174,7 +174,7 @@ CHECK_CLOCK_TREE = CHECK_INPUT=$(1) CHECK_REPORT=$(2) $(OPENROAD) flow/check_clo
 cts: $(OUT)/cts.hash
 # The insertion and skew check runs on the final layout with the other own
 # checks, and on this stage's database by 'make check-clock-tree'.
-$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/clock_trunk.tcl flow/clock_edges.tcl flow/scan_repair.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/port_buffers.tcl $(SDC) $(COMMON)
+$(OUT)/cts.hash: $(OUT)/place_detail.hash flow/cts.tcl flow/net_names.tcl flow/clock_trunk.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/scan_repair.tcl flow/clock_gate_split.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/port_buffers.tcl $(SDC) $(COMMON)
 	$(STAGE) cts $@ $(OUT)/place_detail.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl && $(call CHECK_CELLS,$(OUT)/cts.odb,$(OUT)/cts.cells.rpt) && $(call CHECK_VT,$(OUT)/cts.odb,$(OUT)/cts.vt.rpt)'
 
 .PHONY: check-clock-tree
@@ -190,12 +190,12 @@ check-cases-cts: $(OUT)/cts.hash
 # ROUTING
 .PHONY: route_global route_detail route
 route_global: $(OUT)/route_global.hash
-$(OUT)/route_global.hash: $(OUT)/cts.hash flow/route_global.tcl flow/clock_edges.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON)
+$(OUT)/route_global.hash: $(OUT)/cts.hash flow/route_global.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON)
 	$(STAGE) route_global $@ $(OUT)/cts.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/route_global.log flow/route_global.tcl && $(call CHECK_CELLS,$(OUT)/route_global.odb,$(OUT)/route_global.cells.rpt) && $(call CHECK_VT,$(OUT)/route_global.odb,$(OUT)/route_global.vt.rpt)'
 
 route: route_detail
 route_detail: $(OUT)/route_detail.hash
-$(OUT)/route_detail.hash: $(OUT)/route_global.hash flow/route_detail.tcl flow/clock_edges.tcl $(SDC) $(COMMON)
+$(OUT)/route_detail.hash: $(OUT)/route_global.hash flow/route_detail.tcl flow/clock_edges.tcl flow/shift_timing.tcl $(SDC) $(COMMON)
 	$(STAGE) route_detail $@ $(OUT)/route_global.odb $(filter-out $<,$^) -- sh -c '$(OPENROAD) -log $(OUT)/route_detail.log flow/route_detail.tcl && $(call CHECK_CELLS,$(OUT)/route_detail.odb,$(OUT)/route_detail.cells.rpt) && $(call CHECK_VT,$(OUT)/route_detail.odb,$(OUT)/route_detail.vt.rpt)'
 
 include flow/handoff.mk

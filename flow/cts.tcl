@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_edges.tcl
 source $::env(FLOW_DIR)/scan_repair.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 
 # DATABASE AND CORNERS
 # Repair must see hold at FF as well as setup at SS, so both corners are
@@ -65,34 +66,36 @@ report_step "cts: tree"
 # half perimeter in trial hoist2 of run cts-6, where the clocks item allows
 # 60. Such a leaf is cut at the median along its longer side, and the far
 # half gets a copy of the leaf buffer at its centre, fed from the same net,
-# so that every register keeps the same number of levels.
+# so that every register keeps the same number of levels. A half that still
+# spans more than leaf_span um is cut again, since registers bunched at one
+# end leave the other half long.
 set leaf_span [expr {[info exists ::env(LEAF_SPAN)] ? $::env(LEAF_SPAN) : 80.0}]
 set dbu [$block getDbUnitsPerMicron]
-set leaf_cuts 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
+
+proc leaf_sinks {net} {
   set sinks {}
-  set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
-      set leaf 0
-      break
+      return {}
     }
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {!$leaf || [llength $sinks] < 4} {
-    continue
+  return $sinks
+}
+
+proc cut_leaf {block inst leaf_span dbu} {
+  set net [[$inst findITerm Y] getNet]
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 4} {
+    return {}
   }
   set box [$net getTermBBox]
   if {([$box dx] + [$box dy]) / double($dbu) <= $leaf_span} {
-    continue
+    return {}
   }
   set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
@@ -122,9 +125,26 @@ foreach inst [$block getInsts] {
   }
   $copy setLocation [expr {$total_x / [llength $far]}] [expr {$total_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  incr leaf_cuts
+  return $copy
 }
-puts "cts: $leaf_cuts leaves over $leaf_span um cut in two"
+
+set leaf_cuts 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending] > 0} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set copy [cut_leaf $block $inst $leaf_span $dbu]
+  if {$copy ne ""} {
+    incr leaf_cuts
+    lappend pending $inst $copy
+  }
+}
+puts "cts: $leaf_cuts cuts of leaves over $leaf_span um"
 
 # LEAF BUFFERS AT THEIR SINKS
 # The builder can leave a leaf buffer outside its sinks' box: in run full-14
@@ -349,7 +369,7 @@ if {$repeat_span > 0} {
     set net [[$inst findITerm Y] getNet]
     foreach point $points {
       set repeater [odb::dbInst_create $block $repeat_master "clock_repeater_$repeaters"]
-      set repeater_net [odb::dbNet_create $block "clock_repeater_$repeaters"]
+      set repeater_net [odb::dbNet_create $block "clock_repeater_net_$repeaters"]
       $repeater_net setSigType CLOCK
       $load disconnect
       [$repeater findITerm A] connect $net
@@ -669,5 +689,8 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins 
 
 # New buffers get their supplies from the grid's connection rules.
 global_connect
+
+# OpenSTA drops the SPEF nodes of a net named like an instance (STA-1652).
+puts "cts: [name_nets_apart $block] nets named apart from instances"
 
 save_stage cts

@@ -23,7 +23,7 @@ GDS_RUN = GDS_DEF=$(1)/$(TOP).def GDS_OUTPUT=$(1)/$(TOP).gds GDS_LOG=$(1).gds.lo
 # extraction, then applied to the routed database, with no new route.
 .PHONY: leakage
 leakage: $(OUT)/leakage.hash
-$(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/clock_edges.tcl flow/leakage_recovery.tcl flow/register_clock_trim.tcl flow/macro_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
+$(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/leakage_recovery.tcl flow/register_clock_trim.tcl flow/macro_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
 	$(STAGE) leakage $@ $(OUT)/route_detail.odb $(filter-out $<,$^) -- sh -c 'LEAKAGE_STEP=choose $(OPENROAD) -log $(OUT)/leakage_choose.log flow/leakage.tcl && LEAKAGE_STEP=apply $(OPENROAD) -log $(OUT)/leakage_apply.log flow/leakage.tcl && $(call CHECK_CELLS,$(OUT)/leakage.odb,$(OUT)/leakage.cells.rpt) && $(call CHECK_VT,$(OUT)/leakage.odb,$(OUT)/leakage.vt.rpt)'
 
 # The closing ECO round on the leakage stage's database and its extraction
@@ -31,17 +31,17 @@ $(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/clock_edges.
 # and hold mended with small margins, then an incremental route of the
 # touched nets, or no route where nothing changed (run eco-4).
 eco: $(OUT)/eco.hash
-$(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.tcl flow/clock_edges.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON) $(ECO_EDITS)
+$(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON) $(ECO_EDITS)
 	$(STAGE) eco $@ $(OUT)/leakage.odb $(OUT)/leakage/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(OUT)/leakage.odb ECO_SPEF=$(OUT)/leakage/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
 
 # Setup by flavour on the ECO round's extraction, with no new route.
 .PHONY: swap
 swap: $(OUT)/swap.hash
-$(OUT)/swap.hash: $(OUT)/eco.hash flow/setup_swap.tcl flow/clock_edges.tcl flow/net_names.tcl flow/final_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
+$(OUT)/swap.hash: $(OUT)/eco.hash flow/setup_swap.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/net_names.tcl flow/final_clock_trim.tcl flow/setup_by_flavour.tcl $(RCX_RULES) $(SDC) $(COMMON)
 	$(STAGE) swap $@ $(OUT)/eco.odb $(filter-out $<,$^) -- sh -c 'SWAP_STEP=choose $(OPENROAD) -log $(OUT)/swap_choose.log flow/setup_swap.tcl && SWAP_STEP=apply $(OPENROAD) -log $(OUT)/swap_apply.log flow/setup_swap.tcl && $(call CHECK_CELLS,$(OUT)/swap.odb,$(OUT)/swap.cells.rpt) && $(call CHECK_VT,$(OUT)/swap.odb,$(OUT)/swap.vt.rpt)'
 
 final: $(OUT)/final.hash
-$(OUT)/final.hash: $(OUT)/swap.hash flow/final.tcl flow/final_sdc.tcl $(RCX_RULES) $(SDC) $(COMMON)
+$(OUT)/final.hash: $(OUT)/swap.hash flow/final.tcl flow/final_sdc.tcl flow/shift_timing.tcl $(RCX_RULES) $(SDC) $(COMMON)
 	$(STAGE) final $@ $(OUT)/swap.odb $(filter-out $<,$^) -- sh -c '$(call FINAL_RUN,$(OUT)/swap.odb,$(FINAL))'
 
 gds: $(OUT)/gds.hash
