@@ -109,8 +109,15 @@ proc cut_leaf {block inst leaf_span dbu} {
   if {abs([lindex $last $axis] - ($axis == 1 ? $x : $y)) < abs([lindex $first $axis] - ($axis == 1 ? $x : $y))} {
     lassign [list $far $near] near far
   }
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_far"]
+  # A buffer cut twice keeps its name and net, so later copies are numbered.
+  set suffix _far
+  set number 1
+  while {[$block findInst "[$inst getName]$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {
+    incr number
+    set suffix _far$number
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+  set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
