@@ -102,10 +102,13 @@ if {$step eq "choose"} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
-    if {[llength $line] != 3} {
+    # Split on blanks, not as a Tcl list: tree buffer names hold escaped
+    # brackets (g_entry\[1\]) that list parsing would unescape.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
       utl::error FLW 605 "setup_swap: unparsed line in $swaps: $line"
     }
-    lassign $line name old new
+    lassign $fields name old new
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
       utl::error FLW 606 "setup_swap: $name is not a $old in $input"
