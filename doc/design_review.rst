@@ -135,8 +135,8 @@ release 1.1's RTL.
        both exported and carried.
      - serious
      - A packet whose compare follows the hand-off reads the location as
-       empty until it is invalidated; a location that a packet in flight may
-       write is skipped (row R3-2).
+       empty until it is invalidated; a location that a packet in flight
+       writes or may write is skipped (rows R3-2 and R3-4).
      - bench runs ``test=sweeper`` (arrival swept over the visit); the
        table Murphi model checks the rule before row R3-2
    * - M-3
@@ -451,8 +451,8 @@ release 1.1's RTL.
        flow in every accept slot kept the sweeper from reading its way at
        all, so the step waited.
      - serious
-     - A location or stash slot that a descriptor in flight may write is
-       skipped and judged at its next visit. The invalidation goes in the
+     - A location or stash slot that a descriptor in flight writes or may
+       write is skipped and judged at its next visit (row R3-4). The invalidation goes in the
        first B slot in which its way is free, and until then the lookup
        reads the location as empty and the engine keeps away from it. A
        way written in 16 B slots in a row is skipped, and the step goes on
@@ -508,3 +508,19 @@ release 1.1's RTL.
        from empty, since the tree stage keeps the names; naming the nets
        apart at the tree stage needs a new pass from the tree on.
      - run full-15's setup swap stage (no STA-1652 in its reads)
+   * - R3-4
+     - An idle flow X sharing way 0 index i with a streaming flow Y, whose
+       descriptors hit at way 1 index j, was skipped at the visit of
+       index i whenever a descriptor of Y was in its cycle 5 there, since
+       the cycle-5 term compared the descriptor's hash index for the
+       visited way, not the location that its lookup chose. With Y at the
+       two ports' minimum-frame rate X stayed as long as Y streamed.
+     - minor
+     - A visit skips a location that a descriptor in its cycle 5 writes
+       (its lookup's location), or whose index in that way is a hash
+       index of a descriptor in its cycle 3, and a stash slot that a
+       descriptor in its cycles 3 to 5 matches or is placed in. The
+       cycle-3 term stays, since a descriptor there has not had its
+       lookup.
+     - bench run ``test=corners`` (test ``sweep_candidate`` alone); run
+       full-16

@@ -269,8 +269,10 @@ evicted. It keeps its stash slot, and its place in STASH_LEVEL, until it is
 written to the table, and it stays in the stash if both locations are full,
 the write waits eight frames or a new flow takes the engine.
 
-A visit skips a location or stash slot that a descriptor in its cycles 3 to 5
-may write, and the location is judged at its next visit. A visit waits while
+A visit skips a location that a descriptor in its cycle 5 writes, or whose
+index in that way is a hash index of a descriptor in its cycle 3, and a stash
+slot that a descriptor in its cycles 3 to 5 matches or is placed in, and the
+location is judged at its next visit. A visit waits while
 descriptors write its way, and skips the way once they have written it every
 second cycle for 32 cycles. A step that cannot hand a flow to join, or a stash
 flow to the insert engine, before the next step starts is retried at the next
@@ -400,8 +402,8 @@ Each case below has one outcome that the testbench can check.
   the engine evicts a flow, a descriptor of its key counts in it or starts a
   newer flow as Record order and latency states.
 * A descriptor behind the one that closes its flow: starts a new flow.
-* A sweeper visit to a location that a descriptor in flight may write: the
-  location is skipped (see Ageing). A descriptor accepted after the sweeper has
+* A sweeper visit to a location that a descriptor in flight writes or may
+  write: the location is skipped (see Ageing). A descriptor accepted after the sweeper has
   ended its flow starts a new flow.
 * A new flow that displaces while the insert engine returns a stash flow: the
   displacement goes ahead, and the stash flow stays in the stash.

@@ -317,9 +317,11 @@ Decisions taken while writing the models:
   slot restarts the step with a fresh read and counts as a wait. The engine
   yields any slot in which the pipeline writes the carry.
 * A sweeper visit reads at t and hands an idle flow to join at t+2. It skips
-  a location or stash slot that a packet at cycle 3 or 5 may write, and the
-  step goes on. The location is invalidated at t+2 if its way is free then,
-  or else in the first later B slot in which it is. Until then the lookup
+  a location that a descriptor in its cycle 5 writes, or whose index in that
+  way is a hash index of a descriptor in its cycle 3, and a stash slot that a
+  descriptor in its cycles 3 to 5 matches or is placed in, and the step goes
+  on. The location is invalidated at t+2 if its way is free then, or else in
+  the first later B slot in which it is. Until then the lookup
   reads it as empty and the engine keeps away from it, so a packet whose
   cycle-4 compare follows the hand-off starts a new flow, and a pipeline
   write to the location drops the pending invalidation. A packet is never

@@ -62,7 +62,6 @@ module fpe_tracker
   location_t        location_next;
   table_op_t        op_next;
   logic [7:0]       query_candidate3;
-  logic [7:0]       query_candidate5;
   logic [7:0]       engine_candidate;
   logic [7:0]       index0_3;
   logic [7:0]       index1_3;
@@ -154,9 +153,8 @@ module fpe_tracker
 
   // IN-FLIGHT QUERIES
   assign query_candidate3 = query_way ? index1_3 : index0_3;
-  assign query_candidate5 = query_way ? index1_5 : index0_5;
   assign way_in_flight = (stage_valid[3] & (query_candidate3 == query_index))
-                       | (stage_valid[5] & (query_candidate5 == query_index));
+                       | (stage_valid[5] & (location5 == {query_way ? LOC_WAY1 : LOC_WAY0, query_index}));
 
   assign slot_in_flight = (stage_valid[3] & |(stash3 & query_slot))
                         | (stage_valid[5] & (location5 == {LOC_STASH, slot_number(query_slot)}) & |query_slot);

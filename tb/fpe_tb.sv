@@ -1194,6 +1194,7 @@ module fpe_tb;
         test_stash_return();
         test_sweep_stream();
         test_snapshot_reset();
+        test_sweep_candidate();
       end
       "seeds": test_seeds();
       "idle_stash": test_idle_stash();
@@ -1203,6 +1204,7 @@ module fpe_tb;
       "snapshot_reset": test_snapshot_reset();
       "stash_hold": test_stash_hold();
       "sweep_pending": test_sweep_pending();
+      "sweep_candidate": test_sweep_candidate();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

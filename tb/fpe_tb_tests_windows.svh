@@ -859,3 +859,184 @@ task automatic test_sweep_pending();
   check_counters("sweep pending", values);
   drain("sweep pending");
 endtask
+
+// SWEEP OF A LOCATION THAT A STREAM ONLY LOOKS UP
+
+// Idle flow X lies in way 0 at an index of a known step. Flow Y has the same
+// way 0 index but lives in way 1, so its descriptors look up X's location
+// and write elsewhere. Y streams a descriptor every spacing cycles around
+// the visit, at each phase that the spacing allows. X's location may be
+// skipped only where a descriptor of Y is in its cycle 3 at the visit, when
+// it could still be placed there. In every other phase, with one in its
+// cycle 5 too, X must leave at the visit.
+localparam int CANDIDATE_LEAD = 1200;   // stream start before the visit
+localparam int CANDIDATE_TAIL = 1200;
+
+task automatic sweep_candidate_case(input int spacing, input int shift, input longint visit_offset,
+                                    output bit exported, output bit in_cycle3);
+  logic [31:0] retries;
+  longint step;
+  longint visit;
+  longint accepted [$];
+  logic [7:0] target;
+  logic [7:0] index_x1;
+  logic [7:0] index_y1;
+  flow_key_t idle;
+  flow_key_t streaming;
+  bit stream_done;
+  bit regular;
+  int idle_before;
+  string cycles_seen;
+  string where;
+
+  // X and Y on the way 0 index of a step well ahead, Y's way 1 index half a
+  // sweep away so that Y is not visited while it waits
+  read_counter(ADDRESS_RETRY_COUNT, retries);
+  step = step_of(cycle) + 10;
+  target = 8'(step - 1 - longint'(retries));
+  while (used_way0[target]) begin
+    step++;
+    target = 8'(step - 1 - longint'(retries));
+  end
+  used_way0[target] = 1;
+  index_y1 = 8'(target + 128);
+  while (used_way1[index_y1]) begin
+    index_y1++;
+  end
+  used_way1[index_y1] = 1;
+  index_x1 = free_index(1);
+  visit = step_start(step) + visit_offset;
+  idle = key_at(target, index_x1, 8'd6);
+  streaming = key_at(target, index_y1, 8'd6);
+  probe_time[key_text(idle)] = -1;
+  place(idle);
+  place(streaming);
+
+  // Stream of Y around the visit, with its acceptances recorded
+  while (cycle < visit - CANDIDATE_LEAD + shift) begin
+    @(negedge clk);
+  end
+  idle_before = board.reason_count[REASON_IDLE];
+  stream_done = 0;
+  fork
+    begin
+      int count;
+      count = 0;
+      while (cycle < visit + CANDIDATE_TAIL) begin
+        send_paced(packet(streaming, count % 5 == 4, FLAG_ACK), count == 0 ? 0 : spacing - 2);
+        count++;
+      end
+      wait_sent(1000);
+      stream_done = 1;
+    end
+    begin
+      longint seen;
+      seen = last_accept_cycle;
+      while (!stream_done) begin
+        @(negedge clk);
+        if (last_accept_cycle != seen) begin
+          seen = last_accept_cycle;
+          accepted.push_back(seen);
+        end
+      end
+    end
+  join
+  if (accepted.size() == 0 || accepted[$] != last_accept_cycle) begin
+    accepted.push_back(last_accept_cycle);
+  end
+  wait_cycles(100);
+
+  // Cycles of Y's descriptors at the visit
+  regular = 1;
+  in_cycle3 = 0;
+  cycles_seen = "";
+  foreach (accepted[number]) begin
+    if (number > 0 && accepted[number] - accepted[number - 1] != spacing) begin
+      regular = 0;
+    end
+    if (visit - accepted[number] >= 0 && visit - accepted[number] < 12) begin
+      cycles_seen = $sformatf("%s %0d", cycles_seen, visit - accepted[number]);
+    end
+    in_cycle3 |= visit - accepted[number] == 3;
+  end
+  exported = probe_time[key_text(idle)] >= 0;
+  where = $sformatf("sweep candidate, a descriptor every %0d cycles, phase %0d, Y in cycles%s at the visit", spacing,
+                    shift, cycles_seen);
+  if (exported) begin
+    $display("%s: X exported at the visit", where);
+  end else begin
+    $display("%s: X skipped", where);
+  end
+  if (!regular || accepted[0] > visit - CANDIDATE_LEAD + 200 || accepted[$] < visit + CANDIDATE_TAIL - 200) begin
+    fail($sformatf("%s: %0d descriptors of Y from cycle %0d to %0d, not one every %0d cycles around the visit at %0d",
+                   where, accepted.size(), accepted[0], accepted[$], spacing, visit));
+  end
+
+  // Export at the visit unless Y is in its cycle 3 there
+  if (exported) begin
+    if (probe_time[key_text(idle)] != visit + longint'(JOIN_CYCLES + 1)) begin
+      fail($sformatf("%s: X left at cycle %0d, expected %0d", where, probe_time[key_text(idle)],
+                     visit + longint'(JOIN_CYCLES + 1)));
+    end
+    if (board.reason_count[REASON_IDLE] != idle_before + 1 || board.pending_of(idle) != 0) begin
+      fail($sformatf("%s: %0d idle records, %0d packets of X pending", where,
+                     board.reason_count[REASON_IDLE] - idle_before, board.pending_of(idle)));
+    end
+  end else if (board.pending_of(idle) != 1) begin
+    fail($sformatf("%s: X neither exported nor left in the table", where));
+  end
+  if (exported && in_cycle3) begin
+    fail($sformatf("%s: X exported with Y in its cycle 3 at the visit", where));
+  end
+  if (!exported && !in_cycle3) begin
+    fail($sformatf("%s: X skipped with no descriptor of Y in its cycle 3 at the visit", where));
+  end
+
+  // Both flows closed, with every packet in a record
+  if (!exported) begin
+    close_flow(idle, 1, 0);
+  end
+  close_flow(streaming, 0, 1);
+  wait_sent(1000);
+  wait_cycles(200);
+  if (board.pending_of(idle) + board.pending_of(streaming) != 0) begin
+    fail($sformatf("%s: %0d packets of X and %0d of Y in no record", where, board.pending_of(idle),
+                   board.pending_of(streaming)));
+  end
+  probe_time.delete(key_text(idle));
+  release_indexes(target, index_x1);
+  used_way1[index_y1] = 0;
+endtask
+
+task automatic test_sweep_candidate();
+  counters_t values;
+  int offset;
+  int spacings [4] = '{4, 6, 8, 12};
+  watchdog_cycles = cycle + 1_000_000;
+  boot();
+  way0_visit_offset(offset);
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  wait_cycles(CONFIG_DELAY_CYCLES);
+  allow_idle = 1;
+  foreach (spacings[position]) begin
+    int exports;
+    int skips_in_cycle3;
+    exports = 0;
+    skips_in_cycle3 = 0;
+    for (int shift = 0; shift < spacings[position]; shift += 2) begin
+      bit exported;
+      bit in_cycle3;
+      sweep_candidate_case(spacings[position], shift, offset, exported, in_cycle3);
+      exports += exported;
+      skips_in_cycle3 += in_cycle3 && !exported;
+    end
+    $display("sweep candidate, a descriptor every %0d cycles: X exported at the visit in %0d of %0d phases",
+             spacings[position], exports, spacings[position] / 2);
+    if (exports != spacings[position] / 2 - 1 || skips_in_cycle3 != 1) begin
+      fail($sformatf("sweep candidate, a descriptor every %0d cycles: X exported in %0d of %0d phases, expected %0d",
+                     spacings[position], exports, spacings[position] / 2, spacings[position] / 2 - 1));
+    end
+  end
+  check_counters("sweep candidate", values);
+  drain("sweep candidate");
+endtask
