@@ -157,7 +157,7 @@ module fpe_tracker
                        | (stage_valid[5] & (location5 == {query_way ? LOC_WAY1 : LOC_WAY0, query_index}));
 
   assign slot_in_flight = (stage_valid[3] & |(stash3 & query_slot))
-                        | (stage_valid[5] & (location5 == {LOC_STASH, slot_number(query_slot)}) & |query_slot);
+                        | (stage_valid[5] & (op5 != OP_STASH) & (location5 == {LOC_STASH, slot_number(query_slot)}) & |query_slot);
 
   assign engine_candidate = engine_way ? index1_3 : index0_3;
   assign engine_candidate3 = stage_valid[3] & (engine_candidate == engine_index);
