@@ -22,7 +22,7 @@ foreach path $inputs {
 }
 file delete -force $output
 set drc_report [file rootname $output].drc.rpt
-file delete -force $drc_report
+file delete -force $drc_report [file rootname $output].access.txt
 
 # DATABASE, CORNERS AND PARASITICS
 # Setup is repaired at SS and hold at FF. The extraction rules have a single
@@ -343,92 +343,9 @@ puts "eco: $changed cells new, moved or resized, [dict size $touched] nets touch
 global_route -end_incremental -allow_congestion -verbose
 
 # ROUTING
-# Pin access is computed again only for the pins of touched nets. In run
-# eco-1 the router stopped in its third round with DRT-1231 (no access
-# point) on the scan input of a stash register whose net the round had not
-# touched, so no database came out. Each such pin's net loses its wires too,
-# and the route starts again, five times at most. The rounds are bounded as
-# in the detailed-route stage.
-set attempts 0
+# The route runs in flow/eco_route.tcl, which a new session can repeat from
+# the database saved here (see there).
+set unrouted_db [file rootname $output]_unrouted.odb
+write_db $unrouted_db
 set route_needed [expr {$changed > 0 || $destroyed > 0}]
-if {!$route_needed} {
-  puts "eco: nothing changed, no route"
-}
-# The router's error carries only its code, so the pins are read from a copy
-# of the router's messages.
-proc route_with_copy {drc_report} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-  set copy [utl::teeStringEnd]
-  return [list $failed "$message\n$copy"]
-}
-while {$route_needed && [lindex [set outcome [route_with_copy $drc_report]] 0]} {
-  set message [lindex $outcome 1]
-  incr attempts
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  if {[llength $pins] == 0 || $attempts > 5} {
-    utl::error FLW 405 "eco: detailed route stopped: [lindex [split $message \n] 0]"
-  }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 406 "eco: DRT-1231 names $pin, which is not in the design"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: no access point at $pin, wires of [$net getName] removed, route again"
-  }
-}
-set violations 0
-if {[file isfile $drc_report]} {
-  set stream [open $drc_report r]
-  foreach line [split [read $stream] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $stream
-}
-report_step "eco: routed"
-
-# FILL AND SUPPLIES
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER" && [string match FILLER*_ASAP7_75t_* [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $output
-if {![file isfile $output] || [file size $output] == 0} {
-  utl::error FLW 402 "eco: $output was not written"
-}
-if {$violations > 0} {
-  utl::error FLW 403 "eco: $violations routing violations left, see $drc_report"
-}
-# design_is_routed stopped here with "invalid command name" (run eco-4), so
-# the wires are counted as the final stage counts them.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  utl::error FLW 404 "eco: $unrouted nets left unrouted in $output"
-}
+source $::env(FLOW_DIR)/eco_route.tcl
