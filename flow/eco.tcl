@@ -241,6 +241,9 @@ if {$edits ne ""} {
   # changes: run full-7's round reached +4.3 ps at SS on them with a margin
   # of 3 ps, and the final extraction read -3.2 ps.
   if {$setup_worst < 0.0} {
+    source $::env(FLOW_DIR)/useful_skew.tcl
+    set skew_buffers [useful_skew eco 5 25 BUFx4f_ASAP7_75t_R 3]
+    report_step "eco: useful skew, $skew_buffers buffers"
     repair_timing -setup -setup_margin 10 -max_passes $passes -max_utilization $utilization_limit \
       -skip_buffer_removal
     report_step "eco: setup repair"

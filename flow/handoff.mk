@@ -31,7 +31,7 @@ $(OUT)/leakage.hash: $(OUT)/route_detail.hash flow/leakage.tcl flow/clock_edges.
 # and hold mended with small margins, then an incremental route of the
 # touched nets, or no route where nothing changed (run eco-4).
 eco: $(OUT)/eco.hash
-$(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON) $(ECO_EDITS)
+$(OUT)/eco.hash: $(OUT)/leakage.hash flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/useful_skew.tcl flow/clock_edges.tcl flow/shift_timing.tcl flow/scan_repair.tcl flow/shift_hold.tcl $(SDC) $(COMMON) $(ECO_EDITS)
 	$(STAGE) eco $@ $(OUT)/leakage.odb $(OUT)/leakage/$(TOP).spef $(filter-out $<,$^) -- sh -c 'ECO_INPUT=$(OUT)/leakage.odb ECO_SPEF=$(OUT)/leakage/$(TOP).spef ECO_EDITS=$(ECO_EDITS) ECO_OUTPUT=$(OUT)/eco.odb flow/eco.sh $(OUT)/eco.log && $(call CHECK_CELLS,$(OUT)/eco.odb,$(OUT)/eco.cells.rpt) && $(call CHECK_VT,$(OUT)/eco.odb,$(OUT)/eco.vt.rpt)'
 
 # Setup by flavour on the ECO round's extraction, with no new route.
