@@ -481,8 +481,11 @@ release 1.1's RTL.
        buffer gives a 178.7 ps edge there.
      - serious
      - The tree stage moves a leaf buffer that lies outside its sinks'
-       box to their centre and cuts every single-load tree wire over
-       80 um into equal parts with a repeater at each cut; the leakage
+       box to their centre, cuts every single-load tree wire over 80 um
+       into equal parts with a repeater at each cut, and cuts a leaf net
+       that spans more than 80 um at its median, again until no part does
+       (on run full-15 the far half of one cut leaf still spanned 85 um
+       and read 61.4 ps of clock slew at TT); the leakage
        stage, and the setup swap stage with guards for setup, hold in both
        modes and the clock's earliest register, make the tree cells above
        registers later than 340 ps, and the drivers of clock pins with
@@ -501,13 +504,12 @@ release 1.1's RTL.
        hold repair +4.1 ps at FF, where the same layout with the nets
        renamed reads 351.9 ps and -1.1 ps.
      - serious
-     - The setup swap stage renames every net whose name is an instance's
-       before its extraction and before it saves, and trims the tree and
-       raises shift hold by flavour on its own extraction. The leakage
-       stage and the ECO round still read the repeater nets so in a build
-       from empty, since the tree stage keeps the names; naming the nets
-       apart at the tree stage needs a new pass from the tree on.
-     - run full-15's setup swap stage (no STA-1652 in its reads)
+     - The tree stage names each repeater's net ``clock_repeater_net_N``
+       and renames any net whose name is an instance's before it saves,
+       and the setup swap stage does the same again before its extraction,
+       since the ECO round may add nets.
+     - run full-15's setup swap stage (no STA-1652 in its reads); run
+       full-17 (the tree stage on)
    * - R3-4
      - An idle flow X sharing way 0 index i with a streaming flow Y, whose
        descriptors hit at way 1 index j, was skipped at the visit of
@@ -524,3 +526,49 @@ release 1.1's RTL.
        lookup.
      - bench run ``test=corners`` (test ``sweep_candidate`` alone); run
        full-16
+   * - P-23
+     - The flow read the shift mode with ``scan_en`` held at the port, so
+       OpenSTA passed no clock through the clock gates (their SE pins at 1)
+       and the port budgets' reference registers came from ungated
+       registers only. Sign-off takes gated registers too, so on run
+       full-15 it read output hold of ``scan_out[0]`` at FF at -0.69 ps
+       against ``u_flow_table.u_engine.carry_forward[10]``, where the flow
+       read +11.8 ps against a register 12.5 ps earlier.
+     - serious
+     - The flow's shift sessions hold ``scan_en`` on every pin behind the
+       port except the clock gates' SE pins, so that the gates pass the
+       clock and every register can be a reference; the final shift SDC
+       keeps the case line on the port for sign-off. On run full-15's layout
+       the flow then picks sign-off's reference and reads -0.69 ps.
+     - run full-17
+   * - P-24
+     - In run full-16 the ECO round's route stopped with DRT-1231 (no
+       access point at a scan input that the round had not touched). The
+       route that followed in the same session began with the stopped
+       route's 202 violations and ended on exactly those 202 after 20
+       rounds, as did three more routes after every net that the report
+       named had lost its wires, so the stage failed.
+     - minor
+     - The ECO round saves its database before the route. After a
+       DRT-1231 it lists the pin's net and stops, and the route is run
+       again in a new session from the saved database with the listed
+       nets unrouted, five times at most.
+     - run full-16's leakage database (a new session routed it clean);
+       run full-17
+   * - R3-5
+     - An idle flow in stash slot 0 was skipped at its visit whenever a
+       new flow bound for another stash slot was in its cycle 5 there. The
+       lookup gives such a flow the location of slot 0 and the free slot
+       is chosen only in cycle 6, and the cycle-5 term compared that
+       location with the visited slot. The idle flow left one stash round
+       (2,816 cycles at depth 11) later.
+     - minor
+     - The cycle-5 term of the stash slot query leaves out a new flow
+       that goes to the stash, which is placed only in a free slot, where
+       a visit has nothing to judge. The return hold also compares a
+       cycle-5 location with a stash slot. During a return a new flow
+       goes to the stash only while a displacement is in cycle 6, whose
+       load ends the return at that edge, so the hold never meets such a
+       flow (read from the RTL, not tested).
+     - bench run ``test=corners`` (test ``sweep_stash_slot`` alone); run
+       full-17

@@ -1195,6 +1195,7 @@ module fpe_tb;
         test_sweep_stream();
         test_snapshot_reset();
         test_sweep_candidate();
+        test_sweep_stash_slot();
       end
       "seeds": test_seeds();
       "idle_stash": test_idle_stash();
@@ -1205,6 +1206,7 @@ module fpe_tb;
       "stash_hold": test_stash_hold();
       "sweep_pending": test_sweep_pending();
       "sweep_candidate": test_sweep_candidate();
+      "sweep_stash_slot": test_sweep_stash_slot();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

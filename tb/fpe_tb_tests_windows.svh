@@ -1040,3 +1040,264 @@ task automatic test_sweep_candidate();
   check_counters("sweep candidate", values);
   drain("sweep candidate");
 endtask
+
+// SWEEP OF A STASH SLOT WHILE A NEW FLOW GOES TO THE STASH
+
+// Idle flow Z lies in stash slot 0 after eight moves of three flows on one
+// index pair. Around the visit of slot 0 a third flow on the full pair a2/c2
+// starts a chain of eight moves, and 4 cycles later a new flow N on the full
+// pair a3/c3 finds the engine busy and goes to the stash. N's lookup points
+// at slot 0, but its slot is chosen from the free slots only in its cycle 6,
+// so Z must leave at the visit in every phase. N must go to slot 1 while Z
+// holds slot 0, and may take slot 0 once Z has left it. The chain must make
+// its eight moves with nothing evicted.
+localparam int SLOT_FIRST = -21;        // N's acceptance against Z's end cycle
+localparam int SLOT_LAST = 9;
+localparam int SLOT_FILL_LEAD = 1700;   // fill start ahead of the earlier visit
+
+// Free index that the sweeper reaches no sooner than 64 steps from now
+function automatic logic [7:0] index_ahead(int way, logic [7:0] current);
+  logic [7:0] index;
+  for (int tries = 0; tries < 4096; tries++) begin
+    index = 8'(current + 64 + random.below(160));
+    if (way == 0 && !used_way0[index]) begin
+      used_way0[index] = 1;
+      return index;
+    end
+    if (way == 1 && !used_way1[index]) begin
+      used_way1[index] = 1;
+      return index;
+    end
+  end
+  $display("no free index ahead of the sweeper in way %0d", way);
+  return index;
+endfunction
+
+task automatic sweep_stash_slot_case(input int offset, inout logic [31:0] displaced, inout logic [31:0] retries,
+                                     inout logic [31:0] evicted, output bit exported, output int arrival);
+  logic [7:0] current;
+  logic [7:0] index_a;
+  logic [7:0] index_c;
+  logic [7:0] index_a2;
+  logic [7:0] index_c2;
+  logic [7:0] index_a3;
+  logic [7:0] index_c3;
+  flow_key_t triple [3];
+  flow_key_t chain [3];
+  flow_key_t blockers [2];
+  flow_key_t arriving;
+  flow_key_t all_flows [$];
+  logic [31:0] displaced_after;
+  logic [31:0] evicted_after;
+  logic [31:0] level;
+  longint earlier;
+  longint visit;
+  longint accepted [$];
+  longint left_at [$];
+  int z_end;
+  int z_count;
+  int chain_left;
+  longint n_left;
+  bit may_wait;
+  bit slot_taken;
+  string where;
+
+  // Indexes well ahead of the sweeper
+  current = 8'(step_of(cycle) - 1 - longint'(retries));
+  index_a = index_ahead(0, current);
+  index_c = index_ahead(1, current);
+  index_a2 = index_ahead(0, current);
+  index_c2 = index_ahead(1, current);
+  index_a3 = index_ahead(0, current);
+  index_c3 = index_ahead(1, current);
+  for (int member = 0; member < 3; member++) begin
+    triple[member] = key_at(index_a, index_c, 8'd6);
+    chain[member] = key_at(index_a2, index_c2, 8'd6);
+  end
+  blockers[0] = key_at(index_a3, index_c3, 8'd6);
+  blockers[1] = key_at(index_a3, index_c3, 8'd6);
+  arriving = key_at(index_a3, index_c3, 8'd6);
+  all_flows = '{triple[0], triple[1], triple[2], chain[0], chain[1], chain[2], blockers[0], blockers[1], arriving};
+  foreach (all_flows[number]) begin
+    probe_time[key_text(all_flows[number])] = -1;
+  end
+
+  // Fill with ageing off, ending ahead of a visit of slot 0
+  earlier = hold_next_visit(retries, SLOT_FILL_LEAD);
+  while (cycle < earlier - SLOT_FILL_LEAD) begin
+    @(negedge clk);
+  end
+  for (int member = 0; member < 3; member++) begin
+    place(triple[member]);
+    wait_cycles(220);
+  end
+  place(chain[0]);
+  place(chain[1]);
+  place(blockers[0]);
+  place(blockers[1]);
+  if (cycle > earlier - 100) begin
+    fail($sformatf("sweep stash slot: fill ended at cycle %0d, after the visit of slot 0 at %0d", cycle, earlier));
+  end
+
+  // Ageing on after that visit, so that Z is idle at the next
+  while (cycle < earlier + 16) begin
+    @(negedge clk);
+  end
+  ring_write(ADDRESS_CONTROL, 32'h1);
+  read_counter(ADDRESS_DISPLACE_COUNT, displaced_after);
+  ring_read(ADDRESS_STASH_LEVEL, level);
+  ring_read(ADDRESS_RETRY_COUNT, retries);
+  if (displaced_after - displaced != 32'd8 || level != 32'd1) begin
+    fail($sformatf("sweep stash slot: fill gave DISPLACE_COUNT +%0d and STASH_LEVEL %0d, expected +8 and 1",
+                   displaced_after - displaced, level));
+  end
+  displaced = displaced_after;
+  visit = hold_next_visit(retries, 200);
+  if (visit != earlier + HOLD_STASH_DEPTH * STEP_CYCLES) begin
+    fail($sformatf("sweep stash slot: visit of slot 0 at cycle %0d, expected %0d", visit,
+                   earlier + HOLD_STASH_DEPTH * STEP_CYCLES));
+  end
+
+  // Chain flow, then N 4 cycles later
+  while (cycle < visit + offset - 5) begin
+    @(negedge clk);
+  end
+  send_packet(chain[2], 0, FLAG_SYN, 0);
+  send_packet(arriving, 0, FLAG_SYN, 2);
+  begin
+    longint seen;
+    longint start;
+    seen = last_accept_cycle;
+    start = cycle;
+    while (accepted.size() < 2 && cycle - start < 100) begin
+      @(negedge clk);
+      if (last_accept_cycle != seen) begin
+        seen = last_accept_cycle;
+        accepted.push_back(seen);
+      end
+    end
+  end
+  if (accepted.size() != 2 || accepted[1] != visit + offset || accepted[1] - accepted[0] != 4) begin
+    fail($sformatf("sweep stash slot: chain flow and N not accepted at cycles %0d and %0d", visit + offset - 4,
+                   visit + offset));
+    accepted = '{visit + offset - 4, visit + offset};
+  end
+
+  // Visits of slots 0, 1 and 2
+  while (cycle < visit + 2 * STEP_CYCLES + 40) begin
+    @(negedge clk);
+  end
+  foreach (all_flows[number]) begin
+    longint left;
+    left = probe_time[key_text(all_flows[number])];
+    left_at.push_back(left < 0 ? -1 : left - longint'(JOIN_CYCLES + 1) - visit);
+  end
+
+  // The chain flow's write to way 0 during the step's table visits makes
+  // them wait, which moves Z's end by one A slot.
+  may_wait = accepted[0] + 6 >= visit - hold_visit_offset && accepted[0] + 6 < visit;
+  z_count = 0;
+  z_end = -1;
+  for (int member = 0; member < 3; member++) begin
+    if (left_at[member] >= 0) begin
+      z_count++;
+      z_end = int'(left_at[member]);
+    end
+  end
+  exported = z_count == 1 && (z_end == 0 || (may_wait && z_end == 2));
+  arrival = int'(accepted[1] - visit) - (exported ? z_end : 0);
+  slot_taken = arrival + 5 > 0;
+  chain_left = 0;
+  for (int member = 3; member < 6; member++) begin
+    chain_left += left_at[member] == STEP_CYCLES;
+  end
+  n_left = left_at[8];
+  where = $sformatf("sweep stash slot, N accepted %0d cycles after Z's end cycle", arrival);
+  if (exported && z_end > 0) begin
+    $display("%s: Z exported at the visit after a wait of 2 cycles, N in slot %0d", where, n_left == STEP_CYCLES);
+  end else if (exported) begin
+    $display("%s: Z exported at the visit, N in slot %0d", where, n_left == STEP_CYCLES);
+  end else if (z_count == 0) begin
+    $display("%s: Z skipped", where);
+    fail($sformatf("%s: Z skipped at the visit of its slot", where));
+  end else begin
+    $display("%s: Z left %0d cycles after its expected end cycle", where, z_end);
+    fail($sformatf("%s: %0d flows of Z's index pair left, the last %0d cycles after Z's expected end cycle", where,
+                   z_count, z_end));
+  end
+
+  // N in slot 1, or in slot 0 once Z has left it
+  if (!slot_taken && (n_left != STEP_CYCLES || chain_left != 0)) begin
+    fail($sformatf("%s: N left %0d cycles after Z's visit and %0d chain flows at the visit of slot 1, N not in slot 1",
+                   where, n_left, chain_left));
+  end
+  if (slot_taken && (n_left != -1 || chain_left != 1)) begin
+    fail($sformatf("%s: N left %0d cycles after Z's visit and %0d chain flows at the visit of slot 1, N not in slot 0",
+                   where, n_left, chain_left));
+  end
+  if (left_at[6] != -1 || left_at[7] != -1) begin
+    fail($sformatf("%s: a flow on N's index pair left the table", where));
+  end
+
+  // Live flows closed, with every packet in a record
+  ring_write(ADDRESS_CONTROL, 32'h0);
+  foreach (all_flows[number]) begin
+    if (board.pending_of(all_flows[number]) != 0) begin
+      close_flow(all_flows[number], number % 2, 0);
+    end
+  end
+  wait_sent(1000);
+  read_counter(ADDRESS_DISPLACE_COUNT, displaced_after);
+  ring_read(ADDRESS_EVICT_COUNT, evicted_after);
+  ring_read(ADDRESS_STASH_LEVEL, level);
+  ring_read(ADDRESS_RETRY_COUNT, retries);
+  if (displaced_after - displaced != 32'd8 || evicted_after != evicted || level != 32'd0) begin
+    fail($sformatf("%s: DISPLACE_COUNT +%0d, EVICT_COUNT +%0d, STASH_LEVEL %0d after the closes, expected +8, +0 and 0",
+                   where, displaced_after - displaced, evicted_after - evicted, level));
+  end
+  displaced = displaced_after;
+  evicted = evicted_after;
+  foreach (all_flows[number]) begin
+    if (board.pending_of(all_flows[number]) != 0) begin
+      fail($sformatf("%s: %0d packets of flow %0d in no record", where, board.pending_of(all_flows[number]), number));
+    end
+    probe_time.delete(key_text(all_flows[number]));
+  end
+  release_indexes(index_a, index_c);
+  release_indexes(index_a2, index_c2);
+  release_indexes(index_a3, index_c3);
+endtask
+
+task automatic test_sweep_stash_slot();
+  counters_t values;
+  logic [31:0] displaced;
+  logic [31:0] retries;
+  logic [31:0] evicted;
+  int exports;
+  int in_cycle5;
+  watchdog_cycles = cycle + 500_000;
+  boot();
+  hold_calibrate();
+  allow_idle = 1;
+  allow_evict = 0;
+  read_counter(ADDRESS_DISPLACE_COUNT, displaced);
+  ring_read(ADDRESS_RETRY_COUNT, retries);
+  ring_read(ADDRESS_EVICT_COUNT, evicted);
+  exports = 0;
+  in_cycle5 = 0;
+  for (int offset = SLOT_FIRST; offset <= SLOT_LAST; offset += 2) begin
+    bit exported;
+    int arrival;
+    sweep_stash_slot_case(offset, displaced, retries, evicted, exported, arrival);
+    exports += exported;
+    in_cycle5 += arrival == -5;
+  end
+  $display("sweep stash slot: Z exported at the visit in %0d of %0d phases, N in its cycle 5 at the visit in %0d",
+           exports, (SLOT_LAST - SLOT_FIRST) / 2 + 1, in_cycle5);
+  if (in_cycle5 == 0) begin
+    fail("sweep stash slot: no phase with N in its cycle 5 at the visit");
+  end
+  allow_evict = 1;
+  check_counters("sweep stash slot", values);
+  drain("sweep stash slot");
+endtask
