@@ -157,7 +157,7 @@ proc eco_slew_nets {margin_pct} {
 # One buffer for the listed loads of each net, halfway between the net's
 # driver and the loads' centre, so that each half of the wire is short.
 # Returns the number of buffers.
-proc eco_slew_buffers {nets cell} {
+proc eco_slew_buffers {nets cell {prefix eco_slew}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -189,11 +189,36 @@ proc eco_slew_buffers {nets cell} {
     set x [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}]
     set y [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]
     insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell [lindex [get_lib_cells */$cell] 0] \
-      -location [list $x $y] -buffer_name eco_slew_buffer_$added -net_name eco_slew_net_$added
+      -location [list $x $y] -buffer_name ${prefix}_buffer_$added -net_name ${prefix}_net_$added
     puts [format "eco: %s: a %s at (%.1f, %.1f) um drives %d loads" $name $cell $x $y $count]
     incr added
   }
   return $added
+}
+
+# Nets of the paths that miss setup whose wire takes more than limit_ps
+# from the driver to a load on the path, as a dictionary from each net's
+# name to those loads
+proc slow_wires {limit_ps} {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input"
+          && [get_property [lindex $previous 0] direction] eq "output"
+          && $arrival - [lindex $previous 1] > $limit_ps} {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $nets $name] || [lsearch -exact [dict get $nets $name] $pin] < 0} {
+          dict lappend nets $name $pin
+          puts [format "eco: %s: %.1f ps of wire to %s" $name [expr {$arrival - [lindex $previous 1]}] [get_full_name $pin]]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  return $nets
 }
 
 # EDITS OR REPAIR
@@ -240,7 +265,17 @@ if {$edits ne ""} {
   # The margin covers the Steiner estimates of the nets that the repair
   # changes: run full-7's round reached +4.3 ps at SS on them with a margin
   # of 3 ps, and the final extraction read -3.2 ps.
+  # In run full-17 the round's repair met setup on its estimate, and the
+  # extraction after it read -20.7 ps at u_flow_table.view5[20], whose path
+  # crossed 65 um of resistive wire (net8065, 35.9 fF, 83 ps and 249 ps of
+  # slew at the load). A wire of a missing path that takes more than 40 ps
+  # on the extraction gets a buffer halfway first.
   if {$setup_worst < 0.0} {
+    set wire_nets [slow_wires 40]
+    if {[dict size $wire_nets] > 0} {
+      eco_slew_buffers $wire_nets BUFx12f_ASAP7_75t_SL eco_wire
+      report_step "eco: wire buffers"
+    }
     source $::env(FLOW_DIR)/useful_skew.tcl
     set skew_buffers [useful_skew eco 5 25 BUFx4f_ASAP7_75t_R 3]
     report_step "eco: useful skew, $skew_buffers buffers"
