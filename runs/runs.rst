@@ -638,3 +638,23 @@ standard cells without macros.
      - 0 (sign-off's drc)
      - 10,702 (full-14's by the same count: 10,727)
      - full-15.rst
+   * - full-16
+     - f8620a3
+     - a full pass on the RTL of row R3-4, to the ECO round, which failed: its route after a DRT-1231 kept 202 violations
+     - +10.2 (SS, leakage stage's extraction)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 202 (ECO route)
+     - --
+     - full-16.rst
+   * - full-17
+     - 441bb17
+     - a full pass on the RTL of commit e3e5609 to the views, with the ECO round's wire buffers and useful skew; setup missed on the flow's extraction, sign-off started
+     - -4.8 (SS, setup swap stage's extraction)
+     - -13.5
+     - +2.8 (FF)
+     - 0
+     - 0
+     - --
+     - full-17.rst

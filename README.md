@@ -16,8 +16,8 @@ corner, the standard cells below, and the M9 straps across the die.
 
 ## Status
 
-The RTL of commit fdcee06 mends three faults of release 1.1's RTL that
-legal input at the ports could show (design review R3-1 to R3-3; the
+The RTL of commit e3e5609 mends five faults of release 1.1's RTL that
+legal input at the ports could show (design review R3-1 to R3-5; the
 interface note gives the rules):
 
 - A stash return keeps the flow in the stash. The insert engine returns a
@@ -31,50 +31,40 @@ interface note gives the rules):
   engine cannot take a stash flow.
 - A core reset during a counter snapshot cannot put one counter's value
   in another's copy: the counter index is held with the word.
+- A visit skips a location for a descriptor in its cycle 5 only where
+  that descriptor's lookup placed it (R3-4), and a new flow bound for the
+  stash marks no stash slot in its cycle 5, since its slot is chosen in
+  cycle 6 from the free ones (R3-5).
 
-Its layout is run full-15: run full-14's databases up to placement
-(`make gds views THREADS=8` from an empty build folder on the RTL of
-commit fdcee06), then the clock tree stage on with the flow of commit
-be698ae (tree and leakage stages) and commit 866651d (setup swap stage).
-Run full-14's own tree had missed its limits (385.4 ps of insertion and
-112.0 ps of skew of `clk` at SS against 350 and 80, design review P-21).
-The tree stage now puts a repeater on every single-load clock wire over
-80 um and moves leaf buffers into their sinks' box, and the leakage and
-setup swap stages make the tree cells above late registers one flavour
-faster on their extraction. On run full-15's final extraction the own
-check `check_clock_tree` reads 339.7 ps of insertion and 66.6 ps of skew,
-and `check_clock_edge` passes in both modes at SS and FF. The committed
-views (`views/`) are run full-15's.
+No layout of this RTL is signed off yet. Run full-17 (`make gds views
+THREADS=8` from the synthesis on, RTL of commit e3e5609) is the latest
+layout: its clock tree, routes and views are complete, and the flow's own
+extraction after the setup swap stage reads -4.8 ps of setup at SS
+(five registers of `u_flow_table`'s cycle 5 that capture the key
+memories' compare, the worst `image5[589]`) and +2.8 ps of hold at FF.
+Its ECO round is that of commit 441bb17, which added two steps during
+the run: a buffer halfway on each wire of a missing path that takes more
+than 40 ps on the extraction, and useful skew for the missing registers
+(a buffer of their own on their leaf net, within the margins of the paths
+they launch and of the hold into them). On its estimate the round stood
+at +0.3 ps before its setup repair and -3.0 ps after it. `signoff run
+--record` was started on run full-17's layout after this commit; its
+verdict is in the run's record (`runs/full-17.rst`) once it ends, and
+the committed views (`views/`) are still run full-15's.
 
-It is not signed off. `signoff run signoff/fulvetta_fpe.toml --record`
-on run full-15 failed two checks by small margins:
+Run full-16 (RTL of commit f8620a3) stopped in its ECO round, whose
+route after a DRT-1231 kept 202 violations in the same session (design
+review P-24); the round now repeats such a route in a new session. Run
+full-15, on the RTL of commit fdcee06, missed sign-off by 0.69 ps of
+shift hold at `scan_out[0]` at FF and by 1.4 ps of clock slew at TT at
+one pin. The flow now reads the shift budgets from the same reference
+registers as sign-off (design review P-23), cuts a clock leaf again while
+a part spans more than 80 um (P-21), and names the tree's repeater nets
+apart at the tree stage (P-22); whether these close the two misses is
+for run full-17's sign-off to show.
 
-- slack: hold of the output `scan_out[0]` in shift at FF, -0.69 ps, from
-  `u_ring_node.counter_copy[112]` (ring_clk) against the top SDC's port
-  budget, whose reference register is clocked 174.5 ps after the port at
-  FF. Sign-off's constraints at FF take `u_flow_table.u_engine.carry_forward[10]`
-  (174.5 ps) as that port's reference register; the flow's final SDC
-  takes `u_flow_table.u_arbiter.write_enable[4]` (162.0 ps), and with it
-  the same path reads +11.8 ps, so the flow reads port hold at FF about
-  12 ps more kindly than sign-off does.
-- clocks: clock slew at TT, 61.4 ps (limit 60) at one of 13,244 clock
-  pins (`u_join.input_valid`), in both modes. The clock trims judge slew
-  at SS against 60 ps, and that pin read less there.
-
-The port-register skew that run full-14 missed now passes. Every other
-check that had finished by the time of this commit passed, among them
-drc, lvs, routing, ir, power, gatesim, mutants and the committed views
-(`rebuilt`, 13 of 13); the faults and record checks had not ended, so
-the record (`runs/signoff.csv`) still holds run full-12's figures (the
-record of run full-15, `runs/full-15.rst`, lists each check). Every own
-check passed, the idle-to-full power ratio at 13.79%. The layout is therefore not released: `VERSION`
-stays 1.1, and release 1.1 (run full-13, commit c6ecbb0) stays the
-signed-off release, with the three faults in its RTL. A flaw of the flow
-found on the way (design review P-22): the tree stage names each clock
-repeater's net like the repeater, so OpenSTA drops that net's SPEF nodes
-(STA-1652); the leakage stage and the ECO round of run full-15 timed the
-48 repeater nets so, and the setup swap stage renames them before it
-extracts.
+Release 1.1 (run full-13, commit c6ecbb0) stays the signed-off release,
+with the five faults in its RTL, and `VERSION` stays 1.1.
 
 Margins of the figures that sit close to their limits, sign-off unless
 another check is named:
@@ -93,7 +83,9 @@ another check is named:
 Figures in the table below come from run full-14 (the RTL of commit
 fdcee06, the flow of commit aaf49ed, with its sign-off and own checks)
 where its run column says so, and from run full-15 (the flow of commits
-be698ae and 866651d) where it says full-15. Every run has a row in `runs/runs.rst`, and the release note
+be698ae and 866651d) where it says full-15. They are the last complete
+sign-off readings; both runs' RTL lacks the mends of rows R3-4 and R3-5.
+Every run has a row in `runs/runs.rst`, and the release note
 (Fulvetta-FPE 1.2 release note, in `doc/`) gives what each release
 changed. The flow's ECO round is a scripted stage with no edits of its
 own for one layout, so no ECO or metal-change script of an earlier layout
@@ -120,11 +112,11 @@ lies outside the flow.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 (96.7%, one more proved equivalent), 19 of 20 (95%) | full-14; full-15's sign-off passes it with the same survivors, 18 and 97 |
 | Size | about 48,000 cells, at most 1.5 times the planned 48,000 synthesized | 53,356 synthesized cells by sign-off's count (48,743 without buffers and ties) at stash depth 11 (run full-14's synthesis, which run full-15 kept; its size check passes); 64,730 cell instances in run full-15's final layout | full-14, full-15 |
 
-Open: sign-off of run full-15, which misses the shift hold of
-`scan_out[0]` at FF by 0.7 ps and the clock slew limit at TT at one pin
-by 1.4 ps (Status); a release run of the commit that closes them; and the
-repeater nets' names at the tree stage (design review P-22). The pending
-list (`signoff/pending`) is empty: the locked limits give the
+Open: a layout of the RTL of commit e3e5609 that passes sign-off. Run
+full-17 misses setup at SS by 4.8 ps on the flow's extraction, so its
+sign-off is expected to fail the slack check; its other checks are read
+from that run. Then a release run of the commit that closes it. The
+pending list (`signoff/pending`) is empty: the locked limits give the
 specification's planned size of 48,000 cells, so sign-off's size check
 bounds the synthesized netlist at 72,000.
 
@@ -252,25 +244,39 @@ read data holds between reads, as an SRAM does (run power-2).
   grid generator (PDN-0179).
 - The clock tree meets its limits on run full-15's layout only after the
   flavour trims on the extraction (351.9 ps of insertion before the setup
-  swap stage's trim, 339.7 after). The tree stage still balances on
-  placement estimates, which read long clock wires early; the repeaters
-  shorten those wires, but the estimate at the tree (342.1 ps) and the
-  global route's (374.1 ps) still lay on either side of the extraction's
-  351.9 ps at the setup swap stage (after the leakage stage's 11 swaps). The balance's rounds interact (each hoist loads the
-  level above), so its result depends on the placement. The macros'
-  clock buffers are hung from estimates at the tree stage and trimmed only
-  by flavour in the leakage stage (three levels at most), so a macro whose
+  swap stage's trim, 339.7 after); run full-17's leakage stage trimmed
+  clk's latest register from 365.0 to 340.0 ps with 50 tree cells. The
+  tree stage balances on placement estimates, which read long clock
+  wires early. The balance's rounds interact (each hoist loads the level
+  above), so its result depends on the placement. The macros' clock
+  buffers are hung from estimates at the tree stage and trimmed only by
+  flavour in the leakage stage (three levels at most), so a macro whose
   clock is too late for an SLVT path stays late.
 - The clock trims judge clock slew at SS against 60 ps, and sign-off's
   limit holds at TT, where one pin of run full-15 read 61.4 ps.
-- The flow's port budgets at FF count from another reference register
-  than sign-off's: in run full-15 the final SDC's reference of
-  `scan_out[0]` arrives at 162.0 ps at FF and sign-off's at 174.5 ps, so
-  sign-off read -0.7 ps of shift hold there where the flow read +11.8 ps
-  (+2.0 ps at the setup swap stage, whose session chose its own
-  reference). No stage repairs port hold with sign-off's reference.
-- The leakage stage and the ECO round of run full-15 timed the 48 clock
-  repeater nets with SPEF nodes dropped (design review P-22).
+- The flow's shift sessions hold `scan_en` behind the port and leave the
+  clock gates' SE pins free, so that port budgets count from the same
+  reference registers as sign-off's (design review P-23). On run full-15's layout that read sign-off's
+  -0.69 ps; no sign-off of a layout built so has ended yet.
+- The ECO round's estimates of the nets that it changes read kinder than
+  the extraction after its route: run full-17's second round met setup
+  on its estimate (+7.3 ps) and read -21.1 ps after, and its third stood
+  at +0.3 ps before its own setup repair, which took the estimate to
+  -3.0 ps (65 resizes, 3 buffers, 13 pin swaps); the extraction read
+  -4.9 ps. The repair's moves are not checked on an extraction before
+  the route.
+- The test of design review R3-5 (`sweep_stash_slot`) finds the stash
+  slot's visit by one calibration in a quiet step and assumes every later
+  step has the same timing; it reaches the phase with the new flow in its
+  cycle 5 at the visit once, never reaches the phase 9 cycles before Z's
+  end (the chain's way-0 write delays that visit by 2 cycles, so the
+  phase 11 cycles before runs twice), and closes Z by FIN rather than
+  waiting for the later visit that the fault gave.
+- The return hold of the insert engine compares a cycle-5 location with
+  a stash slot without leaving out a new stash flow; by the RTL a new
+  flow goes to the stash during a return only while a displacement is in
+  cycle 6, whose load ends the return, so they never meet, but no test
+  reaches that case.
 - The trunk rule made the detailed route slower (69 minutes against 26
   in run full-12, one guide-tile round on 19 violations taking 21.7
   minutes on one thread, and 42 minutes in run full-14) and raised its
