@@ -8,9 +8,9 @@ merged record of both directions when a flow closes, ages out or is evicted.
 It is built as one flat level, `fulvetta_fpe`, on ASAP7 with the approved
 (restricted) cell list, about 48,000 cells and seven SRAM macros.
 
-![Routed design, run full-15](runs/full-15.png)
+![Routed design, run full-17](runs/full-17.png)
 
-Final layout (run full-15): the six lookup memories in the north row, grouped
+Final layout (run full-17): the six lookup memories in the north row, grouped
 by field with the key pair in the middle, the record queue in the south-east
 corner, the standard cells below, and the M9 straps across the die.
 
