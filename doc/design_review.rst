@@ -572,3 +572,20 @@ release 1.1's RTL.
        flow (read from the RTL, not tested).
      - bench run ``test=corners`` (test ``sweep_stash_slot`` alone); run
        full-17
+   * - P-25
+     - On run full-17's routed layout 18 registers of ``u_flow_table``'s
+       cycles 5 and 6 missed setup by up to 29.5 ps at SS on the
+       extraction, on paths from the key memories' read through the key
+       compare, all SLVT, and captured about 31 ps before the memory's
+       clock. An ECO round that met setup on its estimate read -21.1 ps
+       on the extraction after its route: one of those paths crossed a
+       65 um wire with 82.9 ps of delay, and the repair had worked on
+       estimated cells upstream.
+     - serious
+     - The ECO round buffers halfway each wire of a missing path that
+       takes more than 40 ps on the extraction, and gives the missing
+       registers of a leaf net a buffer of their own on it, one more
+       while they miss, within the margins of the paths that they launch
+       and of the hold into them. Its setup repair still works on
+       estimates.
+     - run full-17 (-29.5 to -4.8 ps at SS on the extraction; not closed)
