@@ -85,9 +85,49 @@ register clocked about 27 ps earlier. On the worst, ``_71527_`` (AO221x2)
 drives 28.1 fF with 167.3 ps of slew into ``_71528_``, which takes
 84.0 ps.
 
-Not run at the time of this record
-----------------------------------
+Sign-off, as far as it had run
+------------------------------
 
-Sign-off (``signoff run --record`` after ``make views-copy``) and the own
-checks were started once the views were written; their outcome follows
-below when they end.
+``make views-copy``, then ``signoff run signoff/fulvetta_fpe.toml -j 12
+--out build/signoff/full --record`` from 20:08, beside ``make
+own-checks``. By 20:40 one check had failed::
+
+    FAIL  slack        35 of 36 items passed, 826 s
+            fail setup/func/SS: -0.004837 ns (at least 0), u_flow_table.u_key_way1.u_macro/rd_out[74] to u_flow_table.image5[589]$_DFF_P_/D; 5 of 28032 endpoints miss, by 0.01348 ns in all
+
+and at 30 minutes a second::
+
+    FAIL  clocks       14 of 16 items passed, 1848 s
+            fail slew/func/TT: 135.58 ps (at most 60), u_ring_node.ring_out_data[3]$_DFF_P_/CLK; 1 of 13244 pins over
+            fail slew/shift/TT: 135.58 ps (at most 60), u_ring_node.ring_out_data[3]$_DFF_P_/CLK; 1 of 13244 pins over
+
+The setup misses are the five endpoints of the flow's extraction above, to the
+tenth of a picosecond. Hold reads +2.8 ps at FF in both modes; the shift
+hold of ``scan_out[0]`` that run full-15 missed now passes, with the
+reference registers of design review P-23. Passed by then: lock, rebuilt
+(13 of 13 against the copied views), design, size, structure, placement,
+bench (16 of 16), coverage, equiv, crossings, lvs, grid, electrical,
+parasitics, corners, mutants (survivors 18 and 97, as before), rtl,
+power, ir, routing, macros, exceptions, constrained and sdc. The drc,
+gatesim, faults and record checks had not ended. The clock slew miss is
+on a ``ring_clk`` register, whose tree read 218.3 ps of insertion here
+against 170.1 ps in run full-15; its cause was not read in this run.
+
+Own checks by then: banned cells, SLVT share, floorplan and chains,
+scan shift simulation and the clock tree pass (clk 342.9 ps of insertion
+and 73.1 ps of skew at SS, ring_clk 218.3 and 57.5 ps); the clock edge
+check fails on the same setup miss (func at SS, -4.84 ps), and passes in
+shift and at FF (hold +2.77 ps). The power ratio, four-state reset and
+one-slice top had not ended.
+
+Not done: the committed views stay run full-15's, since this layout
+does not pass.
+
+Experiment
+----------
+
+A copy of the ECO round at four threads on this run's leakage database,
+with a useful-skew margin of 10 ps and the setup repair run only below
+10 ps and without pin swaps, reached +2.6 ps at SS on its estimate
+(+0.3 ps before the repair); its route had not ended. It was not
+committed.

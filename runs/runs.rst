@@ -650,7 +650,7 @@ standard cells without macros.
      - full-16.rst
    * - full-17
      - 441bb17
-     - a full pass on the RTL of commit e3e5609 to the views, with the ECO round's wire buffers and useful skew; setup missed on the flow's extraction, sign-off started
+     - a full pass on the RTL of commit e3e5609 to the views, with the ECO round's wire buffers and useful skew; sign-off fails setup at SS (-4.84 ps, 5 endpoints) and clock slew at TT at one ring_clk pin (135.6 ps)
      - -4.8 (SS, setup swap stage's extraction)
      - -13.5
      - +2.8 (FF)

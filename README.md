@@ -48,9 +48,13 @@ than 40 ps on the extraction, and useful skew for the missing registers
 (a buffer of their own on their leaf net, within the margins of the paths
 they launch and of the hold into them). On its estimate the round stood
 at +0.3 ps before its setup repair and -3.0 ps after it. `signoff run
---record` was started on run full-17's layout after this commit; its
-verdict is in the run's record (`runs/full-17.rst`) once it ends, and
-the committed views (`views/`) are still run full-15's.
+--record` on run full-17's layout fails the slack check on those five
+setup endpoints (-4.84 ps) and the clocks check on one `ring_clk` pin,
+`u_ring_node.ring_out_data[3]`, with 135.6 ps of clock slew at TT (limit
+60); hold passes at +2.8 ps at FF in both modes, the shift hold of
+`scan_out[0]` among it, and the other checks that had ended by this
+commit passed (the run's record, `runs/full-17.rst`, lists them). The
+committed views (`views/`) stay run full-15's.
 
 Run full-16 (RTL of commit f8620a3) stopped in its ECO round, whose
 route after a DRT-1231 kept 202 violations in the same session (design
@@ -113,9 +117,9 @@ lies outside the flow.
 | Size | about 48,000 cells, at most 1.5 times the planned 48,000 synthesized | 53,356 synthesized cells by sign-off's count (48,743 without buffers and ties) at stash depth 11 (run full-14's synthesis, which run full-15 kept; its size check passes); 64,730 cell instances in run full-15's final layout | full-14, full-15 |
 
 Open: a layout of the RTL of commit e3e5609 that passes sign-off. Run
-full-17 misses setup at SS by 4.8 ps on the flow's extraction, so its
-sign-off is expected to fail the slack check; its other checks are read
-from that run. Then a release run of the commit that closes it. The
+full-17 misses setup at SS by 4.84 ps at five endpoints and clock slew at
+TT at one `ring_clk` pin (135.6 ps). Then a release run of the commit
+that closes them. The
 pending list (`signoff/pending`) is empty: the locked limits give the
 specification's planned size of 48,000 cells, so sign-off's size check
 bounds the synthesized netlist at 72,000.
