@@ -111,7 +111,13 @@ parasitics, corners, mutants (survivors 18 and 97, as before), rtl,
 power, ir, routing, macros, exceptions, constrained and sdc. The drc,
 gatesim, faults and record checks had not ended. The clock slew miss is
 on a ``ring_clk`` register, whose tree read 218.3 ps of insertion here
-against 170.1 ps in run full-15; its cause was not read in this run.
+against 170.1 ps in run full-15. A probe on the final extraction at SS
+(after the run) reads that pin at 137.8 ps of slew, driven straight
+from ``clkbuf_2_3__f_ring_clk`` (``BUFx16f``, already SLVT, eight loads,
+35.8 fF) over 45.5 ps of wire, so the clock trims had no faster flavour
+to give. The tree stage cuts only leaf nets whose loads are all
+registers, and this net also drives buffers; that this is why it was
+left long is read from the script, not tested.
 
 Own checks by then: banned cells, SLVT share, floorplan and chains,
 scan shift simulation and the clock tree pass (clk 342.9 ps of insertion
