@@ -135,5 +135,10 @@ Experiment
 A copy of the ECO round at four threads on this run's leakage database,
 with a useful-skew margin of 10 ps and the setup repair run only below
 10 ps and without pin swaps, reached +2.6 ps at SS on its estimate
-(+0.3 ps before the repair); its route had not ended. It was not
-committed.
+(+0.3 ps before the repair), routed clean, and read -15.0 ps at SS on
+the setup swap stage's extraction (-10.9 ps after its swaps), worse than
+the committed round's -4.9 ps. Its first start was ended by the kernel
+for memory beside sign-off. It was not committed: the round's estimates
+of its own changes miss the extraction by 2 to 28 ps either way, so the
+next pass should move the key memories' clock rather than lean on the
+ECO round.
