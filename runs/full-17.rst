@@ -139,6 +139,6 @@ with a useful-skew margin of 10 ps and the setup repair run only below
 the setup swap stage's extraction (-10.9 ps after its swaps), worse than
 the committed round's -4.9 ps. Its first start was ended by the kernel
 for memory beside sign-off. It was not committed: the round's estimates
-of its own changes miss the extraction by 2 to 28 ps either way, so the
+of its own changes read 2 to 28 ps kinder than the extraction, so the
 next pass should move the key memories' clock rather than lean on the
 ECO round.
