@@ -108,8 +108,9 @@ reference registers of design review P-23. Passed by then: lock, rebuilt
 (13 of 13 against the copied views), design, size, structure, placement,
 bench (16 of 16), coverage, equiv, crossings, lvs, grid, electrical,
 parasitics, corners, mutants (survivors 18 and 97, as before), rtl,
-power, ir, routing, macros, exceptions, constrained and sdc. The drc,
-gatesim, faults and record checks had not ended. The clock slew miss is
+power, ir, routing, macros, exceptions, constrained, sdc, drc, gatesim
+(24 of 24) and goals. The faults and record checks had not ended at
+22:00. The clock slew miss is
 on a ``ring_clk`` register, whose tree read 218.3 ps of insertion here
 against 170.1 ps in run full-15. A probe on the final extraction at SS
 (after the run) reads that pin at 137.8 ps of slew, driven straight
@@ -123,8 +124,11 @@ Own checks by then: banned cells, SLVT share, floorplan and chains,
 scan shift simulation and the clock tree pass (clk 342.9 ps of insertion
 and 73.1 ps of skew at SS, ring_clk 218.3 and 57.5 ps); the clock edge
 check fails on the same setup miss (func at SS, -4.84 ps), and passes in
-shift and at FF (hold +2.77 ps). The power ratio, four-state reset and
-one-slice top had not ended.
+shift and at FF (hold +2.77 ps). The idle-to-full power ratio, the
+four-state reset and the one-slice top (3,958 port paths, none more
+optimistic than flat) pass; the ratio's printed line was overwritten by
+the next check, and its formula on the window reports gives 13.45%
+(idle 2.128 mW, load 15.816 mW).
 
 Not done: the committed views stay run full-15's, since this layout
 does not pass.
